@@ -1,0 +1,29 @@
+# dpa_tile: limits from the ISOBAR-DPA specification
+
+kind = "block"
+kit  = "asap7"
+
+# Planned size is about 16,000 cells; the ceiling is twice that
+cells = 32000
+
+[limits]
+# Tile share of the 3% static drop budget; the top takes 2.0%
+ir_drop_pct = 1.0
+
+[routing]
+top_layer        = "M5"
+top_supply_layer = "M5"
+
+# Core clock, functional
+[[timing.clock]]
+name           = "*"
+modes          = ["func"]
+period_ns      = 0.952
+uncertainty_ns = [0.008, 0.030]
+
+# Scan shift at 100 MHz
+[[timing.clock]]
+name           = "*"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.008, 0.030]
