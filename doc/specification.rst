@@ -1,0 +1,746 @@
+=========================
+ISOBAR-DPA specification
+=========================
+
+1 Design
+========
+
+ISOBAR-DPA is an MX block-scaled dot-product array, built as a hierarchical
+hard macro on ASAP7 for 1.05 GHz at the slow corner. It computes a 4x4 matrix
+of FP32 results. Each result is the dot product of one row of A and one column
+of B over K = 32 x KBLOCKS elements in one of the five OCP MX v1.0 element
+formats, with one E8M0 scale for every block of 32 elements. The block contains
+no memories and no macros other than its own tiles.
+
+The design has two levels. The tile ``dpa_tile`` computes one result C[r][c].
+It is hardened once and placed 16 times as ``u_tile_r<r>_c<c>``. The control top ``isobar_dpa`` holds the
+eight operand ports with their FIFOs, the sequencer and the stall, the drain to
+the result port, the AXI4-Lite register file and every wire between tiles.
+Tile (r, c) receives A row r, B column c, a control word ``ctl``, the stall and
+its reset from the top.
+
+The sizing parameter ``SLOTS`` is a constant of ``dpa_pkg``, so the tile is
+instantiated without a parameter override. It is 16. A beat then carries 16
+element bytes and one scale byte, 136 bits in all, and each tile has 16 slots
+on one significand array that splits for FP4. The only other sizes that keep a
+block on whole beats are 8 and 32. Both change the block maximum in S5 and the
+number of accumulators, so either needs a redesign and a new review before it
+is used. Everything below is given for 16 slots.
+
+2 Operation
+===========
+
+A run is started by a write to the register file (the interface
+specification, section 6). It computes RESULTS results of KBLOCKS blocks each,
+back to back, in the format latched at START. For every result, A stream r
+delivers the KBLOCKS blocks of row r and B stream c those of column c, in the
+same block order. A block is carried in two beats in FP8 and FP6 and in one
+beat in FP4. Tile (r, c) pairs element i of an A block with element i of the B
+block. Every finished result leaves on the result port in four beats, one for
+each row.
+
+The sustained rates with every stream supplying a beat in every cycle and
+res_ready held high are given in the following table, with k = KBLOCKS. The
+minimum of four cycles a result is set by the four beats of the result port.
+
+=========  ==============  =========================  =================  ================
+Format     Beats a block   Products a tile a cycle    Cycles a result    Array MACs a cycle
+=========  ==============  =========================  =================  ================
+FP8, FP6   2               16                         max(2k, 4)         256
+FP4        1               32                         max(k, 4)          512
+=========  ==============  =========================  =================  ================
+
+3 Arithmetic
+============
+
+This section defines every result bit for bit. The reference model and the
+testbench scoreboard implement it as written.
+
+3.1 Formats and packing
+-----------------------
+
+The format is one field for both operands. Its codes and element layouts are
+given in the following table, where M is the number of mantissa bits.
+
+====  ======  ===========================  ====  ===  ==================================================
+Code  Name    Sign, exponent, mantissa     Bias  M    Special encodings
+====  ======  ===========================  ====  ===  ==================================================
+0     E4M3    bit 7, bits 6:3, bits 2:0    7     3    NaN with exponent 1111 and mantissa 111, no Inf
+1     E5M2    bit 7, bits 6:2, bits 1:0    15    2    exponent 11111 is Inf with mantissa 00, else NaN
+2     E2M3    bit 5, bits 4:3, bits 2:0    1     3    none, bits 7:6 ignored
+3     E3M2    bit 5, bits 4:2, bits 1:0    3     2    none, bits 7:6 ignored
+4     E2M1    bit 3, bits 2:1, bit 0       1     1    none, two elements a byte
+====  ======  ===========================  ====  ===  ==================================================
+
+Codes 5 to 7 are never issued, because START refuses them. A block is 32
+elements. In FP8 and FP6 the first beat of a block carries elements 0 to 15
+and the second beat elements 16 to 31, with element e of a beat in byte e. In
+FP4 one beat carries the whole block, with element 2e in the low nibble of
+byte e and element 2e + 1 in its high nibble. The block scale is the scale
+byte of the first beat, and the scale byte of a second beat is ignored.
+
+3.2 Elements and products
+-------------------------
+
+An element with sign s, exponent field e and mantissa field m has
+``eff = max(e, 1)`` and ``sig = m + 2^M`` when e is nonzero, ``sig = m``
+otherwise. Its value is ``(-1)^s * sig * 2^(eff - bias - M)``.
+
+A slot multiplies element i of A by element i of B. The product has the
+significand ``P = sig_a * sig_b`` of Pbits = 2M + 2 bits, the exponent
+``x = eff_a + eff_b`` and the sign ``s_a xor s_b``. A product is zero when P
+is 0. In FP4 the slot's 4x4 significand array splits into two 2x2 products
+with the cross terms masked, so one slot yields two products.
+
+3.3 Alignment window and truncation
+-----------------------------------
+
+X is the largest x among the nonzero finite products of the block, all 32 of
+them. Zero products take no part in the maximum. Each product is aligned in a
+window of W bits that starts at the top of X::
+
+    A = floor(P * 2^(W - Pbits) / 2^(X - x))
+
+A shift of W or more therefore gives 0. The sign is applied after the
+truncation (a = A or a = -A), so the truncation is toward zero. The windows
+are given in the following table. In the three narrow formats the window
+covers the whole exponent range of a product, so they lose no bit.
+
+======  =====  ===============  ==  =====
+Format  Pbits  Range of x       W   Exact
+======  =====  ===============  ==  =====
+E5M2    6      2 to 60          32  no
+E4M3    8      2 to 30          24  no
+E3M2    6      2 to 14          18  yes
+E2M3    8      2 to 6           12  yes
+E2M1    4      2 to 6           8   yes
+======  =====  ===============  ==  =====
+
+3.4 Block sum and scales
+------------------------
+
+The adder tree sums the 32 signed values exactly. The sum S fits in W + 6 bits
+of two's complement. With the E8M0 scales sa of the A block and sb of the B
+block taken as unsigned bytes, the block value is::
+
+    V = S * 2^(X - 2*bias + 2 - W + sa + sb - 254)
+
+A block whose sum S is 0, including a block with no nonzero product, has the
+value +0.
+
+3.5 Rounding, overflow and flush to zero
+----------------------------------------
+
+The block value is rounded once to FP32. The magnitude of V is rounded to 24
+significant bits with round-to-nearest-even at unbounded exponent. A rounded
+magnitude of 2^128 or more gives Inf with the sign of S. A rounded magnitude
+below 2^-126 gives a zero with the sign of S, because subnormal results are
+flushed to zero. Any other value is the normal FP32 number.
+
+3.6 NaN and Inf
+---------------
+
+The special cases of a block are applied in this order:
+
+1. The block is NaN (0x7FC00000) when an element of the A or B block is NaN,
+   when sa or sb is 0xFF, when a product is Inf times zero, or when the block
+   holds products of +Inf and -Inf.
+2. Otherwise, when any product is Inf (Inf times a nonzero value, including
+   Inf times Inf), the block is Inf with the sign of those products, and the
+   finite products are ignored.
+3. Otherwise the block value is the rounded V of section 3.5.
+
+Only E4M3 and E5M2 encode specials, so an FP6 or FP4 block can only become
+NaN through a scale of 0xFF.
+
+3.7 FP32 addition
+-----------------
+
+The accumulate adder and the final-sum adder compute the same FP32 addition.
+The exact sum is rounded to nearest even at unbounded exponent. A rounded
+magnitude below 2^-126 gives a zero with the sign of the exact sum, and one of
+2^128 or more gives Inf. The remaining cases are listed below:
+
+- An exact zero sum of two nonzero operands is +0.
+- (+0) + (+0) is +0, (-0) + (-0) is -0 and (+0) + (-0) is +0.
+- x + 0 is x for every nonzero x.
+- Inf plus a finite value is that Inf, and Inf plus -Inf is NaN.
+- Any NaN operand gives NaN.
+
+Every NaN that the array produces is 0x7FC00000. The adders never see a
+subnormal input, because every value upstream is flushed.
+
+3.8 Accumulators and the final sum
+----------------------------------
+
+Blocks alternate between the accumulators ACC0 and ACC1 by a parity that flips
+at every block and continues across results and runs. Its value after a core
+reset is free, because the final addition is commutative. Within a result the
+first block that an accumulator takes overwrites it (ACC = block value), and
+each later block adds to it (ACC = ACC + block value). An accumulator that
+takes no block in the result, as with KBLOCKS = 1, counts as +0. The result is
+C = ACC0 + ACC1. Note that a one-block result whose block value is -0 gives
++0 by the rules of section 3.7.
+
+The final-sum adder reads ACC0 and ACC1 in the cycle that follows the edge at
+which the last block of the result writes its accumulator, and S12 captures
+its first stage at the next advancing edge. Both accumulators hold their final
+values in that cycle. In FP4 with results back to back, the first block of the
+next result overwrites the other accumulator at that same edge, so the window
+is exactly one cycle and S12 takes the values from before the edge. In FP8 and
+FP6 the next block writes an accumulator two cycles later.
+
+4 Tile pipeline
+===============
+
+4.1 Stages
+----------
+
+A beat passes the stages in the following table. E0 is the edge that writes
+the beat into its operand FIFO, which is the port register. I is the edge that
+loads the beat into the top's issue register. Edges from I on count only
+advancing edges, at which the tiles' gated clocks run.
+
+==============  ========  ==================================================================
+Edge            Stage     Work
+==============  ========  ==================================================================
+E0              FIFO      beat written into its operand FIFO
+I               issue     issue register in the top, loaded with the beat or with a bubble
+I + 1           S1        tile input registers for a_data, b_data and ctl
+I + 2           S2        decode, exponent add, significand product, special flags
+I + 3           S3        exponent maximum of the beat over its nonzero products
+I + 4           S4        shift amount of each product against the beat maximum
+I + 5           S5        correction to the block maximum, one shift and truncation, sign
+I + 6, I + 7    S6, S7    carry-save tree, carry-propagate add, half sums of a block combined
+I + 8, I + 9    S8, S9    scale add, leading-zero count, normalize, round, flush, specials
+I + 10, I + 11  S10, S11  FP32 accumulate, accumulator written at I + 11
+I + 12, I + 13  S12, S13  final sum, result register loaded at I + 13 for a result's last block
+I + 14          drain     top's output register copies the 16 result registers
+==============  ========  ==================================================================
+
+In S5 the first beat of an FP8 or FP6 block reads the second beat's maximum
+from that beat's S3 register, one stage behind it. The second beat reads the
+first beat's maximum from that beat's S5 register, one stage ahead. The
+correction max(0, block maximum - beat maximum) is added to the S4 shift
+amount, and each product is shifted and truncated once. In FP4 the correction
+is 0. The block sum is complete in the second beat's S7 register, and that
+beat carries the block from S8 on.
+
+The second beat of a two-beat block is always exactly one stage behind the
+first (section 5.2), and the tile never sees a bubble inside a block. Every
+format passes the same stages at the same offsets, so a change of format
+between runs needs no drain.
+
+4.2 Latency
+-----------
+
+Latency is counted in edges from E0 of a beat to the edge that writes the
+accumulator with its block, with beats arriving back to back and no stall. The
+figures are given in the following table. The limit is 14.
+
+=================================================  ==========  ==================  =======
+Beat                                               Issue edge  Accumulator edge    Latency
+=================================================  ==========  ==================  =======
+FP4 beat                                           E0 + 1      E0 + 12             12
+Second beat of an FP8 or FP6 block                 E0 + 2      E0 + 13             13
+First beat, accepted one edge before the second    E0 + 2      E0 + 14             14
+=================================================  ==========  ==================  =======
+
+The first beat waits one edge for the second beat, because a block issues only
+when all its beats are present (section 5.2). That wait uses the stage that the
+pipeline had spare, so no stage is spare now. A stage added anywhere before
+the accumulator must be paid for elsewhere.
+
+The port-to-port latency follows from the same table. Let E0 be the edge that
+accepts the last beat of a result's last block, the latest over all eight
+streams, with no earlier result waiting in the tiles or the drain and
+res_ready high. Row 0 of that result is first valid (res_valid high) in the
+cycle after edge E0 + 15 in FP4 and after edge E0 + 16 in FP8 and FP6. The
+result register loads at I + 13 and the drain copies at I + 14, with I at
+E0 + 1 in FP4 and E0 + 2 for the second beat in FP8 and FP6.
+
+4.3 Clock gates and reset in the tile
+-------------------------------------
+
+The stall freezes S1 to S13 through clock gates at the root of the tile's
+clock tree. Four to eight ``dpa_clock_gate`` instances sit at the clock pin,
+each a wrapper of ICGx2_ASAP7_75t_L. Their enable is ``!stall | tile_reset``
+and their test enable is scan_en. Every flop of S1 to S13, both accumulators
+and the result register is behind them. The tile reset register loads the
+tile's rst pin on the ungated clock, and its term in the enable opens the
+gates, so the synchronous reset reaches every control flop while the stall is
+high.
+
+Only control flops carry a reset (stage valid tokens, flags and the
+accumulators' taken flags). Datapath flops do not. The result register is a
+port register and is loaded only by the final sum. The accumulate adder closes
+a two-cycle loop through S10 and S11 and is a dual-path adder with near and far
+paths, because a single-path adder does not fit two cycles at SS.
+
+5 Top
+=====
+
+5.1 Operand FIFOs
+-----------------
+
+Each of the eight operand streams (a0 to a3, b0 to b3) enters a FIFO of
+``FIFO_DEPTH`` = 4 entries of 136 bits at its own edge. The entry is the port
+register. A beat is accepted at an edge when valid and ready were both high in
+the cycle before it and rst_n is high at it. Ready is a register. It is high
+when the FIFO will have a free entry for one more push whatever the pops, and
+the core and the tiles are out of reset.
+
+The depth follows from the issue rule. In FP8 a beat waits two edges between
+its write and its pop, because the first beat of a block can only issue once
+the second beat shows in the registered occupancy. After every edge a FIFO
+then holds two beats, and the registered ready needs one more free entry, so
+three entries sustain one beat a cycle. The fourth entry lets any stream run
+one cycle ahead of the latest stream without losing a cycle. In FP4 a beat
+waits one edge.
+
+5.2 Issue
+---------
+
+The issue register holds a_issue for each row, b_issue for each column and
+ctl_issue. At every clk edge it is loaded with the next beat when the array
+will advance at the next edge, popping one entry of all eight FIFOs. It is
+loaded with a bubble (ctl valid low) when there is no beat to issue and
+whenever the array will not advance, and no FIFO pops then. A high stall_q
+therefore always comes with a bubble in the issue register. The tiles load S1
+from it at the next edge when stall_q is low.
+
+The first beat of a block is issued only when each of the eight FIFOs holds
+all beats of the block, two in FP8 and FP6 and one in FP4, judged from the
+registered occupancy less the pops made at this edge. The second beat of an
+FP8 or FP6 block is issued at the next edge at which the array will advance.
+Only the result-blocked stall of section 5.3 can delay it, and then the whole
+array is frozen with the first beat in S1.
+
+The control word carries the fields in the following table.
+
+=======  ======================================================================
+ctl bit  Meaning
+=======  ======================================================================
+0        valid beat
+1        second beat of an FP8 or FP6 block
+2        first block of a result, on both beats of the block
+3        last block of a result, on both beats of the block
+6:4      format code of the run
+=======  ======================================================================
+
+5.3 Stall and bubbles
+---------------------
+
+The stall flop ``stall_q`` is cleared during reset and follows three rules at
+every edge:
+
+1. Result blocked. stall_q is set when at the next advancing edge a final sum
+   would load the tile result registers while they still hold a result that
+   the drain has not copied, and the drain is not certain to copy it at that
+   edge.
+2. Idle. stall_q is set when no beat can be issued and neither the issue
+   register nor S1 to S13 hold a block.
+3. Bubble. Otherwise stall_q is cleared and the array advances. With no beat
+   to issue, a bubble is issued.
+
+A block that has been issued therefore always reaches its result register,
+whatever later operands do, and the array stalls only when it is empty or
+result-blocked. stall_q is computed from registered state only (occupancy,
+pops, the shadow pipeline and the drain) and depends on no input port
+combinationally. The port handshakes reach it through the registered
+occupancy, one edge after the write, which section 4.2 counts.
+
+When stall_q is set at edge k, no stage, accumulator or result register of any
+tile changes at edge k + 1. stall_q sits near the centre of the tile pin grid
+and drives the 16 tile stall pins through a balanced tree that follows the
+clock tree. Its budget is derived in section 11.1.
+
+5.4 Shadow pipeline and drain
+-----------------------------
+
+The top keeps a shadow of the valid, second, first and last tokens of S1 to
+S13 (``TILE_STAGES`` = 13), shifted exactly when the tiles advance, so it knows
+at which edge the tile result registers load. The drain is an output shift
+register of four rows of 128 bits at the east edge. It copies the 16 result
+registers (c_data) at the edge after they load, when it is empty or when its
+last row is accepted at that edge. It shifts one row out for every accepted
+beat. res_data, res_last and res_valid come straight from flops.
+
+5.5 Run control and power
+-------------------------
+
+The register file runs on axi_clk. START is a pulse one axi_clk cycle long,
+edge-detected on clk, where FORMAT, KBLOCKS and RESULTS are latched. Busy, DONE
+and the cycle counters live on clk. The interface specification, sections 5 to
+7, gives their behaviour at the ports.
+
+The wide registers are loaded only through clock gates on their own enables
+(a FIFO entry on its write, the issue register on a pop, the drain rows on a
+copy or a shift). With every stream idle the tiles are stalled at their root
+gates, so only control flops and the clock trees above the gates toggle.
+
+6 Clocks
+========
+
+The clocks are given in the following table. Both are defined on ports and
+timed together as synchronous clocks. There is no asynchronous crossing and no
+synchronizer.
+
+=======  ================  ==========  ====================================================
+Clock    Period (func)     Shift       Phase
+=======  ================  ==========  ====================================================
+clk      952 ps, 1.05 GHz  10 ns       reference
+axi_clk  1904 ps, 525 MHz  10 ns       rising edge on every second rising edge of clk,
+                                       in phase with clk in shift
+=======  ================  ==========  ====================================================
+
+axi_clk is divided from the source of clk outside the block and reaches its
+port with that phase. A path from clk to axi_clk or back is timed in one clk
+period, the shortest distance between their edges. Setup and hold are timed at
+SS (0.63 V, 100 C) and FF (0.77 V, 0 C). The axi_clk tree is balanced with the
+clk tree at the crossing registers.
+
+7 Resets
+========
+
+7.1 Reset distribution
+----------------------
+
+rst_n resets the core and is synchronous to clk. axi_rst_n resets the register
+file and is synchronous to axi_clk. Both are active low. rst_n is held low for
+at least 16 clk cycles and axi_rst_n for at least 8 axi_clk cycles.
+
+The core reset passes the top register rst_q and, in each tile, the tile
+reset register. a_ready, b_ready and res_valid are reset straight from rst_n,
+as are busy, DONE and the cycle counters, so they fall at the first edge that
+samples rst_n low. The AXI side is small and lies at the east edge, and every
+one of its registers is reset straight from axi_rst_n. No port accepts a
+transfer while the logic behind it is in reset, and a handshake at an edge that
+samples the reset of its port low is no transfer.
+
+7.2 Core reset alone
+--------------------
+
+A core reset ends a run without a result. It discards every queued operand
+beat, the issue register and the pipeline contents, drops a partial drain and
+clears DONE, the counters and core busy. FORMAT, KBLOCKS and RESULTS stay as
+written. The AXI side sees core in reset while rst_q is high, refuses START
+then, and clears its pending flag when it sees it. Every operand source shares
+rst_n and restarts at the first beat of a block, so the array never sees a
+partial block after a reset. The result receiver shares rst_n as well.
+
+7.3 AXI reset alone
+-------------------
+
+An AXI reset clears FORMAT, KBLOCKS, RESULTS, the refused bit, the pending
+flag, the START pulse, the command registers and the latched high words of the
+counters. A run in progress finishes, because the clk side holds its own copy
+of the command. DONE and the counters are not touched.
+
+7.4 Both resets
+---------------
+
+The two resets act independently and may start and end in any order, each
+meeting its own minimum length. While the core is in reset every START is
+refused. When both have ended the block is idle with every register at its
+reset value.
+
+7.5 Minimum lengths
+-------------------
+
+The state that the core reset must clear is given in the following table. The
+edge e0 is the first edge that samples rst_n low, and the last column gives
+the edge at which that state is cleared or settled.
+
+=========================================  ============================================  ===========
+State                                      Cleared by                                    Edge
+=========================================  ============================================  ===========
+a_ready, b_ready, res_valid, busy, DONE    rst_n directly                                e0
+Top register rst_q                         rst_n                                         e0 (set)
+Top control, FIFOs, shadow, stall_q        rst_q                                         e0 + 1
+Tile reset register                        rst_q                                         e0 + 1 (set)
+Tile tokens and taken flags                tile reset, with the root gates opened        e0 + 2
+START pulse accepted at e0 at the latest   pulse ends, clk side held in reset by rst_q   e0 + 2
+Pending flag on the AXI side               first axi_clk edge that sees rst_q high       e0 + 2 latest
+=========================================  ============================================  ===========
+
+A START can still be accepted at e0, because the AXI side sees rst_q only
+after it. Its pulse is high until e0 + 2 while the clk side is held in reset,
+and the axi_clk edge at e0 + 1 or e0 + 2 sees core in reset and clears the
+pending flag. Every entry is settled by edge e0 + 2, and rst_n must be low for
+two cycles so that the clk side is held in reset at both edges that see the
+pulse and the pending flag is cleared. The minimum of 16
+clk cycles (15.2 ns) covers these needs with a wide margin. It is as long as
+the two reset registers, the issue register and S1 to S13 together, so a reset
+of minimum length would still empty the pipeline if a token were cleared by
+flushing, and it leaves room for extra registers in the reset fan-out should
+placed timing need them. It also equals the minimum AXI reset.
+
+The AXI reset clears every register of the AXI side at its first edge. A
+START accepted one axi_clk cycle before the reset has already been taken by
+the clk side, which takes the pulse at the clk edge that follows its
+acceptance, so an AXI reset neither loses nor invents a run. One axi_clk edge
+is needed, and the minimum of 8 axi_clk cycles gives the same 15.2 ns span as
+the core reset, so both can be driven by one reset sequence.
+
+8 Scan
+======
+
+The design has full scan with synchronous reset and clock gating throughout.
+Scan flops are SDFHx1_ASAP7_75t_L and its larger sizes. In the shift mode
+scan_en is 1 and reaches every scan multiplexer and the test enable of every
+clock gate through a buffer tree, so every flop shifts. The chains are given
+in the following table.
+
+=====  ======  ========================================================================
+Level  Chains  Path
+=====  ======  ========================================================================
+Tile   4       scan_in[s] to scan_out[s] through a quarter of the tile's flops
+Top    16      scan_in[4r + s], chain s of tiles (r, 0) to (r, 3), a share of the
+               top's own flops, scan_out[4r + s]
+=====  ======  ========================================================================
+
+The RTL wires the links between tiles, and the flow stitches the flops of each
+level by location. In the tile RTL scan_in is unused and scan_out is tied low
+until the chains are stitched. A chain that changes clock gets a lockup latch
+(DLLx1_ASAP7_75t_L). The top places its axi_clk flops at the end of the
+chains that take them, behind one lockup latch each. At about 2,300 flops a
+tile (a first estimate), a tile chain holds about 575 flops and a top chain
+about 2,700, which shift in 27 us at 100 MHz.
+
+9 Floorplan
+===========
+
+9.1 Outline and placement
+-------------------------
+
+The outline is 292 x 264 um, 1.1:1 wide. The tiles stand in a 4x4 grid in R0
+orientation with 8 um channels. Row 0 is north and column 0 west, and tile
+(r, c) has its lower-left corner at x = 12 + 69c um and y = 20 + 61(3 - r) um.
+The margins are given in the following table.
+
+============  =====  ========================================================================
+Margin        Width  Content
+============  =====  ========================================================================
+West          12 um  A FIFOs and A issue registers, beside their pins
+East          12 um  drain, register file and cycle counters, and the ends of the result wires
+South strip   20 um  B FIFOs and B issue registers, sequencer, shadow pipeline, rst_q
+North         8 um   no logic, a halo of one channel for tile row 0
+============  =====  ========================================================================
+
+stall_q and the ctl issue register sit near the centre of the tile pin grid.
+
+9.2 Pins
+--------
+
+The pin edges are given in the following table. Top pins are on M6 on the
+west and east edges and on M7 on the south edge.
+
+==================  ====================  =================================================
+Interface           Edge                  Order
+==================  ====================  =================================================
+A operands          west                  by row, row 0 north, valid and ready with each row
+B operands          south                 by column, column 0 west
+clk, rst_n          south                 centre
+scan_en             south                 beside clk
+scan_in             west                  chain 4r + s beside row r
+Result, AXI4-Lite   east                  result north of the AXI4-Lite ports
+axi_clk, axi_rst_n  east                  beside the AXI4-Lite ports
+scan_out            east                  chain 4r + s beside row r
+==================  ====================  =================================================
+
+The tile pins are a_data on the west edge (M4), b_data on the south edge (M5)
+and c_data on the east edge (M4). clk, rst, stall, ctl, scan_en, scan_in and
+scan_out stand together at the west end of the south edge (M5), with clk at
+the south-west corner.
+
+9.3 Routing
+-----------
+
+Tiles route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power. A
+rows run east on M6 over the tiles and drop into each tile's west pins in the
+channel west of it, with their repeaters there. B columns run north on M7 and
+drop into the south pins. Results run east on M6 to the east margin. Over a
+tile row the top needs about 300 of the 828 M6 tracks (136 for the A row, up
+to 128 for results and the rest for trees).
+
+9.4 Clock and stall trees
+-------------------------
+
+Each tile's clock pin is at its south-west corner, so the 16 pins lie on a
+regular grid of one tile pitch (69 x 61 um) centred at (115.5, 111.5) um,
+south-west of the die centre at (146, 132) um. Nine of them lie at channel
+crossings, and the others on the edge of the west margin or the south strip.
+The top's clock is a balanced tree rooted at the centre of that grid and fed by
+a trunk from the clk pin at the south centre. Its junctions fall over tiles,
+so its buffers are placed in the nearest channels. The top's own registers
+hang on branches balanced to the tiles' internal insertion delay, which is at
+least 93 ps from the root gate and the buffers below it alone. The stall and
+ctl trees follow the clock tree.
+
+9.5 Power grid
+--------------
+
+The top's grid has straps on M8 and M9. The chip's bumps are modelled as
+sources on the M9 straps at a 50 um pitch for each rail. The grid reaches the
+tiles' M5 straps through via stacks on M6 and M7, and each tile ties its cell
+rails to its M5 straps. The drops of the two levels add, so the static drop
+limit of section 12 (18.9 mV at 0.63 V) is shared as 2.0% in the top, from the
+M9 sources to the tiles' M5 straps and the top's cells, and 1.0% in the tile,
+from its M5 straps to its cells.
+
+10 Sizes
+========
+
+The main sizes are given in the following table. Every figure is a first
+estimate, to be replaced by trial synthesis, and the last row will hold the
+measured cell counts.
+
+==========================  ==========================  ===============================================
+Item                        First estimate              Derivation
+==========================  ==========================  ===============================================
+Tile cells                  14,000 to 16,000            16 slots with a 13-stage pipeline
+Tile cell area              about 2,200 um2             about 0.15 um2 a cell, a third in scan flops
+Tile outline                61 x 53 um                  2,200 um2 at 68% is 3,235 um2, shaped for 1.1:1
+Top cells                   about 27,000                about 6,400 flops in FIFOs, issue and drain
+Top cell area               about 4,000 um2             2,300 um2 of scan flops, multiplexers, repeaters
+Block cells                 about 285,000               16 tiles and the top
+Die                         292 x 264 um                4 x 61 + 3 x 8 + 12 + 12, 4 x 53 + 3 x 8 + 20 + 8
+Measured cells, tile / top  not yet synthesized         trial synthesis
+==========================  ==========================  ===============================================
+
+The tile's shape follows from the die. With the margins above, a die of
+1.1:1 and a tile area of 3,235 um2 give a tile height of 53 um and a width of
+61 um. The outline is snapped to the placement grid of 0.27 um rows and
+0.054 um sites.
+
+The margins follow from their cells. The A FIFOs and issue registers hold
+2,720 scan flops (about 1,000 um2, 1,300 um2 with their multiplexers), which
+fill the west margin's 12 x 236 um beside the tile array to about 46%. The B
+side is the same, and with the sequencer, the shadow and the reset register
+(about 300 um2) it fills the south strip's 20 x 268 um to about 30%, which
+leaves room for the clock trunk. The drain (512 flops), the register file and
+the counters take about 600 um2 of the east margin, which also receives the
+512 result wires and their repeaters. Over the whole die the cells fill about
+51%.
+
+11 Timing budgets
+=================
+
+11.1 Stall path
+---------------
+
+stall_q is clocked at leaf time, and the root gates that it reaches are
+clocked at the tile pin, at least 93 ps earlier. The budget of the 16-way
+stall tree is derived in the following table from kit figures at SS before
+wire.
+
+=====================================================  =========
+Term                                                   ps
+=====================================================  =========
+Clock period                                           952
+Setup uncertainty                                      -30
+Root gates clocked before stall_q                      -93
+Setup of the gate's enable                             -53
+Clock-to-Q of stall_q                                  about -70
+Reset term and wire to the root gates in the tile      about -45
+Left for the tree before derates                       about 660
+=====================================================  =========
+
+The 5% derates on this data path and on the clock paths beyond their common
+point take about 80 ps more at sign-off, so the tree is built for about 580 ps
+of cells and wire. stall_q may be clocked early within the skew allowance if
+flat timing needs it.
+
+11.2 Tile ports
+---------------
+
+The tile's port budgets are derived from the top's timing. Port budgets count
+from the mean clock arrival at the registers. The top's issue registers,
+stall_q and drain are balanced to the tiles' leaves, so at both levels that
+mean falls at leaf time, at least 93 ps after the edge at the tile's clock pin.
+Of the 922 ps left after the setup uncertainty, the top takes the clock-to-Q
+of its register (about 70 ps) and the wire with its repeaters, and the tile
+takes its own path between the pin and its register. The split is given in the
+following table for the func mode, before derates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 28 28 28
+
+   * - Ports
+     - Tile budget
+     - Tile's share
+     - Top's share
+   * - a_data, b_data, ctl, rst
+     - input delay 700 ps
+     - 222 ps from the pin to the register, with its setup
+     - about 630 ps for the broadcast wire and repeaters
+   * - stall
+     - input delay 700 ps
+     - 222 ps, less the tile's insertion (at least 93 ps) and the gate's
+       setup (53 ps), about 76 ps for the reset term and the wire
+     - about 630 ps for the tree, 30 ps inside the estimate of section 11.1
+   * - c_data
+     - output delay 700 ps
+     - 222 ps for the clock-to-Q of the result register and the wire to the
+       pin
+     - about 685 ps for the wire and the drain's multiplexer, with its setup
+       of about 15 ps
+   * - scan_en, scan_in, scan_out
+     - half the period in func, 40% of 10 ns in shift
+     - the chain ends and the buffer tree of scan_en
+     - the links between tiles and the top's scan_en tree
+
+Every top share is close to the stall tree's, so the three boundary paths are
+about equally hard. The derates take about 80 ps of each at sign-off. Hold is
+checked with a minimum delay of 0 ps at every tile port, and flat timing
+across the hierarchy is the final check of every boundary path. The root gates
+that capture stall are clocked at the pin, ahead of the mean arrival by the
+tile's own insertion, and the stall budget above already pays for that.
+
+11.3 Arithmetic stages
+----------------------
+
+S9 (normalize and round) is about 935 ps of 952 at LVT before wire and closes
+on SLVT cells within the share of section 12, because no stage is spare. The
+two-cycle accumulate loop takes about 1,010 ps as a dual-path adder against
+about 1,530 ps available.
+
+12 Targets
+==========
+
+The targets of the block are given in the following table. The project's own
+scripts measure the SLVT share, insertion delay and skew, utilization, flat
+timing with the stall paths listed, the idle-to-load power ratio, the scan
+shift through every chain and the four-state reset check.
+
+==========================  ==============================================================
+Target                      Value
+==========================  ==============================================================
+Core clock                  952 ps (1.05 GHz) at SS
+AXI4-Lite clock             1904 ps (525 MHz), synchronous to clk
+Uncertainty                 30 ps setup, 8 ps hold
+Derates                     5% on-chip variation, at SS and FF
+A and B operand inputs      430 ps input delay
+a_ready, b_ready            500 ps output delay
+Result port                 400 ps output delay, res_ready 400 ps input delay
+AXI4-Lite                   950 ps input and output delay, against axi_clk
+Other ports in func         half the period of their clock
+Every port in shift         40% of 10 ns
+Port driver and load        BUFx4_ASAP7_75t_L, 4 fF
+Modes                       func, and shift at 100 MHz
+Vt                          LVT unrestricted, SLVT at most 28% of cells in each partition
+Clock tree                  insertion at most 650 ps, skew within 120 ps across the hierarchy
+Idle power                  standard-cell power with every stream idle at most 15% of full-load FP8
+Static IR drop              at most 3% per rail, shared between the levels (section 9.5)
+Routing layers              tile M1 to M5, top M1 to M7, M8 and M9 for power
+Cells                       at most twice each estimate, 32,000 a tile and 54,000 in the top
+FP8 throughput              at least 253 of 256 MACs a cycle, sustained
+Stall effect                every tile holds at the edge after stall_q is registered
+==========================  ==============================================================
+
+The stall effect is shown by flat timing and by the testbench. The FP8
+throughput is printed by the workload run over a steady window of at least 8
+FP8 results of at least 16 blocks, which also gives the activity for the power
+ratio.
