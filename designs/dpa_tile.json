@@ -1,0 +1,69 @@
+{
+  "top": "dpa_tile",
+  "files": [
+    "rtl/dpa_pkg.sv",
+    "rtl/dpa_clock_gate.sv",
+    "rtl/dpa_element_decode.sv",
+    "rtl/dpa_slot.sv",
+    "rtl/dpa_beat_max.sv",
+    "rtl/dpa_aligner.sv",
+    "rtl/dpa_adder_tree.sv",
+    "rtl/dpa_block_round.sv",
+    "rtl/dpa_fp32_add.sv",
+    "rtl/dpa_accumulator.sv",
+    "rtl/dpa_tile_control.sv",
+    "rtl/dpa_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.952,
+      "target_ns": 0.952
+    }
+  ],
+  "reset": {
+    "port": "rst",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "isobar_dpa_tb",
+    "files": [
+      "rtl/dpa_operand_fifo.sv",
+      "rtl/dpa_sequencer.sv",
+      "rtl/dpa_drain.sv",
+      "rtl/dpa_axi_regs.sv",
+      "rtl/dpa_run_control.sv",
+      "rtl/isobar_dpa.sv",
+      "tb/isobar_dpa_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tb/vectors"
+    ],
+    "seconds": 40,
+    "instance": "dut.u_tile_r0_c0",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/mxdpa.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/dpa_tile/setup.tcl",
+    "sdc": [
+      "constraints/dpa_tile.func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

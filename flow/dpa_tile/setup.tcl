@@ -1,0 +1,98 @@
+# ============================================================================
+# setup.tcl : tile kit, libraries, layers and stage settings
+# ============================================================================
+
+set design    dpa_tile
+set flow_dir  [file dirname [file normalize [info script]]]
+set root_dir  [file dirname [file dirname $flow_dir]]
+set build_dir $::env(TILE_BUILD)
+
+foreach library [glob $root_dir/flow/lib/*.tcl] {
+    source $library
+}
+
+# ----------------------------------------------------------------------------
+# Kit and libraries
+# ----------------------------------------------------------------------------
+
+set platform_dir  $::env(PLATFORM_DIR)
+set lef_files [list \
+    $platform_dir/lef/asap7_tech_1x_201209.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
+set liberty_files $::env(TILE_LIBERTY)
+set netlist       $::env(TILE_NETLIST)
+set sdc_func      $root_dir/constraints/dpa_tile.func.sdc
+
+# Cells that repair and the tree may not use, as in synthesis
+set dont_use_cells {
+    DFFHQx4_ASAP7_75t_*
+    DFFASRHQNx1_ASAP7_75t_*
+    *x1p*_ASAP7_75t_*
+    *xp*_ASAP7_75t_*
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+set signal_layers    M2-M5
+set clock_layers     M2-M5
+set top_signal_layer M5
+
+# Resistance in kohm/um and capacitance in fF/um
+set layer_rc {
+    M2 {0.0462 0.1845}
+    M3 {0.0363 0.1540}
+    M4 {0.0203 0.1894}
+    M5 {0.0193 0.1716}
+}
+set signal_wire_rc {0.0323 0.1733}
+set clock_wire_rc  {0.0514 0.1445}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site          asap7sc7p5t
+set row_height    0.270
+set site_width    0.054
+set utilization   68
+set aspect_ratio  1.1
+set core_margin   1.080
+
+set west_pin_layer  M4
+set south_pin_layer M5
+set east_pin_layer  M4
+set control_pins    {clk rst stall ctl[*] scan_en scan_in[*] scan_out[*]}
+set control_pitch   0.192
+set pin_clearance   0.096
+
+set tap_master   TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Power grid: one VDD and VSS strap pair on M5 every 10.8 um takes 4% of the
+# M5 tracks that b_data routes on, and leaves no rail over 5.4 um from a strap
+set strap_width   0.120
+set strap_spacing 0.072
+set strap_pitch   10.800
+set strap_offset  5.400
+
+# Scan twins of the flops that synthesis uses
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.74
+set scan_chains   4
+set scan_band     2.160
