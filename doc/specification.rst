@@ -102,7 +102,11 @@ window of W bits that starts at the top of X::
     A = floor(P * 2^(W - Pbits) / 2^(X - x))
 
 A shift of W or more therefore gives 0. The sign is applied after the
-truncation (a = A or a = -A), so the truncation is toward zero. The windows
+truncation (a = A or a = -A), so the truncation is toward zero. The window is
+anchored to the exponent sum X and not to the leading one of the largest
+product, so a largest product whose significand is below 2^(Pbits - 1), such
+as 1.0 x 1.0 or a product of subnormals, leaves the top bits of the window
+empty. The windows
 are given in the following table. In the three narrow formats the window
 covers the whole exponent range of a product, so they lose no bit.
 
@@ -180,7 +184,8 @@ first block that an accumulator takes overwrites it (ACC = block value), and
 each later block adds to it (ACC = ACC + block value). An accumulator that
 takes no block in the result, as with KBLOCKS = 1, counts as +0. The result is
 C = ACC0 + ACC1. Note that a one-block result whose block value is -0 gives
-+0 by the rules of section 3.7.
++0 by the rules of section 3.7, while a result of two or more blocks that are
+all -0 gives -0, because each accumulator is overwritten by its first block.
 
 The final-sum adder reads ACC0 and ACC1 in the cycle that follows the edge at
 which the last block of the result writes its accumulator, and S12 captures
