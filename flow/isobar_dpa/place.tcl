@@ -1,0 +1,133 @@
+# ============================================================================
+# place.tcl : top global placement, scan stitching, repair and legalization
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+source $flow_dir/scan.tcl
+
+read_kit $lef_files $liberty_files
+restore_stage $build_dir 2_pdn [list $sdc_func]
+apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+set_dont_use $dont_use_cells
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+save_stage $build_dir 3_1_global
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
+
+# Tile grid and core, from the placed tiles
+set tile_names {}
+set edges_x    {}
+set edges_y    {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $tile_master} {
+        continue
+    }
+    lappend tile_names [$inst getName]
+    set box [$inst getBBox]
+    lappend edges_x [$box xMin] [$box xMax]
+    lappend edges_y [$box yMin] [$box yMax]
+}
+set grid_box [lmap value [list [tcl::mathfunc::min {*}$edges_x] [tcl::mathfunc::min {*}$edges_y] \
+                               [tcl::mathfunc::max {*}$edges_x] [tcl::mathfunc::max {*}$edges_y]] {
+    expr {$value / double($dbu)}
+}]
+set core [$block getCoreArea]
+set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
+    expr {$value / double($dbu)}
+}]
+
+stitch_top_chains $scan_chains [expr {$scan_chains / $grid_rows}] $scan_band $grid_box $core_box $lockup_master
+save_stage $build_dir 3_2_scan
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+buffer_ports
+
+# Case analysis keeps the scan enable out of buffer_ports, so its port gets
+# its buffer by hand, just inside the pin
+set pin_box [[$block findBTerm scan_en] getBBox]
+set buffer_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set buffer_y [expr {[[$block getCoreArea] yMin] / double($dbu) + 1.0}]
+insert_buffer -net scan_en -buffer_cell BUFx4_ASAP7_75t_L -location [list $buffer_x $buffer_y] \
+    -buffer_name scan_en_port -net_name scan_en_buffered
+
+# The scan enable is held by case analysis, which keeps it out of repair;
+# it is freed here so that its thousands of loads get a buffer tree.
+estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+
+estimate_parasitics -placement
+repair_timing -setup
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+
+# Supply pins of the buffers, resized cells and lockup latches
+global_connect
+
+estimate_parasitics -placement
+save_stage $build_dir 3_place
+report_stage $build_dir 3_place
+write_top_chains $build_dir/reports/3_place.chains.rpt $scan_chains [expr {$scan_chains / $grid_rows}]
+
+# ----------------------------------------------------------------------------
+# Tile pins
+# ----------------------------------------------------------------------------
+
+# Worst slack through each tile's broadcast, stall, reset and result pins
+set handle [open $build_dir/reports/3_place.tiles.rpt w]
+puts $handle [format "%-14s %10s %10s %10s %10s %10s %10s" tile a_data b_data ctl stall rst c_data]
+foreach inst [lsort $tile_names] {
+    set slacks {}
+    foreach pins [list "$inst/a_data*" "$inst/b_data*" "$inst/ctl*" "$inst/stall" "$inst/rst" "$inst/c_data*"] {
+        set worst inf
+        foreach pin [get_pins $pins] {
+            set worst [expr {min($worst, [get_property $pin slack_max])}]
+        }
+        lappend slacks [format %.1f $worst]
+    }
+    puts $handle [format "%-14s %10s %10s %10s %10s %10s %10s" $inst {*}$slacks]
+}
+close $handle
+
+# The stall paths, from stall_q to each tile's stall pin
+report_checks -to [get_pins */stall] -endpoint_path_count 1 -group_path_count 16 \
+    -fields {slew cap fanout} -digits 1 > $build_dir/reports/3_place.stall.rpt
+
+# ----------------------------------------------------------------------------
+# Drop estimate
+# ----------------------------------------------------------------------------
+
+# The top's cells at the default activity and each tile at its estimated
+# power, fed from the bumps; the kit gives M8 and M9 no resistance
+dict for {layer resistance} $supply_layer_resistance {
+    set_layer_rc -layer $layer -resistance $resistance
+}
+dict for {via resistance} $via_resistance {
+    set_layer_rc -via $via -resistance $resistance
+}
+foreach name $tile_names {
+    set_pdnsim_inst_power -inst $name -power $tile_power_estimate
+}
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -vsrc $build_dir/bumps_$net.csv \
+        -voltage_file $build_dir/reports/3_place.$net.voltage.csv
+}

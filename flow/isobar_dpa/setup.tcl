@@ -1,0 +1,188 @@
+# ============================================================================
+# setup.tcl : control top kit, libraries, layers and stage settings
+# ============================================================================
+
+set design    isobar_dpa
+set flow_dir  [file dirname [file normalize [info script]]]
+set root_dir  [file dirname [file dirname $flow_dir]]
+set build_dir $::env(TOP_BUILD)
+
+foreach library [glob $root_dir/flow/lib/*.tcl] {
+    source $library
+}
+
+# ----------------------------------------------------------------------------
+# Kit, tile views and libraries
+# ----------------------------------------------------------------------------
+
+set platform_dir $::env(PLATFORM_DIR)
+set lef_files [list \
+    $platform_dir/lef/asap7_tech_1x_201209.lef \
+    $platform_dir/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+    $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+    $::env(TOP_TILE_LEF)]
+set liberty_files [concat $::env(TOP_LIBERTY) [list $::env(TOP_TILE_LIB)]]
+set netlist       $::env(TOP_NETLIST)
+set sdc_func      $root_dir/constraints/isobar_dpa.func.sdc
+set sdc_shift     $root_dir/constraints/isobar_dpa.shift.sdc
+
+# Cells that repair and the tree may not use, as in synthesis
+set dont_use_cells {
+    DFFHQx4_ASAP7_75t_*
+    DFFASRHQNx1_ASAP7_75t_*
+    *x1p*_ASAP7_75t_*
+    *xp*_ASAP7_75t_*
+}
+
+# ----------------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------------
+
+# M8 and M9 carry only the supply grid
+set signal_layers    M2-M7
+set clock_layers     M4-M7
+set top_signal_layer M7
+
+# Routing tracks: layer, x offset, x pitch, y offset, y pitch (um). M2 has
+# seven tracks in each cell row, clear of the rails.
+set track_table {
+    M1 0.009 0.036 0.009 0.036
+    M2 0.009 0.036 0.045 0.270
+    M2 0.009 0.036 0.081 0.270
+    M2 0.009 0.036 0.117 0.270
+    M2 0.009 0.036 0.153 0.270
+    M2 0.009 0.036 0.189 0.270
+    M2 0.009 0.036 0.225 0.270
+    M2 0.009 0.036 0.270 0.270
+    M3 0.009 0.036 0.009 0.036
+    M4 0.009 0.036 0.012 0.048
+    M5 0.012 0.048 0.012 0.048
+    M6 0.012 0.048 0.016 0.064
+    M7 0.016 0.064 0.016 0.064
+    M8 0.116 0.080 0.116 0.080
+    M9 0.116 0.080 0.116 0.080
+}
+
+# Resistance in kohm/um and capacitance in fF/um
+set layer_rc {
+    M1 {0.0704 0.0001}
+    M2 {0.0462 0.1845}
+    M3 {0.0363 0.1540}
+    M4 {0.0203 0.1894}
+    M5 {0.0193 0.1716}
+    M6 {0.0119 0.1761}
+    M7 {0.0125 0.1470}
+}
+
+# The kit's estimates give M8 and M9 no resistance, which stops the drop
+# analysis: they take the extraction rules' values (kohm/um). Vias in kohm
+# a cut.
+set supply_layer_resistance {
+    M8 0.0084
+    M9 0.0089
+}
+set via_resistance {
+    V1 0.0172
+    V2 0.0172
+    V3 0.0172
+    V4 0.0118
+    V5 0.0118
+    V6 0.0082
+    V7 0.0082
+    V8 0.0063
+}
+set signal_wire_rc {0.0323 0.1733}
+set clock_wire_rc  {0.0514 0.1445}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+set site         asap7sc7p5t
+set row_height   0.270
+set site_width   0.054
+set aspect_ratio 1.1
+set core_margin  1.080
+
+# Tile grid of 4 x 4 with row 0 at the north, and channels between tiles
+set tile_master    dpa_tile
+set grid_rows      4
+set grid_columns   4
+set tile_channel   8.0
+set channel_limit  10.0
+set tile_halo      1.080
+
+# Margins are sized for the top's cells at this utilization, once the flops
+# are scan flops and repair and the tree have added their share
+set margin_utilization 55
+set repair_allowance   1.20
+
+# The east margin keeps some cells' width beside the buffers of its ports,
+# however small the drain and register file come out
+set east_margin_least 6.0
+
+# Cells of each margin, by the instance names of the RTL's modules
+set west_modules  {u_fifo_a*}
+set east_modules  {u_drain* u_axi_regs*}
+
+set west_pin_layer  M4
+set south_pin_layer M5
+set east_pin_layer  M4
+set pin_clearance   0.096
+
+set tap_master   TAPCELL_ASAP7_75t_L
+set tap_distance 25
+
+# Scan twins of the flops that synthesis uses
+set scan_twins {
+    DFFHQNx1_ASAP7_75t_L  SDFHx1_ASAP7_75t_L
+    DFFHQNx2_ASAP7_75t_L  SDFHx2_ASAP7_75t_L
+    DFFHQNx3_ASAP7_75t_L  SDFHx3_ASAP7_75t_L
+    DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL
+    DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+    DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# M5 strap pairs in the top's cell area, at a pitch that puts at least one
+# pair into every channel between tiles
+set cell_strap_width   0.120
+set cell_strap_spacing 0.072
+set cell_strap_pitch   5.400
+set cell_strap_offset  2.700
+
+# M8 and M9 strap pairs over the whole die, VDD half a pitch from VSS
+set mesh_strap_width 1.600
+set mesh_strap_pitch 6.000
+set mesh_offset      1.700
+
+# Via cut pitches that the kit's rules need above M5
+set cut_pitch_m5_m8 0.078
+set cut_pitch_m8_m9 0.114
+
+# The chip's bumps land on the M9 straps at this pitch for each rail, the
+# VSS bumps half a pitch from the VDD bumps in x and y
+set bump_pitch     50.0
+set bump_size      16.0
+set supply_voltage 0.63
+
+# Cuts of each M5 to M8 stack along the M5 strap: three keep its M6 and M7
+# landings under 0.3 um, which the A rows on M6 pass beside
+set stack_cuts 3
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+set place_density 0.62
+set scan_chains   16
+set scan_band     2.160
+set lockup_master DLLx1_ASAP7_75t_L
+
+# Power of one tile in W for the drop estimate, until the tile's own power
+# figure is known
+set tile_power_estimate 0.006
