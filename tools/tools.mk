@@ -25,6 +25,18 @@ $(KIT_BUILD)/lib/asap7sc7p5t_%.lib:
 	case $$source in *.gz) gzip -dc $$source > $@.part ;; *) cp $$source $@.part ;; esac && \
 	mv $@.part $@
 
+# $(call kit_liberty_at,VTS,CORNER): the same copies at another corner (SS, TT, FF)
+kit_liberty_at = $(foreach vt,$(1),$(foreach group,$(LIB_GROUPS),$(KIT_BUILD)/lib/asap7sc7p5t_$(group)_$(vt)_$(2).lib))
+
+define kit_corner_rule
+$(KIT_BUILD)/lib/asap7sc7p5t_%_$(1).lib:
+	@mkdir -p $$(@D)
+	source=$$$$(ls $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$$*_$(1)_nldm_*.lib* | head -1) && \
+	case $$$$source in *.gz) gzip -dc $$$$source > $$@.part ;; *) cp $$$$source $$@.part ;; esac && \
+	mv $$@.part $$@
+endef
+$(foreach corner,TT FF,$(eval $(call kit_corner_rule,$(corner))))
+
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
@@ -57,5 +69,20 @@ prove_synthesis = rm -rf $(7) && mkdir -p $(7)/in && \
 	cp $(3) $(7)/in/net.v && cp -r $(4) $(7)/in/hints && cp $(5) $(7)/in/ && \
 	cd $$(readlink -f $(7)) && \
 	python3 $(ROOT)/tools/eqcheck/job.py --top $(1) --clock $(6) --liberty $(notdir $(5)) > job.yaml && \
+	$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
+	status=$$?; tail -1 eqcheck.out; exit $$status
+
+# $(call prove_layout,TOP,FILES,NETLIST,HINTS,LIBERTY,CLOCK,FOLDER,HELD,REMOVED)
+# The layout's netlist against the RTL in functional mode: the inputs HELD
+# (NAME: VALUE, ...) stay constant and the outputs REMOVED, which the layout
+# added or rewired, leave both designs.
+prove_layout = rm -rf $(7) && mkdir -p $(7)/in && \
+	$(GATESYN) ref --top $(1) $(foreach lib,$(5),--lib $(lib)) $(foreach port,$(9),--remove-port $(port)) \
+		--findings $(7)/in/ref.findings -o $(7)/in/ref.v $(2) > $(7)/ref.log 2>&1 && \
+	python3 $(ROOT)/scripts/remove_ports.py --top $(1) --netlist $(3) --ports $(9) > $(7)/in/net.v && \
+	cp -r $(4) $(7)/in/hints && cp $(5) $(7)/in/ && \
+	cd $$(readlink -f $(7)) && \
+	python3 $(ROOT)/tools/eqcheck/job.py --top $(1) --clock $(6) --liberty $(notdir $(5)) > job.yaml && \
+	echo 'constants: {$(8)}' >> job.yaml && \
 	$(EQCHECK) --config job.yaml > eqcheck.out 2>&1; \
 	status=$$?; tail -1 eqcheck.out; exit $$status
