@@ -22,15 +22,22 @@ set lef_files [list \
     $platform_dir/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
     $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef]
 set liberty_files $::env(TILE_LIBERTY)
+
+# Corners of the stages from the clock tree on
+set corner_liberty [dict create \
+    slow $::env(TILE_SLOW_LIBERTY) \
+    fast $::env(TILE_FAST_LIBERTY)]
 set netlist       $::env(TILE_NETLIST)
 set sdc_func      $root_dir/constraints/dpa_tile.func.sdc
 
-# Cells that repair and the tree may not use, as in synthesis
+# Cells that repair and the tree may not use, as in synthesis; clock gates
+# stay LVT, as the tree's own cells do
 set dont_use_cells {
     DFFHQx4_ASAP7_75t_*
     DFFASRHQNx1_ASAP7_75t_*
     *x1p*_ASAP7_75t_*
     *xp*_ASAP7_75t_*
+    ICG*_ASAP7_75t_SL
 }
 
 # ----------------------------------------------------------------------------
@@ -49,7 +56,10 @@ set layer_rc {
     M5 {0.0193 0.1716}
 }
 set signal_wire_rc {0.0323 0.1733}
-set clock_wire_rc  {0.0514 0.1445}
+
+# Clock wires are estimated as M5, on which the tree's long nets are routed;
+# the platform's 51 ohm/um is over twice that and overbuilds the tree.
+set clock_wire_rc  {0.0193 0.1716}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -94,5 +104,54 @@ set scan_twins {
 # ----------------------------------------------------------------------------
 
 set place_density 0.74
+set stall_inverter   INVx2_ASAP7_75t_L
+set test_enable_gate OR2x2_ASAP7_75t_L
 set scan_chains   4
 set scan_band     2.160
+
+# ----------------------------------------------------------------------------
+# Clock tree and repair
+# ----------------------------------------------------------------------------
+
+set clock_buffers {
+    BUFx4_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L
+}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set clock_max_skew    15
+set clock_ndr         root_only
+set setup_margin      10
+set hold_margin       4
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set route_adjustment 0.25
+set extraction_rules $platform_dir/rcx_patterns.rules
+
+# ECO round on extracted wires
+set eco_setup_margin 2
+set eco_hold_margin  2
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Fill of each Vt flavour, since a gap takes the implant of its neighbours
+# (the taps are RVT)
+set fill_cells {
+    DECAPx*_ASAP7_75t_L
+    FILLER*_ASAP7_75t_L
+    DECAPx*_ASAP7_75t_R
+    FILLER*_ASAP7_75t_R
+    DECAPx*_ASAP7_75t_SL
+    FILLER*_ASAP7_75t_SL
+}
+set physical_cells {
+    DECAP*_ASAP7_75t_*
+    FILLER*_ASAP7_75t_*
+    TAPCELL*_ASAP7_75t_*
+}

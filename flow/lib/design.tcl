@@ -12,6 +12,19 @@ proc read_kit {lef_files liberty_files} {
     }
 }
 
+# Read technology and cell LEF, then Liberty for each named corner
+proc read_kit_corners {lef_files corner_liberty} {
+    define_corners {*}[dict keys $corner_liberty]
+    foreach lef $lef_files {
+        read_lef $lef
+    }
+    dict for {corner liberty_files} $corner_liberty {
+        foreach liberty $liberty_files {
+            read_liberty -corner $corner $liberty
+        }
+    }
+}
+
 # Read and link a netlist
 proc read_netlist {netlist top} {
     read_verilog $netlist

@@ -28,3 +28,22 @@ proc report_stage {build_dir name {path_count 20}} {
     puts $handle $area_text
     close $handle
 }
+
+# Write a clock's insertion delay and skew at the registers for each corner
+proc report_insertion {build_dir name clock corners} {
+    set report_dir $build_dir/reports
+    file mkdir $report_dir
+
+    set handle [open $report_dir/$name.clock.rpt w]
+    foreach corner $corners {
+        with_output_to_variable latency_text { report_clock_latency -clock $clock -corner $corner -digits 1 }
+        with_output_to_variable skew_text    { report_clock_skew -clock $clock -corner $corner -digits 1 }
+        set summary [format "%-12s %s %-5s mean insertion %6.1f ps" \
+                         $name $clock $corner [mean_clock_arrival $clock $corner]]
+        puts $summary
+        puts $handle $summary
+        puts $handle $latency_text
+        puts $handle $skew_text
+    }
+    close $handle
+}

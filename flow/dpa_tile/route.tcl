@@ -1,0 +1,59 @@
+# ============================================================================
+# route.tcl : tile global route, repair and detailed route
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+read_kit_corners $lef_files $corner_liberty
+restore_stage $build_dir 3_cts [list $sdc_func]
+apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route \
+    -guide_file             $build_dir/4_1_groute.guide \
+    -congestion_report_file $build_dir/reports/4_1_groute.congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage $build_dir 4_1_groute_start
+
+# ----------------------------------------------------------------------------
+# Repair on global routes
+# ----------------------------------------------------------------------------
+
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+detailed_placement
+check_placement -verbose
+global_route -end_incremental
+
+estimate_parasitics -global_routing
+save_stage $build_dir 4_1_groute
+report_stage $build_dir 4_1_groute
+
+# ASAP7's technology LEF has no antenna rules, so this finds nothing by design
+check_antennas -report_file $build_dir/reports/4_1_groute.antenna.rpt
+
+# ----------------------------------------------------------------------------
+# Detailed route
+# ----------------------------------------------------------------------------
+
+detailed_route \
+    -output_drc $build_dir/reports/4_route.drc.rpt \
+    -verbose    1
+
+check_antennas -report_file $build_dir/reports/4_route.antenna.rpt
+save_stage $build_dir 4_route
+
+# The router's patches are dropped by extraction, so it follows the save
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage $build_dir 4_route
+report_insertion $build_dir 4_route clk [dict keys $corner_liberty]
