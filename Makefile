@@ -15,6 +15,9 @@ all: test
 include tools/tools.mk
 include flow/dpa_tile/rules.mk
 include flow/isobar_dpa/rules.mk
+include tools/checks.mk
+include tools/own_checks.mk
+include checks/rules.mk
 -include tb/bench.mk
 -include model/model.mk
 

@@ -1,0 +1,203 @@
+# ============================================================================
+# rules.mk : checks of the targets that sign-off does not measure
+# ============================================================================
+
+OWN_BUILD := $(BUILD)/checks
+
+.PHONY: own-checks check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift \
+	check-own-fail-once
+
+own-checks: check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift
+
+# ----------------------------------------------------------------------------
+# Stages that the checks read
+# ----------------------------------------------------------------------------
+
+# A level's final layout, else its latest numbered stage. The flows' files are
+# named by absolute path, so that make compares their dates but never runs a
+# flow's stage for a check.
+own_stage_db = $(abspath $(firstword $(wildcard $(1)/final/$(2).odb) $(lastword $(sort $(wildcard $(1)/[0-9]_*.odb)))))
+own_stage    = $(if $(findstring /final/,$(1)),final,$(basename $(notdir $(1))))
+
+OWN_TILE_DB    := $(call own_stage_db,$(TILE_BUILD),dpa_tile)
+OWN_TOP_DB     := $(call own_stage_db,$(TOP_BUILD),isobar_dpa)
+OWN_TILE_STAGE := $(call own_stage,$(OWN_TILE_DB))
+OWN_TOP_STAGE  := $(call own_stage,$(OWN_TOP_DB))
+
+OWN_EXPORT       := $(OWN_BUILD)/export
+OWN_TILE_NETLIST := $(OWN_EXPORT)/dpa_tile.$(OWN_TILE_STAGE).v
+OWN_TOP_NETLIST  := $(OWN_EXPORT)/isobar_dpa.$(OWN_TOP_STAGE).v
+
+# Run-time Liberty of both Vt flavours at a corner
+own_liberty = $(call kit_liberty_at,LVT SLVT,$(1))
+
+# ----------------------------------------------------------------------------
+# Netlists and parasitics of the stages
+# ----------------------------------------------------------------------------
+
+# $(call own_export,SETUP,DB,SDC,NETLIST,LAYOUT_ENV)
+own_export = @test -n "$(2)" || { echo "checks: $(notdir $(1:%/setup.tcl=%)) has no layout database yet"; exit 1; } && \
+	mkdir -p $(OWN_EXPORT) && \
+	$(5) CHECK_SETUP=$(1) CHECK_DB=$(2) CHECK_SDC=$(3) CHECK_NETLIST=$(4).part CHECK_SPEF=$(basename $(4)).spef \
+	CHECK_DATA=$(basename $(4)).txt CHECK_LIBERTY='$(call own_liberty,SS)' \
+	$(call layout,flow/checks/export.tcl,$(basename $(4)).log) && \
+	mv $(4).part $(4)
+
+$(OWN_TILE_NETLIST): $(OWN_TILE_DB) flow/checks/export.tcl $(call own_liberty,SS)
+	$(call own_export,flow/dpa_tile/setup.tcl,$(OWN_TILE_DB),constraints/dpa_tile.func.sdc,$@,$(TILE_LAYOUT_ENV))
+
+$(OWN_TOP_NETLIST): $(OWN_TOP_DB) flow/checks/export.tcl $(call own_liberty,SS)
+	$(call own_export,flow/isobar_dpa/setup.tcl,$(OWN_TOP_DB),constraints/isobar_dpa.func.sdc,$@,$(TOP_LAYOUT_ENV))
+
+OWN_TILE_DATA := $(basename $(OWN_TILE_NETLIST)).txt
+OWN_TOP_DATA  := $(basename $(OWN_TOP_NETLIST)).txt
+OWN_PENDING   := $(OWN_BUILD)/pending
+
+# ----------------------------------------------------------------------------
+# SLVT share
+# ----------------------------------------------------------------------------
+
+check-slvt: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST)
+	python3 scripts/check_slvt_share.py --macro dpa_tile \
+		--partition dpa_tile $(OWN_TILE_STAGE) $(OWN_TILE_NETLIST) \
+		--partition isobar_dpa $(OWN_TOP_STAGE) $(OWN_TOP_NETLIST) \
+		--pending $(OWN_PENDING)/slvt.rows
+
+# ----------------------------------------------------------------------------
+# Utilization
+# ----------------------------------------------------------------------------
+
+OWN_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(abspath $(TOP_TILE_LEF))
+
+check-utilization:
+	python3 scripts/check_utilization.py $(OWN_LEF:%=--lef %) \
+		--level dpa_tile $(TILE_FLOW)/setup.tcl utilization $(TILE_BUILD)/2_place.def $(TILE_BUILD)/final/dpa_tile.def \
+		--level isobar_dpa $(TOP_FLOW)/setup.tcl margin_utilization $(TOP_BUILD)/3_place.def $(TOP_BUILD)/final/isobar_dpa.def \
+		--pending $(OWN_PENDING)/utilization.rows
+
+# ----------------------------------------------------------------------------
+# Flat timing and clock arrival
+# ----------------------------------------------------------------------------
+
+OWN_FLAT := $(OWN_BUILD)/flat
+
+# Each mode in its own session, both corners in each. A failed session
+# leaves its reports short, and the checks fail on them.
+$(OWN_FLAT)/%/slack.txt: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) flow/checks/flat.tcl constraints/isobar_dpa.%.sdc \
+		$(call own_liberty,SS) $(call own_liberty,FF)
+	rm -rf $(OWN_FLAT)/$*.part $(OWN_FLAT)/$*
+	@mkdir -p $(OWN_FLAT)/$*.part
+	-CHECK_MODE=$* CHECK_SDC=constraints/isobar_dpa.$*.sdc CHECK_REPORTS=$(OWN_FLAT)/$*.part \
+	CHECK_SLOW_LIBERTY='$(call own_liberty,SS)' CHECK_FAST_LIBERTY='$(call own_liberty,FF)' \
+	CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) CHECK_TILE_SPEF=$(basename $(OWN_TILE_NETLIST)).spef \
+	CHECK_TOP_NETLIST=$(OWN_TOP_NETLIST) CHECK_TOP_SPEF=$(basename $(OWN_TOP_NETLIST)).spef \
+		$(call layout,flow/checks/flat.tcl,$(OWN_FLAT)/$*.log)
+	mv $(OWN_FLAT)/$*.part $(OWN_FLAT)/$*
+
+check-flat-timing: $(OWN_FLAT)/func/slack.txt $(OWN_FLAT)/shift/slack.txt
+	python3 scripts/check_flat_timing.py --reports $(OWN_FLAT)/func --reports $(OWN_FLAT)/shift \
+		--data $(OWN_TILE_DATA) --data $(OWN_TOP_DATA) --pending $(OWN_PENDING)/flat_timing.rows
+
+check-clock-tree: $(OWN_FLAT)/func/slack.txt
+	python3 scripts/check_clock_tree.py --arrivals $(OWN_FLAT)/func/arrival.txt \
+		--data $(OWN_TILE_DATA) --data $(OWN_TOP_DATA) --pending $(OWN_PENDING)/clock_tree.rows
+
+# ----------------------------------------------------------------------------
+# Scan shift
+# ----------------------------------------------------------------------------
+
+OWN_SCAN        := $(OWN_BUILD)/scan
+OWN_CELL_MODELS := $(OWN_BUILD)/cells/asap7sc7p5t_L_SL.v
+OWN_KIT_MODELS  := $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v)
+
+# The kit has Verilog models of its RVT cells only: the copies take the LVT
+# and SLVT names
+$(OWN_CELL_MODELS): scripts/cell_models.py
+	@mkdir -p $(@D)
+	python3 scripts/cell_models.py $(OWN_KIT_MODELS:%=--model %) --flavour L --flavour SL --output $@.part
+	mv $@.part $@
+
+# The flow's chain description is compared where the final layout is read
+own_description = $(if $(filter final,$(2)),$(addprefix --description ,$(wildcard $(1))))
+
+# $(call own_shift_run,TOP,NETLISTS,CLOCKS,DESCRIPTION)
+own_shift_run = python3 scripts/scan_shift.py bench $(2:%=--netlist %) --top $(1) $(3:%=--clock %) $(4) \
+		--bench $(OWN_SCAN)/$(1)_tb.sv --expected $(OWN_SCAN)/$(1).json && \
+	$(call simulate_netlist,$(OWN_CELL_MODELS) $(2) $(OWN_SCAN)/$(1)_tb.sv,scan_shift_tb,1,$(OWN_SCAN)/$(1).log)
+
+check-scan-shift: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_CELL_MODELS)
+	rm -rf $(OWN_SCAN)
+	@mkdir -p $(OWN_SCAN)
+	-$(call own_shift_run,dpa_tile,$(OWN_TILE_NETLIST),clk,$(call own_description,$(TILE_BUILD)/final/dpa_tile.scan,$(OWN_TILE_STAGE)))
+	-$(call own_shift_run,isobar_dpa,$(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST),clk axi_clk,$(call own_description,$(TOP_BUILD)/final/isobar_dpa.scan,$(OWN_TOP_STAGE)))
+	python3 scripts/scan_shift.py judge --data $(OWN_TILE_DATA) --data $(OWN_TOP_DATA) \
+		--run $(OWN_SCAN)/dpa_tile.json $(OWN_SCAN)/dpa_tile.log \
+		--run $(OWN_SCAN)/isobar_dpa.json $(OWN_SCAN)/isobar_dpa.log \
+		--pending $(OWN_PENDING)/scan_shift.rows
+
+# ----------------------------------------------------------------------------
+# Idle-to-load power ratio
+# ----------------------------------------------------------------------------
+
+OWN_POWER       := $(OWN_BUILD)/power
+OWN_BENCH_FILES ?= $(wildcard tb/*_pkg.sv) tb/isobar_dpa_tb.sv
+OWN_WORKLOAD    := $(OWN_POWER)/workload.log
+OWN_POWER_FILES := $(OWN_CELL_MODELS) $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_BENCH_FILES)
+OWN_ACTIVITY    := the workload test (seed 1) on both levels' netlists, every signal dumped by the simulator
+
+# The workload test on the netlists; a failed run still leaves its log, which
+# the check reads
+$(OWN_WORKLOAD): $(OWN_POWER_FILES)
+	@mkdir -p $(@D)
+	rm -f $(OWN_POWER)/workload.vcd
+	-$(call simulate_dump,$(OWN_POWER_FILES),isobar_dpa_tb,1,+test=workload,$(OWN_POWER)/workload.vcd,$@.part)
+	mv $@.part $@
+
+# Each window in its own session, at the typical corner. A failed session
+# leaves no report, and the check fails on it.
+$(OWN_POWER)/%.power.json: $(OWN_WORKLOAD) flow/checks/power.tcl $(call own_liberty,TT)
+	rm -f $(OWN_POWER)/$*.*
+	-CHECK_WINDOW=$* CHECK_REPORTS=$(OWN_POWER) CHECK_WORKLOAD_LOG=$(OWN_WORKLOAD) \
+	CHECK_VCD=$(OWN_POWER)/workload.vcd CHECK_VCD_SCOPE=isobar_dpa_tb/dut \
+	CHECK_SDC=constraints/isobar_dpa.func.sdc CHECK_TYPICAL_LIBERTY='$(call own_liberty,TT)' \
+	CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) CHECK_TILE_SPEF=$(basename $(OWN_TILE_NETLIST)).spef \
+	CHECK_TOP_NETLIST=$(OWN_TOP_NETLIST) CHECK_TOP_SPEF=$(basename $(OWN_TOP_NETLIST)).spef \
+		$(call layout,flow/checks/power.tcl,$(OWN_POWER)/$*.log)
+
+check-power: $(OWN_POWER)/load.power.json $(OWN_POWER)/idle.power.json
+	python3 scripts/check_power_ratio.py --reports $(OWN_POWER) --workload-log $(OWN_WORKLOAD) \
+		--activity "$(OWN_ACTIVITY)" --data $(OWN_TILE_DATA) --data $(OWN_TOP_DATA) \
+		--pending $(OWN_PENDING)/power_ratio.rows
+
+# ----------------------------------------------------------------------------
+# Each check on a bad input
+# ----------------------------------------------------------------------------
+
+OWN_CASES     := tests/cases/own_checks
+OWN_FAIL_ONCE := $(OWN_BUILD)/fail_once
+
+# $(call own_expect_fail,NAME,COMMAND): the check must end in CHECK FAIL with exit 1
+own_expect_fail = { $(2) > $(OWN_FAIL_ONCE)/$(1).out 2>&1; status=$$?; } ; \
+	if [ $$status -eq 1 ] && [ "$$(tail -1 $(OWN_FAIL_ONCE)/$(1).out)" = "CHECK FAIL" ]; then \
+		echo "PASS $(1) fails on its bad input"; \
+	else \
+		echo "FAIL $(1) gave exit $$status on its bad input"; exit 1; \
+	fi
+
+check-own-fail-once: $(OWN_CELL_MODELS)
+	rm -rf $(OWN_FAIL_ONCE)
+	@mkdir -p $(OWN_FAIL_ONCE)
+	@$(call own_expect_fail,slvt,python3 scripts/check_slvt_share.py --partition dpa_tile case $(OWN_CASES)/slvt_over.v)
+	@$(call own_expect_fail,utilization,python3 scripts/check_utilization.py $(OWN_LEF:%=--lef %) \
+		--level dpa_tile $(TILE_FLOW)/setup.tcl utilization $(OWN_CASES)/utilization_over.def $(OWN_CASES)/utilization_over.def)
+	@$(call own_expect_fail,clock_tree,python3 scripts/check_clock_tree.py --arrivals $(OWN_CASES)/clock_skewed.txt)
+	@$(call own_expect_fail,flat_timing,python3 scripts/check_flat_timing.py --reports $(OWN_CASES)/flat_hold_miss)
+	@$(call own_expect_fail,power_ratio,python3 scripts/check_power_ratio.py --reports $(OWN_CASES)/power_idle_high \
+		--workload-log $(OWN_CASES)/power_idle_high/workload.log --activity "a hand-made case")
+	@python3 scripts/scan_shift.py bench --netlist $(OWN_CASES)/scan_se_open.v --top scan_pair --clock clk \
+		--bench $(OWN_FAIL_ONCE)/scan_pair_tb.sv --expected $(OWN_FAIL_ONCE)/scan_pair.json > /dev/null
+	-@$(call simulate_netlist,$(OWN_CELL_MODELS) $(OWN_CASES)/scan_se_open.v $(OWN_FAIL_ONCE)/scan_pair_tb.sv,scan_shift_tb,1,$(OWN_FAIL_ONCE)/scan_pair.log)
+	@$(call own_expect_fail,scan_shift,python3 scripts/scan_shift.py judge \
+		--run $(OWN_FAIL_ONCE)/scan_pair.json $(OWN_FAIL_ONCE)/scan_pair.log)

@@ -1,0 +1,130 @@
+# ============================================================================
+# flat.tcl : timing and clock arrival across both levels
+# ============================================================================
+
+source [file join [file dirname [info script]] .. lib design.tcl]
+
+set mode       $::env(CHECK_MODE)
+set report_dir $::env(CHECK_REPORTS)
+set corners    {SS FF}
+file mkdir $report_dir
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# Liberty and netlists alone: the tile links as its own netlist, not as a
+# macro, so paths run into its cells
+read_kit_corners {} [dict create SS $::env(CHECK_SLOW_LIBERTY) FF $::env(CHECK_FAST_LIBERTY)]
+read_verilog $::env(CHECK_TILE_NETLIST)
+read_netlist $::env(CHECK_TOP_NETLIST) isobar_dpa
+
+# One set of parasitics serves both corners: the kit has one set of rules
+read_spef $::env(CHECK_TOP_SPEF)
+set tiles [lsort [lmap tile [get_cells u_tile_r*_c*] { get_name $tile }]]
+foreach tile $tiles {
+    read_spef -path $tile $::env(CHECK_TILE_SPEF)
+}
+
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+set_propagated_clock [all_clocks]
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+# Drivers without parasitics that have loads and a timed arrival; the rest
+# drive open outputs or constants of the mode
+report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
+set loaded {}
+set handle [open $report_dir/annotation.rpt]
+foreach line [lrange [split [read $handle] \n] 1 end] {
+    set name [string trim $line]
+    if {$name eq ""} {
+        continue
+    }
+    set driver [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+    set net [get_nets -quiet -of_objects $driver]
+    if {[llength $net] == 0} {
+        continue
+    }
+    set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                      [get_ports -quiet -of_objects $net -filter "direction == output"]]
+    if {[llength $loads] > 0 && [get_property $driver arrival_max] ne "-INF"} {
+        lappend loaded "$name [llength $loads]"
+    }
+}
+close $handle
+set handle [open $report_dir/annotation_loaded.rpt w]
+puts $handle [join $loaded \n]
+close $handle
+
+# ----------------------------------------------------------------------------
+# Slack
+# ----------------------------------------------------------------------------
+
+set handle [open $report_dir/slack.txt w]
+puts $handle "mode $mode tiles [llength $tiles] unannotated_loaded [llength $loaded]"
+foreach corner $corners {
+    puts $handle [format "slack %s setup_wns %.2f setup_tns %.2f hold_wns %.2f hold_tns %.2f" $corner \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    report_checks -path_delay max -scene $corner -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/setup_$corner.rpt
+    report_checks -path_delay min -scene $corner -group_path_count 20 -sort_by_slack \
+        -fields {slew cap fanout} -digits 1 > $report_dir/hold_$corner.rpt
+}
+
+# ----------------------------------------------------------------------------
+# Stall paths
+# ----------------------------------------------------------------------------
+
+# The stall register and, in each tile, the enables of the clock gates of its
+# control block, found by name and by the cell's kind
+set stall_flops [get_cells -quiet -filter "is_sequential == 1" *stall_q*]
+puts $handle "stall_register [llength $stall_flops] [lmap flop $stall_flops { get_full_name $flop }]"
+foreach tile $tiles {
+    set gates [get_cells -quiet -filter "is_clock_gate == 1" $tile/u_control*]
+    set enables [get_pins -quiet -of_objects $gates -filter "lib_pin_name == ENA"]
+    puts $handle "stall_gates $tile [llength $enables]"
+    if {[llength $stall_flops] != 1 || [llength $enables] == 0} {
+        continue
+    }
+    foreach corner $corners {
+        foreach side {max min} {
+            report_checks -from $stall_flops -to $enables -path_delay $side -scene $corner \
+                -group_path_count 1 -format json > $report_dir/stall_${tile}_${side}_$corner.json
+            report_checks -from $stall_flops -to $enables -path_delay $side -scene $corner \
+                -group_path_count 1 -fields {slew cap fanout} -digits 1 >> $report_dir/stall_$corner.rpt
+        }
+    }
+}
+close $handle
+
+# ----------------------------------------------------------------------------
+# Clock arrival
+# ----------------------------------------------------------------------------
+
+# Arrival of the rising clk edge at every flop's clock pin, without the
+# on-chip variation derates, early and late
+if {$mode eq "func"} {
+    foreach side {-early -late} {
+        set_timing_derate $side -cell_delay 1.0
+        set_timing_derate $side -net_delay 1.0
+    }
+    set flops [all_registers -rise_clock clk -edge_triggered -clock_pins]
+    set handle [open $report_dir/arrival.txt w]
+    foreach corner $corners {
+        foreach pin $flops {
+            with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
+            if {[regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+                puts $handle "$corner [get_full_name $pin] $early $late"
+            } else {
+                puts $handle "$corner [get_full_name $pin] none none"
+            }
+        }
+    }
+    close $handle
+}
+puts "flat: $mode mode written to $report_dir"
