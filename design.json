@@ -48,6 +48,8 @@
   "bench": {
     "top": "isobar_dpa_tb",
     "files": [
+      "tb/mx_reference_pkg.sv",
+      "tb/mx_stimulus_pkg.sv",
       "tb/isobar_dpa_tb.sv"
     ],
     "inc": [],

@@ -36,6 +36,8 @@
       "rtl/dpa_axi_regs.sv",
       "rtl/dpa_run_control.sv",
       "rtl/isobar_dpa.sv",
+      "tb/mx_reference_pkg.sv",
+      "tb/mx_stimulus_pkg.sv",
       "tb/isobar_dpa_tb.sv"
     ],
     "inc": [],

@@ -1,0 +1,2539 @@
+// ============================================================================
+// isobar_dpa_tb.sv : self-checking top-level testbench of the array
+// ============================================================================
+
+`timescale 1ns/1ps
+
+module isobar_dpa_tb;
+
+  import mx_reference_pkg::*;
+  import mx_stimulus_pkg::*;
+
+  // ==========================================================================
+  // Constants
+  // ==========================================================================
+
+  localparam int STREAMS           = 8;
+  localparam int CORE_RESET_CYCLES = 16;
+  localparam int AXI_RESET_CYCLES  = 8;
+
+  // Cycles after an issue edge in which the stall stays low: issue register
+  // and S1 to S13 hold the beat, and the idle term is judged one cycle later
+  localparam int ISSUE_SPAN = 14;
+
+  localparam logic [11:0] ADDRESS_ID         = 12'h000;
+  localparam logic [11:0] ADDRESS_CTRL       = 12'h004;
+  localparam logic [11:0] ADDRESS_FORMAT     = 12'h008;
+  localparam logic [11:0] ADDRESS_KBLOCKS    = 12'h00C;
+  localparam logic [11:0] ADDRESS_RESULTS    = 12'h010;
+  localparam logic [11:0] ADDRESS_STATUS     = 12'h014;
+  localparam logic [11:0] ADDRESS_DONE       = 12'h018;
+  localparam logic [11:0] ADDRESS_BUSY_LOW   = 12'h020;
+  localparam logic [11:0] ADDRESS_BUSY_HIGH  = 12'h024;
+  localparam logic [11:0] ADDRESS_STALL_LOW  = 12'h028;
+  localparam logic [11:0] ADDRESS_STALL_HIGH = 12'h02C;
+
+  localparam logic [31:0] ID_VALUE = 32'h0001_4410;
+
+  localparam int STATUS_BUSY     = 0;
+  localparam int STATUS_IN_RESET = 1;
+  localparam int STATUS_REFUSED  = 2;
+
+  localparam int RESPONSE_OKAY   = 0;
+  localparam int RESPONSE_SLVERR = 2;
+  localparam int RESPONSE_LOST   = -1;
+
+  localparam int TRIGGER_NONE             = 0;
+  localparam int TRIGGER_CYCLE            = 1;
+  localparam int TRIGGER_STREAM_HANDSHAKE = 2;
+  localparam int TRIGGER_STREAM_WAITING   = 3;
+  localparam int TRIGGER_STREAM_IDLE      = 4;
+  localparam int TRIGGER_RESULT_HANDSHAKE = 5;
+  localparam int TRIGGER_RESULT_WAITING   = 6;
+  localparam int TRIGGER_RESULT_ACCEPTED  = 7;
+  localparam int TRIGGER_AW_WAITING       = 8;
+  localparam int TRIGGER_AW_HANDSHAKE     = 9;
+  localparam int TRIGGER_B_WAITING        = 10;
+  localparam int TRIGGER_AR_HANDSHAKE     = 11;
+  localparam int TRIGGER_R_WAITING        = 12;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  real  period_ns = 0.952;
+  logic clk       = 1'b0;
+  logic axi_clk   = 1'b0;
+
+  // axi_clk toggles on every clk rising edge in the same time step, so both
+  // domains see one edge and no delta-cycle race
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) begin
+      period_ns = 0.952;
+    end
+    forever begin
+      #(period_ns / 2.0);
+      clk     = 1'b1;
+      axi_clk = !axi_clk;
+      #(period_ns / 2.0);
+      clk = 1'b0;
+    end
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic         rst_n     = 1'b0;
+  logic         axi_rst_n = 1'b0;
+  logic [3:0]   a_valid   = '0;
+  logic [3:0]   a_ready;
+  logic [543:0] a_data    = '0;
+  logic [3:0]   b_valid   = '0;
+  logic [3:0]   b_ready;
+  logic [543:0] b_data    = '0;
+  logic         res_valid;
+  logic         res_ready = 1'b0;
+  logic         res_last;
+  logic [127:0] res_data;
+  logic         s_axi_awvalid = 1'b0;
+  logic         s_axi_awready;
+  logic [11:0]  s_axi_awaddr  = '0;
+  logic         s_axi_wvalid  = 1'b0;
+  logic         s_axi_wready;
+  logic [31:0]  s_axi_wdata   = '0;
+  logic [3:0]   s_axi_wstrb   = '0;
+  logic         s_axi_bvalid;
+  logic         s_axi_bready  = 1'b0;
+  logic [1:0]   s_axi_bresp;
+  logic         s_axi_arvalid = 1'b0;
+  logic         s_axi_arready;
+  logic [11:0]  s_axi_araddr  = '0;
+  logic         s_axi_rvalid;
+  logic         s_axi_rready  = 1'b0;
+  logic [31:0]  s_axi_rdata;
+  logic [1:0]   s_axi_rresp;
+  logic         scan_en       = 1'b0;
+  logic [15:0]  scan_in       = '0;
+  logic [15:0]  scan_out;
+
+  isobar_dpa dut (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .axi_clk       (axi_clk),
+    .axi_rst_n     (axi_rst_n),
+    .a_valid       (a_valid),
+    .a_ready       (a_ready),
+    .a_data        (a_data),
+    .b_valid       (b_valid),
+    .b_ready       (b_ready),
+    .b_data        (b_data),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
+    .res_last      (res_last),
+    .res_data      (res_data),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .scan_en       (scan_en),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  string test_name = "workload";
+  int    seed      = 1;
+  int    cycle     = 0;
+  int    failures  = 0;
+  int    watchdog_cycles = 200000;
+  event  tick_done;
+
+  // Timing choices have their own generator, so that the operands of a seed
+  // do not depend on the design's timing
+  longint unsigned timing_state = 64'hD1B5_4A32_D192_ED03;
+
+  // Resets
+  int core_reset_left         = CORE_RESET_CYCLES - 1;
+  int axi_reset_left          = AXI_RESET_CYCLES - 1;
+  bit core_reset_sampled      = 1'b0;
+  bit axi_reset_sampled       = 1'b0;
+  bit core_checks_on          = 1'b0;
+  bit axi_checks_on           = 1'b0;
+  int core_resets_begun       = 0;
+  int axi_resets_begun        = 0;
+  int core_reset_release      = 0;
+  int axi_reset_release       = 0;
+
+  // Reset triggers
+  int trigger_kind            = TRIGGER_NONE;
+  int trigger_cycle           = 0;
+  int trigger_stream          = 0;
+  int trigger_beat            = 0;
+  int trigger_row             = 0;
+  int trigger_core_cycles     = 0;
+  int trigger_axi_cycles      = 0;
+  int trigger_fired_cycle     = 0;
+  bit trigger_fired           = 1'b0;
+
+  // Operand streams (0 to 3 A rows, 4 to 7 B columns)
+  logic [135:0] stream_queue      [STREAMS][$];
+  bit           stream_presenting [STREAMS];
+  logic [135:0] stream_word       [STREAMS];
+  int           stream_accepted   [STREAMS];
+  int           stream_gap        [STREAMS];
+  int           stream_hold_until [STREAMS];
+  bit           stream_stopped    [STREAMS];
+  int           stream_pause_beat [STREAMS];
+  int           stream_pause_len  [STREAMS];
+  bit           junk_in_reset     = 1'b1;
+
+  // Run data of the current context
+  logic [135:0] run_beats [STREAMS][$];
+  int           context_format       = 0;
+  int           context_kblocks      = 1;
+  int           context_results      = 0;
+  int           context_beats        = 0;
+  int           context_block_beats  = 2;
+  int           context_result_base  = 0;
+  int           context_released     = 0;
+  bit           context_valid        = 1'b0;
+  bit           context_exact        = 1'b0;
+  int           context_floor        = 0;
+  int           context_blocks_done  = 0;
+  int           context_last_issue   = 0;
+  int           context_first_issue  = 0;
+  longint       advancing_cycles     = 0;
+  int           advancing_last       = 0;
+  int           beat_streams [];
+  int           beat_edge    [];
+
+  // Expected and observed results, by serial number
+  logic [511:0] expected_queue  [$];
+  int           expected_serial [$];
+  int           next_serial          = 0;
+  int           predicted_row0       [int];
+  bit           prediction_exact     [int];
+  int           result_complete      [int];
+  int           result_block_beats   [int];
+  int           observed_row0        [int];
+  int           observed_done        [int];
+  int           result_row           = 0;
+  bit           row_presented        = 1'b0;
+  logic [127:0] row_held_data;
+  logic         row_held_last;
+  int           results_received     = 0;
+  int           done_expected        = 0;
+  int           row_accepted_cycle   = -1;
+  int           row_accepted_index   = -1;
+
+  // Result port policy
+  int           res_ready_percent    = 100;
+  int           res_ready_low_until  = 0;
+
+  // AXI master
+  logic [11:0] write_address_queue [$];
+  logic [31:0] write_data_queue    [$];
+  logic [3:0]  write_strobe_queue  [$];
+  int          write_tag_queue     [$];
+  int          write_after_queue   [$];
+  int          write_lag_queue     [$];
+  int          write_outstanding   [$];
+  bit          write_head_active   = 1'b0;
+  int          write_aw_start      = 0;
+  int          write_w_start       = 0;
+  bit          write_aw_done       = 1'b0;
+  bit          write_w_done        = 1'b0;
+  int          write_next_tag      = 0;
+  int          write_response      [int];
+  int          write_handshake     [int];
+  int          write_response_edge [int];
+  bit          b_waiting           = 1'b0;
+  logic [1:0]  b_held              = '0;
+  int          bready_percent      = 100;
+
+  logic [11:0] read_address_queue  [$];
+  int          read_tag_queue      [$];
+  int          read_after_queue    [$];
+  int          read_outstanding    [$];
+  bit          read_head_active    = 1'b0;
+  int          read_next_tag       = 0;
+  int          read_response       [int];
+  logic [31:0] read_value          [int];
+  int          read_handshake      [int];
+  bit          r_waiting           = 1'b0;
+  logic [31:0] r_held_data         = '0;
+  logic [1:0]  r_held_response     = '0;
+  int          rready_percent      = 100;
+
+  // Register model
+  logic [31:0] model_format  = '0;
+  logic [31:0] model_kblocks = '0;
+  logic [31:0] model_results = '0;
+  bit          model_refused = 1'b0;
+
+  // Last START
+  int start_handshake_edge = 0;
+  int start_response_edge  = 0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  task automatic fail(input string reason);
+    failures++;
+    $display("BENCH FAIL: %s (test %s, cycle %0d, %0t)", reason, test_name, cycle, $realtime);
+    $error("%s", reason);
+    $finish;
+  endtask
+
+  task automatic note(input string text);
+    $display("[%0d] %s", cycle, text);
+  endtask
+
+  function automatic real edge_ns(input int edge_number);
+    return (real'(edge_number) - 0.5) * period_ns;
+  endfunction
+
+  function automatic int unsigned timing_word();
+    longint unsigned product;
+
+    timing_state = timing_state ^ (timing_state >> 12);
+    timing_state = timing_state ^ (timing_state << 25);
+    timing_state = timing_state ^ (timing_state >> 27);
+    product      = timing_state * 64'h2545_F491_4F6C_DD1D;
+    return product[63:32];
+  endfunction
+
+  function automatic bit timing_chance(input int percent);
+    if (percent >= 100) begin
+      return 1'b1;
+    end
+    if (percent <= 0) begin
+      return 1'b0;
+    end
+    return (timing_word() % 100) < percent;
+  endfunction
+
+  function automatic int timing_range(input int low, input int high);
+    return low + int'(timing_word() % (high - low + 1));
+  endfunction
+
+  function automatic int result_latency(input int block_beats);
+    return (block_beats == 2) ? 16 : 15;
+  endfunction
+
+  // ==========================================================================
+  // Timing model of the sequencer
+  // ==========================================================================
+
+  // Issue edges follow from the acceptance edges at the ports: a block whose
+  // last beat is in every FIFO at edge E issues at E + 1 at the earliest, and
+  // blocks issue back to back. Exact while no result-blocked stall acts.
+  function automatic void add_advancing(input int first, input int last);
+    if (first <= advancing_last) begin
+      first = advancing_last + 1;
+    end
+    if (last >= first) begin
+      advancing_cycles = advancing_cycles + (last - first + 1);
+    end
+    if (last > advancing_last) begin
+      advancing_last = last;
+    end
+  endfunction
+
+  function automatic void block_complete(input int block, input int complete_edge);
+    int issue;
+    int serial;
+
+    issue = complete_edge + 1;
+    if (context_blocks_done > 0 && issue < context_last_issue + context_block_beats) begin
+      issue = context_last_issue + context_block_beats;
+    end
+    if (context_blocks_done == 0) begin
+      context_first_issue = issue;
+      if (issue <= context_floor) begin
+        context_exact = 1'b0;
+      end
+    end
+    context_last_issue  = issue;
+    context_blocks_done = context_blocks_done + 1;
+
+    add_advancing(issue, issue + ISSUE_SPAN);
+    if (context_block_beats == 2) begin
+      add_advancing(issue + 1, issue + 1 + ISSUE_SPAN);
+    end
+
+    if (block % context_kblocks == context_kblocks - 1) begin
+      serial                     = context_result_base + block / context_kblocks;
+      predicted_row0[serial]     = issue + ISSUE_SPAN + context_block_beats - 1;
+      prediction_exact[serial]   = context_exact;
+      result_complete[serial]    = complete_edge;
+      result_block_beats[serial] = context_block_beats;
+    end
+  endfunction
+
+  function automatic void beat_accepted(input int stream, input int beat, input int accept_edge);
+    if (!context_valid || beat >= context_beats) begin
+      return;
+    end
+    beat_streams[beat] = beat_streams[beat] + 1;
+    if (accept_edge > beat_edge[beat]) begin
+      beat_edge[beat] = accept_edge;
+    end
+    if (beat_streams[beat] == STREAMS && beat % context_block_beats == context_block_beats - 1) begin
+      block_complete(beat / context_block_beats, beat_edge[beat]);
+    end
+  endfunction
+
+  // ==========================================================================
+  // Core reset in the bench's own state
+  // ==========================================================================
+
+  function automatic void core_reset_begins();
+    core_resets_begun = core_resets_begun + 1;
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_queue[s].delete();
+      stream_presenting[s] = 1'b0;
+    end
+    expected_queue.delete();
+    expected_serial.delete();
+    context_valid = 1'b0;
+    done_expected = 0;
+  endfunction
+
+  function automatic void axi_reset_begins();
+    axi_resets_begun = axi_resets_begun + 1;
+    model_format     = '0;
+    model_kblocks    = '0;
+    model_results    = '0;
+    model_refused    = 1'b0;
+  endfunction
+
+  function automatic void pop_write_head();
+    void'(write_address_queue.pop_front());
+    void'(write_data_queue.pop_front());
+    void'(write_strobe_queue.pop_front());
+    void'(write_tag_queue.pop_front());
+    void'(write_after_queue.pop_front());
+    void'(write_lag_queue.pop_front());
+    write_head_active = 1'b0;
+    write_aw_done     = 1'b0;
+    write_w_done      = 1'b0;
+  endfunction
+
+  function automatic void pop_read_head();
+    void'(read_address_queue.pop_front());
+    void'(read_tag_queue.pop_front());
+    void'(read_after_queue.pop_front());
+    read_head_active = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Per-cycle drivers and monitors
+  // ==========================================================================
+
+  // Runs on every falling clk edge: outputs are settled, inputs are driven
+  // half a period away from the next rising edge, and a transfer at the next
+  // edge is known here
+  task automatic tick();
+    logic         ready_now [STREAMS];
+    logic         stream_pin_valid [STREAMS];
+    logic [135:0] stream_pin_data [STREAMS];
+    bit           stream_transfer [STREAMS];
+    logic         result_valid_now;
+    logic [127:0] result_data_now;
+    logic         result_last_now;
+    bit           ready_pin;
+    bit           result_transfer;
+    bit           next_rst_n;
+    bit           next_axi_rst_n;
+    bit           axi_phase;
+    bit           fire;
+    logic         awready_now;
+    logic         wready_now;
+    logic         bvalid_now;
+    logic [1:0]   bresp_now;
+    logic         arready_now;
+    logic         rvalid_now;
+    logic [31:0]  rdata_now;
+    logic [1:0]   rresp_now;
+    bit           awvalid_pin;
+    bit           wvalid_pin;
+    bit           arvalid_pin;
+    bit           bready_pin;
+    bit           rready_pin;
+    int           serial;
+    int           beat;
+    int           tag;
+
+    cycle     = cycle + 1;
+    axi_phase = (axi_clk == 1'b1);
+    if (cycle > watchdog_cycles) begin
+      fail("watchdog: the run did not finish");
+    end
+
+    // Sample
+    core_reset_sampled = !rst_n;
+    if (core_reset_sampled) begin
+      core_checks_on = 1'b1;
+    end
+    for (int s = 0; s < STREAMS; s++) begin
+      ready_now[s] = (s < 4) ? a_ready[s] : b_ready[s - 4];
+    end
+    result_valid_now = res_valid;
+    result_data_now  = res_data;
+    result_last_now  = res_last;
+
+    // Core outputs in and after reset
+    if (core_checks_on) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if ($isunknown(ready_now[s])) begin
+          fail($sformatf("ready of stream %0d is unknown", s));
+        end
+        if (core_reset_sampled && ready_now[s] !== 1'b0) begin
+          fail($sformatf("ready of stream %0d high after an edge that samples rst_n low", s));
+        end
+      end
+      if ($isunknown(result_valid_now)) begin
+        fail("res_valid is unknown");
+      end
+      if (core_reset_sampled && result_valid_now !== 1'b0) begin
+        fail("res_valid high after an edge that samples rst_n low");
+      end
+    end
+
+    // Operand beats to present
+    for (int s = 0; s < STREAMS; s++) begin
+      if (!stream_presenting[s] && stream_queue[s].size() > 0 && !stream_stopped[s]
+          && cycle >= stream_hold_until[s]) begin
+        if (stream_pause_beat[s] == stream_accepted[s] && stream_pause_len[s] > 0) begin
+          stream_hold_until[s] = cycle + stream_pause_len[s];
+          stream_pause_len[s]  = 0;
+        end else if (!timing_chance(stream_gap[s])) begin
+          stream_presenting[s] = 1'b1;
+          stream_word[s]       = stream_queue[s][0];
+        end
+      end
+    end
+
+    // Result port readiness
+    ready_pin = (cycle >= res_ready_low_until) && timing_chance(res_ready_percent);
+
+    // Reset triggers
+    fire = 1'b0;
+    case (trigger_kind)
+      TRIGGER_CYCLE: begin
+        fire = (cycle >= trigger_cycle);
+      end
+      TRIGGER_STREAM_HANDSHAKE: begin
+        fire = stream_presenting[trigger_stream] && ready_now[trigger_stream] === 1'b1
+               && stream_accepted[trigger_stream] >= trigger_beat;
+      end
+      TRIGGER_STREAM_WAITING: begin
+        fire = stream_presenting[trigger_stream] && ready_now[trigger_stream] === 1'b0
+               && stream_accepted[trigger_stream] >= trigger_beat;
+      end
+      TRIGGER_STREAM_IDLE: begin
+        fire = !stream_presenting[trigger_stream] && ready_now[trigger_stream] === 1'b1
+               && stream_accepted[trigger_stream] >= trigger_beat;
+      end
+      TRIGGER_RESULT_HANDSHAKE: begin
+        fire = result_valid_now === 1'b1 && ready_pin && result_row == trigger_row;
+      end
+      TRIGGER_RESULT_WAITING: begin
+        fire = result_valid_now === 1'b1 && !ready_pin && result_row == trigger_row;
+      end
+      TRIGGER_RESULT_ACCEPTED: begin
+        fire = (row_accepted_cycle == cycle && row_accepted_index == trigger_row);
+      end
+      default: begin
+      end
+    endcase
+    if (fire && trigger_axi_cycles > 0 && !axi_phase) begin
+      fire = 1'b0;
+    end
+    if (fire) begin
+      trigger_kind        = TRIGGER_NONE;
+      trigger_fired       = 1'b1;
+      trigger_fired_cycle = cycle;
+      if (trigger_core_cycles > 0) begin
+        core_reset_left = trigger_core_cycles;
+      end
+      if (trigger_axi_cycles > 0) begin
+        axi_reset_left = trigger_axi_cycles;
+      end
+    end
+
+    // Core reset drive
+    if (core_reset_left > 0) begin
+      next_rst_n      = 1'b0;
+      core_reset_left = core_reset_left - 1;
+      if (rst_n) begin
+        core_reset_begins();
+      end
+    end else begin
+      next_rst_n = 1'b1;
+      if (!rst_n) begin
+        core_reset_release = cycle;
+      end
+    end
+
+    // Operand streams
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_pin_valid[s] = stream_presenting[s];
+      stream_pin_data[s]  = stream_presenting[s] ? stream_word[s]
+                          : {timing_word(), timing_word(), timing_word(), timing_word(), timing_word()};
+      if (!next_rst_n && !stream_presenting[s] && junk_in_reset) begin
+        stream_pin_valid[s] = timing_chance(50);
+      end
+      stream_transfer[s] = stream_presenting[s] && ready_now[s] === 1'b1 && next_rst_n;
+      if (stream_transfer[s]) begin
+        beat = stream_accepted[s];
+        beat_accepted(s, beat, cycle + 1);
+        stream_accepted[s]   = beat + 1;
+        stream_presenting[s] = 1'b0;
+        void'(stream_queue[s].pop_front());
+      end
+    end
+
+    // Result port
+    if (core_checks_on && core_reset_sampled) begin
+      result_row    = 0;
+      row_presented = 1'b0;
+    end else if (core_checks_on) begin
+      if (result_valid_now === 1'b1) begin
+        if (!row_presented) begin
+          row_presented = 1'b1;
+          row_held_data = result_data_now;
+          row_held_last = result_last_now;
+          if (expected_queue.size() == 0) begin
+            fail("res_valid high with no result expected");
+          end else begin
+            serial = expected_serial[0];
+            if (result_row == 0) begin
+              observed_row0[serial] = cycle;
+              if (result_complete.exists(serial)
+                  && cycle < result_complete[serial] + result_latency(result_block_beats[serial])) begin
+                fail($sformatf("result %0d row 0 in cycle %0d, before its last beat (edge %0d) plus the latency",
+                               serial, cycle, result_complete[serial]));
+              end
+              if (!result_complete.exists(serial) && context_valid && serial >= context_result_base) begin
+                fail($sformatf("result %0d on the port before all its operands were accepted", serial));
+              end
+              if (context_exact && prediction_exact.exists(serial) && prediction_exact[serial]
+                  && cycle != predicted_row0[serial]) begin
+                fail($sformatf("result %0d row 0 first valid in cycle %0d, expected cycle %0d",
+                               serial, cycle, predicted_row0[serial]));
+              end
+            end
+            if (result_data_now !== expected_queue[0][128*result_row +: 128]) begin
+              fail($sformatf("result %0d row %0d: got %h expected %h", serial, result_row,
+                             result_data_now, expected_queue[0][128*result_row +: 128]));
+            end
+            if (result_last_now !== (result_row == 3)) begin
+              fail($sformatf("result %0d row %0d: res_last is %b", serial, result_row, result_last_now));
+            end
+          end
+        end else if (result_data_now !== row_held_data || result_last_now !== row_held_last) begin
+          fail("res_data or res_last changed while res_valid waited for res_ready");
+        end
+      end else begin
+        if (row_presented) begin
+          fail("res_valid fell before its beat was accepted");
+        end else if (result_row != 0) begin
+          fail($sformatf("res_valid fell inside a result, after row %0d", result_row - 1));
+        end
+      end
+    end
+
+    result_transfer = core_checks_on && result_valid_now === 1'b1 && ready_pin && next_rst_n && row_presented;
+    if (result_transfer) begin
+      row_accepted_cycle = cycle + 1;
+      row_accepted_index = result_row;
+      result_row         = result_row + 1;
+      row_presented      = 1'b0;
+      if (result_row == 4) begin
+        result_row                          = 0;
+        observed_done[expected_serial[0]]   = cycle + 1;
+        void'(expected_queue.pop_front());
+        void'(expected_serial.pop_front());
+        results_received                    = results_received + 1;
+        done_expected                       = done_expected + 1;
+      end
+    end
+
+    // AXI4-Lite master, once an axi_clk cycle, in its first half
+    if (axi_phase) begin
+      axi_reset_sampled = !axi_rst_n;
+      if (axi_reset_sampled) begin
+        axi_checks_on = 1'b1;
+      end
+      awready_now = s_axi_awready;
+      wready_now  = s_axi_wready;
+      bvalid_now  = s_axi_bvalid;
+      bresp_now   = s_axi_bresp;
+      arready_now = s_axi_arready;
+      rvalid_now  = s_axi_rvalid;
+      rdata_now   = s_axi_rdata;
+      rresp_now   = s_axi_rresp;
+
+      if (axi_checks_on) begin
+        if ($isunknown({awready_now, wready_now, bvalid_now, arready_now, rvalid_now})) begin
+          fail("an AXI ready or valid output is unknown");
+        end
+        if (axi_reset_sampled && {awready_now, wready_now, bvalid_now, arready_now, rvalid_now} !== 5'b0) begin
+          fail("an AXI ready or valid output is high after an edge that samples axi_rst_n low");
+        end
+      end
+
+      // Requests to present; none is started in a cycle already driven in reset
+      if (axi_reset_left == 0) begin
+        if (!write_head_active && write_tag_queue.size() > 0 && cycle >= write_after_queue[0]) begin
+          write_head_active = 1'b1;
+          write_aw_start    = cycle + ((write_lag_queue[0] < 0) ? -write_lag_queue[0] : 0);
+          write_w_start     = cycle + ((write_lag_queue[0] > 0) ? write_lag_queue[0] : 0);
+        end
+        if (!read_head_active && read_tag_queue.size() > 0 && cycle >= read_after_queue[0]) begin
+          read_head_active = 1'b1;
+        end
+      end
+      awvalid_pin = write_head_active && !write_aw_done && cycle >= write_aw_start;
+      wvalid_pin  = write_head_active && !write_w_done && cycle >= write_w_start;
+      arvalid_pin = read_head_active;
+      bready_pin  = timing_chance(bready_percent);
+      rready_pin  = timing_chance(rready_percent);
+      if (write_head_active) begin
+        s_axi_awaddr = write_address_queue[0];
+        s_axi_wdata  = write_data_queue[0];
+        s_axi_wstrb  = write_strobe_queue[0];
+      end
+      if (read_head_active) begin
+        s_axi_araddr = read_address_queue[0];
+      end
+
+      // Reset triggers on AXI phases
+      fire = 1'b0;
+      case (trigger_kind)
+        TRIGGER_AW_WAITING:   fire = awvalid_pin && awready_now !== 1'b1;
+        TRIGGER_AW_HANDSHAKE: fire = write_head_active
+                                     && (write_aw_done || (awvalid_pin && awready_now === 1'b1))
+                                     && (write_w_done || (wvalid_pin && wready_now === 1'b1));
+        TRIGGER_B_WAITING:    fire = bvalid_now === 1'b1;
+        TRIGGER_AR_HANDSHAKE: fire = arvalid_pin && arready_now === 1'b1;
+        TRIGGER_R_WAITING:    fire = rvalid_now === 1'b1;
+        default:              fire = 1'b0;
+      endcase
+      if (fire) begin
+        trigger_kind        = TRIGGER_NONE;
+        trigger_fired       = 1'b1;
+        trigger_fired_cycle = cycle;
+        axi_reset_left      = trigger_axi_cycles;
+      end
+
+      if (axi_reset_left > 0) begin
+        next_axi_rst_n = 1'b0;
+        axi_reset_left = axi_reset_left - 1;
+        if (axi_rst_n) begin
+          axi_reset_begins();
+        end
+      end else begin
+        next_axi_rst_n = 1'b1;
+        if (!axi_rst_n) begin
+          axi_reset_release = cycle;
+        end
+      end
+
+      if (!next_axi_rst_n) begin
+        // The master shares axi_rst_n: what was presented or taken is lost
+        while (write_outstanding.size() > 0) begin
+          write_response[write_outstanding.pop_front()] = RESPONSE_LOST;
+        end
+        if (write_head_active) begin
+          write_response[write_tag_queue[0]] = RESPONSE_LOST;
+          pop_write_head();
+        end
+        while (read_outstanding.size() > 0) begin
+          read_response[read_outstanding.pop_front()] = RESPONSE_LOST;
+        end
+        if (read_head_active) begin
+          read_response[read_tag_queue[0]] = RESPONSE_LOST;
+          pop_read_head();
+        end
+        awvalid_pin = 1'b0;
+        wvalid_pin  = 1'b0;
+        arvalid_pin = 1'b0;
+        b_waiting   = 1'b0;
+        r_waiting   = 1'b0;
+      end else begin
+        // Write address and data
+        if (awvalid_pin && awready_now === 1'b1) begin
+          write_aw_done = 1'b1;
+        end
+        if (wvalid_pin && wready_now === 1'b1) begin
+          write_w_done = 1'b1;
+        end
+        if (write_head_active && write_aw_done && write_w_done) begin
+          tag = write_tag_queue[0];
+          write_handshake[tag] = cycle + 2;
+          write_outstanding.push_back(tag);
+          pop_write_head();
+        end
+
+        // Write response
+        if (b_waiting && (bvalid_now !== 1'b1 || bresp_now !== b_held)) begin
+          fail("BVALID fell or BRESP changed before BREADY");
+        end
+        if (bvalid_now === 1'b1) begin
+          if (write_outstanding.size() == 0 || write_handshake[write_outstanding[0]] > cycle) begin
+            fail("BVALID with no write outstanding");
+          end else if (bready_pin) begin
+            tag = write_outstanding.pop_front();
+            if ($isunknown(bresp_now)) begin
+              fail("BRESP is unknown");
+            end
+            write_response[tag]      = int'(bresp_now);
+            write_response_edge[tag] = cycle + 2;
+            b_waiting                = 1'b0;
+          end else begin
+            b_waiting = 1'b1;
+            b_held    = bresp_now;
+          end
+        end else begin
+          b_waiting = 1'b0;
+        end
+
+        // Read address
+        if (arvalid_pin && arready_now === 1'b1) begin
+          tag = read_tag_queue[0];
+          read_handshake[tag] = cycle + 2;
+          read_outstanding.push_back(tag);
+          pop_read_head();
+        end
+
+        // Read data
+        if (r_waiting && (rvalid_now !== 1'b1 || rdata_now !== r_held_data || rresp_now !== r_held_response)) begin
+          fail("RVALID fell or RDATA changed before RREADY");
+        end
+        if (rvalid_now === 1'b1) begin
+          if (read_outstanding.size() == 0 || read_handshake[read_outstanding[0]] > cycle) begin
+            fail("RVALID with no read outstanding");
+          end else if (rready_pin) begin
+            tag = read_outstanding.pop_front();
+            if ($isunknown({rresp_now, rdata_now})) begin
+              fail("RDATA or RRESP is unknown");
+            end
+            read_response[tag] = int'(rresp_now);
+            read_value[tag]    = rdata_now;
+            r_waiting          = 1'b0;
+          end else begin
+            r_waiting       = 1'b1;
+            r_held_data     = rdata_now;
+            r_held_response = rresp_now;
+          end
+        end else begin
+          r_waiting = 1'b0;
+        end
+      end
+
+      // AXI pins, held for the whole axi_clk cycle
+      axi_rst_n     = next_axi_rst_n;
+      s_axi_awvalid = awvalid_pin;
+      s_axi_wvalid  = wvalid_pin;
+      s_axi_arvalid = arvalid_pin;
+      s_axi_bready  = bready_pin;
+      s_axi_rready  = rready_pin;
+    end
+
+    // Core-side pins
+    rst_n     = next_rst_n;
+    res_ready = ready_pin;
+    for (int s = 0; s < STREAMS; s++) begin
+      if (s < 4) begin
+        a_valid[s]           = stream_pin_valid[s];
+        a_data[136*s +: 136] = stream_pin_data[s];
+      end else begin
+        b_valid[s - 4]             = stream_pin_valid[s];
+        b_data[136*(s - 4) +: 136] = stream_pin_data[s];
+      end
+    end
+
+    -> tick_done;
+  endtask
+
+  always @(negedge clk) begin
+    tick();
+  end
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic step(input int count = 1);
+    repeat (count) @(tick_done);
+  endtask
+
+  task automatic wait_resets_released();
+    int waited;
+
+    waited = 0;
+    while (core_reset_left > 0 || axi_reset_left > 0 || !rst_n || !axi_rst_n) begin
+      step();
+      waited++;
+      if (waited > 1000) begin
+        fail("resets never released");
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // AXI4-Lite accesses
+  // ==========================================================================
+
+  function automatic int submit_write(input logic [11:0] address, input logic [31:0] data,
+                                      input logic [3:0] strobe, input int after, input int lag);
+    int tag;
+
+    tag = write_next_tag;
+    write_next_tag = write_next_tag + 1;
+    write_address_queue.push_back(address);
+    write_data_queue.push_back(data);
+    write_strobe_queue.push_back(strobe);
+    write_tag_queue.push_back(tag);
+    write_after_queue.push_back(after);
+    write_lag_queue.push_back(lag);
+    return tag;
+  endfunction
+
+  function automatic int submit_read(input logic [11:0] address, input int after);
+    int tag;
+
+    tag = read_next_tag;
+    read_next_tag = read_next_tag + 1;
+    read_address_queue.push_back(address);
+    read_tag_queue.push_back(tag);
+    read_after_queue.push_back(after);
+    return tag;
+  endfunction
+
+  task automatic wait_write(input int tag, output int response);
+    int waited;
+
+    waited = 0;
+    while (!write_response.exists(tag)) begin
+      step();
+      waited++;
+      if (waited > 4000) begin
+        fail("AXI write timed out");
+      end
+    end
+    response = write_response[tag];
+  endtask
+
+  task automatic wait_read(input int tag, output logic [31:0] value, output int response);
+    int waited;
+
+    waited = 0;
+    while (!read_response.exists(tag)) begin
+      step();
+      waited++;
+      if (waited > 4000) begin
+        fail("AXI read timed out");
+      end
+    end
+    response = read_response[tag];
+    value    = (response == RESPONSE_LOST) ? 32'd0 : read_value[tag];
+  endtask
+
+  // Register model update for an accepted write
+  function automatic void model_write(input logic [11:0] address, input logic [31:0] data,
+                                      input logic [3:0] strobe);
+    logic [31:0] mask;
+
+    mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
+    case ({address[11:2], 2'b00})
+      ADDRESS_FORMAT:  model_format  = ((model_format & ~mask) | (data & mask)) & 32'h7;
+      ADDRESS_KBLOCKS: model_kblocks = ((model_kblocks & ~mask) | (data & mask)) & 32'hFFFF;
+      ADDRESS_RESULTS: model_results = ((model_results & ~mask) | (data & mask)) & 32'hFFFF;
+      ADDRESS_STATUS: begin
+        if (strobe[0] && data[STATUS_REFUSED]) begin
+          model_refused = 1'b0;
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  task automatic write_register(input logic [11:0] address, input logic [31:0] data,
+                                input logic [3:0] strobe, output int response);
+    int tag;
+
+    tag = submit_write(address, data, strobe, 0, 0);
+    wait_write(tag, response);
+    if (response == RESPONSE_OKAY) begin
+      model_write(address, data, strobe);
+    end
+  endtask
+
+  task automatic expect_write(input logic [11:0] address, input logic [31:0] data,
+                              input logic [3:0] strobe, input int expected, input string what);
+    int response;
+
+    write_register(address, data, strobe, response);
+    if (response != expected) begin
+      fail($sformatf("%s: write to 0x%03h answered %0d, expected %0d", what, address, response, expected));
+    end
+  endtask
+
+  task automatic read_register(input logic [11:0] address, output logic [31:0] value, output int response);
+    int tag;
+
+    tag = submit_read(address, 0);
+    wait_read(tag, value, response);
+  endtask
+
+  task automatic expect_read(input logic [11:0] address, input logic [31:0] expected, input string what);
+    logic [31:0] value;
+    int          response;
+
+    read_register(address, value, response);
+    if (response != RESPONSE_OKAY) begin
+      fail($sformatf("%s: read of 0x%03h answered %0d", what, address, response));
+    end
+    if (value !== expected) begin
+      fail($sformatf("%s: read of 0x%03h gave 0x%08h, expected 0x%08h", what, address, value, expected));
+    end
+  endtask
+
+  task automatic read_status(output logic [31:0] value);
+    int response;
+
+    read_register(ADDRESS_STATUS, value, response);
+    if (response != RESPONSE_OKAY) begin
+      fail($sformatf("STATUS read answered %0d", response));
+    end
+  endtask
+
+  task automatic read_counter(input logic [11:0] low_address, output longint value);
+    logic [31:0] low;
+    logic [31:0] high;
+    int          response;
+
+    read_register(low_address, low, response);
+    if (response != RESPONSE_OKAY) begin
+      fail("counter low word read failed");
+    end
+    read_register(low_address + 12'h4, high, response);
+    if (response != RESPONSE_OKAY) begin
+      fail("counter high word read failed");
+    end
+    value = {high, low};
+  endtask
+
+  task automatic read_counters(output longint busy, output longint stall);
+    read_counter(ADDRESS_BUSY_LOW, busy);
+    read_counter(ADDRESS_STALL_LOW, stall);
+  endtask
+
+  task automatic check_registers(input string what);
+    expect_read(ADDRESS_FORMAT, model_format, what);
+    expect_read(ADDRESS_KBLOCKS, model_kblocks, what);
+    expect_read(ADDRESS_RESULTS, model_results, what);
+  endtask
+
+  task automatic check_done(input string what);
+    expect_read(ADDRESS_DONE, done_expected, what);
+  endtask
+
+  // ==========================================================================
+  // Run control
+  // ==========================================================================
+
+  task automatic program_run(input int format, input int kblocks, input int results);
+    expect_write(ADDRESS_FORMAT, format, 4'hF, RESPONSE_OKAY, "FORMAT");
+    expect_write(ADDRESS_KBLOCKS, kblocks, 4'hF, RESPONSE_OKAY, "KBLOCKS");
+    expect_write(ADDRESS_RESULTS, results, 4'hF, RESPONSE_OKAY, "RESULTS");
+  endtask
+
+  task automatic issue_start(output int response);
+    int tag;
+
+    tag = submit_write(ADDRESS_CTRL, 32'h1, 4'hF, 0, 0);
+    wait_write(tag, response);
+    if (response != RESPONSE_LOST) begin
+      start_handshake_edge = write_handshake[tag];
+      start_response_edge  = write_response_edge[tag];
+    end
+    if (response == RESPONSE_SLVERR) begin
+      model_refused = 1'b1;
+    end
+  endtask
+
+  task automatic start_run(input int format, input int kblocks, input int results);
+    int response;
+
+    program_run(format, kblocks, results);
+    issue_start(response);
+    if (response != RESPONSE_OKAY) begin
+      fail($sformatf("START of format %0d, %0d blocks, %0d results answered %0d",
+                     format, kblocks, results, response));
+    end
+    context_floor = start_response_edge + 1;
+  endtask
+
+  task automatic wait_not_busy(input int limit, input string what);
+    logic [31:0] status;
+    int          tries;
+
+    tries = 0;
+    read_status(status);
+    while (status[STATUS_BUSY] !== 1'b0) begin
+      tries++;
+      if (tries > limit) begin
+        fail($sformatf("%s: STATUS stays busy", what));
+      end
+      step(8);
+      read_status(status);
+    end
+  endtask
+
+  task automatic wait_results(input int limit, input string what);
+    int waited;
+
+    waited = 0;
+    while (expected_queue.size() > 0 || result_row != 0 || row_presented) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %0d results still missing after %0d cycles", what, expected_queue.size(), limit));
+      end
+    end
+  endtask
+
+  task automatic finish_run(input string what);
+    wait_results(20000, what);
+    wait_not_busy(40, what);
+  endtask
+
+  // ==========================================================================
+  // Operands and expected results
+  // ==========================================================================
+
+  task automatic stream_defaults();
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_gap[s]        = 0;
+      stream_hold_until[s] = 0;
+      stream_stopped[s]    = 1'b0;
+      stream_pause_beat[s] = -1;
+      stream_pause_len[s]  = 0;
+    end
+  endtask
+
+  task automatic set_gaps(input int low, input int high);
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_gap[s] = timing_range(low, high);
+    end
+  endtask
+
+  function automatic logic [511:0] expected_result(input int format, input int kblocks, input int result);
+    logic [511:0] word;
+    logic [31:0]  accumulator [2];
+    bit           taken [2];
+    logic [31:0]  value;
+    logic [135:0] a_first;
+    logic [135:0] a_second;
+    logic [135:0] b_first;
+    logic [135:0] b_second;
+    int           block_beats;
+    int           beat;
+
+    block_beats = beats_per_block(format);
+    word        = '0;
+    for (int row = 0; row < 4; row++) begin
+      for (int column = 0; column < 4; column++) begin
+        taken[0] = 1'b0;
+        taken[1] = 1'b0;
+        for (int block = 0; block < kblocks; block++) begin
+          beat     = (result * kblocks + block) * block_beats;
+          a_first  = run_beats[row][beat];
+          b_first  = run_beats[4 + column][beat];
+          a_second = (block_beats == 2) ? run_beats[row][beat + 1] : '0;
+          b_second = (block_beats == 2) ? run_beats[4 + column][beat + 1] : '0;
+          value    = block_value(format, a_first, a_second, b_first, b_second);
+          if (taken[block % 2]) begin
+            accumulator[block % 2] = fp32_add(accumulator[block % 2], value);
+          end else begin
+            accumulator[block % 2] = value;
+            taken[block % 2]       = 1'b1;
+          end
+        end
+        value = fp32_add(taken[0] ? accumulator[0] : FP32_POSITIVE_ZERO,
+                         taken[1] ? accumulator[1] : FP32_POSITIVE_ZERO);
+        word[128*row + 32*column +: 32] = value;
+      end
+    end
+    return word;
+  endfunction
+
+  // Operand beats of one block position in every stream
+  task automatic draw_position(input int format, input int profile, input int position);
+    block_codes_t codes;
+    int           scale;
+    int           kind;
+    int           coordinated;
+    int           block_beats;
+    int           source;
+    int           index;
+    logic [135:0] first;
+    logic [135:0] second;
+
+    block_beats = beats_per_block(format);
+    coordinated = 0;
+    if (profile == PROFILE_SPECIAL) begin
+      case (random_range(0, 19))
+        0, 1:    coordinated = 1;
+        2:       coordinated = (position >= 1) ? 2 : 0;
+        3:       coordinated = (position >= 2) ? 3 : 0;
+        4, 5:    coordinated = (format == FORMAT_E5M2) ? 4 : 0;
+        default: coordinated = 0;
+      endcase
+    end
+    index = random_range(0, BLOCK_ELEMENTS - 1);
+    source = random_range(0, 3);
+
+    for (int s = 0; s < STREAMS; s++) begin
+      if (coordinated == 2 || coordinated == 3) begin
+        // Repeat an earlier block with the A signs inverted
+        first  = run_beats[s][(position - coordinated + 1) * block_beats];
+        second = (block_beats == 2) ? run_beats[s][(position - coordinated + 1) * block_beats + 1] : '0;
+        if (s < 4) begin
+          negate_block(format, first, second);
+        end
+      end else begin
+        kind = (coordinated != 0) ? KIND_NORMAL : draw_kind(format, profile);
+        draw_block(format, kind, codes, scale);
+        if (coordinated == 1) begin
+          // Products i and i + 16 cancel exactly, unless one A element is redrawn
+          for (int k = 0; k < 16; k++) begin
+            codes[k + 16] = (s < 4) ? codes[k] ^ (8'd1 << (exponent_bits(format) + mantissa_bits(format)))
+                                    : codes[k];
+          end
+          if (s < 4 && random_chance(40)) begin
+            codes[random_range(0, BLOCK_ELEMENTS - 1)] = finite_code(format, 0, top_exponent(format));
+          end
+        end
+        if (coordinated == 4) begin
+          // Inf in one A row against zeros in every B column: Inf times zero
+          if (s == source) begin
+            codes[index] = infinity_code(format, random_range(0, 1));
+          end
+          if (s >= 4) begin
+            codes[index] = zero_code(format);
+          end
+        end
+        pack_block(format, codes, scale, first, second);
+      end
+      run_beats[s].push_back(first);
+      if (block_beats == 2) begin
+        run_beats[s].push_back(second);
+      end
+    end
+  endtask
+
+  task automatic open_context(input int format, input int kblocks, input int results);
+    for (int s = 0; s < STREAMS; s++) begin
+      if (stream_queue[s].size() > 0 || stream_presenting[s]) begin
+        fail("bench: a new run's operands were loaded before the last run's were taken");
+      end
+      run_beats[s].delete();
+      stream_accepted[s] = 0;
+    end
+    context_format      = format;
+    context_kblocks     = kblocks;
+    context_results     = results;
+    context_block_beats = beats_per_block(format);
+    context_beats       = kblocks * results * context_block_beats;
+    context_result_base = next_serial;
+    context_released    = 0;
+    context_blocks_done = 0;
+    context_last_issue  = 0;
+    context_first_issue = 0;
+    advancing_cycles    = 0;
+    advancing_last      = 0;
+    beat_streams        = new[context_beats];
+    beat_edge           = new[context_beats];
+    for (int n = 0; n < context_beats; n++) begin
+      beat_streams[n] = 0;
+      beat_edge[n]    = 0;
+    end
+  endtask
+
+  task automatic close_context();
+    for (int n = 0; n < context_results; n++) begin
+      expected_queue.push_back(expected_result(context_format, context_kblocks, n));
+      expected_serial.push_back(next_serial);
+      next_serial = next_serial + 1;
+    end
+    context_valid = 1'b1;
+  endtask
+
+  task automatic prepare_run(input int format, input int kblocks, input int results, input int profile);
+    open_context(format, kblocks, results);
+    for (int position = 0; position < kblocks * results; position++) begin
+      draw_position(format, profile, position);
+    end
+    close_context();
+  endtask
+
+  task automatic release_beats(input int count);
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int n = context_released; n < context_released + count && n < context_beats; n++) begin
+        stream_queue[s].push_back(run_beats[s][n]);
+      end
+    end
+    context_released = context_released + count;
+  endtask
+
+  task automatic load_run(input int format, input int kblocks, input int results, input int profile);
+    prepare_run(format, kblocks, results, profile);
+    release_beats(context_beats);
+  endtask
+
+  // One complete run from idle, checked at the port
+  task automatic simple_run(input int format, input int kblocks, input int results, input int profile,
+                            input string what);
+    start_run(format, kblocks, results);
+    load_run(format, kblocks, results, profile);
+    finish_run(what);
+  endtask
+
+  // ==========================================================================
+  // Counter checks
+  // ==========================================================================
+
+  // BUSY_CYCLES lies between the cycles from the earliest and the latest
+  // edge at which the clk side can have taken START; STALL_CYCLES is then
+  // BUSY_CYCLES less the cycles in which the array advanced
+  task automatic check_busy_window(input longint busy, input int last_serial, input string what);
+    longint low;
+    longint high;
+
+    low  = observed_done[last_serial] - (start_response_edge + 1);
+    high = observed_done[last_serial] - (start_handshake_edge - 1);
+    if (busy < low || busy > high) begin
+      fail($sformatf("%s: BUSY_CYCLES grew by %0d, expected %0d to %0d", what, busy, low, high));
+    end
+  endtask
+
+  task automatic check_stall_count(input longint busy_before, input longint stall_before,
+                                   input longint advancing, input string what);
+    longint busy;
+    longint stall;
+
+    read_counters(busy, stall);
+    busy  = busy - busy_before;
+    stall = stall - stall_before;
+    check_busy_window(busy, next_serial - 1, what);
+    if (stall != busy - advancing) begin
+      fail($sformatf("%s: STALL_CYCLES grew by %0d over %0d busy cycles, expected %0d (%0d cycles advancing)",
+                     what, stall, busy, busy - advancing, advancing));
+    end
+    note($sformatf("%s: BUSY_CYCLES +%0d, STALL_CYCLES +%0d", what, busy, stall));
+  endtask
+
+  task automatic check_cadence(input int first_serial, input int last_serial, input int spacing,
+                               input string what);
+    for (int n = first_serial + 1; n <= last_serial; n++) begin
+      if (observed_row0[n] - observed_row0[n - 1] != spacing) begin
+        fail($sformatf("%s: result %0d came %0d cycles after the one before, expected %0d",
+                       what, n, observed_row0[n] - observed_row0[n - 1], spacing));
+      end
+    end
+  endtask
+
+  // No run may start: STATUS idle and BUSY_CYCLES frozen over the cycles
+  task automatic check_no_run(input int cycles, input string what);
+    longint      busy_before;
+    longint      stall_before;
+    longint      busy_after;
+    longint      stall_after;
+    logic [31:0] status;
+
+    read_counters(busy_before, stall_before);
+    for (int n = 0; n < cycles / 10; n++) begin
+      step(10);
+      if (row_presented || res_valid === 1'b1) begin
+        fail($sformatf("%s: res_valid with no run", what));
+      end
+    end
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b0) begin
+      fail($sformatf("%s: STATUS busy with no run started", what));
+    end
+    read_counters(busy_after, stall_after);
+    if (busy_after != busy_before) begin
+      fail($sformatf("%s: BUSY_CYCLES counted %0d cycles with no run", what, busy_after - busy_before));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic core_reset(input int cycles);
+    core_reset_left = cycles;
+    step();
+    while (core_reset_left > 0 || !rst_n) begin
+      step();
+    end
+  endtask
+
+  task automatic axi_reset(input int cycles);
+    while (axi_clk != 1'b0) begin
+      step();
+    end
+    axi_reset_left = cycles;
+    step();
+    while (axi_reset_left > 0 || !axi_rst_n) begin
+      step();
+    end
+  endtask
+
+  task automatic arm_trigger(input int kind, input int core_cycles, input int axi_cycles);
+    trigger_core_cycles = core_cycles;
+    trigger_axi_cycles  = axi_cycles;
+    trigger_fired       = 1'b0;
+    trigger_kind        = kind;
+  endtask
+
+  task automatic wait_fired(input int limit, input string what);
+    int waited;
+
+    waited = 0;
+    while (!trigger_fired) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: reset trigger never fired", what));
+      end
+    end
+  endtask
+
+  task automatic wait_trigger(input int limit, input string what);
+    wait_fired(limit, what);
+    wait_resets_released();
+  endtask
+
+  // ==========================================================================
+  // Test: sustained FP8 workload
+  // ==========================================================================
+
+  task automatic test_workload();
+    localparam int KBLOCKS = 16;
+    localparam int RESULTS = 10;
+    longint busy_before;
+    longint stall_before;
+    int     first_beat;
+    int     last_beat;
+    int     window;
+    real    macs;
+    real    port_macs;
+    int     idle_start;
+
+    read_counters(busy_before, stall_before);
+    res_ready_percent = 100;
+    context_exact     = 1'b1;
+    start_run(FORMAT_E4M3, KBLOCKS, RESULTS);
+    load_run(FORMAT_E4M3, KBLOCKS, RESULTS, PROFILE_NORMAL);
+    wait_results(20000, "workload");
+
+    // Steady window: results 1 to 8, from their first to their last beat
+    first_beat = 1 * KBLOCKS * 2;
+    last_beat  = (RESULTS - 1) * KBLOCKS * 2 - 1;
+    window     = beat_edge[last_beat] - beat_edge[first_beat] + 1;
+    macs       = real'(last_beat - first_beat + 1) * 256.0 / real'(window);
+    port_macs  = real'((RESULTS - 2) * KBLOCKS * 32 * 16)
+               / real'(observed_row0[context_result_base + RESULTS - 1] - observed_row0[context_result_base + 1]);
+    note($sformatf("steady window: %0d beats over %0d cycles; at the result port %0.3f", last_beat - first_beat + 1,
+                   window, port_macs));
+    $display("FIGURE fp8_macs_per_cycle %0.3f", macs);
+    $display("FIGURE load_start_ns %0.3f", edge_ns(beat_edge[first_beat]));
+    $display("FIGURE load_end_ns %0.3f", edge_ns(beat_edge[last_beat]));
+    if (macs < 253.0 || port_macs < 253.0) begin
+      fail($sformatf("FP8 throughput %0.3f MACs a cycle (port %0.3f), below 253", macs, port_macs));
+    end
+    check_cadence(context_result_base + 1, context_result_base + RESULTS - 1, 2 * KBLOCKS, "workload");
+
+    // Idle with every stream idle and no register access
+    step(20);
+    idle_start = cycle;
+    $display("FIGURE idle_start_ns %0.3f", edge_ns(idle_start + 1));
+    step(600);
+    $display("FIGURE idle_end_ns %0.3f", edge_ns(cycle + 1));
+
+    wait_not_busy(4, "workload");
+    check_stall_count(busy_before, stall_before, advancing_cycles, "workload");
+    check_done("workload DONE");
+  endtask
+
+  // ==========================================================================
+  // Test: FP4, FP6 and E5M2 under random gaps and back-pressure
+  // ==========================================================================
+
+  task automatic test_formats();
+    int     formats [5];
+    int     kblocks;
+    int     results;
+    longint busy_before;
+    longint stall_before;
+
+    formats = '{FORMAT_E2M1, FORMAT_E2M3, FORMAT_E3M2, FORMAT_E5M2, FORMAT_E4M3};
+    foreach (formats[f]) begin
+      // Gaps on every stream and random res_ready
+      stream_defaults();
+      set_gaps(10, 60);
+      res_ready_percent = timing_range(30, 80);
+      context_exact     = 1'b0;
+      kblocks           = random_range(1, 6);
+      results           = random_range(3, 5);
+      simple_run(formats[f], kblocks, results, PROFILE_NORMAL, $sformatf("format %0d with gaps", formats[f]));
+      check_done("formats DONE");
+
+      // Gaps with res_ready high: every result time follows from the acceptances
+      set_gaps(5, 40);
+      res_ready_percent = 100;
+      context_exact     = 1'b1;
+      kblocks           = (formats[f] == FORMAT_E2M1) ? random_range(4, 7) : random_range(2, 5);
+      read_counters(busy_before, stall_before);
+      simple_run(formats[f], kblocks, 4, PROFILE_NORMAL, $sformatf("format %0d timed", formats[f]));
+      check_stall_count(busy_before, stall_before, advancing_cycles, $sformatf("format %0d", formats[f]));
+    end
+    stream_defaults();
+  endtask
+
+  // ==========================================================================
+  // Test: special values in every format
+  // ==========================================================================
+
+  task automatic test_specials();
+    int formats [5];
+
+    formats = '{FORMAT_E4M3, FORMAT_E5M2, FORMAT_E2M3, FORMAT_E3M2, FORMAT_E2M1};
+    foreach (formats[f]) begin
+      stream_defaults();
+      set_gaps(0, 20);
+      res_ready_percent = 70;
+      context_exact     = 1'b0;
+      simple_run(formats[f], 4, 4, PROFILE_SPECIAL, $sformatf("specials format %0d", formats[f]));
+      simple_run(formats[f], 1, 6, PROFILE_SPECIAL, $sformatf("specials format %0d, one block", formats[f]));
+      simple_run(formats[f], 2, 4, PROFILE_SPECIAL, $sformatf("specials format %0d, two blocks", formats[f]));
+      simple_run(formats[f], 3, 3, PROFILE_SPECIAL, $sformatf("specials format %0d, three blocks", formats[f]));
+    end
+    check_done("specials DONE");
+    stream_defaults();
+  endtask
+
+  // ==========================================================================
+  // Test: model-generated vectors
+  // ==========================================================================
+
+  task automatic test_vectors();
+    string        files [$];
+    string        line;
+    int           handle;
+    int           tag;
+    int           index;
+    logic [135:0] word;
+    int           format;
+    int           kblocks;
+    int           results;
+    int           items;
+    logic [511:0] model_result;
+    logic [511:0] bench_result;
+    int           row;
+    int           runs;
+    logic [511:0] model_results [$];
+
+    files = '{"tb/vectors/e4m3.vec", "tb/vectors/e5m2.vec", "tb/vectors/e2m3.vec",
+              "tb/vectors/e3m2.vec", "tb/vectors/e2m1.vec", "tb/vectors/e4m3_special.vec",
+              "tb/vectors/e5m2_special.vec", "tb/vectors/e2m1_special.vec"};
+    runs = 0;
+    foreach (files[f]) begin
+      handle = $fopen(files[f], "r");
+      if (handle == 0) begin
+        fail($sformatf("vector file %s cannot be opened", files[f]));
+      end
+      format  = -1;
+      row     = 0;
+      model_results.delete();
+      while (!$feof(handle)) begin
+        line = "";
+        void'($fgets(line, handle));
+        if (line.len() < 5 || line[0] == "#") begin
+          continue;
+        end
+        items = $sscanf(line, "%h %h %h", tag, index, word);
+        if (items != 3) begin
+          fail($sformatf("%s: unreadable line '%s'", files[f], line));
+        end
+        case (tag)
+          0: begin
+            format  = index;
+            kblocks = int'(word[31:16]);
+            results = int'(word[15:0]);
+            open_context(format, kblocks, results);
+          end
+          1: run_beats[index].push_back(word);
+          2: run_beats[4 + index].push_back(word);
+          3: begin
+            model_result[128*row +: 128] = word[127:0];
+            if (word[135:128] != 0 || (index != 0) != (row == 3)) begin
+              fail($sformatf("%s: bad result record '%s'", files[f], line));
+            end
+            row = (row + 1) % 4;
+            if (row == 0) begin
+              model_results.push_back(model_result);
+            end
+          end
+          default: fail($sformatf("%s: unknown record '%s'", files[f], line));
+        endcase
+      end
+      $fclose(handle);
+      if (format < 0 || model_results.size() != results || run_beats[0].size() != context_beats) begin
+        fail($sformatf("%s: incomplete vector file", files[f]));
+      end
+
+      // The bench's arithmetic against the reference model's, result by result
+      for (int n = 0; n < results; n++) begin
+        bench_result = expected_result(format, kblocks, n);
+        if (bench_result !== model_results[n]) begin
+          fail($sformatf("%s: bench arithmetic disagrees with the reference model on result %0d: %h against %h",
+                         files[f], n, bench_result, model_results[n]));
+        end
+      end
+
+      stream_defaults();
+      set_gaps(0, 30);
+      res_ready_percent = 80;
+      context_exact     = 1'b0;
+      start_run(format, kblocks, results);
+      close_context();
+      release_beats(context_beats);
+      finish_run(files[f]);
+      runs++;
+    end
+    note($sformatf("%0d vector files matched the reference model", runs));
+    check_done("vectors DONE");
+    stream_defaults();
+  endtask
+
+  // ==========================================================================
+  // Test: design-review control cases
+  // ==========================================================================
+
+  task automatic timed_run(input int format, input int kblocks, input int results, input string what);
+    longint busy_before;
+    longint stall_before;
+
+    read_counters(busy_before, stall_before);
+    context_exact = 1'b1;
+    simple_run(format, kblocks, results, PROFILE_NORMAL, what);
+    check_stall_count(busy_before, stall_before, advancing_cycles, what);
+  endtask
+
+  task automatic test_control();
+    int formats [5];
+    int base;
+    int kblocks_list [3];
+
+    res_ready_percent = 100;
+    stream_defaults();
+
+    // Last result of a run with nothing after it, then idle
+    formats = '{FORMAT_E4M3, FORMAT_E4M3, FORMAT_E2M1, FORMAT_E2M1, FORMAT_E4M3};
+    for (int n = 0; n < 4; n++) begin
+      core_reset(CORE_RESET_CYCLES);
+      timed_run(formats[n], (n % 2) + 1, 1, $sformatf("single result, format %0d, %0d blocks", formats[n], (n % 2) + 1));
+      step(60);
+      expect_read(ADDRESS_DONE, 32'd1, "single result DONE");
+      wait_not_busy(1, "single result");
+    end
+
+    // Exact latency in each format: the last beat is held until the pipeline is empty
+    formats = '{FORMAT_E4M3, FORMAT_E5M2, FORMAT_E2M3, FORMAT_E3M2, FORMAT_E2M1};
+    foreach (formats[f]) begin
+      stream_defaults();
+      stream_pause_beat[f % STREAMS] = 2 * beats_per_block(formats[f]) - 1;
+      stream_pause_len[f % STREAMS]  = 40;
+      base = next_serial;
+      timed_run(formats[f], 2, 1, $sformatf("latency, format %0d", formats[f]));
+      if (observed_row0[base] - result_complete[base] != result_latency(beats_per_block(formats[f]))) begin
+        fail($sformatf("format %0d: res_valid %0d cycles after the last beat, expected %0d", formats[f],
+                       observed_row0[base] - result_complete[base], result_latency(beats_per_block(formats[f]))));
+      end
+    end
+    stream_defaults();
+
+    // Four cycles a result where the port limits
+    base = next_serial;
+    timed_run(FORMAT_E4M3, 2, 8, "FP8, two blocks");
+    check_cadence(base + 1, base + 7, 4, "FP8, two blocks");
+    base = next_serial;
+    timed_run(FORMAT_E2M1, 4, 8, "FP4, four blocks");
+    check_cadence(base + 1, base + 7, 4, "FP4, four blocks");
+    base = next_serial;
+    context_exact = 1'b0;
+    simple_run(FORMAT_E4M3, 1, 8, PROFILE_NORMAL, "FP8, one block");
+    check_cadence(base, base + 7, 4, "FP8, one block");
+    base = next_serial;
+    simple_run(FORMAT_E2M3, 1, 6, PROFILE_NORMAL, "FP6, one block");
+    check_cadence(base, base + 5, 4, "FP6, one block");
+
+    // Back-to-back FP4 results with odd KBLOCKS
+    kblocks_list = '{1, 3, 5};
+    foreach (kblocks_list[k]) begin
+      base = next_serial;
+      context_exact = 1'b0;
+      simple_run(FORMAT_E2M1, kblocks_list[k], 8, PROFILE_NORMAL, $sformatf("FP4, %0d blocks", kblocks_list[k]));
+      check_cadence(base + 1, base + 7, (kblocks_list[k] > 4) ? kblocks_list[k] : 4,
+                    $sformatf("FP4, %0d blocks", kblocks_list[k]));
+    end
+    simple_run(FORMAT_E2M1, 1, 6, PROFILE_SPECIAL, "FP4 specials, one block");
+    simple_run(FORMAT_E2M1, 3, 4, PROFILE_SPECIAL, "FP4 specials, three blocks");
+
+    // Second result's operands only after the first result has left the port
+    base = next_serial;
+    context_exact = 1'b1;
+    start_run(FORMAT_E4M3, 16, 2);
+    prepare_run(FORMAT_E4M3, 16, 2, PROFILE_NORMAL);
+    release_beats(32);
+    wait_results_for(base, 4000, "result 0 before result 1's operands");
+    step(5);
+    release_beats(32);
+    finish_run("operands after the first result");
+
+    // Format changes between runs from idle
+    formats = '{FORMAT_E2M1, FORMAT_E4M3, FORMAT_E3M2, FORMAT_E2M1, FORMAT_E5M2};
+    foreach (formats[f]) begin
+      timed_run(formats[f], 2 + f, 2, $sformatf("format change to %0d", formats[f]));
+    end
+    check_done("control DONE");
+  endtask
+
+  task automatic wait_results_for(input int serial, input int limit, input string what);
+    int waited;
+
+    waited = 0;
+    while (!observed_done.exists(serial)) begin
+      step();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: result %0d never completed", what, serial));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Test: the stall
+  // ==========================================================================
+
+  // res_ready low until the drain, the result registers and the final sum
+  // are all full and the array has frozen; afterwards the results must
+  // leave back to back, and the stall count follows from the freeze
+  task automatic held_result_port(input int format, input int kblocks, input int results, input string what);
+    longint busy_before;
+    longint stall_before;
+    longint advancing;
+    int     base;
+    int     release_cycle;
+    int     waited;
+
+    read_counters(busy_before, stall_before);
+    base              = next_serial;
+    context_exact     = 1'b1;
+    res_ready_percent = 0;
+    start_run(format, kblocks, results);
+    load_run(format, kblocks, results, PROFILE_NORMAL);
+
+    waited = 0;
+    while (!observed_row0.exists(base)) begin
+      step();
+      waited++;
+      if (waited > 2000) begin
+        fail($sformatf("%s: first result never came", what));
+      end
+    end
+    step(30);
+    release_cycle     = cycle + 1;
+    res_ready_percent = 100;
+    context_exact     = 1'b0;
+    finish_run(what);
+
+    for (int n = 1; n < results; n++) begin
+      if (observed_row0[base + n] != release_cycle + 4 * n) begin
+        fail($sformatf("%s: result %0d first valid in cycle %0d, expected %0d after the release in cycle %0d",
+                       what, n, observed_row0[base + n], release_cycle + 4 * n, release_cycle));
+      end
+    end
+
+    // Advancing cycles: first issue to the last copy, less the freeze from
+    // the cycle before the third final sum to four cycles after the release
+    advancing = (observed_row0[base + results - 1] - context_first_issue + 1)
+              - (release_cycle - observed_row0[base] - 1);
+    check_stall_count(busy_before, stall_before, advancing, what);
+  endtask
+
+  task automatic test_stall();
+    res_ready_percent = 100;
+
+    // A stream withheld at block boundaries, long enough to empty the pipeline and not
+    stream_defaults();
+    stream_pause_beat[1] = 7;
+    stream_pause_len[1]  = 40;
+    stream_pause_beat[6] = 10;
+    stream_pause_len[6]  = 6;
+    stream_pause_beat[3] = 16;
+    stream_pause_len[3]  = 25;
+    timed_run(FORMAT_E4M3, 4, 3, "FP8 with withheld streams");
+
+    stream_defaults();
+    stream_pause_beat[0] = 4;
+    stream_pause_len[0]  = 9;
+    stream_pause_beat[5] = 12;
+    stream_pause_len[5]  = 30;
+    stream_pause_beat[7] = 13;
+    stream_pause_len[7]  = 3;
+    timed_run(FORMAT_E2M1, 4, 4, "FP4 with withheld streams");
+
+    stream_defaults();
+    set_gaps(20, 70);
+    timed_run(FORMAT_E3M2, 3, 4, "FP6 with random gaps");
+
+    // The result-blocked stall
+    stream_defaults();
+    held_result_port(FORMAT_E4M3, 2, 8, "FP8 with res_ready held low");
+    held_result_port(FORMAT_E2M1, 4, 8, "FP4 with res_ready held low");
+
+    // Heavy result-blocked stall: every final sum waits for the port
+    res_ready_percent = 35;
+    context_exact     = 1'b0;
+    simple_run(FORMAT_E2M1, 1, 12, PROFILE_NORMAL, "FP4 one block, random res_ready");
+    simple_run(FORMAT_E4M3, 1, 8, PROFILE_NORMAL, "FP8 one block, random res_ready");
+    res_ready_percent = 100;
+    check_done("stall DONE");
+  endtask
+
+  // ==========================================================================
+  // Test: registers and commands
+  // ==========================================================================
+
+  task automatic refused_start(input string what);
+    int          response;
+    int          done_before;
+    logic [31:0] status;
+
+    done_before = done_expected;
+    issue_start(response);
+    if (response != RESPONSE_SLVERR) begin
+      fail($sformatf("%s: START answered %0d, expected SLVERR", what, response));
+    end
+    read_status(status);
+    if (status[STATUS_REFUSED] !== 1'b1) begin
+      fail($sformatf("%s: refused bit not set", what));
+    end
+    check_registers(what);
+    expect_read(ADDRESS_DONE, done_before, what);
+  endtask
+
+  task automatic test_registers();
+    logic [31:0] value;
+    logic [31:0] status;
+    int          response;
+    int          start_tag;
+    int          read_tag;
+    int          second_tag;
+    int          write_tag;
+    longint      busy;
+    longint      stall;
+    longint      busy_again;
+    int          base;
+
+    // Identification and reset values
+    expect_read(ADDRESS_ID, ID_VALUE, "ID");
+    expect_read(ADDRESS_CTRL, 32'd0, "CTRL");
+    expect_read(ADDRESS_STATUS, 32'd0, "STATUS after reset");
+    check_registers("reset values");
+    expect_read(ADDRESS_DONE, 32'd0, "DONE after reset");
+    expect_read(ADDRESS_BUSY_LOW, 32'd0, "BUSY_CYCLES after reset");
+    expect_read(ADDRESS_BUSY_HIGH, 32'd0, "BUSY_CYCLES high word");
+
+    // Read-only registers ignore writes with OKAY
+    expect_write(ADDRESS_ID, 32'hFFFF_FFFF, 4'hF, RESPONSE_OKAY, "write to ID");
+    expect_read(ADDRESS_ID, ID_VALUE, "ID after a write");
+    expect_write(ADDRESS_STATUS, 32'hFFFF_FFFB, 4'hF, RESPONSE_OKAY, "write to STATUS");
+    expect_read(ADDRESS_STATUS, 32'd0, "STATUS after a write");
+    expect_write(ADDRESS_DONE, 32'h1234, 4'hF, RESPONSE_OKAY, "write to DONE");
+    expect_write(ADDRESS_BUSY_LOW, 32'h1234, 4'hF, RESPONSE_OKAY, "write to BUSY_CYCLES");
+    expect_write(ADDRESS_STALL_HIGH, 32'h1234, 4'hF, RESPONSE_OKAY, "write to STALL_CYCLES");
+    expect_read(ADDRESS_DONE, 32'd0, "DONE after a write");
+    expect_read(ADDRESS_BUSY_LOW, 32'd0, "BUSY_CYCLES after a write");
+    expect_read(ADDRESS_STALL_HIGH, 32'd0, "STALL_CYCLES after a write");
+
+    // Widths, strobes and address bits [1:0]
+    expect_write(ADDRESS_FORMAT, 32'hFFFF_FFFF, 4'hF, RESPONSE_OKAY, "FORMAT");
+    expect_read(ADDRESS_FORMAT, 32'd7, "FORMAT width");
+    expect_write(ADDRESS_KBLOCKS, 32'h1234_5678, 4'hF, RESPONSE_OKAY, "KBLOCKS");
+    expect_read(ADDRESS_KBLOCKS, 32'h5678, "KBLOCKS width");
+    expect_write(ADDRESS_KBLOCKS, 32'hAAAA_AAAA, 4'h1, RESPONSE_OKAY, "KBLOCKS byte 0");
+    expect_read(ADDRESS_KBLOCKS, 32'h56AA, "KBLOCKS byte 0");
+    expect_write(ADDRESS_KBLOCKS, 32'hBBBB_BBBB, 4'h2, RESPONSE_OKAY, "KBLOCKS byte 1");
+    expect_read(ADDRESS_KBLOCKS, 32'hBBAA, "KBLOCKS byte 1");
+    expect_write(ADDRESS_KBLOCKS, 32'hCCCC_CCCC, 4'hC, RESPONSE_OKAY, "KBLOCKS bytes 2 and 3");
+    expect_read(ADDRESS_KBLOCKS, 32'hBBAA, "KBLOCKS upper bytes");
+    expect_write(ADDRESS_KBLOCKS, 32'h0000_0000, 4'h0, RESPONSE_OKAY, "KBLOCKS no strobe");
+    expect_read(ADDRESS_KBLOCKS, 32'hBBAA, "KBLOCKS no strobe");
+    expect_write(ADDRESS_RESULTS + 12'h2, 32'h0000_0321, 4'hF, RESPONSE_OKAY, "RESULTS at offset 2");
+    expect_read(ADDRESS_RESULTS + 12'h1, 32'h0321, "RESULTS at offset 1");
+    expect_write(ADDRESS_RESULTS, 32'h00FF_FFFF, 4'h6, RESPONSE_OKAY, "RESULTS bytes 1 and 2");
+    expect_read(ADDRESS_RESULTS, 32'hFF21, "RESULTS bytes 1 and 2");
+    expect_write(ADDRESS_FORMAT, 32'h0000_0002, 4'h2, RESPONSE_OKAY, "FORMAT byte 1 only");
+    expect_read(ADDRESS_FORMAT, 32'd7, "FORMAT byte 1 only");
+    check_registers("after strobes");
+
+    // Unmapped offsets read zero and ignore writes
+    expect_read(12'h01C, 32'd0, "offset 0x01C");
+    expect_read(12'h030, 32'd0, "offset 0x030");
+    expect_read(12'h400, 32'd0, "offset 0x400");
+    expect_read(12'hFFC, 32'd0, "offset 0xFFC");
+    expect_write(12'h030, 32'hFFFF_FFFF, 4'hF, RESPONSE_OKAY, "offset 0x030");
+    expect_write(12'hFFC, 32'hFFFF_FFFF, 4'hF, RESPONSE_OKAY, "offset 0xFFC");
+    expect_write(12'h80C, 32'hFFFF_FFFF, 4'hF, RESPONSE_OKAY, "offset 0x80C");
+    check_registers("after unmapped writes");
+
+    // W before AW and AW before W, with slow BREADY and RREADY
+    write_tag = submit_write(ADDRESS_KBLOCKS, 32'd3, 4'hF, 0, 6);
+    wait_write(write_tag, response);
+    model_write(ADDRESS_KBLOCKS, 32'd3, 4'hF);
+    write_tag = submit_write(ADDRESS_RESULTS, 32'd2, 4'hF, 0, -4);
+    wait_write(write_tag, response);
+    model_write(ADDRESS_RESULTS, 32'd2, 4'hF);
+    bready_percent = 20;
+    rready_percent = 20;
+    expect_write(ADDRESS_FORMAT, 32'd4, 4'hF, RESPONSE_OKAY, "FORMAT, slow BREADY");
+    check_registers("slow BREADY and RREADY");
+    expect_read(ADDRESS_ID, ID_VALUE, "ID, slow RREADY");
+    bready_percent = 100;
+    rready_percent = 100;
+
+    // A read and a write of one register taken at one edge
+    write_tag = submit_write(ADDRESS_KBLOCKS, 32'd9, 4'hF, 0, 0);
+    read_tag  = submit_read(ADDRESS_KBLOCKS, 0);
+    wait_write(write_tag, response);
+    wait_read(read_tag, value, response);
+    if (read_handshake[read_tag] == write_handshake[write_tag] && value !== 32'd3) begin
+      fail($sformatf("read taken with a write of KBLOCKS gave %0d, expected the old value 3", value));
+    end
+    if (read_handshake[read_tag] > write_handshake[write_tag] + 2 && value !== 32'd9) begin
+      fail($sformatf("read of KBLOCKS after its write gave %0d", value));
+    end
+    model_write(ADDRESS_KBLOCKS, 32'd9, 4'hF);
+    check_registers("after a read and a write together");
+
+    // CTRL writes that are no START
+    expect_write(ADDRESS_CTRL, 32'h1, 4'hE, RESPONSE_OKAY, "CTRL without byte 0");
+    expect_write(ADDRESS_CTRL, 32'hFFFF_FFFE, 4'hF, RESPONSE_OKAY, "CTRL with bit 0 clear");
+    check_no_run(60, "CTRL writes without START");
+
+    // Refused commands change nothing but the sticky bit
+    program_run(FORMAT_E4M3, 0, 2);
+    refused_start("KBLOCKS zero");
+    expect_write(ADDRESS_STATUS, 32'h0, 4'hF, RESPONSE_OKAY, "STATUS write of zero");
+    read_status(status);
+    if (status[STATUS_REFUSED] !== 1'b1) begin
+      fail("refused bit cleared by a write of zero");
+    end
+    expect_write(ADDRESS_STATUS, 32'h4, 4'hE, RESPONSE_OKAY, "STATUS write without byte 0");
+    read_status(status);
+    if (status[STATUS_REFUSED] !== 1'b1) begin
+      fail("refused bit cleared by a write without strobe");
+    end
+    expect_write(ADDRESS_STATUS, 32'h4, 4'h1, RESPONSE_OKAY, "STATUS write one to clear");
+    expect_read(ADDRESS_STATUS, 32'd0, "STATUS after clear");
+    program_run(FORMAT_E4M3, 2, 0);
+    refused_start("RESULTS zero");
+    expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
+    for (int format = 5; format < 8; format++) begin
+      program_run(format, 2, 2);
+      refused_start($sformatf("format %0d", format));
+      expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
+    end
+    check_no_run(100, "after refused commands");
+
+    // START while busy: refused, and the run goes on with its own command
+    base = next_serial;
+    start_run(FORMAT_E4M3, 2, 3);
+    prepare_run(FORMAT_E4M3, 2, 3, PROFILE_NORMAL);
+    program_run(FORMAT_E2M1, 5, 1);
+    refused_start("START while busy");
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b1) begin
+      fail("STATUS not busy during a run");
+    end
+    release_beats(context_beats);
+    finish_run("run after a refused START");
+    expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
+
+    // START, then a STATUS read and a second START one, two and three axi_clk cycles later
+    for (int delay = 1; delay <= 3; delay++) begin
+      program_run(FORMAT_E2M1, 1, 1);
+      prepare_run(FORMAT_E2M1, 1, 1, PROFILE_NORMAL);
+      start_tag = submit_write(ADDRESS_CTRL, 32'h1, 4'hF, 0, 0);
+      while (!write_handshake.exists(start_tag)) begin
+        step();
+      end
+      read_tag   = submit_read(ADDRESS_STATUS, write_handshake[start_tag] + 2 * (delay - 1));
+      second_tag = submit_write(ADDRESS_CTRL, 32'h1, 4'hF, write_handshake[start_tag] + 2 * (delay - 1), 0);
+      wait_write(start_tag, response);
+      if (response != RESPONSE_OKAY) begin
+        fail($sformatf("START before a close second START answered %0d", response));
+      end
+      wait_read(read_tag, value, response);
+      if (value[STATUS_BUSY] !== 1'b1) begin
+        fail($sformatf("STATUS read %0d axi_clk cycles after START shows idle", delay));
+      end
+      wait_write(second_tag, response);
+      if (response != RESPONSE_SLVERR) begin
+        fail($sformatf("second START %0d axi_clk cycles after the first answered %0d", delay, response));
+      end
+      model_refused = 1'b1;
+      read_status(status);
+      if (status !== 32'h5) begin
+        fail($sformatf("STATUS 0x%h after a refused second START, expected busy and refused", status));
+      end
+      release_beats(context_beats);
+      finish_run("run with a close second START");
+      expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
+      check_no_run(60, "after a close second START");
+    end
+
+    // 64-bit counters: low word first; the high word is the latched one
+    base = next_serial;
+    start_run(FORMAT_E4M3, 8, 2);
+    load_run(FORMAT_E4M3, 8, 2, PROFILE_NORMAL);
+    step(20);
+    read_counter(ADDRESS_BUSY_LOW, busy);
+    read_counter(ADDRESS_BUSY_LOW, busy_again);
+    if (busy_again <= busy) begin
+      fail("BUSY_CYCLES does not count during a run");
+    end
+    finish_run("counter run");
+    read_counters(busy, stall);
+    if (busy[63:32] != 0 || stall[63:32] != 0 || stall > busy || busy == 0) begin
+      fail($sformatf("counters read %0d busy and %0d stalled", busy, stall));
+    end
+    expect_read(ADDRESS_BUSY_HIGH, busy[63:32], "BUSY_CYCLES high word read again");
+    expect_read(ADDRESS_STALL_HIGH, stall[63:32], "STALL_CYCLES high word read again");
+    check_done("registers DONE");
+  endtask
+
+  // ==========================================================================
+  // Test: core reset
+  // ==========================================================================
+
+  // After a reset: nothing starts, then a short run checks the array
+  task automatic recover_after_core_reset(input string what);
+    if (done_expected != 0) begin
+      fail("bench: DONE model not cleared");
+    end
+    check_done($sformatf("%s: DONE", what));
+    check_no_run(100, what);
+    res_ready_percent = 100;
+    stream_defaults();
+    simple_run(FORMAT_E2M1, 2, 2, PROFILE_NORMAL, $sformatf("%s: run after", what));
+  endtask
+
+  task automatic test_core_reset();
+    logic [31:0] status;
+    int          response;
+    int          tag;
+    int          kinds [6];
+    int          streams_list [6];
+
+    stream_defaults();
+    res_ready_percent = 100;
+
+    // After odd and even numbers of STARTs
+    for (int starts = 1; starts <= 2; starts++) begin
+      for (int n = 0; n < starts; n++) begin
+        simple_run(FORMAT_E2M1, 1, 1, PROFILE_NORMAL, "run before a reset");
+      end
+      core_reset(CORE_RESET_CYCLES);
+      expect_read(ADDRESS_BUSY_LOW, 32'd0, "BUSY_CYCLES after rst_n");
+      recover_after_core_reset($sformatf("rst_n after %0d STARTs", starts));
+    end
+
+    // With a run waiting for operands
+    start_run(FORMAT_E4M3, 2, 2);
+    prepare_run(FORMAT_E4M3, 2, 2, PROFILE_NORMAL);
+    release_beats(1);
+    step(30);
+    core_reset(CORE_RESET_CYCLES);
+    recover_after_core_reset("rst_n with a run waiting");
+
+    // START during the core reset is refused
+    core_reset_left = 40;
+    step(6);
+    read_status(status);
+    if (status[STATUS_IN_RESET] !== 1'b1) begin
+      fail("STATUS does not show the core in reset");
+    end
+    program_run(FORMAT_E2M1, 1, 1);
+    issue_start(response);
+    if (response != RESPONSE_SLVERR) begin
+      fail($sformatf("START during core reset answered %0d", response));
+    end
+    if (core_reset_left == 0) begin
+      fail("bench: core reset ended before the START");
+    end
+    wait_resets_released();
+    step(8);
+    read_status(status);
+    if (status !== 32'h4) begin
+      fail($sformatf("STATUS 0x%h after a START refused in reset", status));
+    end
+    expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
+    recover_after_core_reset("START during rst_n");
+
+    // In mid-traffic at each phase of an operand transfer
+    kinds        = '{TRIGGER_STREAM_HANDSHAKE, TRIGGER_STREAM_HANDSHAKE, TRIGGER_STREAM_WAITING,
+                     TRIGGER_STREAM_IDLE, TRIGGER_STREAM_HANDSHAKE, TRIGGER_STREAM_HANDSHAKE};
+    streams_list = '{0, 5, 2, 7, 3, 6};
+    foreach (kinds[n]) begin
+      stream_defaults();
+      set_gaps(10, 40);
+      start_run(FORMAT_E4M3, 3, 3);
+      load_run(FORMAT_E4M3, 3, 3, PROFILE_NORMAL);
+      trigger_stream = streams_list[n];
+      trigger_beat   = 3 + n;
+      if (kinds[n] == TRIGGER_STREAM_WAITING) begin
+        // Another stream withheld, so that this one fills its FIFO
+        stream_stopped[(streams_list[n] + 1) % STREAMS] = 1'b1;
+        trigger_beat = 0;
+      end
+      arm_trigger(kinds[n], CORE_RESET_CYCLES, 0);
+      wait_trigger(4000, $sformatf("operand phase %0d", n));
+      recover_after_core_reset($sformatf("rst_n at operand phase %0d", n));
+    end
+
+    // At each phase of a result transfer, and after row 1 of a drain
+    for (int n = 0; n < 6; n++) begin
+      stream_defaults();
+      res_ready_percent = (n < 3) ? 100 : 50;
+      start_run(FORMAT_E4M3, 2, 4);
+      load_run(FORMAT_E4M3, 2, 4, PROFILE_NORMAL);
+      case (n)
+        0, 1, 2: begin
+          trigger_row = n;
+          arm_trigger(TRIGGER_RESULT_HANDSHAKE, CORE_RESET_CYCLES, 0);
+        end
+        3: begin
+          trigger_row = 3;
+          arm_trigger(TRIGGER_RESULT_WAITING, CORE_RESET_CYCLES, 0);
+        end
+        4: begin
+          trigger_row = 1;
+          arm_trigger(TRIGGER_RESULT_ACCEPTED, CORE_RESET_CYCLES, 0);
+        end
+        default: begin
+          trigger_row = 3;
+          arm_trigger(TRIGGER_RESULT_HANDSHAKE, CORE_RESET_CYCLES, 0);
+        end
+      endcase
+      wait_trigger(4000, $sformatf("result phase %0d", n));
+      recover_after_core_reset($sformatf("rst_n at result phase %0d", n));
+    end
+
+    // Unequal FIFO occupancies, no run
+    stream_defaults();
+    prepare_run(FORMAT_E4M3, 2, 2, PROFILE_NORMAL);
+    for (int s = 0; s < STREAMS; s++) begin
+      for (int n = 0; n < (s * 3) % 5; n++) begin
+        stream_queue[s].push_back(run_beats[s][n]);
+      end
+    end
+    step(20);
+    core_reset(CORE_RESET_CYCLES);
+    recover_after_core_reset("rst_n with unequal FIFOs");
+
+    // Unequal FIFO occupancies in a run, one stream withheld
+    stream_defaults();
+    stream_stopped[2] = 1'b1;
+    stream_gap[5]     = 50;
+    start_run(FORMAT_E4M3, 4, 2);
+    load_run(FORMAT_E4M3, 4, 2, PROFILE_NORMAL);
+    step(25);
+    core_reset(CORE_RESET_CYCLES);
+    recover_after_core_reset("rst_n in a run with unequal FIFOs");
+
+    // Every port in the first cycle after the reset ends
+    stream_defaults();
+    core_reset_left = CORE_RESET_CYCLES;
+    step(2);
+    prepare_run(FORMAT_E4M3, 2, 2, PROFILE_NORMAL);
+    release_beats(context_beats);
+    while (core_reset_left > 0) begin
+      step();
+    end
+    tag = submit_read(ADDRESS_STATUS, cycle + 1);
+    void'(submit_write(ADDRESS_KBLOCKS, 32'd2, 4'hF, cycle + 1, 0));
+    step();
+    if (rst_n !== 1'b1 || stream_presenting[0] !== 1'b1 || res_ready !== 1'b1) begin
+      fail("bench: ports not driven in the first cycle after rst_n");
+    end
+    program_run(FORMAT_E4M3, 2, 2);
+    issue_start(response);
+    while (response == RESPONSE_SLVERR) begin
+      expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
+      issue_start(response);
+    end
+    if (response != RESPONSE_OKAY) begin
+      fail("START after rst_n failed");
+    end
+    context_exact = 1'b0;
+    finish_run("operands from the first cycle after rst_n");
+    check_done("core reset DONE");
+  endtask
+
+  // ==========================================================================
+  // Test: AXI reset
+  // ==========================================================================
+
+  task automatic test_axi_reset();
+    logic [31:0] status;
+    logic [31:0] value;
+    int          response;
+    int          tag;
+    int          read_tag;
+    int          done_before;
+    longint      busy_before;
+    longint      stall_before;
+    longint      busy_after;
+    longint      stall_after;
+
+    stream_defaults();
+    res_ready_percent = 100;
+
+    // After odd and even numbers of STARTs
+    for (int starts = 1; starts <= 2; starts++) begin
+      for (int n = 0; n < starts; n++) begin
+        simple_run(FORMAT_E2M1, 1, 1, PROFILE_NORMAL, "run before an AXI reset");
+      end
+      read_counters(busy_before, stall_before);
+      axi_reset(AXI_RESET_CYCLES);
+      check_registers("after axi_rst_n");
+      read_counters(busy_after, stall_after);
+      if (busy_after != busy_before || stall_after != stall_before) begin
+        fail("axi_rst_n changed the cycle counters");
+      end
+      check_done("DONE after axi_rst_n");
+      check_no_run(100, $sformatf("axi_rst_n after %0d STARTs", starts));
+    end
+
+    // In mid-run: the run finishes, DONE counts on, registers and sticky clear
+    program_run(FORMAT_E4M3, 0, 1);
+    refused_start("sticky before the AXI reset");
+    done_before = done_expected;
+    set_gaps(0, 30);
+    start_run(FORMAT_E4M3, 4, 6);
+    load_run(FORMAT_E4M3, 4, 6, PROFILE_NORMAL);
+    step(30);
+    axi_reset(AXI_RESET_CYCLES);
+    read_status(status);
+    if (status[STATUS_BUSY] !== 1'b1 || status[STATUS_REFUSED] !== 1'b0) begin
+      fail($sformatf("STATUS 0x%h after axi_rst_n in a run, expected busy only", status));
+    end
+    check_registers("after axi_rst_n in a run");
+    finish_run("run across axi_rst_n");
+    expect_read(ADDRESS_DONE, done_before + 6, "DONE across axi_rst_n");
+    stream_defaults();
+
+    // A run waiting for operands goes on across the AXI reset
+    start_run(FORMAT_E2M1, 3, 2);
+    prepare_run(FORMAT_E2M1, 3, 2, PROFILE_NORMAL);
+    step(20);
+    axi_reset(AXI_RESET_CYCLES);
+    release_beats(context_beats);
+    finish_run("waiting run across axi_rst_n");
+
+    // At each phase of an AXI transfer
+    for (int n = 0; n < 5; n++) begin
+      program_run(FORMAT_E2M1, 1, 1);
+      bready_percent = (n == 2) ? 0 : 100;
+      rready_percent = (n == 4) ? 0 : 100;
+      case (n)
+        0: arm_trigger(TRIGGER_AW_WAITING, 0, AXI_RESET_CYCLES);
+        1: arm_trigger(TRIGGER_AW_HANDSHAKE, 0, AXI_RESET_CYCLES);
+        2: arm_trigger(TRIGGER_B_WAITING, 0, AXI_RESET_CYCLES);
+        3: arm_trigger(TRIGGER_AR_HANDSHAKE, 0, AXI_RESET_CYCLES);
+        default: arm_trigger(TRIGGER_R_WAITING, 0, AXI_RESET_CYCLES);
+      endcase
+      if (n < 3) begin
+        tag = submit_write(ADDRESS_CTRL, 32'h1, 4'hF, 0, 0);
+      end else begin
+        read_tag = submit_read(ADDRESS_ID, 0);
+      end
+      wait_fired(2000, $sformatf("AXI phase %0d", n));
+      bready_percent = 100;
+      rready_percent = 100;
+
+      // An access in the first axi_clk cycle after the reset, queued during it
+      tag      = submit_write(ADDRESS_KBLOCKS, 32'd3, 4'hF, 0, 0);
+      read_tag = submit_read(ADDRESS_STATUS, 0);
+      wait_resets_released();
+      wait_write(tag, response);
+      if (response != RESPONSE_OKAY) begin
+        fail("write in the first cycle after axi_rst_n failed");
+      end
+      model_write(ADDRESS_KBLOCKS, 32'd3, 4'hF);
+      wait_read(read_tag, value, response);
+      if (response != RESPONSE_OKAY) begin
+        fail("read in the first cycle after axi_rst_n failed");
+      end
+      check_registers($sformatf("after axi_rst_n at phase %0d", n));
+      if (n == 1) begin
+        // START handshaken at an edge that samples axi_rst_n low is no transfer
+        check_no_run(100, "START at the axi_rst_n edge");
+      end else if (n == 2) begin
+        // START taken before the reset: its run goes on
+        read_status(status);
+        if (status[STATUS_BUSY] !== 1'b1) begin
+          fail("run started before axi_rst_n did not go on");
+        end
+        load_run(FORMAT_E2M1, 1, 1, PROFILE_NORMAL);
+        finish_run("run started before axi_rst_n");
+      end else begin
+        check_no_run(60, $sformatf("axi_rst_n at phase %0d", n));
+      end
+    end
+
+    // AXI reset with operand traffic and back-pressure
+    set_gaps(0, 40);
+    res_ready_percent = 60;
+    start_run(FORMAT_E5M2, 3, 5);
+    load_run(FORMAT_E5M2, 3, 5, PROFILE_NORMAL);
+    step(12);
+    axi_reset(AXI_RESET_CYCLES);
+    step(7);
+    axi_reset(AXI_RESET_CYCLES);
+    finish_run("run across two AXI resets");
+    res_ready_percent = 100;
+    stream_defaults();
+    check_done("AXI reset DONE");
+  endtask
+
+  // ==========================================================================
+  // Test: resets across the START crossing
+  // ==========================================================================
+
+  task automatic test_reset_crossing();
+    logic [31:0] status;
+    int          tag;
+    int          response;
+    int          start_cycle;
+    int          base;
+    bit          taken;
+
+    stream_defaults();
+    res_ready_percent = 100;
+
+    for (int mode = 0; mode < 3; mode++) begin
+      for (int offset = 0; offset < 14; offset++) begin
+        program_run(FORMAT_E2M1, 2, 1);
+        prepare_run(FORMAT_E2M1, 2, 1, PROFILE_NORMAL);
+        while (axi_clk != 1'b0) begin
+          step();
+        end
+        start_cycle = cycle + 1;
+        tag = submit_write(ADDRESS_CTRL, 32'h1, 4'hF, start_cycle, 0);
+        trigger_cycle = start_cycle + offset;
+        case (mode)
+          0:       arm_trigger(TRIGGER_CYCLE, CORE_RESET_CYCLES, 0);
+          1:       arm_trigger(TRIGGER_CYCLE, 0, AXI_RESET_CYCLES);
+          default: arm_trigger(TRIGGER_CYCLE, CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+        endcase
+        wait_trigger(2000, $sformatf("START crossing %0d offset %0d", mode, offset));
+        while (!write_response.exists(tag)) begin
+          step();
+        end
+        if (write_response[tag] == RESPONSE_SLVERR) begin
+          expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
+        end
+        step(4);
+        read_status(status);
+        if (mode == 1) begin
+          // AXI reset alone: the run either went to the core before the reset or never started
+          taken = (status[STATUS_BUSY] === 1'b1);
+          if (write_response[tag] == RESPONSE_OKAY && !taken) begin
+            fail($sformatf("START answered OKAY before axi_rst_n but no run (offset %0d)", offset));
+          end
+          if (taken) begin
+            base = next_serial - 1;
+            release_beats(context_beats);
+            finish_run($sformatf("run across axi_rst_n at offset %0d", offset));
+          end else begin
+            check_no_run(60, $sformatf("axi_rst_n at START offset %0d", offset));
+            for (int s = 0; s < STREAMS; s++) begin
+              run_beats[s].delete();
+            end
+            expected_queue.delete();
+            expected_serial.delete();
+            context_valid = 1'b0;
+          end
+        end else begin
+          if (status[STATUS_BUSY] !== 1'b0) begin
+            fail($sformatf("STATUS busy after rst_n at START offset %0d (mode %0d)", offset, mode));
+          end
+          check_no_run(60, $sformatf("rst_n at START offset %0d (mode %0d)", offset, mode));
+        end
+
+        // Startable afterwards
+        simple_run(FORMAT_E2M1, 1, 1, PROFILE_NORMAL, $sformatf("run after START crossing %0d/%0d", mode, offset));
+      end
+    end
+    check_done("crossing DONE");
+  endtask
+
+  // ==========================================================================
+  // Test: random start state, resets together at their minimum length
+  // ==========================================================================
+
+  task automatic test_random_start();
+    stream_defaults();
+    res_ready_percent = 100;
+    check_registers("random start");
+    expect_read(ADDRESS_STATUS, 32'd0, "STATUS from a random start");
+    expect_read(ADDRESS_DONE, 32'd0, "DONE from a random start");
+    timed_run(FORMAT_E4M3, 4, 3, "FP8 from a random start");
+    timed_run(FORMAT_E2M1, 5, 3, "FP4 from a random start");
+
+    // Both resets together in mid-traffic
+    set_gaps(0, 30);
+    start_run(FORMAT_E4M3, 3, 4);
+    load_run(FORMAT_E4M3, 3, 4, PROFILE_NORMAL);
+    step(23);
+    while (axi_clk != 1'b0) begin
+      step();
+    end
+    trigger_cycle = cycle + 1;
+    arm_trigger(TRIGGER_CYCLE, CORE_RESET_CYCLES, AXI_RESET_CYCLES);
+    wait_trigger(100, "both resets");
+    check_registers("after both resets");
+    recover_after_core_reset("both resets in mid-traffic");
+
+    stream_defaults();
+    timed_run(FORMAT_E5M2, 3, 3, "E5M2 after both resets");
+    set_gaps(0, 50);
+    res_ready_percent = 50;
+    context_exact     = 1'b0;
+    simple_run(FORMAT_E2M3, 2, 4, PROFILE_SPECIAL, "E2M3 after both resets");
+    res_ready_percent = 100;
+    check_done("random start DONE");
+  endtask
+
+  // ==========================================================================
+  // Test: random mix of runs
+  // ==========================================================================
+
+  task automatic test_mixed();
+    int     format;
+    int     kblocks;
+    int     results;
+    bit     timed;
+    longint busy_before;
+    longint stall_before;
+
+    for (int n = 0; n < 10; n++) begin
+      format  = random_range(0, 4);
+      kblocks = random_range(1, 9);
+      results = random_range(1, 4);
+      timed   = random_chance(40) && kblocks * beats_per_block(format) >= 4;
+      stream_defaults();
+      set_gaps(0, random_chance(50) ? 10 : 50);
+      res_ready_percent = timed ? 100 : timing_range(40, 100);
+      context_exact     = timed;
+      read_counters(busy_before, stall_before);
+      simple_run(format, kblocks, results, random_chance(50) ? PROFILE_SPECIAL : PROFILE_NORMAL,
+                 $sformatf("mixed run %0d", n));
+      if (timed) begin
+        check_stall_count(busy_before, stall_before, advancing_cycles, $sformatf("mixed run %0d", n));
+      end
+    end
+    check_done("mixed DONE");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("seed=%d", seed)) begin
+      seed = 1;
+    end
+    seed_generator(seed);
+    timing_state = timing_state ^ (longint'(seed) << 17);
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_presenting[s] = 1'b0;
+      stream_accepted[s]   = 0;
+      stream_word[s]       = '0;
+    end
+    stream_defaults();
+    $display("test %s, seed %0d, clk period %0.3f ns", test_name, seed, period_ns);
+
+    wait_resets_released();
+    step(4);
+
+    case (test_name)
+      "workload":       test_workload();
+      "formats":        test_formats();
+      "specials":       test_specials();
+      "vectors":        test_vectors();
+      "control":        test_control();
+      "stall":          test_stall();
+      "registers":      test_registers();
+      "core_reset":     test_core_reset();
+      "axi_reset":      test_axi_reset();
+      "reset_crossing": test_reset_crossing();
+      "random_start":   test_random_start();
+      "mixed":          test_mixed();
+      default:          fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    step(10);
+    if (failures == 0) begin
+      $display("test %s done in %0d cycles, %0d results checked", test_name, cycle, results_received);
+      $display("BENCH PASS");
+    end
+    $finish;
+  end
+
+endmodule

@@ -1,0 +1,270 @@
+// ============================================================================
+// mx_stimulus_pkg.sv : random operand blocks for the array testbench
+// ============================================================================
+
+package mx_stimulus_pkg;
+
+  import mx_reference_pkg::*;
+
+  // ==========================================================================
+  // Generator
+  // ==========================================================================
+
+  // Own xorshift generator, so that Verilator and the four-state simulator
+  // draw the same operands from the same seed
+  longint unsigned generator_state = 64'h9E37_79B9_7F4A_7C15;
+
+  function automatic void seed_generator(input int seed);
+    generator_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
+    if (generator_state == 0) begin
+      generator_state = 1;
+    end
+  endfunction
+
+  function automatic int unsigned random_word();
+    longint unsigned product;
+
+    generator_state = generator_state ^ (generator_state >> 12);
+    generator_state = generator_state ^ (generator_state << 25);
+    generator_state = generator_state ^ (generator_state >> 27);
+    product         = generator_state * 64'h2545_F491_4F6C_DD1D;
+    return product[63:32];
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    int unsigned span;
+
+    span = int'(high - low + 1);
+    return low + int'(random_word() % span);
+  endfunction
+
+  function automatic bit random_chance(input int percent);
+    return random_range(0, 99) < percent;
+  endfunction
+
+  // ==========================================================================
+  // Block kinds
+  // ==========================================================================
+
+  localparam int KIND_NORMAL         = 0;
+  localparam int KIND_NARROW         = 1;
+  localparam int KIND_SUBNORMAL      = 2;
+  localparam int KIND_SECOND_MAX     = 3;
+  localparam int KIND_FIRST_MAX      = 4;
+  localparam int KIND_SPREAD         = 5;
+  localparam int KIND_ZERO           = 6;
+  localparam int KIND_MAX            = 7;
+  localparam int KIND_SPARSE         = 8;
+  localparam int KIND_NAN            = 9;
+  localparam int KIND_INFINITY       = 10;
+  localparam int KIND_INFINITY_BOTH  = 11;
+  localparam int KIND_SCALE_NAN      = 12;
+  localparam int KIND_SCALE_HIGH     = 13;
+  localparam int KIND_SCALE_LOW      = 14;
+  localparam int KIND_WINDOW_EDGE    = 15;
+  localparam int KIND_COUNT          = 16;
+
+  // Operand mixes
+  localparam int PROFILE_NORMAL  = 0;
+  localparam int PROFILE_SPECIAL = 1;
+
+  function automatic int top_exponent(input int format);
+    return (format == FORMAT_E5M2) ? 30 : (1 << exponent_bits(format)) - 1;
+  endfunction
+
+  function automatic bit kind_allowed(input int format, input int kind);
+    case (kind)
+      KIND_NAN:           return format == FORMAT_E4M3 || format == FORMAT_E5M2;
+      KIND_INFINITY:      return format == FORMAT_E5M2;
+      KIND_INFINITY_BOTH: return format == FORMAT_E5M2;
+      default:            return 1;
+    endcase
+  endfunction
+
+  function automatic int draw_kind(input int format, input int profile);
+    int kind;
+
+    if (profile == PROFILE_NORMAL) begin
+      case (random_range(0, 9))
+        0, 1, 2, 3: return KIND_NORMAL;
+        4, 5:       return KIND_NARROW;
+        6:          return KIND_SECOND_MAX;
+        7:          return KIND_FIRST_MAX;
+        8:          return KIND_SPREAD;
+        default:    return KIND_SUBNORMAL;
+      endcase
+    end
+
+    do begin
+      kind = random_range(0, KIND_COUNT - 1);
+    end while (!kind_allowed(format, kind));
+    return kind;
+  endfunction
+
+  // ==========================================================================
+  // Element codes
+  // ==========================================================================
+
+  function automatic logic [7:0] finite_code(input int format, input int low, input int high);
+    int exponent;
+    int mantissa;
+
+    if (high > top_exponent(format)) begin
+      high = top_exponent(format);
+    end
+    if (low > high) begin
+      low = high;
+    end
+    exponent = random_range(low, high);
+    mantissa = random_range(0, (1 << mantissa_bits(format)) - 1);
+    if (format == FORMAT_E4M3 && exponent == 15 && mantissa == 7) begin
+      mantissa = 6;
+    end
+    return compose_code(format, random_range(0, 1), exponent, mantissa);
+  endfunction
+
+  function automatic logic [7:0] zero_code(input int format);
+    return compose_code(format, random_range(0, 1), 0, 0);
+  endfunction
+
+  function automatic logic [7:0] max_code(input int format);
+    int mantissa;
+
+    mantissa = (1 << mantissa_bits(format)) - 1;
+    if (format == FORMAT_E4M3) begin
+      mantissa = 6;
+    end
+    return compose_code(format, random_range(0, 1), top_exponent(format), mantissa);
+  endfunction
+
+  function automatic logic [7:0] nan_code(input int format);
+    if (format == FORMAT_E4M3) begin
+      return compose_code(format, random_range(0, 1), 15, 7);
+    end
+    return compose_code(format, random_range(0, 1), 31, random_range(1, 3));
+  endfunction
+
+  function automatic logic [7:0] infinity_code(input int format, input int sign);
+    return compose_code(format, sign, 31, 0);
+  endfunction
+
+  // ==========================================================================
+  // Blocks
+  // ==========================================================================
+
+  typedef logic [7:0] block_codes_t [BLOCK_ELEMENTS];
+
+  // 32 element codes and a scale for one stream's block
+  function automatic void draw_block(input int format, input int kind, output block_codes_t codes,
+                                     output int scale);
+    int top;
+    int center;
+    int large_count;
+    int edge_index;
+
+    top    = top_exponent(format);
+    center = random_range(0, top);
+    scale  = random_range(121, 133);
+
+    for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
+      case (kind)
+        KIND_NARROW:     codes[k] = finite_code(format, (center > 1) ? center - 1 : 0, center + 1);
+        KIND_SUBNORMAL:  codes[k] = random_chance(70) ? finite_code(format, 0, 0) : finite_code(format, 1, 2);
+        KIND_SECOND_MAX: codes[k] = (k < 16) ? finite_code(format, 0, top / 2) : finite_code(format, top / 2, top);
+        KIND_FIRST_MAX:  codes[k] = (k >= 16) ? finite_code(format, 0, top / 2) : finite_code(format, top / 2, top);
+        KIND_SPREAD:     codes[k] = finite_code(format, 0, 3);
+        KIND_ZERO:       codes[k] = zero_code(format);
+        KIND_MAX:        codes[k] = max_code(format);
+        KIND_SPARSE:     codes[k] = random_chance(60) ? zero_code(format) : finite_code(format, 0, top);
+        default:         codes[k] = random_chance(10) ? zero_code(format) : finite_code(format, 0, top);
+      endcase
+    end
+
+    case (kind)
+      KIND_SPREAD: begin
+        large_count = random_range(1, 3);
+        for (int n = 0; n < large_count; n++) begin
+          codes[random_range(0, BLOCK_ELEMENTS - 1)] = finite_code(format, top - 1, top);
+        end
+      end
+      KIND_NAN: begin
+        codes[random_range(0, BLOCK_ELEMENTS - 1)] = nan_code(format);
+      end
+      KIND_INFINITY: begin
+        codes[random_range(0, BLOCK_ELEMENTS - 1)] = infinity_code(format, random_range(0, 1));
+      end
+      KIND_INFINITY_BOTH: begin
+        edge_index        = random_range(0, 15);
+        codes[edge_index]      = infinity_code(format, 0);
+        codes[edge_index + 16] = infinity_code(format, 1);
+      end
+      KIND_SCALE_NAN: begin
+        scale = 255;
+      end
+      KIND_SCALE_HIGH: begin
+        scale = random_chance(50) ? random_range(180, 254) : random_range(230, 254);
+      end
+      KIND_SCALE_LOW: begin
+        scale = random_chance(50) ? random_range(0, 60) : random_range(20, 80);
+      end
+      KIND_WINDOW_EDGE: begin
+        // Exponents two apart around the top, so that the smallest products
+        // fall just inside and just outside the window
+        for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
+          codes[k] = (k % 4 == 0) ? finite_code(format, top, top) : finite_code(format, 0, top);
+        end
+      end
+      default: begin
+      end
+    endcase
+  endfunction
+
+  // Element codes into beats; bits that the format ignores are random
+  function automatic void pack_block(input int format, input block_codes_t codes, input int scale,
+                                     output logic [135:0] first, output logic [135:0] second);
+    logic [7:0] byte_value;
+
+    first  = '0;
+    second = '0;
+    first[135:128]  = scale[7:0];
+    second[135:128] = random_word() % 256;
+
+    if (format == FORMAT_E2M1) begin
+      for (int s = 0; s < 16; s++) begin
+        first[8*s +: 8] = {codes[2*s + 1][3:0], codes[2*s][3:0]};
+      end
+      second[127:0] = {random_word(), random_word(), random_word(), random_word()};
+      return;
+    end
+
+    for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
+      byte_value = codes[k];
+      if (element_bits(format) == 6) begin
+        byte_value[7:6] = random_word() % 4;
+      end
+      if (k < 16) begin
+        first[8*k +: 8] = byte_value;
+      end else begin
+        second[8*(k-16) +: 8] = byte_value;
+      end
+    end
+  endfunction
+
+  // Same block with every element sign inverted
+  function automatic void negate_block(input int format, inout logic [135:0] first,
+                                       inout logic [135:0] second);
+    int sign_bit;
+
+    sign_bit = exponent_bits(format) + mantissa_bits(format);
+    for (int s = 0; s < 16; s++) begin
+      if (format == FORMAT_E2M1) begin
+        first[8*s + 3] = !first[8*s + 3];
+        first[8*s + 7] = !first[8*s + 7];
+      end else begin
+        first[8*s + sign_bit]  = !first[8*s + sign_bit];
+        second[8*s + sign_bit] = !second[8*s + sign_bit];
+      end
+    end
+  endfunction
+
+endpackage
