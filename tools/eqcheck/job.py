@@ -45,6 +45,10 @@ def main():
         f"budget_wall_s: {arguments.wall}",
     ]
     lines += [f"{key}: {value}" for key, value in needed.items()]
+
+    # Several clocks: glitches and crossings are left to the crossing check
+    if len(arguments.clock) > 1:
+        lines.append("control_rule: off")
     print("\n".join(lines))
     return 0
 
