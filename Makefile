@@ -23,3 +23,37 @@ include checks/rules.mk
 
 clean:
 	rm -rf $(BUILD)/*
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+
+.PHONY: ci ci-lock ci-model ci-function ci-tile ci-top ci-checks
+
+ci: ci-lock ci-model ci-function ci-tile ci-top ci-checks
+	@echo "ci: every step passed"
+
+ci-lock:
+	signoff lock
+
+ci-model:
+	python3 -m pytest -q tests/test_model.py
+
+# The bench does not yet build in the sign-off simulator (signoff/pending)
+ci-function:
+	signoff run signoff/dpa_tile.toml --only lock,design --out $(BUILD)/signoff/ci_tile_function
+	signoff run signoff/isobar_dpa.toml --only lock,design --out $(BUILD)/signoff/ci_top_function
+
+ci-tile:
+	$(MAKE) tile-final tile-views tile-gds
+	$(MAKE) tile-check tile-equiv tile-layout-equiv
+	signoff run signoff/dpa_tile.toml --early $(BUILD)/dpa_tile/2_place.def --out $(BUILD)/signoff/ci_tile_early
+	signoff run signoff/dpa_tile.toml --only routing,slack --out $(BUILD)/signoff/ci_tile_routed -j $(THREADS)
+
+ci-top: ci-tile
+	$(MAKE) top-place top-equiv
+	python3 scripts/check_top_floorplan.py --def $(BUILD)/isobar_dpa/3_place.def --tile-lef $(BUILD)/dpa_tile/views/dpa_tile.lef
+	signoff run signoff/isobar_dpa.toml --early $(BUILD)/isobar_dpa/3_place.def --out $(BUILD)/signoff/ci_top_early
+
+ci-checks: ci-tile
+	$(MAKE) check-reset-x

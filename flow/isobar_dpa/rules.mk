@@ -16,26 +16,57 @@ TOP_RTL := \
 	rtl/dpa_axi_regs.sv \
 	rtl/isobar_dpa.sv
 
-# Abstract and slow timing view of the placed tile
-TOP_TILE_LEF ?= $(BUILD)/dpa_tile/views/dpa_tile.lef
-TOP_TILE_LIB ?= $(BUILD)/dpa_tile/views/dpa_tile_SS.lib
-
 # The tile's abstract is written with its final layout
 $(BUILD)/dpa_tile/views/dpa_tile.lef: $(BUILD)/dpa_tile/final/dpa_tile.def ;
+
+# The top is built on one copy of the tile's abstract, views and GDS, so
+# that a tile rebuilt meanwhile never mixes into a half-built top. A copy is
+# taken where it is missing, keeping the tile's times, and top-tile-views
+# takes all of them afresh.
+TOP_TILE       := $(TOP_BUILD)/tile
+TOP_TILE_FILES := views/dpa_tile.lef views/dpa_tile_SS.lib views/dpa_tile_TT.lib views/dpa_tile_FF.lib \
+	final/dpa_tile.gds final/dpa_tile.scan
+
+define top_tile_copy
+$(TOP_TILE)/$(notdir $(1)): $(if $(wildcard $(BUILD)/dpa_tile/$(1)),,$(BUILD)/dpa_tile/$(1))
+	@mkdir -p $$(@D)
+	cp -p $(BUILD)/dpa_tile/$(1) $$@.part
+	mv $$@.part $$@
+endef
+$(foreach file,$(TOP_TILE_FILES),$(eval $(call top_tile_copy,$(file))))
+
+.PHONY: top-tile-views
+top-tile-views:
+	rm -f $(addprefix $(TOP_TILE)/,$(notdir $(TOP_TILE_FILES)))
+	$(MAKE) $(addprefix $(TOP_TILE)/,$(notdir $(TOP_TILE_FILES)))
+
+TOP_TILE_LEF := $(TOP_TILE)/dpa_tile.lef
+TOP_TILE_LIB := $(TOP_TILE)/dpa_tile_SS.lib
+TOP_TILE_GDS := $(TOP_TILE)/dpa_tile.gds
+TOP_TILE_SCAN := $(TOP_TILE)/dpa_tile.scan
 
 TOP_VT      ?= LVT
 TOP_LIBERTY := $(call kit_liberty,$(TOP_VT))
 TOP_NETLIST := $(TOP_BUILD)/synth/isobar_dpa.v
 TOP_SDC     := constraints/isobar_dpa.func.sdc constraints/isobar_dpa.shift.sdc
 
+# From the clock tree on, repair and reports time the slow and the fast
+# corner together, each with the tile's view of that corner
+TOP_SLOW_LIBERTY    := $(call kit_liberty_at,$(TOP_VT),SS) $(TOP_TILE)/dpa_tile_SS.lib
+TOP_FAST_LIBERTY    := $(call kit_liberty_at,$(TOP_VT),FF) $(TOP_TILE)/dpa_tile_FF.lib
+TOP_TYPICAL_LIBERTY := $(call kit_liberty_at,$(TOP_VT),TT) $(TOP_TILE)/dpa_tile_TT.lib
+TOP_CORNER_LIBERTY  := $(TOP_SLOW_LIBERTY) $(TOP_FAST_LIBERTY)
+
 # Environment of the layout scripts
 TOP_LAYOUT_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
 	TOP_LIBERTY='$(TOP_LIBERTY)' TOP_TILE_LEF=$(TOP_TILE_LEF) \
-	TOP_TILE_LIB=$(TOP_TILE_LIB) PLATFORM_DIR=$(PLATFORM_DIR)
+	TOP_TILE_LIB=$(TOP_TILE_LIB) PLATFORM_DIR=$(PLATFORM_DIR) \
+	TOP_SLOW_LIBERTY='$(TOP_SLOW_LIBERTY)' TOP_FAST_LIBERTY='$(TOP_FAST_LIBERTY)' \
+	TOP_TYPICAL_LIBERTY='$(TOP_TYPICAL_LIBERTY)' TOP_TILE_SCAN=$(TOP_TILE_SCAN)
 
 TOP_SCRIPTS := $(TOP_FLOW)/setup.tcl $(wildcard flow/lib/*.tcl)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-clock top-route top-eco top-final top-gds top-views top-early
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -71,8 +102,92 @@ $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLO
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place.log)
 
 # ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+
+top-clock: $(TOP_BUILD)/4_cts.odb
+
+$(TOP_BUILD)/4_1_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_SCRIPTS) $(TOP_SLOW_LIBERTY)
+	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/clock.log)
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_tree.odb $(TOP_FLOW)/clock_repair.tcl $(TOP_SCRIPTS) $(TOP_CORNER_LIBERTY)
+	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/clock_repair.tcl,$(TOP_BUILD)/clock_repair.log)
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+top-route: $(TOP_BUILD)/5_route.odb
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SCRIPTS)
+	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route.log)
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+top-eco: $(TOP_BUILD)/6_eco.odb
+
+$(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_SCRIPTS)
+	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco.log)
+
+# ----------------------------------------------------------------------------
+# Fill, final layout, GDS and views
+# ----------------------------------------------------------------------------
+
+TOP_FINAL := $(TOP_BUILD)/final
+
+top-final: $(TOP_FINAL)/isobar_dpa.def
+
+$(TOP_FINAL)/isobar_dpa.def: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS) $(TOP_TILE_SCAN)
+	@mkdir -p $(@D)
+	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final.log)
+
+# Stream with the kit's layer map, the cells' own layouts in every Vt
+# flavour and the tile's GDS
+TOP_GDS_INPUTS = --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	$(foreach lef,asap7_tech_1x_201209 asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a,--lef $(PLATFORM_DIR)/lef/$(lef).lef) \
+	--lef $(TOP_TILE_LEF) \
+	$(foreach vt,L R SL,--cells $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+	--block $(TOP_TILE_GDS)
+
+top-gds: $(TOP_FINAL)/isobar_dpa.gds
+
+$(TOP_FINAL)/isobar_dpa.gds: $(TOP_FINAL)/isobar_dpa.def $(TOP_FLOW)/gds.py $(TOP_TILE_GDS) $(TOP_TILE_LEF)
+	$(PYTHON_EXE) $(TOP_FLOW)/gds.py --def $< $(TOP_GDS_INPUTS) --top isobar_dpa --output $@.part \
+		> $(TOP_BUILD)/gds.log 2>&1 || { tail -5 $(TOP_BUILD)/gds.log; exit 1; }
+	mv $@.part $@
+
+# Timing views, one corner a session, from the functional SDC without its
+# driving cell
+TOP_VIEWS     := $(TOP_BUILD)/views
+TOP_VIEW_SDC  := $(TOP_VIEWS)/isobar_dpa.func.sdc
+TOP_VIEW_LIBS := $(foreach corner,SS TT FF,$(TOP_VIEWS)/isobar_dpa_$(corner).lib)
+
+top-views: $(TOP_VIEW_LIBS)
+
+$(TOP_VIEW_SDC): constraints/isobar_dpa.func.sdc
+	@mkdir -p $(@D)
+	grep -v '^set_driving_cell' $< > $@.part
+	mv $@.part $@
+
+$(TOP_VIEWS)/isobar_dpa_%.lib: $(TOP_FINAL)/isobar_dpa.def $(TOP_FLOW)/views.tcl $(TOP_VIEW_SDC) $(TOP_SCRIPTS) \
+		$(TOP_SLOW_LIBERTY) $(TOP_TYPICAL_LIBERTY) $(TOP_FAST_LIBERTY)
+	TOP_VIEW_CORNER=$* TOP_VIEW_SDC=$(TOP_VIEW_SDC) $(TOP_LAYOUT_ENV) \
+		$(call layout,$(TOP_FLOW)/views.tcl,$(TOP_BUILD)/views_$*.log)
+
+# ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
 
 top-early: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/isobar_dpa.toml --early $(TOP_BUILD)/3_place.def
+
+# ----------------------------------------------------------------------------
+# Equivalence of the synthesized top, with the tile as a black box
+# ----------------------------------------------------------------------------
+
+.PHONY: top-equiv
+
+top-equiv: $(TOP_NETLIST)
+	$(call prove_synthesis,isobar_dpa,$(TOP_RTL),$(TOP_NETLIST),$(TOP_BUILD)/synth/hints,$(TOP_LIBERTY) $(TOP_TILE_LIB),clk --clock axi_clk,$(TOP_BUILD)/equiv)
