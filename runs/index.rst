@@ -1,0 +1,26 @@
+==============
+ISOBAR-DPA runs
+==============
+
+The runs that decided something are listed in the following table, newest
+last. Slack is at SS in func mode (setup) and at FF (hold, from the clock tree
+on), in ps. Overflow is global-route overflow, DRC the router's violation
+count, and area the standard-cell area in um2. Each run is described in the
+record named in its last column.
+
+=====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
+Run    Level       Stage reached   WNS          TNS     Hold    Overflow  DRC  Area    Record
+=====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
+R1     dpa_tile    synthesis       -44 (est.)   n/a     n/a     n/a       n/a  1,927   first_synthesis.rst
+R2     isobar_dpa  synthesis       n/a          n/a     n/a     n/a       n/a  2,900   first_synthesis.rst
+R3     dpa_tile    placement       +10.7        0       +11.0   n/a       n/a  1,927   tile_placement.rst
+R4     isobar_dpa  placement       -108.5       n/a     n/a     n/a       n/a  n/a     top_placement.rst
+R5     isobar_dpa  placement       +59.8        0       +16.2   0         n/a  4,357   top_placement.rst
+R6     dpa_tile    clock tree      +5.4         0       +7.8    n/a       n/a  n/a     tile_routing.rst
+R7     dpa_tile    detailed route  +13.3        0       +8.0    0         0    2,275   tile_routing.rst
+R8     dpa_tile    sign-off        +10.4        0       +7.3    0         0    2,275   tile_routing.rst
+R9     isobar_dpa  detailed route  +78.6        0       +8.1    0         0    n/a     top_routing.rst
+=====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
+
+R4 and R5 differ only in where the broadcast registers stand. R1 is the
+synthesis tool's own estimate with ideal clocks.
