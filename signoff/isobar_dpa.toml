@@ -24,13 +24,37 @@ name = "shift"
 sdc  = ["constraints/isobar_dpa.shift.sdc"]
 
 # ----------------------------------------------------------------------------
-# Hardened tile
+# Power: the chip's bumps land on the M9 straps, 50 um apart for each rail
+# ----------------------------------------------------------------------------
+[power]
+sources.VDD = [
+    ["M9", 23.780, 25.000], ["M9", 23.780, 75.000], ["M9", 23.780, 125.000], ["M9", 23.780, 175.000],
+    ["M9", 23.780, 225.000], ["M9", 77.780, 25.000], ["M9", 77.780, 75.000], ["M9", 77.780, 125.000],
+    ["M9", 77.780, 175.000], ["M9", 77.780, 225.000], ["M9", 125.780, 25.000], ["M9", 125.780, 75.000],
+    ["M9", 125.780, 125.000], ["M9", 125.780, 175.000], ["M9", 125.780, 225.000], ["M9", 173.780, 25.000],
+    ["M9", 173.780, 75.000], ["M9", 173.780, 125.000], ["M9", 173.780, 175.000], ["M9", 173.780, 225.000],
+    ["M9", 227.780, 25.000], ["M9", 227.780, 75.000], ["M9", 227.780, 125.000], ["M9", 227.780, 175.000],
+    ["M9", 227.780, 225.000], ["M9", 275.780, 25.000], ["M9", 275.780, 75.000], ["M9", 275.780, 125.000],
+    ["M9", 275.780, 175.000], ["M9", 275.780, 225.000],
+]
+sources.VSS = [
+    ["M9", 50.780, 50.000], ["M9", 50.780, 100.000], ["M9", 50.780, 150.000], ["M9", 50.780, 200.000],
+    ["M9", 50.780, 250.000], ["M9", 98.780, 50.000], ["M9", 98.780, 100.000], ["M9", 98.780, 150.000],
+    ["M9", 98.780, 200.000], ["M9", 98.780, 250.000], ["M9", 152.780, 50.000], ["M9", 152.780, 100.000],
+    ["M9", 152.780, 150.000], ["M9", 152.780, 200.000], ["M9", 152.780, 250.000], ["M9", 200.780, 50.000],
+    ["M9", 200.780, 100.000], ["M9", 200.780, 150.000], ["M9", 200.780, 200.000], ["M9", 200.780, 250.000],
+    ["M9", 248.780, 50.000], ["M9", 248.780, 100.000], ["M9", 248.780, 150.000], ["M9", 248.780, 200.000],
+    ["M9", 248.780, 250.000],
+]
+
+# ----------------------------------------------------------------------------
+# Hardened tile, as the copy of its views that the top was built on
 # ----------------------------------------------------------------------------
 [[macro]]
 name = "dpa_tile"
-lef  = "build/dpa_tile/views/dpa_tile.lef"
-gds  = "build/dpa_tile/final/dpa_tile.gds"
-lib  = { slow = "build/dpa_tile/views/dpa_tile_SS.lib", typical = "build/dpa_tile/views/dpa_tile_TT.lib", fast = "build/dpa_tile/views/dpa_tile_FF.lib" }
+lef  = "build/isobar_dpa/tile/dpa_tile.lef"
+gds  = "build/isobar_dpa/tile/dpa_tile.gds"
+lib  = { slow = "build/isobar_dpa/tile/dpa_tile_SS.lib", typical = "build/isobar_dpa/tile/dpa_tile_TT.lib", fast = "build/isobar_dpa/tile/dpa_tile_FF.lib" }
 
 # ----------------------------------------------------------------------------
 # Scan, added by the flow

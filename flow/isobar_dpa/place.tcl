@@ -14,17 +14,9 @@ set block [ord::get_db_block]
 set dbu   [$block getDefUnits]
 
 # ----------------------------------------------------------------------------
-# Global placement
+# Tile grid and core
 # ----------------------------------------------------------------------------
 
-global_placement -timing_driven -density $place_density
-save_stage $build_dir 3_1_global
-
-# ----------------------------------------------------------------------------
-# Scan chains
-# ----------------------------------------------------------------------------
-
-# Tile grid and core, from the placed tiles
 set tile_names {}
 set edges_x    {}
 set edges_y    {}
@@ -45,6 +37,54 @@ set core [$block getCoreArea]
 set core_box [lmap value [list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] {
     expr {$value / double($dbu)}
 }]
+
+# ----------------------------------------------------------------------------
+# East margin region
+# ----------------------------------------------------------------------------
+
+# The drain's row registers and the multiplexers before them are held in
+# the east margin with the register file. Left free, they spread towards
+# their tiles, so that the row select and the shift path crossed the die
+# twice. The west margin needs no region, and one there crowded the FIFOs
+# so that placement added 9,000 buffers.
+lassign $grid_box grid_x0 grid_y0 grid_x1 grid_y1
+lassign $core_box core_x0 core_y0 core_x1 core_y1
+set region [odb::dbRegion_create $block east_margin]
+$region setRegionType INCLUSIVE
+odb::dbBox_create $region [expr {round(($grid_x1 + $tile_halo) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
+    [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+set held 0
+foreach inst [$block getInsts] {
+    foreach pattern $east_modules {
+        if {[string match $pattern [$inst getName]]} {
+            $region addInst $inst
+            incr held
+            set data [$inst findITerm D]
+            if {$data eq "NULL" || [$data getNet] eq "NULL"} {
+                break
+            }
+            set driver [[$data getNet] getFirstOutput]
+            if {$driver ne "NULL" && ![[$driver getInst] isBlock] && [[$driver getInst] getRegion] eq "NULL"
+                && ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
+                $region addInst [$driver getInst]
+                incr held
+            }
+            break
+        }
+    }
+}
+puts "place: $held registers and their input cells held in the east margin"
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+
+global_placement -timing_driven -density $place_density
+save_stage $build_dir 3_1_global
+
+# ----------------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------------
 
 stitch_top_chains $scan_chains [expr {$scan_chains / $grid_rows}] $scan_band $grid_box $core_box $lockup_master
 save_stage $build_dir 3_2_scan

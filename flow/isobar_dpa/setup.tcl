@@ -23,6 +23,12 @@ set lef_files [list \
     $platform_dir/lef/asap7sc7p5t_28_R_1x_220121a.lef \
     $::env(TOP_TILE_LEF)]
 set liberty_files [concat $::env(TOP_LIBERTY) [list $::env(TOP_TILE_LIB)]]
+
+# Corners of the stages from the clock tree on, each with the tile's view
+set corner_liberty [dict create \
+    slow $::env(TOP_SLOW_LIBERTY) \
+    fast $::env(TOP_FAST_LIBERTY)]
+set typical_liberty $::env(TOP_TYPICAL_LIBERTY)
 set netlist       $::env(TOP_NETLIST)
 set sdc_func      $root_dir/constraints/isobar_dpa.func.sdc
 set sdc_shift     $root_dir/constraints/isobar_dpa.shift.sdc
@@ -93,7 +99,11 @@ set via_resistance {
     V8 0.0063
 }
 set signal_wire_rc {0.0323 0.1733}
-set clock_wire_rc  {0.0514 0.1445}
+
+# Clock wires are estimated as M7: the trees' long branches are routed on
+# M6 and M7, and with the platform's 51 ohm/um, or even M5's values, they
+# came out up to 50 ps slower than on their global routes
+set clock_wire_rc  {0.0125 0.1470}
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -186,3 +196,76 @@ set lockup_master DLLx1_ASAP7_75t_L
 # Power of one tile in W for the drop estimate, until the tile's own power
 # figure is known
 set tile_power_estimate 0.006
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# The top's registers get trees from the tree builder; the tiles' clock
+# pins get a tree of their own, paired first along each row's channel, then
+# up the column channel, with a trunk from the clock pin
+set clock_buffers {
+    BUFx4_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L
+    BUFx12f_ASAP7_75t_L
+    BUFx16f_ASAP7_75t_L
+}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      40
+set clock_max_sink_slew 60
+
+# The register trees get no wide-wire rule, so that the balance, which reads
+# global routes, and the router see the same wires
+set clock_ndr           none
+set tile_tree_levels    {x x y y}
+set tile_tree_buffer    BUFx12f_ASAP7_75t_L
+set trunk_buffer        BUFx16f_ASAP7_75t_L
+set delay_buffer        BUFx4_ASAP7_75t_L
+set chain_end_buffer    BUFx12f_ASAP7_75t_L
+
+# The stall, the core reset and the control word reach every tile from
+# their flops at the centre by trees that follow the tile clock tree. A cell
+# beside each flop drives the tree, an inverter where the flop's output is
+# inverted.
+set broadcast_pins      {stall rst ctl[0] ctl[1] ctl[2] ctl[3] ctl[4] ctl[5] ctl[6]}
+set broadcast_buffer    BUFx12f_ASAP7_75t_L
+set broadcast_inverter  INVx8_ASAP7_75t_L
+
+# Copy of a clock gate beside the broadcast registers, sized for them, since
+# the trees are kept from repair
+set broadcast_clock_gate ICGx4_ASAP7_75t_L
+
+# Repair behind the tree. Every operand input needs hold delay against the
+# mean clock arrival with 5% derates on both sides, so hold repair may add
+# more buffers than its default share.
+set setup_margin       10
+set hold_margin        4
+set hold_buffer_share  40
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+set extraction_rules   $platform_dir/rcx_patterns.rules
+set route_setup_margin 5
+set route_hold_margin  2
+
+# ECO round on extracted wires
+set eco_setup_margin 2
+set eco_hold_margin  2
+
+# ----------------------------------------------------------------------------
+# Final
+# ----------------------------------------------------------------------------
+
+# Fill of each Vt flavour, since a gap takes the implant of its neighbours
+# (the taps are LVT)
+set fill_cells {
+    DECAPx*_ASAP7_75t_L
+    FILLER*_ASAP7_75t_L
+}
+set physical_cells {
+    DECAP*_ASAP7_75t_*
+    FILLER*_ASAP7_75t_*
+    TAPCELL*_ASAP7_75t_*
+}

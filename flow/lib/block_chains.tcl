@@ -19,7 +19,9 @@ proc block_chain_reach {net} {
         set master [[$inst getMaster] getName]
         set pin    [[$iterm getMTerm] getName]
         if {[$inst isBlock]} {
-            lappend found [list block $inst $pin]
+            if {[string match scan_in* $pin]} {
+                lappend found [list block $inst $pin]
+            }
         } elseif {$pin eq "SI" && [string match SDF* $master]} {
             lappend found [list flop $inst QN]
         } elseif {$pin eq "D" && [string match DLL* $master]} {

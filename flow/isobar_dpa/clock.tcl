@@ -1,0 +1,297 @@
+# ============================================================================
+# clock.tcl : top clock trees, broadcast trees and their balance
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The trees are built and balanced at the slow corner alone, whose arrivals
+# the balance reads; repair times both corners in the next step
+read_kit $lef_files [dict get $corner_liberty slow]
+restore_stage $build_dir 3_place [list $sdc_func]
+apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+set block [ord::get_db_block]
+set dbu   [$block getDefUnits]
+set tile_view [lindex [dict get $corner_liberty slow] end]
+
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $tile_master} {
+        lappend tiles $inst
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Broadcast registers
+# ----------------------------------------------------------------------------
+
+# The registers of the stall, reset and control word stand at the centre,
+# far from the rest. They get their own clock branch from the trunk; a
+# clock gate that they share with registers elsewhere is copied beside them.
+set broadcast_registers {}
+foreach tile_pin $broadcast_pins {
+    lassign [driving_register [[lindex $tiles 0] findITerm $tile_pin]] output inversions
+    lappend broadcast_registers [$output getInst]
+}
+set centre_x 0.0
+set centre_y 0.0
+foreach register $broadcast_registers {
+    lassign [pin_centre [$register findITerm CLK]] x y
+    set centre_x [expr {$centre_x + $x / [llength $broadcast_registers]}]
+    set centre_y [expr {$centre_y + $y / [llength $broadcast_registers]}]
+}
+
+set broadcast_clock_pins {}
+set gated {}
+foreach register $broadcast_registers {
+    set clock_pin [$register findITerm CLK]
+    set driver [[$clock_pin getNet] getFirstOutput]
+    if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend gated [$driver getInst] $clock_pin
+    } else {
+        lappend broadcast_clock_pins $clock_pin
+    }
+}
+set gate_index 0
+set gate_copies {}
+dict for {gate pins} $gated {
+    set copy [copy_cell $gate $broadcast_clock_gate broadcast_clock_gate_$gate_index $centre_x $centre_y GCLK $pins CLOCK]
+    lappend gate_copies $copy
+    lappend broadcast_clock_pins [$copy findITerm CLK]
+    puts "clock: [$gate getName] copied beside the broadcast registers for [llength $pins] of them"
+    incr gate_index
+}
+foreach pin $broadcast_clock_pins {
+    $pin disconnect
+}
+
+# ----------------------------------------------------------------------------
+# Register trees
+# ----------------------------------------------------------------------------
+
+# The tree builder sees only the top's own registers and clock gates: the
+# tiles' clock pins leave the clock net until their own tree is built
+foreach tile $tiles {
+    [$tile findITerm clk] disconnect
+}
+
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -buf_list      $clock_buffers \
+    -root_buf      $clock_root_buffer \
+    -max_skew      $clock_max_skew \
+    -max_sink_slew $clock_max_sink_slew \
+    -apply_ndr     $clock_ndr
+report_cts -out_file $build_dir/reports/4_1_tree.cts.rpt
+
+# The register tree of clk now hangs from the clock pin by its root
+# buffer, which the trunk drives from now on
+set clock_port [$block findBTerm clk]
+set clock_net  [$clock_port getNet]
+set register_roots {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend register_roots $iterm
+        $iterm disconnect
+    }
+}
+
+# ----------------------------------------------------------------------------
+# Tile clock tree
+# ----------------------------------------------------------------------------
+
+# Pairs of tiles along each row's channel, then pairs of rows up the column
+# channel: every driver sits on the bisector of its pair, so that the two
+# wires from it are equally long, at the nearest place a row gives it
+set loads [lmap tile $tiles { list {*}[pin_centre [$tile findITerm clk]] [$tile findITerm clk] }]
+lassign [build_pin_tree clk_tile $loads $tile_tree_levels $tile_tree_buffer CLOCK] root tile_cells tile_nets
+lassign $root root_x root_y root_input
+puts [format "clock: tile tree root at %.2f %.2f" $root_x $root_y]
+
+# Trunk: a buffer beside the clock pin drives the root up the column channel
+set trunk_master [[ord::get_db] findMaster $trunk_buffer]
+set trunk_half   [expr {[$trunk_master getWidth] / 2.0 / $dbu + 0.3}]
+lassign [pin_centre $clock_port] port_x port_y
+set trunk_cell [place_tree_cell clk_trunk $trunk_buffer {*}[row_point $port_x [expr {$port_y + 2.0}] x $trunk_half]]
+[$trunk_cell findITerm A] connect $clock_net
+set trunk_net [drive_pins clk_trunk_out CLOCK [$trunk_cell findITerm Y] [list $root_input]]
+
+# ----------------------------------------------------------------------------
+# Balance
+# ----------------------------------------------------------------------------
+
+# Arrivals are read on global routes: the tree builder's own estimate of its
+# long branches came out 50 ps early against them
+proc routed_arrivals {} {
+    detailed_placement
+    global_route
+    estimate_parasitics -global_routing
+}
+
+# A chain of buffers from a driving net to the roots of register trees,
+# rebuilt until the registers' mean arrival, which one command gives, meets
+# the target that another gives; each round counts the cells from the
+# chain's delay per cell
+proc balance_chain {prefix driver_net from to roots measure_command target_command} {
+    global delay_buffer chain_end_buffer
+    set count    0
+    set per_cell 30.0
+    set cells    {}
+    set nets     {}
+    for {set round 0} {$round < 5} {incr round} {
+        if {$count > 0} {
+            lassign [build_chain $prefix $from $to $count $delay_buffer CLOCK $chain_end_buffer] input output cells nets
+            $input connect $driver_net
+            lappend nets [drive_pins ${prefix}_out CLOCK $output $roots]
+        } else {
+            foreach root $roots {
+                $root connect $driver_net
+            }
+        }
+        routed_arrivals
+
+        set mean   [{*}$measure_command]
+        set target [{*}$target_command]
+        if {$count > 0} {
+            set first [get_pins [[lindex $cells 0] getName]/A]
+            set last  [get_pins [[lindex $cells end] getName]/Y]
+            set per_cell [expr {([get_property $last arrival_max_rise] - [get_property $first arrival_max_rise]) / $count}]
+        }
+        set more [expr {round(($target - $mean) / $per_cell)}]
+        puts [format "clock: %s of %d cells, %.1f ps a cell: registers at %.1f ps against %.1f" \
+                  $prefix $count $per_cell $mean $target]
+        if {$more == 0 || ($count == 0 && $more < 0)} {
+            break
+        }
+        foreach root $roots {
+            $root disconnect
+        }
+        foreach cell $cells {
+            remove_tree_cell $cell
+        }
+        foreach net $nets {
+            odb::dbNet_destroy $net
+        }
+        set cells {}
+        set nets  {}
+        set count [expr {max(0, $count + $more)}]
+    }
+    if {$more < 0 && $count == 0} {
+        puts [format "clock: %s registers stay %.1f ps behind the target" $prefix [expr {$mean - $target}]]
+    }
+    return [list $cells $nets]
+}
+
+# The tiles' registers sit behind their pins by the tile's own tree, and
+# the top's registers hang from the trunk beside the clock pin by a chain
+# that makes up the difference
+set ::clock_tree_built 1
+lassign [balance_chain clk_registers $trunk_net [pin_centre [$trunk_cell findITerm Y]] \
+             [pin_centre [lindex $register_roots 0]] $register_roots [list mean_clock_arrival clk] \
+             [list block_clock_arrival $tiles clk $tile_view]] register_cells register_nets
+
+# The broadcast registers' chain starts where the trunk reaches the tile
+# tree's root, near them
+set broadcast_clock_names [lmap register $broadcast_registers { format %s/CLK [$register getName] }]
+lassign [balance_chain clk_broadcast $trunk_net [list $root_x $root_y] \
+             [list $centre_x $centre_y] $broadcast_clock_pins [list mean_pin_arrival $broadcast_clock_names] \
+             [list mean_clock_arrival clk]] broadcast_clock_cells broadcast_clock_nets
+
+# axi_clk is timed with clk, so its registers meet the same mean
+set axi_port [$block findBTerm axi_clk]
+set axi_net  [$axi_port getNet]
+set axi_roots {}
+foreach iterm [$axi_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        lappend axi_roots $iterm
+        $iterm disconnect
+    }
+}
+lassign [balance_chain axi_clk_delay $axi_net [pin_centre $axi_port] [pin_centre [lindex $axi_roots 0]] \
+             $axi_roots [list mean_clock_arrival axi_clk] [list mean_clock_arrival clk]] axi_cells axi_nets
+
+# ----------------------------------------------------------------------------
+# Broadcast trees
+# ----------------------------------------------------------------------------
+
+# The same pairing over the tiles' stall, reset and control pins puts each
+# driver beside a clock driver. The buffering that placement gave these
+# nets goes.
+set broadcast_cells {}
+set broadcast_nets  {}
+foreach tile_pin $broadcast_pins {
+    set pins [lmap tile $tiles { $tile findITerm $tile_pin }]
+    lassign [driving_register [lindex $pins 0]] register_output inversions
+    set old_nets [lsort -unique [lmap pin $pins { [$pin getNet] getName }]]
+
+    set prefix [string map {[ _ ] {}} $tile_pin]_tile
+    set loads  [lmap pin $pins { list {*}[pin_centre $pin] $pin }]
+    lassign [build_pin_tree $prefix $loads $tile_tree_levels $broadcast_buffer SIGNAL] root cells nets
+    lassign $root x y input
+
+    # The register's own output sees one load beside it
+    set master [expr {$inversions % 2 ? $broadcast_inverter : $broadcast_buffer}]
+    set driver [place_tree_cell ${prefix}_source $master {*}[pin_centre $register_output]]
+    lappend cells $driver
+    lappend nets [drive_pins ${prefix}_source_out SIGNAL [$driver findITerm Y] [list $input]]
+    [$driver findITerm A] connect [$register_output getNet]
+    lappend broadcast_cells {*}$cells
+    lappend broadcast_nets {*}$nets
+
+    set removed 0
+    foreach name $old_nets {
+        incr removed [remove_dangling_drivers [$block findNet $name]]
+    }
+    puts [format "clock: %s tree from %s, %d old buffers removed" \
+              $tile_pin [[$register_output getInst] getName] $removed]
+}
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+# Repair keeps to the trees as built
+set kept_cells [concat $tile_cells [list $trunk_cell] $register_cells $broadcast_clock_cells $gate_copies $axi_cells $broadcast_cells]
+set kept_nets  [concat $tile_nets [list $trunk_net] $register_nets $broadcast_clock_nets $axi_nets $broadcast_nets]
+foreach object [concat $kept_cells $kept_nets] {
+    $object setDoNotTouch 1
+}
+
+# The register trees' buffers too: left to repair, they were sized and
+# moved so that the registers came 40 ps later and the drain's 80 ps
+set tree_buffers 0
+foreach inst [$block getInsts] {
+    if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output ne "NULL" && [$output getSigType] eq "CLOCK"} {
+        $inst setDoNotTouch 1
+        $inst setPlacementStatus FIRM
+        $output setDoNotTouch 1
+        incr tree_buffers
+    }
+}
+puts "clock: $tree_buffers buffers of the register trees kept"
+
+routed_arrivals
+check_placement -verbose
+global_connect
+
+save_stage $build_dir 4_1_tree
+report_stage $build_dir 4_1_tree
+
+set handle [open $build_dir/reports/4_1_tree.balance.rpt w]
+puts $handle [format "%-14s %10s %10s %10s" tile early late slew]
+foreach tile $tiles {
+    set pin [get_pins [$tile getName]/clk]
+    puts $handle [format "%-14s %10.1f %10.1f %10.1f" [$tile getName] \
+                      [get_property $pin arrival_min_rise] [get_property $pin arrival_max_rise] [get_property $pin slew_max_rise]]
+}
+puts $handle [format "registers inside the tiles %.1f ps, clk %.1f ps, axi_clk %.1f ps" \
+                  [block_clock_arrival $tiles clk $tile_view] [mean_clock_arrival clk] [mean_clock_arrival axi_clk]]
+close $handle
+report_checks -to [get_pins */stall] -endpoint_path_count 1 -group_path_count 16 \
+    -fields {slew cap fanout} -digits 1 > $build_dir/reports/4_1_tree.stall.rpt

@@ -1,0 +1,68 @@
+# ============================================================================
+# clock_repair.tcl : top timing repair behind the clock trees
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# Port budgets count from the mean arrival at the registers once the trees
+# stand, so the constraints are read again with the tree marked as built
+set ::clock_tree_built 1
+read_kit_corners $lef_files $corner_liberty
+restore_stage $build_dir 4_1_tree [list $sdc_func]
+apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+estimate_parasitics -placement
+report_stage $build_dir 4_1_tree_timed
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Placement's repair strung buffers for ideal clocks, and some of its
+# chains wander across the die; the data buffers go, all but those of the
+# ports and the trees, and are planned again behind the clock trees.
+# remove_buffers with no names would take the clock trees too.
+set data_buffers {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match BUF* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+        continue
+    }
+    set output [[$inst findITerm Y] getNet]
+    if {$output eq "NULL" || [$output getSigType] eq "CLOCK" || [llength [$output getBTerms]] > 0} {
+        continue
+    }
+    set input [[$inst findITerm A] getNet]
+    if {$input eq "NULL" || [llength [$input getBTerms]] > 0} {
+        continue
+    }
+    lappend data_buffers [$inst getName]
+}
+if {[llength $data_buffers] > 0} {
+    remove_buffers {*}$data_buffers
+}
+puts "clock_repair: [llength $data_buffers] data buffers removed"
+estimate_parasitics -placement
+report_stage $build_dir 4_1_tree_unbuffered
+
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_share
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+check_placement -verbose
+global_connect
+
+estimate_parasitics -placement
+save_stage $build_dir 4_cts
+report_stage $build_dir 4_cts
+report_insertion $build_dir 4_cts clk [dict keys $corner_liberty]
+report_block_clock $build_dir 4_cts clk [dict keys $corner_liberty]
+report_block_pins $build_dir 4_cts $tile_master {a_data* b_data* ctl* stall rst c_data*}
+report_checks -to [get_pins */stall] -endpoint_path_count 1 -group_path_count 16 \
+    -fields {slew cap fanout} -digits 1 > $build_dir/reports/4_cts.stall.rpt

@@ -1,0 +1,47 @@
+# ============================================================================
+# eco.tcl : top repair of the routed database on extracted wires
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+set ::clock_tree_built 1
+read_kit_corners $lef_files $corner_liberty
+restore_stage $build_dir 5_route [list $sdc_func]
+apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage $build_dir 6_eco_start
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# A round runs only where extracted wires leave a setup, hold or limit miss
+with_output_to_variable limit_misses {
+    report_check_types -max_slew -max_capacitance -max_fanout -violators
+}
+set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [string trim $limit_misses] ne ""}]
+puts "eco: [expr {$misses ? {repair round on the routed database} : {nothing to repair}}]"
+
+if {$misses} {
+    global_route -start_incremental
+    repair_design
+    repair_timing -setup -setup_margin $eco_setup_margin
+    repair_timing -hold  -hold_margin  $eco_hold_margin -max_buffer_percent $hold_buffer_share
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    global_connect
+
+    detailed_route \
+        -output_drc $build_dir/reports/6_eco.drc.rpt \
+        -verbose    1
+}
+
+save_stage $build_dir 6_eco
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage $build_dir 6_eco
+report_insertion $build_dir 6_eco clk [dict keys $corner_liberty]
+report_block_clock $build_dir 6_eco clk [dict keys $corner_liberty]

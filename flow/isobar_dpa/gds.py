@@ -1,0 +1,85 @@
+#!/usr/bin/env python3
+# ============================================================================
+# gds.py : top GDS merged from the DEF, tile and kit cells
+# ============================================================================
+
+import argparse
+import os
+import sys
+
+import klayout.db as db
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Streams the top's DEF to GDS with the tile's and the cells' layouts.")
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--technology", required=True, help="the kit's KLayout technology (.lyt)")
+    parser.add_argument("--lef", action="append", required=True, help="technology first, then cells and the tile")
+    parser.add_argument("--cells", action="append", required=True, help="GDS of the standard cells")
+    parser.add_argument("--block", action="append", required=True, help="GDS of a hardened block")
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    # Layer map and reader settings from the kit's technology; the LEF paths
+    # are absolute, since the technology counts them from the DEF's folder
+    technology = db.Technology()
+    technology.load(arguments.technology)
+    options = technology.load_layout_options
+    config = options.lefdef_config
+    config.lef_files = [os.path.abspath(path) for path in arguments.lef]
+    config.macro_layout_files = [os.path.abspath(path) for path in arguments.cells]
+    config.macro_resolution_mode = 0
+    options.lefdef_config = config
+
+    layout = db.Layout()
+    layout.read(arguments.def_file, options)
+
+    # A block's GDS holds the kit's cells again: its top cell replaces the
+    # abstract, and its children are taken as the cells of the same name
+    # already read
+    for path in arguments.block:
+        block_layout = db.Layout()
+        block_layout.read(path)
+        for block_top in block_layout.top_cells():
+            target = layout.cell(block_top.name)
+            if target is None:
+                print(f"gds: the DEF places no {block_top.name} of {path}", file=sys.stderr)
+                return 1
+            target.clear()
+            mapping = db.CellMapping()
+            mapping.from_names_full(target, block_top)
+            target.copy_tree_shapes(block_top, mapping)
+
+    top = layout.cell(arguments.top)
+    if top is None:
+        print(f"gds: the DEF holds no cell {arguments.top}", file=sys.stderr)
+        return 1
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [arguments.top]:
+        print(f"gds: top cells {tops}, expected only {arguments.top}", file=sys.stderr)
+        return 1
+
+    # Every placed master, the tiles too, comes from a GDS, never from its
+    # LEF outline, and no cell came in twice under a changed name
+    masters = {layout.cell(instance.cell_index).name for instance in top.each_inst()}
+    empty = sorted(name for name in masters if layout.cell(name).is_empty())
+    if empty:
+        print(f"gds: {len(empty)} masters have no layout: {', '.join(empty[:10])}", file=sys.stderr)
+        return 1
+    renamed = sorted(cell.name for cell in layout.each_cell() if "$" in cell.name)
+    if renamed:
+        print(f"gds: {len(renamed)} cells were read twice: {', '.join(renamed[:10])}", file=sys.stderr)
+        return 1
+
+    labels = sum(1 for index in layout.layer_indexes() for _ in top.shapes(index).each(db.Shapes.STexts))
+    print(f"gds: {top.child_instances()} instances of {len(masters)} masters, {labels} labels")
+
+    save = db.SaveLayoutOptions()
+    save.format = "GDS2"
+    layout.write(arguments.output, save)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
