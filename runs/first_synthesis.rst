@@ -1,6 +1,6 @@
-=====================
+========================
 First synthesis (R1, R2)
-=====================
+========================
 
 Both levels were synthesized at full size with SLOTS = 16, at SS with the LVT
 library only, from the RTL of the first complete tile and top.

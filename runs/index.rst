@@ -1,6 +1,6 @@
-==============
+===============
 ISOBAR-DPA runs
-==============
+===============
 
 The runs that decided something are listed in the following table, newest
 last. Slack is at SS in func mode (setup) and at FF (hold, from the clock tree
@@ -19,7 +19,8 @@ R5     isobar_dpa  placement       +59.8        0       +16.2   0         n/a  4
 R6     dpa_tile    clock tree      +5.4         0       +7.8    n/a       n/a  n/a     tile_routing.rst
 R7     dpa_tile    detailed route  +13.3        0       +8.0    0         0    2,275   tile_routing.rst
 R8     dpa_tile    sign-off        +10.4        0       +7.3    0         0    2,275   tile_routing.rst
-R9     isobar_dpa  detailed route  +78.6        0       +8.1    0         0    n/a     top_routing.rst
+R9     isobar_dpa  detailed route  +78.6        0       +8.1    0         0    58,403  top_routing.rst
+R10    isobar_dpa  sign-off slack  +69          0       -4.2    0         0    58,403  top_routing.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the

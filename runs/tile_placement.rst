@@ -1,6 +1,6 @@
-========================
+===================
 Tile placement (R3)
-========================
+===================
 
 The tile was floorplanned at 68% utilization from the cell area counted at the
 size of the scan flops, which gave a die of 60.264 x 55.080 um. The flops were

@@ -1,6 +1,6 @@
-==================================
+===================================
 Tile clock tree and routing (R6-R8)
-==================================
+===================================
 
 The tree was built at SS only, below a root buffer that drives the eight root
 gates and also balances tile_reset. With the fast corner loaded as well, the

@@ -1,6 +1,6 @@
-=======================
+======================
 Top placement (R4, R5)
-=======================
+======================
 
 The 16 tiles stand in R0 in a 4x4 grid with channels of 8.154 um (x) and
 9.720 um (y) on a die of 295.812 x 268.920 um (1.100:1). The margins are

@@ -23,12 +23,12 @@ made from commit `b521aab` or its successors on the same RTL.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 952 ps | tile +10.4 ps setup at sign-off; top +78.6 ps after detailed route | R8, R9 |
-| Hold (8 ps uncertainty) | >= 0 | tile +7.3 ps at FF at sign-off; top +8.1 ps after route | R8, R9 |
+| Core clock at SS | 952 ps | tile +10.4 ps setup at sign-off; top +69 ps at sign-off | R8, R10 |
+| Hold (8 ps uncertainty) | >= 0 | tile +7.3 ps at FF at sign-off; top -4.2 ps at FF at sign-off (+8.1 ps in the flow) | R8, R10, open |
 | Flat timing across the hierarchy | >= 0 | setup -36.8 ps, hold -60.1 ps (top at clock tree, estimated parasitics) | own check, open |
 | Stall takes effect in every tile the next cycle | stall_q to every root gate | 12 of 16 tiles met in flat timing; 4 miss by up to 34.2 ps | own check, open |
-| Clock insertion across the hierarchy | <= 650 ps | 610.8 ps at SS (top at clock tree) | own check |
-| Clock skew across the hierarchy | <= 120 ps | 223.8 ps at SS (top at clock tree) | own check, open |
+| Clock insertion across the hierarchy | <= 650 ps | 449 ps at SS, 267 ps at FF (routed top, tiles through their view) | R9 |
+| Clock skew across the hierarchy | <= 120 ps | 132 ps at SS with derates, about 94 ps without; 81 ps at FF (routed top) | R9, open |
 | SLVT share per partition | <= 28% | tile 2.4%, top 0% | own check |
 | Idle-to-load power ratio | <= 15% | 4.5% (9.35 mW against 209.24 mW, TT, estimated top parasitics) | own check |
 | Sustained FP8 throughput | >= 253 MACs a cycle | 256 (workload run in the simulator) | bench |
