@@ -51,7 +51,7 @@ ci-tile:
 	signoff run signoff/dpa_tile.toml --only routing,slack --out $(BUILD)/signoff/ci_tile_routed -j $(THREADS)
 
 ci-top: ci-tile
-	$(MAKE) top-place top-equiv
+	$(MAKE) top-tile-views top-place top-equiv
 	python3 scripts/check_top_floorplan.py --def $(BUILD)/isobar_dpa/3_place.def --tile-lef $(BUILD)/dpa_tile/views/dpa_tile.lef
 	signoff run signoff/isobar_dpa.toml --early $(BUILD)/isobar_dpa/3_place.def --out $(BUILD)/signoff/ci_top_early
 
