@@ -162,6 +162,8 @@ module isobar_dpa_tb;
   int    seed      = 1;
   int    cycle     = 0;
   int    failures  = 0;
+  int    stream_count = STREAMS;
+  int    tile_count   = 16;
   int    watchdog_cycles = 200000;
   event  tick_done;
 
@@ -176,10 +178,6 @@ module isobar_dpa_tb;
   bit axi_reset_sampled       = 1'b0;
   bit core_checks_on          = 1'b0;
   bit axi_checks_on           = 1'b0;
-  int core_resets_begun       = 0;
-  int axi_resets_begun        = 0;
-  int core_reset_release      = 0;
-  int axi_reset_release       = 0;
 
   // Reset triggers
   int trigger_kind            = TRIGGER_NONE;
@@ -189,7 +187,6 @@ module isobar_dpa_tb;
   int trigger_row             = 0;
   int trigger_core_cycles     = 0;
   int trigger_axi_cycles      = 0;
-  int trigger_fired_cycle     = 0;
   bit trigger_fired           = 1'b0;
 
   // Operand streams (0 to 3 A rows, 4 to 7 B columns)
@@ -202,7 +199,6 @@ module isobar_dpa_tb;
   bit           stream_stopped    [STREAMS];
   int           stream_pause_beat [STREAMS];
   int           stream_pause_len  [STREAMS];
-  bit           junk_in_reset     = 1'b1;
 
   // Run data of the current context
   logic [135:0] run_beats [STREAMS][$];
@@ -245,7 +241,6 @@ module isobar_dpa_tb;
 
   // Result port policy
   int           res_ready_percent    = 100;
-  int           res_ready_low_until  = 0;
 
   // AXI master
   logic [11:0] write_address_queue [$];
@@ -287,6 +282,34 @@ module isobar_dpa_tb;
   logic [31:0] model_kblocks = '0;
   logic [31:0] model_results = '0;
   bit          model_refused = 1'b0;
+
+  // Work done in the per-cycle task
+  localparam int SERVICE_NONE    = 0;
+  localparam int SERVICE_PREPARE = 1;
+  localparam int SERVICE_OPEN    = 2;
+  localparam int SERVICE_CLOSE   = 3;
+  localparam int SERVICE_RELEASE = 4;
+  localparam int SERVICE_COMPARE = 5;
+
+  int           service_request = SERVICE_NONE;
+  int           service_format  = 0;
+  int           service_kblocks = 1;
+  int           service_results = 1;
+  int           service_profile = 0;
+  int           service_count   = 0;
+  logic [511:0] vector_results [$];
+  logic [511:0] computed_results [$];
+  string        vector_file     = "";
+
+  // Expected tile values by class
+  localparam int CLASS_NAN               = 0;
+  localparam int CLASS_POSITIVE_INFINITY = 1;
+  localparam int CLASS_NEGATIVE_INFINITY = 2;
+  localparam int CLASS_POSITIVE_ZERO     = 3;
+  localparam int CLASS_NEGATIVE_ZERO     = 4;
+  localparam int CLASS_FINITE            = 5;
+
+  int value_class [6] = '{default: 0};
 
   // Last START
   int start_handshake_edge = 0;
@@ -383,7 +406,10 @@ module isobar_dpa_tb;
     if (block % context_kblocks == context_kblocks - 1) begin
       serial                     = context_result_base + block / context_kblocks;
       predicted_row0[serial]     = issue + ISSUE_SPAN + context_block_beats - 1;
-      prediction_exact[serial]   = context_exact;
+      // Where the port limits (fewer than four issue cycles a result), only
+      // the first result's time follows from the acceptances
+      prediction_exact[serial]   = context_exact
+                                   && (block < context_kblocks || context_kblocks * context_block_beats >= 4);
       result_complete[serial]    = complete_edge;
       result_block_beats[serial] = context_block_beats;
     end
@@ -407,7 +433,6 @@ module isobar_dpa_tb;
   // ==========================================================================
 
   function automatic void core_reset_begins();
-    core_resets_begun = core_resets_begun + 1;
     for (int s = 0; s < STREAMS; s++) begin
       stream_queue[s].delete();
       stream_presenting[s] = 1'b0;
@@ -419,7 +444,6 @@ module isobar_dpa_tb;
   endfunction
 
   function automatic void axi_reset_begins();
-    axi_resets_begun = axi_resets_begun + 1;
     model_format     = '0;
     model_kblocks    = '0;
     model_results    = '0;
@@ -485,6 +509,9 @@ module isobar_dpa_tb;
 
     cycle     = cycle + 1;
     axi_phase = (axi_clk == 1'b1);
+    if (service_request != SERVICE_NONE) begin
+      run_service();
+    end
     if (cycle > watchdog_cycles) begin
       fail("watchdog: the run did not finish");
     end
@@ -534,86 +561,9 @@ module isobar_dpa_tb;
     end
 
     // Result port readiness
-    ready_pin = (cycle >= res_ready_low_until) && timing_chance(res_ready_percent);
+    ready_pin = timing_chance(res_ready_percent);
 
-    // Reset triggers
-    fire = 1'b0;
-    case (trigger_kind)
-      TRIGGER_CYCLE: begin
-        fire = (cycle >= trigger_cycle);
-      end
-      TRIGGER_STREAM_HANDSHAKE: begin
-        fire = stream_presenting[trigger_stream] && ready_now[trigger_stream] === 1'b1
-               && stream_accepted[trigger_stream] >= trigger_beat;
-      end
-      TRIGGER_STREAM_WAITING: begin
-        fire = stream_presenting[trigger_stream] && ready_now[trigger_stream] === 1'b0
-               && stream_accepted[trigger_stream] >= trigger_beat;
-      end
-      TRIGGER_STREAM_IDLE: begin
-        fire = !stream_presenting[trigger_stream] && ready_now[trigger_stream] === 1'b1
-               && stream_accepted[trigger_stream] >= trigger_beat;
-      end
-      TRIGGER_RESULT_HANDSHAKE: begin
-        fire = result_valid_now === 1'b1 && ready_pin && result_row == trigger_row;
-      end
-      TRIGGER_RESULT_WAITING: begin
-        fire = result_valid_now === 1'b1 && !ready_pin && result_row == trigger_row;
-      end
-      TRIGGER_RESULT_ACCEPTED: begin
-        fire = (row_accepted_cycle == cycle && row_accepted_index == trigger_row);
-      end
-      default: begin
-      end
-    endcase
-    if (fire && trigger_axi_cycles > 0 && !axi_phase) begin
-      fire = 1'b0;
-    end
-    if (fire) begin
-      trigger_kind        = TRIGGER_NONE;
-      trigger_fired       = 1'b1;
-      trigger_fired_cycle = cycle;
-      if (trigger_core_cycles > 0) begin
-        core_reset_left = trigger_core_cycles;
-      end
-      if (trigger_axi_cycles > 0) begin
-        axi_reset_left = trigger_axi_cycles;
-      end
-    end
-
-    // Core reset drive
-    if (core_reset_left > 0) begin
-      next_rst_n      = 1'b0;
-      core_reset_left = core_reset_left - 1;
-      if (rst_n) begin
-        core_reset_begins();
-      end
-    end else begin
-      next_rst_n = 1'b1;
-      if (!rst_n) begin
-        core_reset_release = cycle;
-      end
-    end
-
-    // Operand streams
-    for (int s = 0; s < STREAMS; s++) begin
-      stream_pin_valid[s] = stream_presenting[s];
-      stream_pin_data[s]  = stream_presenting[s] ? stream_word[s]
-                          : {timing_word(), timing_word(), timing_word(), timing_word(), timing_word()};
-      if (!next_rst_n && !stream_presenting[s] && junk_in_reset) begin
-        stream_pin_valid[s] = timing_chance(50);
-      end
-      stream_transfer[s] = stream_presenting[s] && ready_now[s] === 1'b1 && next_rst_n;
-      if (stream_transfer[s]) begin
-        beat = stream_accepted[s];
-        beat_accepted(s, beat, cycle + 1);
-        stream_accepted[s]   = beat + 1;
-        stream_presenting[s] = 1'b0;
-        void'(stream_queue[s].pop_front());
-      end
-    end
-
-    // Result port
+    // Result port, checked before any reset of this cycle acts on the bench's state
     if (core_checks_on && core_reset_sampled) begin
       result_row    = 0;
       row_presented = 1'b0;
@@ -661,6 +611,85 @@ module isobar_dpa_tb;
           fail($sformatf("res_valid fell inside a result, after row %0d", result_row - 1));
         end
       end
+    end
+
+
+    // Reset triggers
+    fire = 1'b0;
+    case (trigger_kind)
+      TRIGGER_CYCLE: begin
+        fire = (cycle >= trigger_cycle);
+      end
+      TRIGGER_STREAM_HANDSHAKE: begin
+        fire = stream_presenting[trigger_stream] && ready_now[trigger_stream] === 1'b1
+               && stream_accepted[trigger_stream] >= trigger_beat;
+      end
+      TRIGGER_STREAM_WAITING: begin
+        fire = stream_presenting[trigger_stream] && ready_now[trigger_stream] === 1'b0
+               && stream_accepted[trigger_stream] >= trigger_beat;
+      end
+      TRIGGER_STREAM_IDLE: begin
+        fire = !stream_presenting[trigger_stream] && ready_now[trigger_stream] === 1'b1
+               && stream_accepted[trigger_stream] >= trigger_beat;
+      end
+      TRIGGER_RESULT_HANDSHAKE: begin
+        fire = result_valid_now === 1'b1 && ready_pin && result_row == trigger_row;
+      end
+      TRIGGER_RESULT_WAITING: begin
+        fire = result_valid_now === 1'b1 && !ready_pin && result_row == trigger_row;
+      end
+      TRIGGER_RESULT_ACCEPTED: begin
+        fire = (row_accepted_cycle == cycle && row_accepted_index == trigger_row);
+      end
+      default: begin
+      end
+    endcase
+    if (fire && trigger_axi_cycles > 0 && !axi_phase) begin
+      fire = 1'b0;
+    end
+    if (fire) begin
+      trigger_kind        = TRIGGER_NONE;
+      trigger_fired       = 1'b1;
+      if (trigger_core_cycles > 0) begin
+        core_reset_left = trigger_core_cycles;
+      end
+      if (trigger_axi_cycles > 0) begin
+        axi_reset_left = trigger_axi_cycles;
+      end
+    end
+
+    // Core reset drive
+    if (core_reset_left > 0) begin
+      next_rst_n      = 1'b0;
+      core_reset_left = core_reset_left - 1;
+      if (rst_n) begin
+        core_reset_begins();
+      end
+    end else begin
+      next_rst_n = 1'b1;
+    end
+
+    // Operand streams
+    for (int s = 0; s < STREAMS; s++) begin
+      stream_pin_valid[s] = stream_presenting[s];
+      stream_pin_data[s]  = stream_presenting[s] ? stream_word[s]
+                          : {timing_word(), timing_word(), timing_word(), timing_word(), timing_word()};
+      if (!next_rst_n && !stream_presenting[s]) begin
+        stream_pin_valid[s] = timing_chance(50);
+      end
+      stream_transfer[s] = stream_presenting[s] && ready_now[s] === 1'b1 && next_rst_n;
+      if (stream_transfer[s]) begin
+        beat = stream_accepted[s];
+        beat_accepted(s, beat, cycle + 1);
+        stream_accepted[s]   = beat + 1;
+        stream_presenting[s] = 1'b0;
+        void'(stream_queue[s].pop_front());
+      end
+    end
+
+    // A row kept waiting moves every later result: no exact times after it
+    if (result_valid_now === 1'b1 && !ready_pin) begin
+      context_exact = 1'b0;
     end
 
     result_transfer = core_checks_on && result_valid_now === 1'b1 && ready_pin && next_rst_n && row_presented;
@@ -743,8 +772,7 @@ module isobar_dpa_tb;
       if (fire) begin
         trigger_kind        = TRIGGER_NONE;
         trigger_fired       = 1'b1;
-        trigger_fired_cycle = cycle;
-        axi_reset_left      = trigger_axi_cycles;
+          axi_reset_left      = trigger_axi_cycles;
       end
 
       if (axi_reset_left > 0) begin
@@ -755,9 +783,6 @@ module isobar_dpa_tb;
         end
       end else begin
         next_axi_rst_n = 1'b1;
-        if (!axi_rst_n) begin
-          axi_reset_release = cycle;
-        end
       end
 
       if (!next_axi_rst_n) begin
@@ -1163,11 +1188,15 @@ module isobar_dpa_tb;
     logic [135:0] b_second;
     int           block_beats;
     int           beat;
+    int           row;
+    int           column;
 
     block_beats = beats_per_block(format);
     word        = '0;
-    for (int row = 0; row < 4; row++) begin
-      for (int column = 0; column < 4; column++) begin
+    for (int tile = 0; tile < tile_count; tile++) begin
+      row    = tile / 4;
+      column = tile % 4;
+      begin
         taken[0] = 1'b0;
         taken[1] = 1'b0;
         for (int block = 0; block < kblocks; block++) begin
@@ -1218,7 +1247,7 @@ module isobar_dpa_tb;
     index = random_range(0, BLOCK_ELEMENTS - 1);
     source = random_range(0, 3);
 
-    for (int s = 0; s < STREAMS; s++) begin
+    for (int s = 0; s < stream_count; s++) begin
       if (coordinated == 2 || coordinated == 3) begin
         // Repeat an earlier block with the A signs inverted
         first  = run_beats[s][(position - coordinated + 1) * block_beats];
@@ -1226,12 +1255,25 @@ module isobar_dpa_tb;
         if (s < 4) begin
           negate_block(format, first, second);
         end
+      end else if (profile == PROFILE_OVERFLOW) begin
+        // Scales near the top: every block overflows to Inf
+        draw_block(format, KIND_NARROW, codes, scale);
+        scale = random_range(250, 254);
+        pack_block(format, codes, scale, first, second);
+      end else if (profile == PROFILE_NEGATIVE_TINY) begin
+        // Positive A against negative B at small scales: every block flushes to -0
+        draw_block(format, KIND_NARROW, codes, scale);
+        for (int k = 0; k < block_elements; k++) begin
+          codes[k][exponent_bits(format) + mantissa_bits(format)] = (s >= 4);
+        end
+        scale = random_range(0, 40);
+        pack_block(format, codes, scale, first, second);
       end else begin
         kind = (coordinated != 0) ? KIND_NORMAL : draw_kind(format, profile);
         draw_block(format, kind, codes, scale);
         if (coordinated == 1) begin
           // Products i and i + 16 cancel exactly, unless one A element is redrawn
-          for (int k = 0; k < 16; k++) begin
+          for (int k = 0; k < beat_bytes; k++) begin
             codes[k + 16] = (s < 4) ? codes[k] ^ (8'd1 << (exponent_bits(format) + mantissa_bits(format)))
                                     : codes[k];
           end
@@ -1257,7 +1299,7 @@ module isobar_dpa_tb;
     end
   endtask
 
-  task automatic open_context(input int format, input int kblocks, input int results);
+  task automatic open_context_now(input int format, input int kblocks, input int results);
     for (int s = 0; s < STREAMS; s++) begin
       if (stream_queue[s].size() > 0 || stream_presenting[s]) begin
         fail("bench: a new run's operands were loaded before the last run's were taken");
@@ -1285,30 +1327,123 @@ module isobar_dpa_tb;
     end
   endtask
 
-  task automatic close_context();
+  function automatic void count_value_classes(input logic [511:0] word);
+    logic [31:0] value;
+
+    for (int k = 0; k < 16; k++) begin
+      value = word[32*k +: 32];
+      if (fp32_is_nan(value)) begin
+        value_class[CLASS_NAN]++;
+      end else if (value == FP32_POSITIVE_INFINITY) begin
+        value_class[CLASS_POSITIVE_INFINITY]++;
+      end else if (value == FP32_NEGATIVE_INFINITY) begin
+        value_class[CLASS_NEGATIVE_INFINITY]++;
+      end else if (value == FP32_POSITIVE_ZERO) begin
+        value_class[CLASS_POSITIVE_ZERO]++;
+      end else if (value == FP32_NEGATIVE_ZERO) begin
+        value_class[CLASS_NEGATIVE_ZERO]++;
+      end else begin
+        value_class[CLASS_FINITE]++;
+      end
+    end
+  endfunction
+
+  task automatic compute_results_now();
+    computed_results.delete();
     for (int n = 0; n < context_results; n++) begin
-      expected_queue.push_back(expected_result(context_format, context_kblocks, n));
+      computed_results.push_back(expected_result(context_format, context_kblocks, n));
+    end
+  endtask
+
+  task automatic close_context_now();
+    logic [511:0] word;
+
+    for (int n = 0; n < context_results; n++) begin
+      word = computed_results[n];
+      count_value_classes(word);
+      expected_queue.push_back(word);
       expected_serial.push_back(next_serial);
       next_serial = next_serial + 1;
     end
     context_valid = 1'b1;
   endtask
 
-  task automatic prepare_run(input int format, input int kblocks, input int results, input int profile);
-    open_context(format, kblocks, results);
-    for (int position = 0; position < kblocks * results; position++) begin
-      draw_position(format, profile, position);
-    end
-    close_context();
-  endtask
 
-  task automatic release_beats(input int count);
+  task automatic release_now(input int count);
     for (int s = 0; s < STREAMS; s++) begin
       for (int n = context_released; n < context_released + count && n < context_beats; n++) begin
         stream_queue[s].push_back(run_beats[s][n]);
       end
     end
     context_released = context_released + count;
+  endtask
+
+  // Operand generation and expected results run in the per-cycle task, so
+  // that their large bodies are compiled once and not at every caller
+  task automatic run_service();
+    if (service_request == SERVICE_PREPARE || service_request == SERVICE_OPEN) begin
+      open_context_now(service_format, service_kblocks, service_results);
+    end
+    if (service_request == SERVICE_PREPARE) begin
+      for (int position = 0; position < service_kblocks * service_results; position++) begin
+        draw_position(service_format, service_profile, position);
+      end
+    end
+    if (service_request == SERVICE_PREPARE || service_request == SERVICE_CLOSE
+        || service_request == SERVICE_COMPARE) begin
+      compute_results_now();
+    end
+    if (service_request == SERVICE_PREPARE || service_request == SERVICE_CLOSE) begin
+      close_context_now();
+    end
+    if (service_request == SERVICE_COMPARE) begin
+      compare_vectors_now();
+    end
+    if (service_request == SERVICE_RELEASE) begin
+      release_now(service_count);
+    end
+    service_request = SERVICE_NONE;
+  endtask
+
+  task automatic request_service(input int kind);
+    service_request = kind;
+    while (service_request != SERVICE_NONE) begin
+      step();
+    end
+  endtask
+
+  task automatic prepare_run(input int format, input int kblocks, input int results, input int profile);
+    service_format  = format;
+    service_kblocks = kblocks;
+    service_results = results;
+    service_profile = profile;
+    request_service(SERVICE_PREPARE);
+  endtask
+
+  task automatic open_context(input int format, input int kblocks, input int results);
+    service_format  = format;
+    service_kblocks = kblocks;
+    service_results = results;
+    request_service(SERVICE_OPEN);
+  endtask
+
+  task automatic close_context();
+    request_service(SERVICE_CLOSE);
+  endtask
+
+  task automatic release_beats(input int count);
+    service_count = count;
+    request_service(SERVICE_RELEASE);
+  endtask
+
+  // The bench's arithmetic against the reference model's, result by result
+  task automatic compare_vectors_now();
+    for (int n = 0; n < vector_results.size(); n++) begin
+      if (computed_results[n] !== vector_results[n]) begin
+        fail($sformatf("%s: bench arithmetic disagrees with the reference model on result %0d: %h against %h",
+                       vector_file, n, computed_results[n], vector_results[n]));
+      end
+    end
   endtask
 
   task automatic load_run(input int format, input int kblocks, input int results, input int profile);
@@ -1319,6 +1454,8 @@ module isobar_dpa_tb;
   // One complete run from idle, checked at the port
   task automatic simple_run(input int format, input int kblocks, input int results, input int profile,
                             input string what);
+    note($sformatf("run: %s (format %0d, %0d blocks, %0d results, first result %0d)", what, format, kblocks,
+                   results, next_serial));
     start_run(format, kblocks, results);
     load_run(format, kblocks, results, profile);
     finish_run(what);
@@ -1537,6 +1674,9 @@ module isobar_dpa_tb;
 
     formats = '{FORMAT_E4M3, FORMAT_E5M2, FORMAT_E2M3, FORMAT_E3M2, FORMAT_E2M1};
     foreach (formats[f]) begin
+      for (int c = 0; c < 6; c++) begin
+        value_class[c] = 0;
+      end
       stream_defaults();
       set_gaps(0, 20);
       res_ready_percent = 70;
@@ -1545,6 +1685,31 @@ module isobar_dpa_tb;
       simple_run(formats[f], 1, 6, PROFILE_SPECIAL, $sformatf("specials format %0d, one block", formats[f]));
       simple_run(formats[f], 2, 4, PROFILE_SPECIAL, $sformatf("specials format %0d, two blocks", formats[f]));
       simple_run(formats[f], 3, 3, PROFILE_SPECIAL, $sformatf("specials format %0d, three blocks", formats[f]));
+
+      // Flush to zero: -0 blocks give -0 over two blocks, +0 over one
+      value_class[CLASS_NEGATIVE_ZERO] = 0;
+      simple_run(formats[f], 2, 1, PROFILE_NEGATIVE_TINY, $sformatf("negative flush format %0d", formats[f]));
+      if (value_class[CLASS_NEGATIVE_ZERO] != 16) begin
+        fail("bench: the negative flush run does not expect -0 in every tile");
+      end
+      simple_run(formats[f], 1, 1, PROFILE_NEGATIVE_TINY, $sformatf("negative flush format %0d, one block", formats[f]));
+
+      // Overflow of every block
+      value_class[CLASS_POSITIVE_INFINITY] = 0;
+      value_class[CLASS_NEGATIVE_INFINITY] = 0;
+      simple_run(formats[f], 1, 1, PROFILE_OVERFLOW, $sformatf("overflow format %0d", formats[f]));
+      if (value_class[CLASS_POSITIVE_INFINITY] + value_class[CLASS_NEGATIVE_INFINITY] < 12) begin
+        fail("bench: the overflow run does not expect Inf in most tiles");
+      end
+
+      note($sformatf("format %0d expected %0d NaN, %0d +Inf, %0d -Inf, %0d +0, %0d -0, %0d finite", formats[f],
+                     value_class[CLASS_NAN], value_class[CLASS_POSITIVE_INFINITY],
+                     value_class[CLASS_NEGATIVE_INFINITY], value_class[CLASS_POSITIVE_ZERO],
+                     value_class[CLASS_NEGATIVE_ZERO], value_class[CLASS_FINITE]));
+      if (value_class[CLASS_NAN] == 0 || value_class[CLASS_POSITIVE_INFINITY] + value_class[CLASS_NEGATIVE_INFINITY] == 0
+          || value_class[CLASS_POSITIVE_ZERO] < 16 || value_class[CLASS_FINITE] == 0) begin
+        fail($sformatf("bench: format %0d specials did not reach NaN, Inf, zero and finite results", formats[f]));
+      end
     end
     check_done("specials DONE");
     stream_defaults();
@@ -1566,10 +1731,8 @@ module isobar_dpa_tb;
     int           results;
     int           items;
     logic [511:0] model_result;
-    logic [511:0] bench_result;
     int           row;
     int           runs;
-    logic [511:0] model_results [$];
 
     files = '{"tb/vectors/e4m3.vec", "tb/vectors/e5m2.vec", "tb/vectors/e2m3.vec",
               "tb/vectors/e3m2.vec", "tb/vectors/e2m1.vec", "tb/vectors/e4m3_special.vec",
@@ -1580,9 +1743,10 @@ module isobar_dpa_tb;
       if (handle == 0) begin
         fail($sformatf("vector file %s cannot be opened", files[f]));
       end
-      format  = -1;
-      row     = 0;
-      model_results.delete();
+      format      = -1;
+      row         = 0;
+      vector_file = files[f];
+      vector_results.delete();
       while (!$feof(handle)) begin
         line = "";
         void'($fgets(line, handle));
@@ -1609,25 +1773,17 @@ module isobar_dpa_tb;
             end
             row = (row + 1) % 4;
             if (row == 0) begin
-              model_results.push_back(model_result);
+              vector_results.push_back(model_result);
             end
           end
           default: fail($sformatf("%s: unknown record '%s'", files[f], line));
         endcase
       end
       $fclose(handle);
-      if (format < 0 || model_results.size() != results || run_beats[0].size() != context_beats) begin
+      if (format < 0 || vector_results.size() != results || run_beats[0].size() != context_beats) begin
         fail($sformatf("%s: incomplete vector file", files[f]));
       end
-
-      // The bench's arithmetic against the reference model's, result by result
-      for (int n = 0; n < results; n++) begin
-        bench_result = expected_result(format, kblocks, n);
-        if (bench_result !== model_results[n]) begin
-          fail($sformatf("%s: bench arithmetic disagrees with the reference model on result %0d: %h against %h",
-                         files[f], n, bench_result, model_results[n]));
-        end
-      end
+      request_service(SERVICE_COMPARE);
 
       stream_defaults();
       set_gaps(0, 30);
@@ -1732,7 +1888,8 @@ module isobar_dpa_tb;
     // Format changes between runs from idle
     formats = '{FORMAT_E2M1, FORMAT_E4M3, FORMAT_E3M2, FORMAT_E2M1, FORMAT_E5M2};
     foreach (formats[f]) begin
-      timed_run(formats[f], 2 + f, 2, $sformatf("format change to %0d", formats[f]));
+      timed_run(formats[f], (formats[f] == FORMAT_E2M1) ? 4 + f : 2 + f, 2,
+                $sformatf("format change to %0d", formats[f]));
     end
     check_done("control DONE");
   endtask
@@ -1793,9 +1950,11 @@ module isobar_dpa_tb;
       end
     end
 
-    // Advancing cycles: first issue to the last copy, less the freeze from
-    // the cycle before the third final sum to four cycles after the release
-    advancing = (observed_row0[base + results - 1] - context_first_issue + 1)
+    // Advancing cycles: first issue to the cycle before the last copy (after
+    // the release each result register loads two cycles before its copy),
+    // less the freeze from the cycle before the third final sum to four
+    // cycles after the release
+    advancing = (observed_row0[base + results - 1] - context_first_issue)
               - (release_cycle - observed_row0[base] - 1);
     check_stall_count(busy_before, stall_before, advancing, what);
   endtask
@@ -2065,6 +2224,7 @@ module isobar_dpa_tb;
     check_done($sformatf("%s: DONE", what));
     check_no_run(100, what);
     res_ready_percent = 100;
+    context_exact     = 1'b1;
     stream_defaults();
     simple_run(FORMAT_E2M1, 2, 2, PROFILE_NORMAL, $sformatf("%s: run after", what));
   endtask
@@ -2145,7 +2305,7 @@ module isobar_dpa_tb;
     // At each phase of a result transfer, and after row 1 of a drain
     for (int n = 0; n < 6; n++) begin
       stream_defaults();
-      res_ready_percent = (n < 3) ? 100 : 50;
+      res_ready_percent = (n < 3) ? 100 : ((n == 3) ? 10 : 50);
       start_run(FORMAT_E4M3, 2, 4);
       load_run(FORMAT_E4M3, 2, 4, PROFILE_NORMAL);
       case (n)
@@ -2357,7 +2517,6 @@ module isobar_dpa_tb;
     int          tag;
     int          response;
     int          start_cycle;
-    int          base;
     bit          taken;
 
     stream_defaults();
@@ -2394,7 +2553,6 @@ module isobar_dpa_tb;
             fail($sformatf("START answered OKAY before axi_rst_n but no run (offset %0d)", offset));
           end
           if (taken) begin
-            base = next_serial - 1;
             release_beats(context_beats);
             finish_run($sformatf("run across axi_rst_n at offset %0d", offset));
           end else begin
@@ -2425,6 +2583,8 @@ module isobar_dpa_tb;
   // ==========================================================================
 
   task automatic test_random_start();
+    int response;
+
     stream_defaults();
     res_ready_percent = 100;
     check_registers("random start");
@@ -2443,9 +2603,32 @@ module isobar_dpa_tb;
     end
     trigger_cycle = cycle + 1;
     arm_trigger(TRIGGER_CYCLE, CORE_RESET_CYCLES, AXI_RESET_CYCLES);
-    wait_trigger(100, "both resets");
+    wait_fired(100, "both resets");
+    step(2);
+
+    // Every port in the first cycle after both resets end
+    stream_defaults();
+    prepare_run(FORMAT_E2M1, 4, 2, PROFILE_NORMAL);
+    release_beats(context_beats);
+    void'(submit_read(ADDRESS_STATUS, 0));
+    void'(submit_write(ADDRESS_KBLOCKS, 32'd4, 4'hF, 0, 0));
+    wait_resets_released();
+    model_write(ADDRESS_KBLOCKS, 32'd4, 4'hF);
+    step(2);
+    expect_write(ADDRESS_FORMAT, FORMAT_E2M1, 4'hF, RESPONSE_OKAY, "FORMAT after both resets");
+    expect_write(ADDRESS_RESULTS, 32'd2, 4'hF, RESPONSE_OKAY, "RESULTS after both resets");
     check_registers("after both resets");
-    recover_after_core_reset("both resets in mid-traffic");
+    issue_start(response);
+    while (response == RESPONSE_SLVERR) begin
+      expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
+      issue_start(response);
+    end
+    context_exact = 1'b0;
+    finish_run("operands from the first cycle after both resets");
+    check_done("after both resets");
+
+    core_reset(CORE_RESET_CYCLES);
+    recover_after_core_reset("core reset after both resets");
 
     stream_defaults();
     timed_run(FORMAT_E5M2, 3, 3, "E5M2 after both resets");
@@ -2492,6 +2675,23 @@ module isobar_dpa_tb;
   // Main
   // ==========================================================================
 
+  event tests_start;
+
+  function automatic bit test_known(input string name);
+    return name == "workload" || name == "formats" || name == "specials" || name == "vectors"
+           || name == "control" || name == "stall" || name == "registers" || name == "core_reset"
+           || name == "axi_reset" || name == "reset_crossing" || name == "random_start" || name == "mixed";
+  endfunction
+
+  task automatic conclude();
+    step(10);
+    if (failures == 0) begin
+      $display("test %s done in %0d cycles, %0d results checked", test_name, cycle, results_received);
+      $display("BENCH PASS");
+    end
+    $finish;
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test_name)) begin
       test_name = "workload";
@@ -2500,6 +2700,8 @@ module isobar_dpa_tb;
       seed = 1;
     end
     seed_generator(seed);
+    stream_count = STREAMS;
+    tile_count   = 16;
     timing_state = timing_state ^ (longint'(seed) << 17);
     for (int s = 0; s < STREAMS; s++) begin
       stream_presenting[s] = 1'b0;
@@ -2512,28 +2714,108 @@ module isobar_dpa_tb;
     wait_resets_released();
     step(4);
 
-    case (test_name)
-      "workload":       test_workload();
-      "formats":        test_formats();
-      "specials":       test_specials();
-      "vectors":        test_vectors();
-      "control":        test_control();
-      "stall":          test_stall();
-      "registers":      test_registers();
-      "core_reset":     test_core_reset();
-      "axi_reset":      test_axi_reset();
-      "reset_crossing": test_reset_crossing();
-      "random_start":   test_random_start();
-      "mixed":          test_mixed();
-      default:          fail($sformatf("unknown test %s", test_name));
-    endcase
-
-    step(10);
-    if (failures == 0) begin
-      $display("test %s done in %0d cycles, %0d results checked", test_name, cycle, results_received);
-      $display("BENCH PASS");
+    if (!test_known(test_name)) begin
+      fail($sformatf("unknown test %s", test_name));
     end
-    $finish;
+    -> tests_start;
+  end
+
+  // One process a test: the compiler builds each as its own coroutine, which
+  // keeps every one of them small enough to compile quickly
+  initial begin
+    @(tests_start);
+    if (test_name == "workload") begin
+      test_workload();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "formats") begin
+      test_formats();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "specials") begin
+      test_specials();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "vectors") begin
+      test_vectors();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "control") begin
+      test_control();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "stall") begin
+      test_stall();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "registers") begin
+      test_registers();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "core_reset") begin
+      test_core_reset();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "axi_reset") begin
+      test_axi_reset();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "reset_crossing") begin
+      test_reset_crossing();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "random_start") begin
+      test_random_start();
+      conclude();
+    end
+  end
+
+  initial begin
+    @(tests_start);
+    if (test_name == "mixed") begin
+      test_mixed();
+      conclude();
+    end
   end
 
 endmodule

@@ -25,6 +25,13 @@ package mx_reference_pkg;
 
   typedef logic [WIDE_BITS-1:0] wide_t;
 
+  // Loop bounds held in variables and set again at run time: the compiler
+  // then keeps these loops rolled instead of copying their bodies out at
+  // every call site, which made the bench too large to build
+  int block_elements = BLOCK_ELEMENTS;
+  int beat_bytes     = 16;
+  int operand_sides  = 2;
+
   // ==========================================================================
   // Format parameters
   // ==========================================================================
@@ -299,8 +306,8 @@ package mx_reference_pkg;
     maximum           = 0;
 
     // Decode and products
-    for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
-      for (int side = 0; side < 2; side++) begin
+    for (int k = 0; k < block_elements; k++) begin
+      for (int side = 0; side < operand_sides; side++) begin
         if (side == 0) begin
           code = element_code(format, a_first, a_second, k);
         end else begin
@@ -364,7 +371,7 @@ package mx_reference_pkg;
 
     // Alignment to the block maximum, truncation, then sign
     total = 0;
-    for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
+    for (int k = 0; k < block_elements; k++) begin
       shift = maximum - product_exponent[k];
       if (product_significand[k] != 0 && shift < window) begin
         magnitude = (longint'(product_significand[k]) << (window - product_bits)) >>> shift;

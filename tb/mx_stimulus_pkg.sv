@@ -15,6 +15,9 @@ package mx_stimulus_pkg;
   longint unsigned generator_state = 64'h9E37_79B9_7F4A_7C15;
 
   function automatic void seed_generator(input int seed);
+    block_elements = BLOCK_ELEMENTS;
+    beat_bytes     = 16;
+    operand_sides  = 2;
     generator_state = 64'h9E37_79B9_7F4A_7C15 ^ (longint'(seed) * 64'hBF58_476D_1CE4_E5B9);
     if (generator_state == 0) begin
       generator_state = 1;
@@ -65,8 +68,10 @@ package mx_stimulus_pkg;
   localparam int KIND_COUNT          = 16;
 
   // Operand mixes
-  localparam int PROFILE_NORMAL  = 0;
-  localparam int PROFILE_SPECIAL = 1;
+  localparam int PROFILE_NORMAL        = 0;
+  localparam int PROFILE_SPECIAL       = 1;
+  localparam int PROFILE_NEGATIVE_TINY = 2;
+  localparam int PROFILE_OVERFLOW      = 3;
 
   function automatic int top_exponent(input int format);
     return (format == FORMAT_E5M2) ? 30 : (1 << exponent_bits(format)) - 1;
@@ -166,7 +171,7 @@ package mx_stimulus_pkg;
     center = random_range(0, top);
     scale  = random_range(121, 133);
 
-    for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
+    for (int k = 0; k < block_elements; k++) begin
       case (kind)
         KIND_NARROW:     codes[k] = finite_code(format, (center > 1) ? center - 1 : 0, center + 1);
         KIND_SUBNORMAL:  codes[k] = random_chance(70) ? finite_code(format, 0, 0) : finite_code(format, 1, 2);
@@ -210,7 +215,7 @@ package mx_stimulus_pkg;
       KIND_WINDOW_EDGE: begin
         // Exponents two apart around the top, so that the smallest products
         // fall just inside and just outside the window
-        for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
+        for (int k = 0; k < block_elements; k++) begin
           codes[k] = (k % 4 == 0) ? finite_code(format, top, top) : finite_code(format, 0, top);
         end
       end
@@ -230,14 +235,14 @@ package mx_stimulus_pkg;
     second[135:128] = random_word() % 256;
 
     if (format == FORMAT_E2M1) begin
-      for (int s = 0; s < 16; s++) begin
+      for (int s = 0; s < beat_bytes; s++) begin
         first[8*s +: 8] = {codes[2*s + 1][3:0], codes[2*s][3:0]};
       end
       second[127:0] = {random_word(), random_word(), random_word(), random_word()};
       return;
     end
 
-    for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
+    for (int k = 0; k < block_elements; k++) begin
       byte_value = codes[k];
       if (element_bits(format) == 6) begin
         byte_value[7:6] = random_word() % 4;
@@ -256,7 +261,7 @@ package mx_stimulus_pkg;
     int sign_bit;
 
     sign_bit = exponent_bits(format) + mantissa_bits(format);
-    for (int s = 0; s < 16; s++) begin
+    for (int s = 0; s < beat_bytes; s++) begin
       if (format == FORMAT_E2M1) begin
         first[8*s + 3] = !first[8*s + 3];
         first[8*s + 7] = !first[8*s + 7];
