@@ -47,7 +47,18 @@
     "seconds": 40,
     "instance": "dut.u_tile_r0_c0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload +seed=1",
+      "+test=formats +seed=2",
+      "+test=specials +seed=3",
+      "+test=vectors +seed=4",
+      "+test=control +seed=5",
+      "+test=stall +seed=6",
+      "+test=registers +seed=7",
+      "+test=core_reset +seed=8",
+      "+test=axi_reset +seed=9",
+      "+test=reset_crossing +seed=10",
+      "+test=random_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
+      "+test=mixed +seed=12"
     ]
   },
   "spec": "doc/specification.rst",
