@@ -7,6 +7,11 @@ ROOT    := $(CURDIR)
 BUILD   := build
 THREADS ?= 8
 
+# A checkout laid anew dates every file afresh: files whose content the last
+# build already used get that build's dates back, so that only stages whose
+# inputs changed in content run again
+$(shell python3 scripts/keep_dates.py $(BUILD) >&2)
+
 .PHONY: all test ci signoff clean
 
 all: test
