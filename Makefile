@@ -44,10 +44,10 @@ ci-lock:
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
-# The bench does not yet build in the sign-off simulator (signoff/pending)
+# The bench at both levels, its coverage and its mutants
 ci-function:
-	signoff run signoff/dpa_tile.toml --only lock,design --out $(BUILD)/signoff/ci_tile_function
-	signoff run signoff/isobar_dpa.toml --only lock,design --out $(BUILD)/signoff/ci_top_function
+	signoff run signoff/dpa_tile.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_tile_function
+	signoff run signoff/isobar_dpa.toml --only lock,design,bench,coverage,mutants -j $(THREADS) --out $(BUILD)/signoff/ci_top_function
 
 ci-tile:
 	$(MAKE) tile-final tile-views tile-gds
@@ -55,10 +55,28 @@ ci-tile:
 	signoff run signoff/dpa_tile.toml --early $(BUILD)/dpa_tile/2_place.def --out $(BUILD)/signoff/ci_tile_early
 	signoff run signoff/dpa_tile.toml --only routing,slack --out $(BUILD)/signoff/ci_tile_routed -j $(THREADS)
 
+# The top through detailed routing on the tile just built
 ci-top: ci-tile
-	$(MAKE) top-tile-views top-place top-equiv
+	$(MAKE) top-tile-views
+	$(MAKE) top-final top-gds top-equiv
 	python3 scripts/check_top_floorplan.py --def $(BUILD)/isobar_dpa/3_place.def --tile-lef $(BUILD)/dpa_tile/views/dpa_tile.lef
 	signoff run signoff/isobar_dpa.toml --early $(BUILD)/isobar_dpa/3_place.def --out $(BUILD)/signoff/ci_top_early
+	$(MAKE) top-layout-equiv
+	signoff run signoff/isobar_dpa.toml --only routing,slack --out $(BUILD)/signoff/ci_top_routed -j $(THREADS)
 
-ci-checks: ci-tile
-	$(MAKE) check-reset-x
+ci-checks: ci-top
+	$(MAKE) check-reset-x check-own-fail-once check-flat-timing check-clock-tree check-scan-shift
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+
+# Every level from the committed files to GDS and views, the project's own
+# checks, then the whole sign-off of the tile and of the top, one at a time
+signoff:
+	$(MAKE) tile-final tile-views tile-gds
+	$(MAKE) top-tile-views
+	$(MAKE) top-final top-gds top-views
+	$(MAKE) own-checks check-reset-x check-own-fail-once
+	signoff run signoff/dpa_tile.toml -j $(THREADS) --out $(BUILD)/signoff/dpa_tile
+	signoff run signoff/isobar_dpa.toml -j $(THREADS) --out $(BUILD)/signoff/isobar_dpa

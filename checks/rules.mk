@@ -83,17 +83,22 @@ check-utilization:
 
 OWN_FLAT := $(OWN_BUILD)/flat
 
-# Each mode in its own session, both corners in each. A failed session
-# leaves its reports short, and the checks fail on them.
+# Each mode and corner in its own session. A failed session leaves its
+# reports short or missing, and the checks fail on them.
+own_flat_session = -CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=constraints/isobar_dpa.$(1).sdc \
+	CHECK_REPORTS=$(OWN_FLAT)/$(1).part CHECK_LIBERTY='$(call own_liberty,$(2))' \
+	CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) CHECK_TILE_SPEF=$(basename $(OWN_TILE_NETLIST)).spef \
+	CHECK_TOP_NETLIST=$(OWN_TOP_NETLIST) CHECK_TOP_SPEF=$(basename $(OWN_TOP_NETLIST)).spef \
+		$(call layout,flow/checks/flat.tcl,$(OWN_FLAT)/$(1)_$(2).log)
+
 $(OWN_FLAT)/%/slack.txt: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) flow/checks/flat.tcl constraints/isobar_dpa.%.sdc \
 		$(call own_liberty,SS) $(call own_liberty,FF)
 	rm -rf $(OWN_FLAT)/$*.part $(OWN_FLAT)/$*
 	@mkdir -p $(OWN_FLAT)/$*.part
-	-CHECK_MODE=$* CHECK_SDC=constraints/isobar_dpa.$*.sdc CHECK_REPORTS=$(OWN_FLAT)/$*.part \
-	CHECK_SLOW_LIBERTY='$(call own_liberty,SS)' CHECK_FAST_LIBERTY='$(call own_liberty,FF)' \
-	CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) CHECK_TILE_SPEF=$(basename $(OWN_TILE_NETLIST)).spef \
-	CHECK_TOP_NETLIST=$(OWN_TOP_NETLIST) CHECK_TOP_SPEF=$(basename $(OWN_TOP_NETLIST)).spef \
-		$(call layout,flow/checks/flat.tcl,$(OWN_FLAT)/$*.log)
+	$(call own_flat_session,$*,SS)
+	$(call own_flat_session,$*,FF)
+	-cat $(OWN_FLAT)/$*.part/slack_SS.txt $(OWN_FLAT)/$*.part/slack_FF.txt > $(OWN_FLAT)/$*.part/slack.txt
+	-cat $(OWN_FLAT)/$*.part/arrival_SS.txt $(OWN_FLAT)/$*.part/arrival_FF.txt > $(OWN_FLAT)/$*.part/arrival.txt
 	mv $(OWN_FLAT)/$*.part $(OWN_FLAT)/$*
 
 check-flat-timing: $(OWN_FLAT)/func/slack.txt $(OWN_FLAT)/shift/slack.txt

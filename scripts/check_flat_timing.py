@@ -67,7 +67,7 @@ def check_mode(report, folder):
     report.item(summary["tiles"] == TILE_COUNT, f"{mode}: {summary['tiles']} tiles linked from the tile's netlist")
     passed = summary["unannotated"] == 0
     report.item(passed, f"{mode}: {summary['unannotated']} timed drivers with loads have no parasitics"
-                        f"{'' if passed else ' (annotation_loaded.rpt)'}")
+                        f"{'' if passed else ' (annotation_loaded_CORNER.rpt)'}")
     if not passed:
         report.miss(f"own_flat_parasitics_{mode}", f"{summary['unannotated']} loaded nets have no parasitics")
 

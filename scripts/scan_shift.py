@@ -17,7 +17,7 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^D[HL]L\w*_ASAP7_75t_\w+$")
-DESCRIBED = re.compile(r"^# chain (\d+): \S+ to \S+, (\d+) cells, output (true|inverted)$", re.M)
+DESCRIBED = re.compile(r"^# chain (\d+): \S+ to \S+, (?:\d+ elements, )?(\d+) cells, output (true|inverted)$", re.M)
 
 
 # ----------------------------------------------------------------------------

@@ -4,9 +4,12 @@
 
 source [file join [file dirname [info script]] .. lib design.tcl]
 
+# One corner a session, as sign-off times them: with both loaded, clock
+# latencies of the two corners mixed
 set mode       $::env(CHECK_MODE)
+set corner     $::env(CHECK_CORNER)
 set report_dir $::env(CHECK_REPORTS)
-set corners    {SS FF}
+set corners    [list $corner]
 file mkdir $report_dir
 
 # ----------------------------------------------------------------------------
@@ -15,11 +18,11 @@ file mkdir $report_dir
 
 # Liberty and netlists alone: the tile links as its own netlist, not as a
 # macro, so paths run into its cells
-read_kit_corners {} [dict create SS $::env(CHECK_SLOW_LIBERTY) FF $::env(CHECK_FAST_LIBERTY)]
+read_kit_corners {} [dict create $corner $::env(CHECK_LIBERTY)]
 read_verilog $::env(CHECK_TILE_NETLIST)
 read_netlist $::env(CHECK_TOP_NETLIST) isobar_dpa
 
-# One set of parasitics serves both corners: the kit has one set of rules
+# One set of parasitics serves every corner: the kit has one set of rules
 read_spef $::env(CHECK_TOP_SPEF)
 set tiles [lsort [lmap tile [get_cells u_tile_r*_c*] { get_name $tile }]]
 foreach tile $tiles {
@@ -36,9 +39,9 @@ set_propagated_clock [all_clocks]
 
 # Drivers without parasitics that have loads and a timed arrival; the rest
 # drive open outputs or constants of the mode
-report_parasitic_annotation -report_unannotated > $report_dir/annotation.rpt
+report_parasitic_annotation -report_unannotated > $report_dir/annotation_$corner.rpt
 set loaded {}
-set handle [open $report_dir/annotation.rpt]
+set handle [open $report_dir/annotation_$corner.rpt]
 foreach line [lrange [split [read $handle] \n] 1 end] {
     set name [string trim $line]
     if {$name eq ""} {
@@ -56,7 +59,7 @@ foreach line [lrange [split [read $handle] \n] 1 end] {
     }
 }
 close $handle
-set handle [open $report_dir/annotation_loaded.rpt w]
+set handle [open $report_dir/annotation_loaded_$corner.rpt w]
 puts $handle [join $loaded \n]
 close $handle
 
@@ -64,7 +67,7 @@ close $handle
 # Slack
 # ----------------------------------------------------------------------------
 
-set handle [open $report_dir/slack.txt w]
+set handle [open $report_dir/slack_$corner.txt w]
 puts $handle "mode $mode tiles [llength $tiles] unannotated_loaded [llength $loaded]"
 foreach corner $corners {
     puts $handle [format "slack %s setup_wns %.2f setup_tns %.2f hold_wns %.2f hold_tns %.2f" $corner \
@@ -114,7 +117,7 @@ if {$mode eq "func"} {
         set_timing_derate $side -net_delay 1.0
     }
     set flops [all_registers -rise_clock clk -edge_triggered -clock_pins]
-    set handle [open $report_dir/arrival.txt w]
+    set handle [open $report_dir/arrival_$corner.txt w]
     foreach corner $corners {
         foreach pin $flops {
             with_output_to_variable text { report_arrival -scene $corner -digits 2 $pin }
@@ -127,4 +130,4 @@ if {$mode eq "func"} {
     }
     close $handle
 }
-puts "flat: $mode mode written to $report_dir"
+puts "flat: $mode mode at $corner written to $report_dir"

@@ -192,6 +192,84 @@ lassign [balance_chain clk_registers $trunk_net [pin_centre [$trunk_cell findITe
              [pin_centre [lindex $register_roots 0]] $register_roots [list mean_clock_arrival clk] \
              [list block_clock_arrival $tiles clk $tile_view]] register_cells register_nets
 
+# Registers behind a clock gate have the gate and the levels of its own
+# subtree on top of the levels above it, and the tree builder's balance of
+# them came out about 55 ps late on the routed top (the drain's output
+# registers, which sign-off holds within 5% of the period of the mean of the
+# port registers). A gate whose registers come later than the mean by more
+# than the limit takes its clock from one level higher up, while one is there.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL"} {
+                lappend sinks {*}[clock_sinks $output]
+            }
+        } else {
+            lappend sinks "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+    return $sinks
+}
+
+proc hoist_late_gates {clock limit rounds} {
+    set block [ord::get_db_block]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set mean  [mean_clock_arrival $clock]
+        set moved 0
+        # The gates are listed first, since buffers go while the list is read
+        set gates {}
+        foreach inst [$block getInsts] {
+            if {[string match ICG* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                lappend gates $inst
+            }
+        }
+        foreach inst $gates {
+            set clock_pin [$inst findITerm CLK]
+            set gated     [[$inst findITerm GCLK] getNet]
+            if {[$clock_pin getNet] eq "NULL" || $gated eq "NULL"} {
+                continue
+            }
+            set clock_pins [get_pins [$inst getName]/CLK]
+            if {[lsearch -exact [lmap c [get_property $clock_pins clocks] {get_name $c}] $clock] < 0} {
+                continue
+            }
+            set sinks [clock_sinks $gated]
+            if {[llength $sinks] == 0} {
+                continue
+            }
+            set late [expr {[mean_pin_arrival $sinks] - $mean}]
+            set above [[$clock_pin getNet] getFirstOutput]
+            if {$late <= $limit || $above eq "NULL"} {
+                continue
+            }
+            set buffer [$above getInst]
+            if {![string match BUF* [[$buffer getMaster] getName]] || [$buffer isDoNotTouch]} {
+                puts [format "clock: %s registers %.1f ps late, with no buffer above it to pass" [$inst getName] $late]
+                continue
+            }
+            set higher [[$buffer findITerm A] getNet]
+            set lower  [$clock_pin getNet]
+            $clock_pin disconnect
+            $clock_pin connect $higher
+            set removed [remove_dangling_drivers $lower]
+            puts [format "clock: %s, %d registers %.1f ps late, now clocked from %s (%d buffers left without loads removed)" \
+                      [$inst getName] [llength $sinks] $late [$higher getName] $removed]
+            incr moved
+        }
+        if {$moved == 0} {
+            break
+        }
+        routed_arrivals
+    }
+}
+hoist_late_gates clk $gate_late_limit $gate_hoist_rounds
+
 # The broadcast registers' chain starts where the trunk reaches the tile
 # tree's root, near them
 set broadcast_clock_names [lmap register $broadcast_registers { format %s/CLK [$register getName] }]

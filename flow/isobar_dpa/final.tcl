@@ -6,7 +6,7 @@ source [file join [file dirname [info script]] setup.tcl]
 
 set ::clock_tree_built 1
 read_kit_corners $lef_files $corner_liberty
-restore_stage $build_dir 6_eco [list $sdc_func]
+restore_stage $build_dir 6_1_hold [list $sdc_func]
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 set final_dir $build_dir/final

@@ -126,10 +126,14 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SCR
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-top-eco: $(TOP_BUILD)/6_eco.odb
+top-eco: $(TOP_BUILD)/6_1_hold.odb
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_SCRIPTS)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco.log)
+
+# Hold at the fast corner alone, in a session of its own
+$(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_SCRIPTS) $(TOP_FAST_LIBERTY)
+	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/eco_hold.tcl,$(TOP_BUILD)/eco_hold.log)
 
 # ----------------------------------------------------------------------------
 # Fill, final layout, GDS and views
@@ -139,7 +143,7 @@ TOP_FINAL := $(TOP_BUILD)/final
 
 top-final: $(TOP_FINAL)/isobar_dpa.def
 
-$(TOP_FINAL)/isobar_dpa.def: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS) $(TOP_TILE_SCAN)
+$(TOP_FINAL)/isobar_dpa.def: $(TOP_BUILD)/6_1_hold.odb $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS) $(TOP_TILE_SCAN)
 	@mkdir -p $(@D)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final.log)
 
@@ -187,7 +191,12 @@ top-early: $(TOP_BUILD)/3_place.odb
 # Equivalence of the synthesized top, with the tile as a black box
 # ----------------------------------------------------------------------------
 
-.PHONY: top-equiv
+.PHONY: top-equiv top-layout-equiv
 
 top-equiv: $(TOP_NETLIST)
 	$(call prove_synthesis,isobar_dpa,$(TOP_RTL),$(TOP_NETLIST),$(TOP_BUILD)/synth/hints,$(TOP_LIBERTY) $(TOP_TILE_LIB),clk --clock axi_clk,$(TOP_BUILD)/equiv)
+
+# The scan-stitched layout netlist, with scan_en held off and the scan
+# outputs, which the chains drive, left out of both designs
+top-layout-equiv: $(TOP_FINAL)/isobar_dpa.def
+	$(call prove_layout,isobar_dpa,$(TOP_RTL),$(TOP_FINAL)/isobar_dpa.v,$(TOP_BUILD)/synth/hints,$(TOP_LIBERTY) $(TOP_TILE_LIB),clk --clock axi_clk,$(TOP_BUILD)/layout_equiv,scan_en: 0,scan_out)

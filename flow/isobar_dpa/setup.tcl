@@ -223,6 +223,11 @@ set trunk_buffer        BUFx16f_ASAP7_75t_L
 set delay_buffer        BUFx4_ASAP7_75t_L
 set chain_end_buffer    BUFx12f_ASAP7_75t_L
 
+# A clock gate whose registers come later than the mean by more than this
+# (ps) takes its clock from one tree level higher, for at most this many rounds
+set gate_late_limit   15
+set gate_hoist_rounds 3
+
 # The stall, the core reset and the control word reach every tile from
 # their flops at the centre by trees that follow the tile clock tree. A cell
 # beside each flop drives the tree, an inverter where the flop's output is
@@ -253,6 +258,10 @@ set route_hold_margin  2
 # ECO round on extracted wires
 set eco_setup_margin 2
 set eco_hold_margin  2
+
+# Hold round at the fast corner alone, as sign-off times it. Sign-off read
+# 6 ps less hold slack than this session on the operand inputs.
+set fast_hold_margin 12
 
 # ----------------------------------------------------------------------------
 # Final

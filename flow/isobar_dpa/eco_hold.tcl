@@ -1,0 +1,39 @@
+# ============================================================================
+# eco_hold.tcl : top hold repair of the routed database at the fast corner
+# ============================================================================
+
+source [file join [file dirname [info script]] setup.tcl]
+
+# The fast corner alone, as sign-off times it: with the slow corner loaded
+# too, the routed top read 8.1 ps of hold slack where sign-off read -4.2 ps
+# (operand inputs into the FIFOs), since input budgets count from the mean
+# clock arrival and the two corners' arrivals mixed
+set ::clock_tree_built 1
+read_kit_corners $lef_files [dict create fast [dict get $corner_liberty fast]]
+restore_stage $build_dir 6_eco [list $sdc_func]
+apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage $build_dir 6_1_hold_start
+
+set hold_misses [expr {[worst_slack -min] < $fast_hold_margin}]
+puts "eco_hold: [expr {$hold_misses ? {hold round at the fast corner} : {nothing to repair}}]"
+
+if {$hold_misses} {
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $fast_hold_margin -max_buffer_percent $hold_buffer_share
+    detailed_placement
+    check_placement -verbose
+    global_route -end_incremental
+    global_connect
+
+    detailed_route \
+        -output_drc $build_dir/reports/6_1_hold.drc.rpt \
+        -verbose    1
+}
+
+save_stage $build_dir 6_1_hold
+extract_parasitics -for_timing -ext_model_file $extraction_rules
+report_stage $build_dir 6_1_hold
