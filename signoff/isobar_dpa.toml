@@ -64,3 +64,8 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped in and stitched by the layout flow"
+
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latch where chain 15 passes from the clk flops to the axi_clk flops; transparent while clk is low, so the chain shifts one bit a cycle across the change of clock"

@@ -55,6 +55,9 @@ def main():
 
     save = db.SaveLayoutOptions()
     save.format = "GDS2"
+
+    # No dates in the library header, so that a rebuild gives the same file
+    save.gds2_write_timestamps = False
     layout.write(arguments.output, save)
     return 0
 

@@ -90,12 +90,14 @@ proc write_block_chains {file_name chain_count scan_in_port scan_out_port block_
                 incr cells $length
                 set inverted [expr {$inverted ^ $block_inverts}]
                 set net [[$inst findITerm "$scan_out_port\[$index\]"] getNet]
+            } elseif {$kind eq "latch"} {
+                # A lockup latch passes the data within the cycle: no shift
+                lappend elements [list $kind [$inst getName] [[$inst getMaster] getName] 0 $inverted]
+                set net [[$inst findITerm $pin] getNet]
             } else {
                 lappend elements [list $kind [$inst getName] [[$inst getMaster] getName] 1 $inverted]
                 incr cells
-                if {$kind eq "flop"} {
-                    set inverted [expr {!$inverted}]
-                }
+                set inverted [expr {!$inverted}]
                 set net [[$inst findITerm $pin] getNet]
             }
         }
