@@ -1234,6 +1234,18 @@ module isobar_dpa_tb;
     logic [135:0] second;
 
     block_beats = beats_per_block(format);
+    if (profile >= PROFILE_SPECIAL_SWEEP) begin
+      for (int s = 0; s < stream_count; s++) begin
+        draw_directed(format, profile, s, position, codes, scale);
+        pack_block(format, codes, scale, first, second);
+        run_beats[s].push_back(first);
+        if (block_beats == 2) begin
+          run_beats[s].push_back(second);
+        end
+      end
+      return;
+    end
+
     coordinated = 0;
     if (profile == PROFILE_SPECIAL) begin
       case (random_range(0, 19))
@@ -1711,8 +1723,39 @@ module isobar_dpa_tb;
         fail($sformatf("bench: format %0d specials did not reach NaN, Inf, zero and finite results", formats[f]));
       end
     end
+
+    // Every special element in every slot and beat of every tile, one case a block
+    special_sweep(FORMAT_E4M3);
+    special_sweep(FORMAT_E5M2);
     check_done("specials DONE");
     stream_defaults();
+  endtask
+
+  // One block a result, so that each tile's result is its block's value
+  task automatic special_sweep(input int format);
+    int tiles;
+    int nan_expected;
+    int infinity_expected;
+
+    for (int c = 0; c < 6; c++) begin
+      value_class[c] = 0;
+    end
+    stream_defaults();
+    set_gaps(0, 10);
+    res_ready_percent = 80;
+    context_exact     = 1'b0;
+    tiles             = 16 * sweep_positions(format, PROFILE_SPECIAL_SWEEP);
+    simple_run(format, 1, tiles / 16, PROFILE_SPECIAL_SWEEP, $sformatf("special sweep format %0d", format));
+
+    // E4M3 gives NaN only, E5M2 a third each of NaN, +Inf and -Inf
+    nan_expected      = (format == FORMAT_E5M2) ? tiles / 3 : tiles;
+    infinity_expected = (format == FORMAT_E5M2) ? tiles / 3 : 0;
+    if (value_class[CLASS_NAN] != nan_expected || value_class[CLASS_POSITIVE_INFINITY] != infinity_expected
+        || value_class[CLASS_NEGATIVE_INFINITY] != infinity_expected) begin
+      fail($sformatf("bench: special sweep format %0d expects %0d NaN, %0d +Inf and %0d -Inf, not %0d, %0d and %0d",
+                     format, nan_expected, infinity_expected, infinity_expected, value_class[CLASS_NAN],
+                     value_class[CLASS_POSITIVE_INFINITY], value_class[CLASS_NEGATIVE_INFINITY]));
+    end
   endtask
 
   // ==========================================================================
@@ -1796,8 +1839,56 @@ module isobar_dpa_tb;
       runs++;
     end
     note($sformatf("%0d vector files matched the reference model", runs));
+
+    // Directed sweeps of the block maximum and of the block rounder
+    zero_sweep(FORMAT_E5M2);
+    zero_sweep(FORMAT_E2M1);
+    leading_one_sweep();
     check_done("vectors DONE");
     stream_defaults();
+  endtask
+
+  // Zero products beside large exponents in every slot and element position
+  task automatic zero_sweep(input int format);
+    int results;
+
+    stream_defaults();
+    set_gaps(0, 10);
+    res_ready_percent         = 80;
+    context_exact             = 1'b0;
+    value_class[CLASS_FINITE] = 0;
+    results                   = sweep_positions(format, PROFILE_ZERO_SWEEP);
+    simple_run(format, 1, results, PROFILE_ZERO_SWEEP, $sformatf("zero sweep format %0d", format));
+    if (value_class[CLASS_FINITE] != 16 * results) begin
+      fail($sformatf("bench: zero sweep format %0d expects %0d finite values, not %0d", format,
+                     16 * results, value_class[CLASS_FINITE]));
+    end
+  endtask
+
+  // Leading one of the block sum at every bit of the rounder's magnitude
+  task automatic leading_one_sweep();
+    int          results;
+    logic [31:0] value;
+    int          exponent;
+
+    stream_defaults();
+    set_gaps(0, 10);
+    res_ready_percent = 80;
+    context_exact     = 1'b0;
+    results           = sweep_positions(FORMAT_E5M2, PROFILE_LEADING_ONE);
+    simple_run(FORMAT_E5M2, 1, results, PROFILE_LEADING_ONE, "leading one sweep");
+
+    // Block value 2^(p - 28) below bit 27 and S * 2^-58 from it on
+    for (int p = 0; p < results; p++) begin
+      exponent = 127 + p - ((p <= 26) ? 28 : 58);
+      for (int tile = 0; tile < 16; tile++) begin
+        value = computed_results[p][32*tile +: 32];
+        if (value[30:23] != exponent[7:0] || value[31] != tile[0]) begin
+          fail($sformatf("bench: leading one sweep result %0d tile %0d is %h, expected exponent %0d, sign %0d",
+                         p, tile, value, exponent, tile[0]));
+        end
+      end
+    end
   endtask
 
   // ==========================================================================
@@ -2575,7 +2666,75 @@ module isobar_dpa_tb;
         simple_run(FORMAT_E2M1, 1, 1, PROFILE_NORMAL, $sformatf("run after START crossing %0d/%0d", mode, offset));
       end
     end
+
+    // START at the last axi_clk edge up to the end of rst_n and at the first
+    // one after it, with the end falling on either clk edge of an axi_clk cycle
+    for (int phase = 0; phase < 2; phase++) begin
+      start_at_reset_end(phase, 1'b0);
+      start_at_reset_end(phase, 1'b1);
+    end
     check_done("crossing DONE");
+  endtask
+
+  // r is the first clk edge that samples rst_n high. A START taken at an
+  // axi_clk edge up to r is refused, and one at the first axi_clk edge
+  // after r starts its run.
+  task automatic start_at_reset_end(input int phase, input bit after_end);
+    int          reset_end;
+    int          take_edge;
+    int          tag;
+    int          response;
+    logic [31:0] status;
+
+    program_run(FORMAT_E4M3, 2, 2);
+    while ((axi_clk == 1'b1) != (phase == 1)) begin
+      step();
+    end
+
+    // rst_n is driven low from the next tick for the minimum length
+    core_reset_left = CORE_RESET_CYCLES;
+    reset_end       = cycle + CORE_RESET_CYCLES + 2;
+    take_edge       = (after_end ? reset_end + 1 : reset_end - 1) + phase;
+    if (((take_edge - cycle) % 2 == 0) != (axi_clk == 1'b1)) begin
+      fail("bench: START edge is not an axi_clk edge");
+    end
+    step(2);
+    if (after_end) begin
+      prepare_run(FORMAT_E4M3, 2, 2, PROFILE_NORMAL);
+      release_beats(context_beats);
+    end
+    // Offered two axi_clk edges ahead: the slave raises its readies at the
+    // first edge that sees the request, and the next edge takes it
+    tag = submit_write(ADDRESS_CTRL, 32'h1, 4'hF, take_edge - 4, 0);
+    wait_write(tag, response);
+    if (write_handshake[tag] != take_edge) begin
+      fail($sformatf("bench: START taken at edge %0d, intended %0d (rst_n high from edge %0d)",
+                     write_handshake[tag], take_edge, reset_end));
+    end
+    note($sformatf("START at edge %0d, rst_n sampled high from edge %0d: response %0d", take_edge, reset_end,
+                   response));
+
+    if (!after_end) begin
+      if (response != RESPONSE_SLVERR) begin
+        fail($sformatf("START at edge %0d, before the core reset ended at edge %0d, answered %0d",
+                       take_edge, reset_end, response));
+      end
+      model_refused = 1'b1;
+      read_status(status);
+      if (status !== 32'h4) begin
+        fail($sformatf("STATUS 0x%h after a START refused at the end of rst_n", status));
+      end
+      expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
+      check_no_run(60, "START refused at the end of rst_n");
+      return;
+    end
+
+    if (response != RESPONSE_OKAY) begin
+      fail($sformatf("START at edge %0d, the first axi_clk edge after rst_n ended at edge %0d, answered %0d",
+                     take_edge, reset_end, response));
+    end
+    context_exact = 1'b0;
+    finish_run($sformatf("START %0d clk cycles after rst_n", take_edge - reset_end));
   endtask
 
   // ==========================================================================

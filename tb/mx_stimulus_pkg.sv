@@ -73,6 +73,11 @@ package mx_stimulus_pkg;
   localparam int PROFILE_NEGATIVE_TINY = 2;
   localparam int PROFILE_OVERFLOW      = 3;
 
+  // Directed sweeps, one case a block position
+  localparam int PROFILE_SPECIAL_SWEEP = 4;
+  localparam int PROFILE_ZERO_SWEEP    = 5;
+  localparam int PROFILE_LEADING_ONE   = 6;
+
   function automatic int top_exponent(input int format);
     return (format == FORMAT_E5M2) ? 30 : (1 << exponent_bits(format)) - 1;
   endfunction
@@ -270,6 +275,163 @@ package mx_stimulus_pkg;
         second[8*s + sign_bit] = !second[8*s + sign_bit];
       end
     end
+  endfunction
+
+  // ==========================================================================
+  // Directed sweeps
+  // ==========================================================================
+
+  // In every sweep streams 0 to 3 are the A rows and 4 to 7 the B columns
+
+  // Block positions of a sweep
+  function automatic int sweep_positions(input int format, input int profile);
+    case (profile)
+      PROFILE_SPECIAL_SWEEP: return (format == FORMAT_E5M2) ? 12 * BLOCK_ELEMENTS : 2 * BLOCK_ELEMENTS;
+      PROFILE_ZERO_SWEEP:    return 2 * BLOCK_ELEMENTS;
+      default:               return window_bits(format) + 5;
+    endcase
+  endfunction
+
+  function automatic logic [7:0] with_sign(input int format, input logic [7:0] code, input int sign);
+    int sign_bit;
+
+    sign_bit       = exponent_bits(format) + mantissa_bits(format);
+    code[sign_bit] = sign[0];
+    return code;
+  endfunction
+
+  // One special element in one operand, at element position % 32. Per
+  // element the E5M2 cases are NaN, the four sign pairs of Inf times a
+  // nonzero value and Inf times zero, first in A, then in B; E4M3 has NaN
+  // in A, then in B. The partner element in the other operand sets the case.
+  function automatic void draw_special_sweep(input int format, input int stream, input int position,
+                                             output block_codes_t codes, output int scale);
+    int element;
+    int variant;
+    int case_index;
+    bit special_in_b;
+
+    element      = position % BLOCK_ELEMENTS;
+    variant      = position / BLOCK_ELEMENTS;
+    special_in_b = (format == FORMAT_E5M2) ? (variant >= 6) : (variant >= 1);
+    case_index   = (format == FORMAT_E5M2) ? variant % 6 : 0;
+    scale        = random_range(121, 133);
+
+    for (int k = 0; k < block_elements; k++) begin
+      codes[k] = finite_code(format, 0, top_exponent(format));
+    end
+
+    if ((stream >= 4) == special_in_b) begin
+      case (case_index)
+        0:       codes[element] = nan_code(format);
+        5:       codes[element] = infinity_code(format, random_range(0, 1));
+        default: codes[element] = infinity_code(format, (case_index - 1) % 2);
+      endcase
+    end else begin
+      case (case_index)
+        0:       codes[element] = finite_code(format, 0, top_exponent(format));
+        5:       codes[element] = zero_code(format);
+        default: codes[element] = with_sign(format, finite_code(format, 1, top_exponent(format)),
+                                            (case_index - 1) / 2);
+      endcase
+    end
+  endfunction
+
+  // A zero element against one of the top exponent, at element position % 32,
+  // zero in A first, then in B. Every other product has exponent sum 2 and an
+  // odd significand, so in E5M2 a maximum raised by the zero product would
+  // truncate bits of the sum. Odd B columns are negated.
+  function automatic void draw_zero_sweep(input int format, input int stream, input int position,
+                                          output block_codes_t codes, output int scale);
+    int element;
+    bit zero_in_b;
+    int mantissa_top;
+
+    element      = position % BLOCK_ELEMENTS;
+    zero_in_b    = position >= BLOCK_ELEMENTS;
+    mantissa_top = (1 << mantissa_bits(format)) - 1;
+    scale        = random_range(121, 133);
+
+    for (int k = 0; k < block_elements; k++) begin
+      codes[k] = compose_code(format, 0, 1, random_range(0, mantissa_top) | 1);
+    end
+    codes[element] = ((stream >= 4) == zero_in_b) ? zero_code(format)
+                                                  : finite_code(format, top_exponent(format), top_exponent(format));
+
+    if (stream >= 4 && stream % 2 == 1) begin
+      for (int k = 0; k < block_elements; k++) begin
+        codes[k] = with_sign(format, codes[k], 1);
+      end
+    end
+  endfunction
+
+  // E5M2 block sums whose leading one is at bit position, 0 to 36: below
+  // bit 27 one product of 16 with exponent sum position + 2 under a
+  // cancelling pair at exponent sum 32, above it products at exponent sum 2
+  // (3, 7, 15, 30, then 1 to 32 times 49). Unused A elements are zeros
+  // beside random B elements. Scales are 127, and odd B columns are negated.
+  function automatic void draw_leading_one(input int stream, input int position,
+                                           output block_codes_t codes, output int scale);
+    int format;
+    int base;
+    int a_exponent;
+    int a_mantissa;
+    int b_exponent;
+    int b_mantissa;
+    int count;
+    int level;
+
+    format = FORMAT_E5M2;
+    base   = position % BLOCK_ELEMENTS;
+    scale  = 127;
+
+    for (int k = 0; k < block_elements; k++) begin
+      codes[k] = (stream < 4) ? zero_code(format) : finite_code(format, 0, top_exponent(format));
+    end
+
+    if (position <= 26) begin
+      a_mantissa = random_range(0, 3);
+      b_mantissa = random_range(0, 3);
+      if (stream < 4) begin
+        codes[base]                        = compose_code(format, 0, 16, a_mantissa);
+        codes[(base + 1) % BLOCK_ELEMENTS] = compose_code(format, 1, 16, a_mantissa);
+        codes[(base + 2) % BLOCK_ELEMENTS] = compose_code(format, 0, (position + 3) / 2, 0);
+      end else begin
+        codes[base]                        = compose_code(format, 0, 16, b_mantissa);
+        codes[(base + 1) % BLOCK_ELEMENTS] = compose_code(format, 0, 16, b_mantissa);
+        codes[(base + 2) % BLOCK_ELEMENTS] = compose_code(format, 0, position + 2 - (position + 3) / 2, 0);
+      end
+    end else begin
+      // Significands 1, 3, 5, 6 and 7 from exponent fields 0 and 1
+      level = position - 26;
+      count = (level <= 5) ? 1 : (1 << (level - 5));
+      case (level)
+        1:       {a_exponent, a_mantissa, b_exponent, b_mantissa} = {32'd0, 32'd1, 32'd0, 32'd3};
+        2:       {a_exponent, a_mantissa, b_exponent, b_mantissa} = {32'd0, 32'd1, 32'd1, 32'd3};
+        3:       {a_exponent, a_mantissa, b_exponent, b_mantissa} = {32'd0, 32'd3, 32'd1, 32'd1};
+        4:       {a_exponent, a_mantissa, b_exponent, b_mantissa} = {32'd1, 32'd1, 32'd1, 32'd2};
+        default: {a_exponent, a_mantissa, b_exponent, b_mantissa} = {32'd1, 32'd3, 32'd1, 32'd3};
+      endcase
+      for (int n = 0; n < count; n++) begin
+        codes[(base + n) % BLOCK_ELEMENTS] = (stream < 4) ? compose_code(format, 0, a_exponent, a_mantissa)
+                                                          : compose_code(format, 0, b_exponent, b_mantissa);
+      end
+    end
+
+    if (stream >= 4 && stream % 2 == 1) begin
+      for (int k = 0; k < block_elements; k++) begin
+        codes[k] = with_sign(format, codes[k], 1);
+      end
+    end
+  endfunction
+
+  function automatic void draw_directed(input int format, input int profile, input int stream,
+                                        input int position, output block_codes_t codes, output int scale);
+    case (profile)
+      PROFILE_SPECIAL_SWEEP: draw_special_sweep(format, stream, position, codes, scale);
+      PROFILE_ZERO_SWEEP:    draw_zero_sweep(format, stream, position, codes, scale);
+      default:               draw_leading_one(stream, position, codes, scale);
+    endcase
   endfunction
 
 endpackage
