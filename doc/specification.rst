@@ -519,19 +519,32 @@ about 2,700, which shift in 27 us at 100 MHz.
 9.1 Outline and placement
 -------------------------
 
-The outline is 292 x 264 um, 1.1:1 wide. The tiles stand in a 4x4 grid in R0
-orientation with 8 um channels. Row 0 is north and column 0 west, and tile
-(r, c) has its lower-left corner at x = 12 + 69c um and y = 20 + 61(3 - r) um.
-The margins are given in the following table.
+The outline is derived from the tile. The tile's core is sized for its
+cells at 68% and shaped for 1.1:1, and comes out 60.102 x 55.080 um on the
+placement grid (2,274.6 um2 of cells at routing, runs R7 and R8). Four tiles
+and three channels across, with the west and east margins, and four tiles
+and three channels up, with the south strip and a north halo, give the die;
+the channels take up what the 1.1:1 outline leaves, within the limit of
+10 um. The tiles stand in a 4x4 grid in R0 orientation. Row 0 is north and
+column 0 west, and tile (r, c) has its lower-left corner at
+x = 16.848 + 68.256c um and y = 17.280 + 64.800(3 - r) um. The implemented
+figures are given in the following table (run R5).
 
-============  =====  ========================================================================
-Margin        Width  Content
-============  =====  ========================================================================
-West          12 um  A FIFOs and A issue registers, beside their pins
-East          12 um  drain, register file and cycle counters, and the ends of the result wires
-South strip   20 um  B FIFOs and B issue registers, sequencer, shadow pipeline, rst_q
-North         8 um   no logic, a halo of one channel for tile row 0
-============  =====  ========================================================================
+=============  =====================  ==========================================================================
+Item           Size                   Content
+=============  =====================  ==========================================================================
+Die            295.812 x 268.920 um   1.100:1
+Channels       8.154 um               between tile columns
+\              9.720 um               between tile rows
+West margin    16.848 um              A FIFOs and A issue registers, beside their pins
+East margin    14.094 um              drain, register file and cycle counters, and the ends of the result wires
+South strip    17.280 um              B FIFOs and B issue registers, sequencer, shadow pipeline, rst_q
+North          2.160 um               no logic, the tile halo
+=============  =====================  ==========================================================================
+
+The margins are sized for the cells of the modules that each holds, at 55%
+of its area once scan and repair have added their share. The first estimate
+was 292 x 264 um with 12 um side margins, a 20 um strip and 8 um channels.
 
 stall_q and the ctl issue register sit near the centre of the tile pin grid.
 
@@ -598,8 +611,8 @@ from its M5 straps to its cells.
 ========
 
 The main sizes are given in the following table. Every figure is a first
-estimate, to be replaced by trial synthesis, and the last row will hold the
-measured cell counts.
+estimate, and the last row holds the measured cell counts of the final
+layouts.
 
 ==========================  ==========================  ===============================================
 Item                        First estimate              Derivation
@@ -610,14 +623,21 @@ Tile outline                61 x 53 um                  2,200 um2 at 68% is 3,23
 Top cells                   about 27,000                about 6,400 flops in FIFOs, issue and drain
 Top cell area               about 4,000 um2             2,300 um2 of scan flops, multiplexers, repeaters
 Block cells                 about 285,000               16 tiles and the top
-Die                         292 x 264 um                4 x 61 + 3 x 8 + 12 + 12, 4 x 53 + 3 x 8 + 20 + 8
-Measured cells, tile / top  not yet synthesized         trial synthesis
+Die                         292 x 264 um                4 x 61 + 3 x 8 + 12 + 12, 4 x 53 + 3 x 8 + 20 + 8;
+                                                        built 295.812 x 268.920 um (section 9.1)
+Measured cells, tile / top  16,400 / 39,149             final layouts (runs R8, R11); 301,549 in all
 ==========================  ==========================  ===============================================
 
-The tile's shape follows from the die. With the margins above, a die of
-1.1:1 and a tile area of 3,235 um2 give a tile height of 53 um and a width of
-61 um. The outline is snapped to the placement grid of 0.27 um rows and
-0.054 um sites.
+The block holds 301,549 cells in its final layouts, 6% above the estimate
+of 285,000. The tile came out as estimated; the top, 13,121 cells at
+synthesis, grew to 39,149 with its scan, clock trees, port buffers and the
+hold delay that every operand input needs against the mean clock arrival.
+The planned size of the block is therefore about 300,000 cells.
+
+In the first estimate the tile's shape followed from the die: with the first
+margins, a die of 1.1:1 and a tile area of 3,235 um2 give a tile height of 53
+um and a width of 61 um. The outline is snapped to the placement grid of 0.27
+um rows and 0.054 um sites.
 
 The margins follow from their cells. The A FIFOs and issue registers hold
 2,720 scan flops (about 1,000 um2, 1,300 um2 with their multiplexers), which

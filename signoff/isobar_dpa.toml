@@ -69,3 +69,18 @@ reason = "scan flops are swapped in and stitched by the layout flow"
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latch where chain 15 passes from the clk flops to the axi_clk flops; transparent while clk is low, so the chain shifts one bit a cycle across the change of clock"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "registers are 32-bit words: the byte offset within a word is not decoded (the interface specification, section 5.3)"
+
+[[allow]]
+what   = "unread_input"
+names  = ["s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]", "s_axi_wstrb[2]", "s_axi_wstrb[3]"]
+reason = "no register has writable bits above bit 15 (the interface specification, section 5.4), so the upper half of the write data and its strobes are not read"
+
+[[allow]]
+what   = "constant_output"
+names  = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
+reason = "writes answer OKAY or SLVERR and reads always OKAY, so these response bits are 0 (the interface specification, section 5.3)"

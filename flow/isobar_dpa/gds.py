@@ -35,21 +35,35 @@ def main():
     layout = db.Layout()
     layout.read(arguments.def_file, options)
 
-    # A block's GDS holds the kit's cells again: its top cell replaces the
-    # abstract, and its children are taken as the cells of the same name
-    # already read
+    # A block's GDS holds the kit's cells again, which are already read: it is
+    # read with the cells of known names skipped, and its top cell takes the
+    # place of the abstract that the DEF placed
     for path in arguments.block:
         block_layout = db.Layout()
         block_layout.read(path)
+        abstracts = {}
         for block_top in block_layout.top_cells():
             target = layout.cell(block_top.name)
             if target is None:
                 print(f"gds: the DEF places no {block_top.name} of {path}", file=sys.stderr)
                 return 1
-            target.clear()
-            mapping = db.CellMapping()
-            mapping.from_names_full(target, block_top)
-            target.copy_tree_shapes(block_top, mapping)
+            target.name = f"{block_top.name}_abstract"
+            abstracts[block_top.name] = target.cell_index()
+
+        load = db.LoadLayoutOptions()
+        load.cell_conflict_resolution = db.LoadLayoutOptions.SkipNewCell
+        layout.read(path, load)
+
+        for name, abstract in abstracts.items():
+            drawn = layout.cell(name)
+            if drawn is None or drawn.child_instances() != block_layout.cell(name).child_instances():
+                print(f"gds: {name} of {path} was not read whole", file=sys.stderr)
+                return 1
+            for parent in list(layout.cell(abstract).each_parent_cell()):
+                placed = [instance for instance in layout.cell(parent).each_inst() if instance.cell_index == abstract]
+                for instance in placed:
+                    instance.cell_index = drawn.cell_index()
+            layout.delete_cell(abstract)
 
     top = layout.cell(arguments.top)
     if top is None:
