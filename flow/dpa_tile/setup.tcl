@@ -79,7 +79,7 @@ set control_pins    {clk rst stall ctl[*] scan_en scan_in[*] scan_out[*]}
 set control_pitch   0.192
 set pin_clearance   0.096
 
-set tap_master   TAPCELL_ASAP7_75t_R
+set tap_master   TAPCELL_ASAP7_75t_L
 set tap_distance 25
 
 # Power grid: one VDD and VSS strap pair on M5 every 10.8 um takes 4% of the
@@ -141,7 +141,6 @@ set eco_hold_margin  2
 # ----------------------------------------------------------------------------
 
 # Fill of each Vt flavour, since a gap takes the implant of its neighbours
-# (the taps are RVT)
 set fill_cells {
     DECAPx*_ASAP7_75t_L
     FILLER*_ASAP7_75t_L
