@@ -1,5 +1,5 @@
 ======================================
-First whole sign-off runs (R11 to R14)
+First whole sign-off runs (R11 to R15)
 ======================================
 
 R11: top clock balance and fast-corner hold
@@ -82,8 +82,43 @@ Every other check passed:
 - equivalence;
 - routing, crossings and levels.
 
-R14: top structure, LVS and DRC again
-=====================================
+R14: top LVS on the mended GDS, and the tile tapped with LVT taps
+=================================================================
 
-See the run table for the result of ``--only structure,lvs,drc,levels`` on
-the mended GDS.
+``--only structure,lvs,drc,levels`` on the mended GDS passed structure, DRC
+and levels. DRC ran on 162 of the die's 810 windows, which the command draws.
+LVS failed only on wells: 1,568 n-wells reached no tap. That is 98 in each
+tile, all the tiles' n-wells. The tile's own run had passed them, with its
+RVT taps.
+
+At the top, only the LVT taps that the top itself uses were counted. The same
+count over the GDS with LVT taps alone also gave exactly 1,568. The tile was
+then tapped with the LVT tap cell, like the top and like its own cells, and
+rebuilt; its routed timing was unchanged. Its whole sign-off gave **SIGNOFF
+PASS dpa_tile** again, with the same figures (record check passed), and the
+top's LVS passed.
+
+R15: top whole sign-off
+=======================
+
+``signoff run signoff/isobar_dpa.toml -j 8`` on the rebuilt top gave
+**SIGNOFF PASS isobar_dpa**. 30 checks passed, and frozen, antenna, rebuilt
+and faults were not applicable. Its figures matched R13's (record check
+passed):
+
+- setup +63.4 ps at SS and hold +5.2 ps at FF;
+- port-register skew of 30.5 ps and clock slew of 42.5 ps at TT;
+- IR drop of 1.81% and 1.85%;
+- 69.95 mW at TT;
+- 100% coverage, and 30 of 30 and 18 of 20 mutants caught;
+- DRC clean in the drawn windows.
+
+The two control survivors are the reset value of the tile's end_s10 (in
+u_tile_r3_c0) and that of start_seen. Both are reasoned unobservable at the
+ports: see the README's known weaknesses. The console output of R14 and R15
+is in ``runs/excerpts/``.
+
+``make own-checks check-reset-x check-own-fail-once`` on R15's layouts gave
+the figures of R11 again: flat timing, clock insertion and skew, SLVT share,
+utilization, power ratio and scan shift all passed. The reset check with
+four-state values passed, and each check failed on its bad input.

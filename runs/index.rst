@@ -21,7 +21,24 @@ R7     dpa_tile    detailed route  +13.3        0       +8.0    0         0    2
 R8     dpa_tile    sign-off        +10.4        0       +7.3    0         0    2,275   tile_routing.rst
 R9     isobar_dpa  detailed route  +78.6        0       +8.1    0         0    58,403  top_routing.rst
 R10    isobar_dpa  sign-off slack  +69          0       -4.2    0         0    58,403  top_routing.rst
+R11    isobar_dpa  detailed route  +59.7        0       +1.1    0         0    58,824  first_signoff.rst
+R12    dpa_tile    sign-off        +10.4        0       +7.3    0         0    2,275   first_signoff.rst
+R13    isobar_dpa  sign-off        +63.4        0       +5.2    0         0    5,578   first_signoff.rst
+R14    dpa_tile    sign-off        +10.4        0       +7.3    0         0    2,275   first_signoff.rst
+R15    isobar_dpa  sign-off        +63.4        0       +5.2    0         0    5,578   first_signoff.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the
 synthesis tool's own estimate with ideal clocks.
+
+R11's slack is sign-off's, before the fast-corner hold round. The top's area
+is the flow's design area, standard cells and tiles together, up to R11, and
+sign-off's cell area of the top's own cells from R13 on. R13 failed on the
+GDS merge and the structure check, R14 passed the tile and the top's LVS,
+and R15 is the first passing whole run of the top.
+
+RTL freeze
+==========
+
+The RTL is frozen at commit ``3cadd41``, the last commit that changed
+``rtl/``. Runs R8 to R15 were made on it, and none asked for an RTL change.
