@@ -351,7 +351,7 @@ axi_rst_n on axi_clk.
      - reads 1 while the core reset register is set
      - reads 0 from the first axi_clk edge after r
    * - DONE, counters, core busy
-     - cleared at e0
+     - cleared at e0 + 1, by the core reset register
      - count from the next run
    * - START
      - refused with SLVERR

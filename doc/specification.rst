@@ -417,8 +417,8 @@ at least 16 clk cycles and axi_rst_n for at least 8 axi_clk cycles.
 
 The core reset passes the top register rst_q and, in each tile, the tile
 reset register. a_ready, b_ready and res_valid are reset straight from rst_n,
-as are busy, DONE and the cycle counters, so they fall at the first edge that
-samples rst_n low. The AXI side is small and lies at the east edge, and every
+so they fall at the first edge that samples rst_n low. Busy, DONE and the
+cycle counters are reset by rst_q and clear one edge later. The AXI side is small and lies at the east edge, and every
 one of its registers is reset straight from axi_rst_n. No port accepts a
 transfer while the logic behind it is in reset, and a handshake at an edge that
 samples the reset of its port low is no transfer.
@@ -460,8 +460,9 @@ the edge at which that state is cleared or settled.
 =========================================  ============================================  ===========
 State                                      Cleared by                                    Edge
 =========================================  ============================================  ===========
-a_ready, b_ready, res_valid, busy, DONE    rst_n directly                                e0
+a_ready, b_ready, res_valid                rst_n directly                                e0
 Top register rst_q                         rst_n                                         e0 (set)
+busy, DONE, the cycle counters             rst_q                                         e0 + 1
 Top control, FIFOs, shadow, stall_q        rst_q                                         e0 + 1
 Tile reset register                        rst_q                                         e0 + 1 (set)
 Tile tokens and taken flags                tile reset, with the root gates opened        e0 + 2
