@@ -72,6 +72,8 @@ change to `rtl/` needs every level built and signed off again.
   Inf products; that rests on how the stimulus is built.
 - Activity for power comes from runs without cell delays, so glitch power is
   left out.
+- The sign-off DRC of the top ran on 162 of the die's 810 windows of 10 um,
+  which the command draws (`--seed` draws others); the tile's ran on 36 of 42.
 - Hold margins are small at FF: the top has +5.2 ps at sign-off and flat
   timing +2.3 ps; the tile has +7.3 ps.
 
@@ -94,7 +96,8 @@ It covers the following steps:
 - the project's checks of flat timing, the clock tree, scan shift and reset
   with four-state values, and each of those checks on a bad input.
 
-It took about 35 minutes from a clean clone here. `make signoff` builds every
+It took 20 minutes 25 seconds from a clean clone here, with `.ci/run` and an
+empty HOME, on commit `adbb212`. `make signoff` builds every
 level from the committed files to GDS and views, runs the project's own
 checks, and then runs the whole sign-off of the tile and of the top, one after
 the other.
