@@ -27,3 +27,8 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# Outline at RTL freeze: the tile's core sized for its cells at 68%, shaped for 1.1:1 (60.102 x 55.080 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 3311.0

@@ -86,3 +86,8 @@ load_ff    = 4.0
 [[goal]]
 figure = "bench_fp8_macs_per_cycle"
 min    = 253.0
+
+# Outline at RTL freeze: 16 tiles at 68%, channels within 10 um, the south strip, 1.1:1 (295.812 x 268.920 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 79550.0
