@@ -311,6 +311,37 @@ module isobar_dpa_tb;
 
   int value_class [6] = '{default: 0};
 
+  // Special operand cases of each tile, counted from the beats accepted at
+  // the ports for every result that was checked there
+  localparam int SPECIAL_CASES = 10;
+
+  bit           special_coverage_on = 1'b0;
+  int           special_seen [16][SPECIAL_CASES];
+  logic [135:0] accepted_word [STREAMS][];
+  int           drop_tile = -1;
+  int           drop_case = -1;
+
+  // Reset values read back through the register file: each probe is a read
+  // submitted in the cycle after a reset ends, judged once it completes
+  localparam int PROBE_CORE = 0;
+  localparam int PROBE_AXI  = 1;
+
+  bit          probes_on            = 1'b1;
+  bit          core_reset_previous  = 1'b0;
+  bit          axi_reset_previous   = 1'b0;
+  bit          ready_after_reset    = 1'b0;
+  int          core_reset_start     = 0;
+  int          probe_tag     [$];
+  int          probe_kind    [$];
+  int          probe_end     [$];
+  logic [11:0] probe_address [$];
+  int          probes_judged        = 0;
+  int          probes_skipped       = 0;
+  int          taken_write_edge     [$];
+  logic [11:0] taken_write_address  [$];
+  int          taken_read_edge      [$];
+  logic [11:0] taken_read_address   [$];
+
   // Last START
   int start_handshake_edge = 0;
   int start_response_edge  = 0;
@@ -470,6 +501,304 @@ module isobar_dpa_tb;
   endfunction
 
   // ==========================================================================
+  // Reset values through the register file
+  // ==========================================================================
+
+  // The reads of a probe queue behind any access already waiting, so each is
+  // judged only for what no access or run since the reset could have changed.
+  function automatic void start_probe(input int kind);
+    logic [11:0] addresses [$];
+
+    if (!probes_on) begin
+      return;
+    end
+    if (kind == PROBE_CORE) begin
+      addresses = '{ADDRESS_STATUS, ADDRESS_DONE, ADDRESS_BUSY_LOW, ADDRESS_BUSY_HIGH,
+                    ADDRESS_STALL_LOW, ADDRESS_STALL_HIGH};
+    end else begin
+      addresses = '{ADDRESS_BUSY_HIGH, ADDRESS_STALL_HIGH, ADDRESS_FORMAT, ADDRESS_KBLOCKS,
+                    ADDRESS_RESULTS, ADDRESS_STATUS, ADDRESS_CTRL};
+    end
+    foreach (addresses[n]) begin
+      probe_tag.push_back(submit_read(addresses[n], 0));
+      probe_kind.push_back(kind);
+      probe_end.push_back(cycle);
+      probe_address.push_back(addresses[n]);
+    end
+  endfunction
+
+  function automatic bit written_between(input int first, input int last, input logic [11:0] address);
+    foreach (taken_write_edge[n]) begin
+      if (taken_write_edge[n] >= first && taken_write_edge[n] < last
+          && taken_write_address[n][11:2] == address[11:2]) begin
+        return 1'b1;
+      end
+    end
+    return 1'b0;
+  endfunction
+
+  task automatic judge_probe(input int n);
+    int          tag;
+    int          kind;
+    int          reset_end;
+    int          take_edge;
+    logic [11:0] address;
+    logic [31:0] value;
+    logic [31:0] mask;
+    bit          started;
+
+    tag       = probe_tag[n];
+    kind      = probe_kind[n];
+    reset_end = probe_end[n];
+    address   = probe_address[n];
+    if (read_response[tag] == RESPONSE_LOST) begin
+      probes_skipped++;
+      return;
+    end
+    if (read_response[tag] != RESPONSE_OKAY) begin
+      fail($sformatf("reset value: read of 0x%03h answered %0d", address, read_response[tag]));
+    end
+    value     = read_value[tag];
+    take_edge = read_handshake[tag];
+    started   = written_between(reset_end, take_edge, ADDRESS_CTRL);
+
+    // Bits that still hold their reset value at the edge that takes the read.
+    // The counts never reach 2^32 in a bench run, so both high words read 0.
+    mask = '1;
+    case (address)
+      ADDRESS_STATUS: begin
+        if (kind == PROBE_CORE) begin
+          mask = 32'h3;
+          if (started) begin
+            mask[STATUS_BUSY] = 1'b0;
+          end
+          if (core_reset_start > reset_end && core_reset_start < take_edge) begin
+            mask[STATUS_IN_RESET] = 1'b0;
+          end
+        end else begin
+          mask = 32'h4;
+          if (started || written_between(reset_end, take_edge, ADDRESS_STATUS)) begin
+            mask = '0;
+          end
+        end
+      end
+      ADDRESS_DONE, ADDRESS_BUSY_LOW, ADDRESS_STALL_LOW: begin
+        if (started) begin
+          mask = '0;
+        end
+      end
+      ADDRESS_FORMAT, ADDRESS_KBLOCKS, ADDRESS_RESULTS: begin
+        if (written_between(reset_end, take_edge, address)) begin
+          mask = '0;
+        end
+      end
+      default: begin
+      end
+    endcase
+
+    if (mask == '0) begin
+      probes_skipped++;
+      return;
+    end
+    probes_judged++;
+    if ((value & mask) !== 32'd0) begin
+      fail($sformatf("reset value: 0x%03h reads 0x%08h (bits 0x%08h judged) in the first read after %s ends, expected 0",
+                     address, value, mask, (kind == PROBE_CORE) ? "rst_n" : "axi_rst_n"));
+    end
+  endtask
+
+  task automatic judge_probes();
+    int n;
+
+    n = 0;
+    while (n < probe_tag.size()) begin
+      if (!read_response.exists(probe_tag[n])) begin
+        n++;
+        continue;
+      end
+      judge_probe(n);
+      probe_tag.delete(n);
+      probe_kind.delete(n);
+      probe_end.delete(n);
+      probe_address.delete(n);
+    end
+  endtask
+
+  // ==========================================================================
+  // Special operand cases of each tile
+  // ==========================================================================
+
+  function automatic string special_case_name(input int index);
+    string side;
+    string signs;
+
+    case (index)
+      0: return "NaN on A";
+      1: return "NaN on B";
+      default: begin
+        side  = (index < 6) ? "A" : "B";
+        signs = ((index - 2) % 2 == 0) ? "+Inf" : "-Inf";
+        return $sformatf("%s on %s times %s", signs, side, ((index - 2) % 4 < 2) ? "+" : "-");
+      end
+    endcase
+  endfunction
+
+  // Case of one product: NaN on a side, or Inf on a side times a nonzero
+  // finite value with the sign pair (Inf, partner); -1 for none of these
+  function automatic int special_case(input int format, input logic [7:0] a_code, input logic [7:0] b_code);
+    bit a_nan;
+    bit b_nan;
+    bit a_inf;
+    bit b_inf;
+    bit a_zero;
+    bit b_zero;
+
+    if (format == FORMAT_E4M3) begin
+      a_nan = a_code[6:0] == 7'h7F;
+      b_nan = b_code[6:0] == 7'h7F;
+      a_inf = 1'b0;
+      b_inf = 1'b0;
+    end else begin
+      a_nan = a_code[6:2] == 5'h1F && a_code[1:0] != 2'b00;
+      b_nan = b_code[6:2] == 5'h1F && b_code[1:0] != 2'b00;
+      a_inf = a_code[6:0] == 7'h7C;
+      b_inf = b_code[6:0] == 7'h7C;
+    end
+    a_zero = a_code[6:0] == 7'h00;
+    b_zero = b_code[6:0] == 7'h00;
+    if (a_nan) begin
+      return 0;
+    end
+    if (b_nan) begin
+      return 1;
+    end
+    if (a_inf && !b_inf && !b_zero) begin
+      return 2 + int'(a_code[7]) + 2 * int'(b_code[7]);
+    end
+    if (b_inf && !a_inf && !a_zero) begin
+      return 6 + int'(b_code[7]) + 2 * int'(a_code[7]);
+    end
+    return -1;
+  endfunction
+
+  // Every product of a checked result, tile by tile, from the accepted beats
+  function automatic void count_special_cases(input int serial);
+    int           result;
+    int           beat;
+    int           row;
+    int           column;
+    int           index;
+    logic [135:0] a_first;
+    logic [135:0] a_second;
+    logic [135:0] b_first;
+    logic [135:0] b_second;
+
+    result = serial - context_result_base;
+    if (!context_valid || result < 0 || result >= context_results
+        || (context_format != FORMAT_E4M3 && context_format != FORMAT_E5M2)) begin
+      return;
+    end
+    for (int block = 0; block < context_kblocks; block++) begin
+      beat = (result * context_kblocks + block) * 2;
+      for (int tile = 0; tile < 16; tile++) begin
+        row      = tile / 4;
+        column   = tile % 4;
+        a_first  = accepted_word[row][beat];
+        a_second = accepted_word[row][beat + 1];
+        b_first  = accepted_word[4 + column][beat];
+        b_second = accepted_word[4 + column][beat + 1];
+        for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
+          index = special_case(context_format, element_code(context_format, a_first, a_second, k),
+                               element_code(context_format, b_first, b_second, k));
+          if (index >= 0) begin
+            special_seen[tile][index]++;
+          end
+        end
+      end
+    end
+  endfunction
+
+  task automatic check_special_coverage();
+    int missing;
+    int fewest;
+
+    missing = 0;
+    fewest  = -1;
+    for (int tile = 0; tile < 16; tile++) begin
+      for (int index = 0; index < SPECIAL_CASES; index++) begin
+        if (special_seen[tile][index] == 0) begin
+          missing++;
+          $display("BENCH FAIL: tile (%0d, %0d) never saw the case %s", tile / 4, tile % 4,
+                   special_case_name(index));
+        end
+        if (fewest < 0 || special_seen[tile][index] < fewest) begin
+          fewest = special_seen[tile][index];
+        end
+      end
+    end
+    if (missing != 0) begin
+      fail($sformatf("special coverage: %0d cases missing over the 16 tiles", missing));
+    end
+    note($sformatf("special coverage: every tile saw all %0d cases, at least %0d times each", SPECIAL_CASES, fewest));
+  endtask
+
+  // For the coverage check's own test only: remove one case from one tile's
+  // products. Even elements lose it in the A row, odd ones in the B column,
+  // so the other tiles of that row and column keep half of theirs. A NaN on
+  // A or B can only be removed in its own row or column.
+  function automatic void drop_special(input int format, input int position);
+    int           block_beats;
+    int           row;
+    int           column;
+    int           index;
+    logic [7:0]   a_code;
+    logic [7:0]   b_code;
+    logic [135:0] a_beats [2];
+    logic [135:0] b_beats [2];
+    bit           on_a;
+
+    if (drop_tile < 0 || (format != FORMAT_E4M3 && format != FORMAT_E5M2)) begin
+      return;
+    end
+    block_beats = 2;
+    row         = drop_tile / 4;
+    column      = drop_tile % 4;
+    for (int n = 0; n < 2; n++) begin
+      a_beats[n] = run_beats[row][position * block_beats + n];
+      b_beats[n] = run_beats[4 + column][position * block_beats + n];
+    end
+    for (int k = 0; k < BLOCK_ELEMENTS; k++) begin
+      a_code = element_code(format, a_beats[0], a_beats[1], k);
+      b_code = element_code(format, b_beats[0], b_beats[1], k);
+      index  = special_case(format, a_code, b_code);
+      if (index != drop_case) begin
+        continue;
+      end
+      on_a = (index == 0) || (index != 1 && k % 2 == 0);
+      // The special element becomes finite, or the element's sign flips
+      if (on_a) begin
+        if (index < 6) begin
+          a_code[6:0] = 7'h38;
+        end else begin
+          a_code[7] = !a_code[7];
+        end
+        a_beats[k / 16][8*(k % 16) +: 8] = a_code;
+      end else begin
+        if (index == 1) begin
+          b_code[6:0] = 7'h38;
+        end else begin
+          b_code[7] = !b_code[7];
+        end
+        b_beats[k / 16][8*(k % 16) +: 8] = b_code;
+      end
+    end
+    for (int n = 0; n < 2; n++) begin
+      run_beats[row][position * block_beats + n]        = a_beats[n];
+      run_beats[4 + column][position * block_beats + n] = b_beats[n];
+    end
+  endfunction
+
+  // ==========================================================================
   // Per-cycle drivers and monitors
   // ==========================================================================
 
@@ -545,6 +874,37 @@ module isobar_dpa_tb;
         fail("res_valid high after an edge that samples rst_n low");
       end
     end
+
+    // Reset values at the ports: everything low after edge r, and every
+    // ready high after edge r + 1, since the FIFOs are empty
+    if (core_checks_on && !core_reset_sampled && core_reset_previous) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (ready_now[s] !== 1'b0) begin
+          fail($sformatf("reset value: ready of stream %0d is %b in the cycle after rst_n ends", s, ready_now[s]));
+        end
+      end
+      if (result_valid_now !== 1'b0 || result_last_now !== 1'b0) begin
+        fail($sformatf("reset value: res_valid %b and res_last %b in the cycle after rst_n ends",
+                       result_valid_now, result_last_now));
+      end
+      ready_after_reset = 1'b1;
+      start_probe(PROBE_CORE);
+    end else if (!core_reset_sampled && ready_after_reset) begin
+      for (int s = 0; s < STREAMS; s++) begin
+        if (ready_now[s] !== 1'b1) begin
+          fail($sformatf("reset value: ready of stream %0d is %b one cycle after rst_n ends, with its FIFO empty",
+                         s, ready_now[s]));
+        end
+      end
+      ready_after_reset = 1'b0;
+    end
+    if (core_reset_sampled) begin
+      ready_after_reset = 1'b0;
+      if (!core_reset_previous) begin
+        core_reset_start = cycle;
+      end
+    end
+    core_reset_previous = core_reset_sampled;
 
     // Operand beats to present
     for (int s = 0; s < STREAMS; s++) begin
@@ -680,6 +1040,9 @@ module isobar_dpa_tb;
       stream_transfer[s] = stream_presenting[s] && ready_now[s] === 1'b1 && next_rst_n;
       if (stream_transfer[s]) begin
         beat = stream_accepted[s];
+        if (context_valid && beat < context_beats) begin
+          accepted_word[s][beat] = stream_pin_data[s];
+        end
         beat_accepted(s, beat, cycle + 1);
         stream_accepted[s]   = beat + 1;
         stream_presenting[s] = 1'b0;
@@ -699,6 +1062,9 @@ module isobar_dpa_tb;
       result_row         = result_row + 1;
       row_presented      = 1'b0;
       if (result_row == 4) begin
+        if (special_coverage_on) begin
+          count_special_cases(expected_serial[0]);
+        end
         result_row                          = 0;
         observed_done[expected_serial[0]]   = cycle + 1;
         void'(expected_queue.pop_front());
@@ -731,6 +1097,22 @@ module isobar_dpa_tb;
           fail("an AXI ready or valid output is high after an edge that samples axi_rst_n low");
         end
       end
+
+      // Reset values after edge r: no response, and readies only for a
+      // request that edge r saw
+      if (axi_checks_on && !axi_reset_sampled && axi_reset_previous) begin
+        if (bvalid_now !== 1'b0 || rvalid_now !== 1'b0) begin
+          fail($sformatf("reset value: BVALID %b and RVALID %b in the cycle after axi_rst_n ends",
+                         bvalid_now, rvalid_now));
+        end
+        if (awready_now !== (s_axi_awvalid && s_axi_wvalid) || wready_now !== (s_axi_awvalid && s_axi_wvalid)
+            || arready_now !== s_axi_arvalid) begin
+          fail($sformatf("reset value: AWREADY %b, WREADY %b and ARREADY %b after axi_rst_n ends, with AWVALID %b, WVALID %b and ARVALID %b",
+                         awready_now, wready_now, arready_now, s_axi_awvalid, s_axi_wvalid, s_axi_arvalid));
+        end
+        start_probe(PROBE_AXI);
+      end
+      axi_reset_previous = axi_reset_sampled;
 
       // Requests to present; none is started in a cycle already driven in reset
       if (axi_reset_left == 0) begin
@@ -817,6 +1199,8 @@ module isobar_dpa_tb;
         if (write_head_active && write_aw_done && write_w_done) begin
           tag = write_tag_queue[0];
           write_handshake[tag] = cycle + 2;
+          taken_write_edge.push_back(cycle + 2);
+          taken_write_address.push_back(write_address_queue[0]);
           write_outstanding.push_back(tag);
           pop_write_head();
         end
@@ -848,6 +1232,8 @@ module isobar_dpa_tb;
         if (arvalid_pin && arready_now === 1'b1) begin
           tag = read_tag_queue[0];
           read_handshake[tag] = cycle + 2;
+          taken_read_edge.push_back(cycle + 2);
+          taken_read_address.push_back(read_address_queue[0]);
           read_outstanding.push_back(tag);
           pop_read_head();
         end
@@ -897,6 +1283,10 @@ module isobar_dpa_tb;
         b_valid[s - 4]             = stream_pin_valid[s];
         b_data[136*(s - 4) +: 136] = stream_pin_data[s];
       end
+    end
+
+    if (probe_tag.size() > 0) begin
+      judge_probes();
     end
 
     -> tick_done;
@@ -1243,6 +1633,7 @@ module isobar_dpa_tb;
           run_beats[s].push_back(second);
         end
       end
+      drop_special(format, position);
       return;
     end
 
@@ -1309,6 +1700,7 @@ module isobar_dpa_tb;
         run_beats[s].push_back(second);
       end
     end
+    drop_special(format, position);
   endtask
 
   task automatic open_context_now(input int format, input int kblocks, input int results);
@@ -1318,6 +1710,7 @@ module isobar_dpa_tb;
       end
       run_beats[s].delete();
       stream_accepted[s] = 0;
+      accepted_word[s]   = new[kblocks * results * beats_per_block(format)];
     end
     context_format      = format;
     context_kblocks     = kblocks;
@@ -1684,6 +2077,7 @@ module isobar_dpa_tb;
   task automatic test_specials();
     int formats [5];
 
+    special_coverage_on = 1'b1;
     formats = '{FORMAT_E4M3, FORMAT_E5M2, FORMAT_E2M3, FORMAT_E3M2, FORMAT_E2M1};
     foreach (formats[f]) begin
       for (int c = 0; c < 6; c++) begin
@@ -1727,6 +2121,8 @@ module isobar_dpa_tb;
     // Every special element in every slot and beat of every tile, one case a block
     special_sweep(FORMAT_E4M3);
     special_sweep(FORMAT_E5M2);
+    special_coverage_on = 1'b0;
+    check_special_coverage();
     check_done("specials DONE");
     stream_defaults();
   endtask
@@ -1747,11 +2143,13 @@ module isobar_dpa_tb;
     tiles             = 16 * sweep_positions(format, PROFILE_SPECIAL_SWEEP);
     simple_run(format, 1, tiles / 16, PROFILE_SPECIAL_SWEEP, $sformatf("special sweep format %0d", format));
 
-    // E4M3 gives NaN only, E5M2 a third each of NaN, +Inf and -Inf
+    // E4M3 gives NaN only, E5M2 a third each of NaN, +Inf and -Inf, unless
+    // a case was dropped for the coverage check's own test
     nan_expected      = (format == FORMAT_E5M2) ? tiles / 3 : tiles;
     infinity_expected = (format == FORMAT_E5M2) ? tiles / 3 : 0;
-    if (value_class[CLASS_NAN] != nan_expected || value_class[CLASS_POSITIVE_INFINITY] != infinity_expected
-        || value_class[CLASS_NEGATIVE_INFINITY] != infinity_expected) begin
+    if (drop_tile < 0 && (value_class[CLASS_NAN] != nan_expected
+                          || value_class[CLASS_POSITIVE_INFINITY] != infinity_expected
+                          || value_class[CLASS_NEGATIVE_INFINITY] != infinity_expected)) begin
       fail($sformatf("bench: special sweep format %0d expects %0d NaN, %0d +Inf and %0d -Inf, not %0d, %0d and %0d",
                      format, nan_expected, infinity_expected, infinity_expected, value_class[CLASS_NAN],
                      value_class[CLASS_POSITIVE_INFINITY], value_class[CLASS_NEGATIVE_INFINITY]));
@@ -1844,6 +2242,9 @@ module isobar_dpa_tb;
     zero_sweep(FORMAT_E5M2);
     zero_sweep(FORMAT_E2M1);
     leading_one_sweep();
+    cancel_sweep(PROFILE_CANCEL_ACCUMULATE, 3);
+    cancel_sweep(PROFILE_CANCEL_FINAL, 2);
+    tie_sweep();
     check_done("vectors DONE");
     stream_defaults();
   endtask
@@ -1888,6 +2289,65 @@ module isobar_dpa_tb;
                          p, tile, value, exponent, tile[0]));
         end
       end
+    end
+  endtask
+
+  // Rounding ties of the block rounder: a tie with an even last bit stays,
+  // one with an odd last bit or any sticky bit rounds up
+  task automatic tie_sweep();
+    int          results;
+    int          leading;
+    int          kind;
+    logic [31:0] value;
+
+    stream_defaults();
+    set_gaps(0, 10);
+    res_ready_percent = 80;
+    context_exact     = 1'b0;
+    results           = sweep_positions(FORMAT_E5M2, PROFILE_ROUNDING_TIE);
+    simple_run(FORMAT_E5M2, 1, results, PROFILE_ROUNDING_TIE, "rounding tie sweep");
+
+    // Block value S * 2^-20, so 2^(L-20) with fraction 0, 2 or 1
+    for (int n = 0; n < results; n++) begin
+      tie_case(n, leading, kind);
+      for (int tile = 0; tile < 16; tile++) begin
+        value = computed_results[n][32*tile +: 32];
+        if (value[30:23] != 8'(127 + leading - 20) || value[22:0] != ((kind == 0) ? 0 : (kind == 1) ? 2 : 1)
+            || value[31] != tile[0]) begin
+          fail($sformatf("bench: rounding tie sweep result %0d tile %0d is %h (leading one %0d, case %0d)",
+                         n, tile, value, leading, kind));
+        end
+      end
+    end
+  endtask
+
+  // Near cancellation in the accumulate adder (three blocks) and in the
+  // final sum (two blocks), from every leading-one position of the difference
+  task automatic cancel_sweep(input int profile, input int kblocks);
+    int results;
+    int deep;
+    int exponent;
+
+    stream_defaults();
+    set_gaps(0, 10);
+    res_ready_percent = 80;
+    context_exact     = 1'b0;
+    results           = sweep_positions(FORMAT_E4M3, profile);
+    simple_run(FORMAT_E4M3, kblocks, results, profile, $sformatf("cancellation sweep, %0d blocks", kblocks));
+
+    // From shift 13 on each result is the small product alone, at most
+    // 2^-13 of the first product's 2^12 or more
+    deep = 0;
+    for (int n = 0; n < results; n++) begin
+      for (int tile = 0; tile < 16; tile++) begin
+        exponent = int'(computed_results[n][32*tile + 23 +: 8]);
+        if (n % 24 >= 13 && n % 24 <= 22 && exponent != 0 && exponent <= 127) begin
+          deep++;
+        end
+      end
+    end
+    if (deep < 16 * 16) begin
+      fail($sformatf("bench: cancellation sweep of %0d blocks expects deep cancellations, found %0d", kblocks, deep));
     end
   endtask
 
@@ -2844,6 +3304,11 @@ module isobar_dpa_tb;
 
   task automatic conclude();
     step(10);
+    note($sformatf("reset values: %0d probe reads judged, %0d left out because an access or a run could have changed them",
+                   probes_judged, probes_skipped));
+    if (probes_on && probes_judged == 0) begin
+      fail("reset values: no probe read was judged");
+    end
     if (failures == 0) begin
       $display("test %s done in %0d cycles, %0d results checked", test_name, cycle, results_received);
       $display("BENCH PASS");
@@ -2858,9 +3323,19 @@ module isobar_dpa_tb;
     if (!$value$plusargs("seed=%d", seed)) begin
       seed = 1;
     end
+    if ($value$plusargs("drop_special=%d", drop_tile)) begin
+      drop_case = drop_tile % 100;
+      drop_tile = drop_tile / 100;
+      $display("special case %s dropped from tile (%0d, %0d), for the coverage check's own test",
+               special_case_name(drop_case), drop_tile / 4, drop_tile % 4);
+    end
     seed_generator(seed);
     stream_count = STREAMS;
     tile_count   = 16;
+
+    // The workload run's access timing sets the power windows, so its reset
+    // values are checked at the ports alone
+    probes_on = (test_name != "workload");
     timing_state = timing_state ^ (longint'(seed) << 17);
     for (int s = 0; s < STREAMS; s++) begin
       stream_presenting[s] = 1'b0;

@@ -77,6 +77,9 @@ package mx_stimulus_pkg;
   localparam int PROFILE_SPECIAL_SWEEP = 4;
   localparam int PROFILE_ZERO_SWEEP    = 5;
   localparam int PROFILE_LEADING_ONE   = 6;
+  localparam int PROFILE_CANCEL_ACCUMULATE = 7;
+  localparam int PROFILE_CANCEL_FINAL      = 8;
+  localparam int PROFILE_ROUNDING_TIE      = 9;
 
   function automatic int top_exponent(input int format);
     return (format == FORMAT_E5M2) ? 30 : (1 << exponent_bits(format)) - 1;
@@ -288,6 +291,8 @@ package mx_stimulus_pkg;
     case (profile)
       PROFILE_SPECIAL_SWEEP: return (format == FORMAT_E5M2) ? 12 * BLOCK_ELEMENTS : 2 * BLOCK_ELEMENTS;
       PROFILE_ZERO_SWEEP:    return 2 * BLOCK_ELEMENTS;
+      PROFILE_CANCEL_ACCUMULATE, PROFILE_CANCEL_FINAL: return 48;
+      PROFILE_ROUNDING_TIE: return 50;
       default:               return window_bits(format) + 5;
     endcase
   endfunction
@@ -425,12 +430,134 @@ package mx_stimulus_pkg;
     end
   endfunction
 
+  // E4M3 results whose last block cancels the first one but for a product s
+  // exponents below it, s = 0 to 23, so that the FP32 adder's near path
+  // normalizes from every bit of its difference. The first product is 225
+  // (leading one at the top of the significand) or 64 (a power of two, so
+  // the difference crosses to the binade below). With three blocks the
+  // accumulate adder cancels, block 1 being zero; with two the final sum
+  // does. Unused A elements are zeros, scales are 127, and odd B columns
+  // are negated.
+  function automatic void draw_cancel(input int stream, input int position, input int blocks,
+                                      output block_codes_t codes, output int scale);
+    int format;
+    int result;
+    int block;
+    int shift;
+    int mantissa;
+    int low_exponent;
+    int base;
+
+    format   = FORMAT_E4M3;
+    result   = position / blocks;
+    block    = position % blocks;
+    shift    = result % 24;
+    mantissa = (result / 24 == 0) ? 7 : 0;
+    base     = result % BLOCK_ELEMENTS;
+    scale    = 127;
+
+    for (int k = 0; k < block_elements; k++) begin
+      codes[k] = (stream < 4) ? zero_code(format) : finite_code(format, 0, top_exponent(format));
+    end
+
+    if (block == 0) begin
+      codes[base] = compose_code(format, 0, 13, mantissa);
+    end else if (block == blocks - 1) begin
+      low_exponent = (26 - shift + 1) / 2;
+      if (stream < 4) begin
+        codes[base]                        = compose_code(format, 1, 13, mantissa);
+        codes[(base + 1) % BLOCK_ELEMENTS] = compose_code(format, random_range(0, 1), low_exponent,
+                                                          random_range(0, 7));
+      end else begin
+        codes[base]                        = compose_code(format, 0, 13, mantissa);
+        codes[(base + 1) % BLOCK_ELEMENTS] = compose_code(format, 0, 26 - shift - low_exponent, random_range(0, 7));
+      end
+    end else if (stream >= 4) begin
+      codes[base] = compose_code(format, 0, 13, mantissa);
+    end
+
+    if (stream >= 4 && stream % 2 == 1) begin
+      for (int k = 0; k < block_elements; k++) begin
+        codes[k] = with_sign(format, codes[k], 1);
+      end
+    end
+  endfunction
+
+  // Leading one, guard and sticky position of one rounding-tie case: for
+  // each leading one L = 30 to 34 the tie with an even and with an odd
+  // last bit, then the guard with one sticky bit j = 0 to L - 25
+  function automatic void tie_case(input int position, output int leading, output int kind);
+    int first;
+
+    first = 0;
+    for (int candidate = 30; candidate <= 34; candidate++) begin
+      if (position < first + candidate - 22) begin
+        leading = candidate;
+        kind    = position - first;
+        return;
+      end
+      first = first + candidate - 22;
+    end
+    leading = 30;
+    kind    = 0;
+  endfunction
+
+  // E5M2 block sums S = 2^L + 2^(L-24) (a tie that stays), with 2^(L-23)
+  // added (a tie that rounds up), or with one sticky bit 2^j (kind j + 2).
+  // Every term is a product of 1.0 x 1.0 at exponent sum 40 - d, which the
+  // 32-bit window holds exactly as 2^(30-d); 2^L takes 2^(L-30) products
+  // at the block maximum. Unused A elements are zeros, scales are 127, and
+  // odd B columns are negated.
+  function automatic void draw_tie(input int stream, input int position, output block_codes_t codes,
+                                   output int scale);
+    int format;
+    int leading;
+    int kind;
+    int terms [$];
+    int element;
+    int a_exponent;
+
+    format = FORMAT_E5M2;
+    scale  = 127;
+    tie_case(position, leading, kind);
+
+    for (int n = 0; n < (1 << (leading - 30)); n++) begin
+      terms.push_back(0);
+    end
+    terms.push_back(54 - leading);
+    if (kind == 1) begin
+      terms.push_back(53 - leading);
+    end else if (kind >= 2) begin
+      terms.push_back(30 - (kind - 2));
+    end
+
+    for (int k = 0; k < block_elements; k++) begin
+      codes[k] = (stream < 4) ? zero_code(format) : finite_code(format, 0, top_exponent(format));
+    end
+    element = position % BLOCK_ELEMENTS;
+    foreach (terms[n]) begin
+      a_exponent = (40 - terms[n] + 1) / 2;
+      codes[element] = (stream < 4) ? compose_code(format, 0, a_exponent, 0)
+                                    : compose_code(format, 0, 40 - terms[n] - a_exponent, 0);
+      element = (element + 1) % BLOCK_ELEMENTS;
+    end
+
+    if (stream >= 4 && stream % 2 == 1) begin
+      for (int k = 0; k < block_elements; k++) begin
+        codes[k] = with_sign(format, codes[k], 1);
+      end
+    end
+  endfunction
+
   function automatic void draw_directed(input int format, input int profile, input int stream,
                                         input int position, output block_codes_t codes, output int scale);
     case (profile)
-      PROFILE_SPECIAL_SWEEP: draw_special_sweep(format, stream, position, codes, scale);
-      PROFILE_ZERO_SWEEP:    draw_zero_sweep(format, stream, position, codes, scale);
-      default:               draw_leading_one(stream, position, codes, scale);
+      PROFILE_SPECIAL_SWEEP:     draw_special_sweep(format, stream, position, codes, scale);
+      PROFILE_ZERO_SWEEP:        draw_zero_sweep(format, stream, position, codes, scale);
+      PROFILE_CANCEL_ACCUMULATE: draw_cancel(stream, position, 3, codes, scale);
+      PROFILE_CANCEL_FINAL:      draw_cancel(stream, position, 2, codes, scale);
+      PROFILE_ROUNDING_TIE:      draw_tie(stream, position, codes, scale);
+      default:                   draw_leading_one(stream, position, codes, scale);
     endcase
   endfunction
 
