@@ -37,8 +37,13 @@ write_verilog -remove_cells {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_* TAPCELL*_ASA
 # Parasitics
 # ----------------------------------------------------------------------------
 
-# A routed stage is extracted; an earlier one gets the flow's own estimate
-# from the placement, with the level's wire values
+# A routed stage is extracted, with the kit's via resistances (kohm a cut) as
+# sign-off takes them, since the technology LEF leaves them out; an earlier
+# stage gets the flow's own estimate from the placement
+set via_resistance {
+    V1 0.0172  V2 0.0172  V3 0.0172  V4 0.0118
+    V5 0.0118  V6 0.0082  V7 0.0082  V8 0.0063
+}
 set routed 0
 foreach net [$block getNets] {
     if {[$net getWire] ne "NULL"} {
@@ -48,6 +53,9 @@ foreach net [$block getNets] {
 }
 if {$routed} {
     set parasitics "extracted parasitics of the routed wires"
+    dict for {via resistance} $via_resistance {
+        set_layer_rc -via $via -resistance $resistance
+    }
     extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $::env(CHECK_SPEF)
 } else {
