@@ -191,7 +191,7 @@ own_expect_fail = { $(2) > $(OWN_FAIL_ONCE)/$(1).out 2>&1; status=$$?; } ; \
 		echo "FAIL $(1) gave exit $$status on its bad input"; exit 1; \
 	fi
 
-check-own-fail-once: $(OWN_CELL_MODELS)
+check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-once
 	rm -rf $(OWN_FAIL_ONCE)
 	@mkdir -p $(OWN_FAIL_ONCE)
 	@$(call own_expect_fail,slvt,python3 scripts/check_slvt_share.py --partition dpa_tile case $(OWN_CASES)/slvt_over.v)
@@ -206,3 +206,9 @@ check-own-fail-once: $(OWN_CELL_MODELS)
 	-@$(call simulate_netlist,$(OWN_CELL_MODELS) $(OWN_CASES)/scan_se_open.v $(OWN_FAIL_ONCE)/scan_pair_tb.sv,scan_shift_tb,1,$(OWN_FAIL_ONCE)/scan_pair.log)
 	@$(call own_expect_fail,scan_shift,python3 scripts/scan_shift.py judge \
 		--run $(OWN_FAIL_ONCE)/scan_pair.json $(OWN_FAIL_ONCE)/scan_pair.log)
+
+# ----------------------------------------------------------------------------
+# Reset values and counter carry, in CI
+# ----------------------------------------------------------------------------
+
+ci-checks: check-reset-state check-counter-carry check-tests-fail-once
