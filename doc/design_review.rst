@@ -37,7 +37,7 @@ make target, and the sign-off slack check.
    DR-8 | stall_q is clocked at leaf time and the root gates at the tile pin, at least 93 ps earlier, which leaves about 660 ps for the 16-way tree before derates. | Minor | The budget is derived in the specification, section 11.1. stall_q may be clocked early within the skew allowance. | make check-flat-timing (check_flat_timing.py: setup and hold slack from stall_q to the root gate enables of each of the 16 tiles, at SS and FF, in func and shift)
    DR-9 | Only 9 of the 16 tile clock pins lie at channel crossings, the pin grid is centred off the die centre and the tree's junctions fall over tiles. | Minor | The tree is rooted at the centre of the pin grid with its buffers in the nearest channels. | make check-clock-tree (check_clock_tree.py: clk insertion at most 650 ps and skew within 120 ps over every flop of both levels, at SS and FF). The position of the root is not checked
    DR-10 | DONE had two reset rules. | Minor | DONE and the counters live on clk and are cleared only by rst_n. axi_rst_n clears the RW registers and the refused bit. | +test=axi_reset (axi_rst_n between runs leaves DONE and the counters unchanged and clears FORMAT, KBLOCKS and RESULTS; in mid-run it clears them and the refused bit while DONE counts on to all six results), +test=core_reset (DONE and BUSY_CYCLES read 0 after rst_n)
-   DR-11 | 65535 x 65535 x 2 cycles is 8.6e9, so 32-bit cycle counters wrap in one legal run. | Minor | The counters are 64 bits, with the high word latched when the low word is read. | +test=registers (counter section: BUSY_CYCLES counts during a run, and the high words read 0 after their low word and again). The carry into the high word and its latch are not covered by a run, because the count is out of simulation reach
+   DR-11 | 65535 x 65535 x 2 cycles is 8.6e9, so 32-bit cycle counters wrap in one legal run. | Minor | The counters are 64 bits, with the high word latched when the low word is read. | +test=registers (counter section: BUSY_CYCLES counts during a run, and the high words read 0 after their low word and again). make check-counter-carry (tests/counter_carry_tb.sv: both counts deposited a few below the wrap of the low word in a waiting run, then read at known edges through the register port: the carry into each high word, the high word latched by a low-word read before the wrap and read after it, each counter's own latch, the latches kept by a core reset and cleared by an AXI reset)
    DR-12 | STATUS was marked read-only with a write-1-to-clear bit. | Minor | STATUS is RO with W1C, and writes to read-only registers are ignored with OKAY. | +test=registers (writes to ID, STATUS, DONE, BUSY_CYCLES and STALL_CYCLES answer OKAY and change nothing; the refused bit stays on a write of zero and on a write without byte 0, and clears on a write of 1 to bit 2)
    DR-13 | SLOTS at 8 or 32 breaks the block maximum in S5 and the accumulate loop. | Minor | None in the design. Only 16 slots are detailed, and another size is redesigned and reviewed before use. | Not covered by a run. Only SLOTS = 16 is built
    DR-14 | A core reset during a drain leaves a partial result at the port. | Minor | The result receiver shares rst_n, and a partial drain is dropped. | +test=core_reset (result-phase loop: rst_n after row 1 is accepted, and at rows 0 to 3; recover_after_core_reset then fails any res_valid over 100 cycles and checks the next run's rows in order)
@@ -49,7 +49,29 @@ make target, and the sign-off slack check.
    SR-2 | A START is accepted at the edge at which rst_n is first sampled low. The clk side misses the pulse and the pending flag is never cleared, so the AXI side stays busy. | Serious | The pending flag is also cleared when core in reset is seen on axi_clk, which the minimum core reset of 16 clk cycles guarantees. | +test=reset_crossing (core reset alone, AXI reset alone and both together at their minimum lengths, at each of 14 cycles from the START request: STATUS idle after rst_n, no run, then a new run; task start_at_reset_end: a START up to the end of rst_n is refused and one at the next axi_clk edge starts its run), +test=random_start (random initial register values, minimum-length resets at power-up and both together in mid-traffic)
    SR-3 | Operand sources need not restart with the core reset, so the streams can resume misaligned and the tiles pair beats of different blocks. | Serious | A core reset discards every queued operand beat, and all eight operand sources share rst_n and restart at the first beat of a block. | +test=core_reset (rst_n at unequal FIFO occupancies with no run and in a run with one stream withheld, and at each phase of an operand transfer; recover_after_core_reset then runs two FP4 results compared bit for bit)
 
-3 Not reviewed
+3 Items from verification
+=========================
+
+Verification of the frozen RTL left the items in the following table. They
+are gaps of the testbench, not faults of the plan. A mutant is named by its
+number in the sign-off command's draw, and a draw by its run and seed. The
+cover column names bench runs as above and the project's own tests by their
+make target.
+
+.. csv-table::
+   :header-rows: 1
+   :delim: |
+   :widths: 6 34 8 30 22
+
+   ID | Failing case | Severity | Fix | Cover
+   VR-1 | Mutant 26 of the tile's default draw (runs R19 and R20): the zero test of the second E2M1 element of B is lost in dpa_slot, so a zero product keeps its exponent sum and can raise the block maximum. | Minor | None in the design. The E2M1 window holds every product exactly, so a raised maximum shifts every lane without loss and the block value is unchanged. This is reasoned and not proved. | make check-mutant-equivalence (the faulted tile, synthesized, against the RTL from the reset on, with free registers): no answer within its budget of 900 s (exit 2), so the mutant stays unproved and the check fails. With the registers that no reset sets chosen after the reset, a weaker claim, the equivalence checker answered not equivalent at c_data[23] in frame 36 with an incomplete witness. The tile's ports take any ctl sequence, including ones that the top never issues, and the top level was not tried
+   VR-2 | Mutant 107 of the top's default draw (R20): start_seen is set by the core reset. A START is refused while the core is in reset, so no port shows it. | Minor | None in the design. The reset values are given in the specification, section 7.6. | make check-reset-state (tests/reset_state_check.sv bound into each of the 12 bench runs, once as it stands and once with the stall held high through each core reset: every control register of the top and of the 16 tiles against its reset value after each core and AXI reset)
+   VR-3 | Mutants 92 and 110 of the tile's default draw and 106 of the top's: end_s9 and end_s10 are set by the tile reset. The spurious block end only touches an accumulator that the next first block overwrites. | Minor | None in the design. | make check-reset-state
+   VR-4 | The special sweep counted result classes only, so a tile that never saw one sign pair of Inf products, or a NaN on one side, went unnoticed. | Minor | The bench counts ten cases for every tile (NaN on A, NaN on B, and +Inf or -Inf on A or on B times a positive or negative nonzero value) from the beats accepted at the ports for every result checked there. The stimulus already gave every tile every case, at least 32 times each. | +test=specials (the run ends with BENCH FAIL naming the tile and the case when a count is 0), make check-tests-fail-once (bench_special_coverage: +drop_special=503 removes -Inf on A times + from tile (1, 1))
+   VR-5 | Reset values at the ports and registers were checked only in part. | Minor | In the cycle after each reset ends the bench checks the readies low (high one cycle later), res_valid and res_last low, no AXI response and AXI readies only for a request at edge r, and it reads STATUS, DONE, both counters, FORMAT, KBLOCKS, RESULTS and both high words first. A read is judged only where no access or run since the reset could have changed it. | Every bench run, without the reads in +test=workload, whose access timing sets the power windows. make check-tests-fail-once (bench_reset_value: res_last set by the core reset)
+   VR-6 | Mutant draw with --seed 7 on the bench before these changes (run R21): the tile caught 29 of 30 and 19 of 20, the top 29 of 30 and 16 of 20. Survivors: tile 19 (bit 11 of the accumulate adder's near-path difference stuck at 1 in the leading-one search) and 98 (tile_reset stuck at 0); top 22 (the block rounder's sticky bit stuck at 1), 100 (the latch of BUSY_CYCLES_HI clocked outside the AXI reset instead of in it), 101 (tile_reset stuck at 0 in the root gates' enable), 105 (tile_reset stuck at 0) and 108 (bit 26 of the stall count stuck at 0). | Minor | 19: +test=vectors adds a cancellation sweep in the accumulate adder and in the final sum from every leading-one position of the near-path difference. 22: +test=vectors adds a sweep of rounding ties with every sticky bit. 98, 101 and 105 show at no port, because a reset of minimum length also empties the pipeline with bubbles. 100 and 108 need counts of 2^26 or more. | The same draw on the changed bench (run R22): tile 30 of 30 and 19 of 20, top 30 of 30 and 16 of 20, with 19 and 22 caught by +test=vectors and 98, 100, 101, 105 and 108 left. make check-reset-state (98 and 105, and 101 with the stall held high), make check-counter-carry (100 and 108). The default draw on the changed bench (R19, R20) left the survivors of VR-1 to VR-3
+
+4 Not reviewed
 ==============
 
 Wire delay, insertion delay, the broadcast, result and port paths with wire,
