@@ -23,6 +23,9 @@ include flow/isobar_dpa/rules.mk
 include tools/checks.mk
 include tools/own_checks.mk
 include checks/rules.mk
+include checks/handoff.mk
+include checks/docs.mk
+include checks/correlate.mk
 -include tb/bench.mk
 -include model/model.mk
 
@@ -71,12 +74,34 @@ ci-checks: ci-top
 # Sign-off
 # ----------------------------------------------------------------------------
 
+OWN_CHECK_TARGETS := own-checks check-reset-x check-own-fail-once check-reset-state check-counter-carry check-tests-fail-once
+
 # Every level from the committed files to GDS and views, the project's own
 # checks, then the whole sign-off of the tile and of the top, one at a time
 signoff:
 	$(MAKE) tile-final tile-views tile-gds
 	$(MAKE) top-tile-views
 	$(MAKE) top-final top-gds top-views
-	$(MAKE) own-checks check-reset-x check-own-fail-once
+	$(MAKE) $(OWN_CHECK_TARGETS)
 	signoff run signoff/dpa_tile.toml -j $(THREADS) --out $(BUILD)/signoff/dpa_tile
 	signoff run signoff/isobar_dpa.toml -j $(THREADS) --out $(BUILD)/signoff/isobar_dpa
+
+# Release: every level from the committed files, the own checks, the hand-off
+# views with their checks, then the release sign-off of the tile and the top
+.PHONY: release
+release:
+	$(MAKE) tile-final tile-views tile-gds
+	$(MAKE) top-tile-views
+	$(MAKE) top-final top-gds top-views
+	$(MAKE) $(OWN_CHECK_TARGETS)
+	$(MAKE) handoff
+	signoff run signoff/dpa_tile.toml --release -j $(THREADS) --out $(BUILD)/signoff/dpa_tile
+	signoff run signoff/isobar_dpa.toml --release -j $(THREADS) --out $(BUILD)/signoff/isobar_dpa
+
+# The own checks' verdicts on the current layouts, for runs/excerpts
+.PHONY: own-checks-excerpt
+own-checks-excerpt:
+	@mkdir -p $(BUILD)/checks
+	set -o pipefail; $(MAKE) $(OWN_CHECK_TARGETS) 2>&1 | tee $(BUILD)/checks/own_checks.log
+	python3 scripts/excerpt_checks.py $(BUILD)/checks/own_checks.log \
+		--title "'make $(OWN_CHECK_TARGETS)'" --output runs/excerpts/own_checks.txt

@@ -9,7 +9,7 @@ import argparse
 import re
 import sys
 
-VERDICT = re.compile(r"^(PASS|FAIL|NOTE|MISS|CHECK PASS$|CHECK FAIL$)")
+VERDICT = re.compile(r"^(PASS|FAIL|NOTE|MISS|[A-Z-]+ (PASS|FAIL)\b)")
 
 
 def main():
@@ -23,11 +23,11 @@ def main():
         lines = [line.rstrip("\n") for line in handle]
 
     kept = [line for line in lines if VERDICT.match(line)]
-    verdicts = [line for line in kept if line.startswith("CHECK ")]
+    verdicts = [line for line in kept if re.match(r"^[A-Z-]+ (PASS|FAIL)", line)]
     if not verdicts:
         print(f"excerpt: {args.log} holds no CHECK verdict", file=sys.stderr)
         return 1
-    if any(line == "CHECK FAIL" or line.startswith("FAIL") for line in kept):
+    if any(re.match(r"([A-Z-]+ )?FAIL", line) for line in kept):
         print(f"excerpt: {args.log} holds a failed check; excerpt written all the same", file=sys.stderr)
 
     with open(args.output, "w", encoding="utf-8") as handle:
