@@ -26,6 +26,16 @@ R12    dpa_tile    sign-off        +10.4        0       +7.3    0         0    2
 R13    isobar_dpa  sign-off        +63.4        0       +5.2    0         0    5,578   first_signoff.rst
 R14    dpa_tile    sign-off        +10.4        0       +7.3    0         0    2,275   first_signoff.rst
 R15    isobar_dpa  sign-off        +63.4        0       +5.2    0         0    5,578   first_signoff.rst
+R16    both        correlation     +10.4/+63.4  0       +7.3    0         0    n/a     closure.rst
+R17    dpa_tile    slack           +10.6        0       +9.0    0         0    n/a     closure.rst
+R18    isobar_dpa  final, failed   -66.7        n/a     +11.4   0         0    n/a     closure.rst
+R19    dpa_tile    sign-off        +10.4        0       +7.3    0         0    2,275   closure.rst
+R20    isobar_dpa  sign-off        +63.4        0       +5.2    0         0    5,578   closure.rst
+R21    both        mutant draws    n/a          n/a     n/a     n/a       n/a  n/a     closure.rst
+R22    both        mutant draws    n/a          n/a     n/a     n/a       n/a  n/a     closure.rst
+R23    dpa_tile    DRC draws       n/a          n/a     n/a     n/a       0    n/a     closure.rst
+R24    isobar_dpa  DRC draws       n/a          n/a     n/a     n/a       0    n/a     closure.rst
+R25    both        own checks      +17.8 flat   0       +6.9    n/a       n/a  n/a     closure.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the
@@ -33,12 +43,14 @@ synthesis tool's own estimate with ideal clocks.
 
 R11's slack is sign-off's, before the fast-corner hold round. The top's area
 is the flow's design area, standard cells and tiles together, up to R11, and
-sign-off's cell area of the top's own cells from R13 on. R13 failed on the
-GDS merge and the structure check, R14 passed the tile and the top's LVS,
-and R15 is the first passing whole run of the top.
+sign-off's cell area of the top's own cells from R13 on. R16 gives sign-off's
+setup of both levels and the tile's hold; R18 gives the flow's timing of its
+last attempt, setup at SS alone and hold at FF. R13 failed on the GDS merge
+and the structure check, R14 passed the tile and the top's LVS, and R15 is
+the first passing whole run of the top.
 
 RTL freeze
 ==========
 
 The RTL is frozen at commit ``3cadd41``, the last commit that changed
-``rtl/``. Runs R8 to R15 were made on it, and none asked for an RTL change.
+``rtl/``. Runs R8 to R25 were made on it, and none asked for an RTL change.
