@@ -1,5 +1,5 @@
 =====================================
-Closure and release runs (R16 to R25)
+Closure and release runs (R16 to R26)
 =====================================
 
 R16: flow timing against sign-off
@@ -140,6 +140,20 @@ V2.M3.AUX.2 and V4.M5.AUX.2), which the command does not judge.
 ``scripts/drc_windows.py`` lists each draw's windows in
 ``runs/excerpts/drc_draws_dpa_tile.txt``.
 
+R24: top DRC with further draws
+===============================
+
+``signoff run signoff/isobar_dpa.toml --only drc --seed N`` ran with seeds
+11 to 15, each with its own output folder and three cores, two or three side
+by side, on the layout of R20. Each draw ran the deck on 162 of the die's 810
+windows, in 28 to 30 minutes. With R20's own draw they covered 453 distinct
+windows, and no draw found a marker outside the twelve rules that stock
+blocks break too (LIG.LISD.S.7, LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5,
+M5.S.5, V0.S.1, V2.M3.AUX.2, V4.M5.AUX.2, V5.M6.AUX.2 and V7.M8.AUX.2). The
+windows of each draw are listed in ``runs/excerpts/drc_draws_isobar_dpa.txt``,
+each by the centre of its clip as ``scripts/drc_windows.py`` finds it. The
+other 357 windows were not checked.
+
 R25: own checks on the signed-off layouts
 =========================================
 
@@ -163,4 +177,24 @@ The SLVT share (2.4% and 0%), utilization, scan shift on all 4 and 16 chains,
 the four-state reset check, the reset state of every control register after
 every reset of the 12 bench runs (with the stall held high too), the
 counters' carry, and each check on its bad input passed.
+
+R26: release 1.0
+================
+
+``make release THREADS=8`` ran on a fresh clone of commit ``45b4dea`` with an
+empty build folder and an empty HOME. It rebuilt both levels from synthesis
+to GDS and views, ran every own check and the hand-off with its model and LEF
+checks, and then ``signoff run --release`` at the tile and at the top. It
+took 37 minutes 36 seconds, and its largest process peaked at 7.2 GB.
+
+- **SIGNOFF PASS dpa_tile**: 27 checks passed.
+- **SIGNOFF PASS isobar_dpa**: 29 checks passed, levels and goals included.
+
+The figures equalled those of R19 and R20 (the record check passed at both
+levels), and every own check gave the figures of R25. The clone stood outside
+the folder that holds the project's locked limits, so the command's lock
+check had nothing to compare and was not applicable there. ``signoff lock``
+passed on the same files in the project's checkout, and CI runs it on every
+landing. The console output is in ``runs/excerpts/release_dpa_tile.txt`` and
+``release_isobar_dpa.txt``. The commit is tagged ``v1.0``.
 

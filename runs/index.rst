@@ -36,6 +36,7 @@ R22    both        mutant draws    n/a          n/a     n/a     n/a       n/a  n
 R23    dpa_tile    DRC draws       n/a          n/a     n/a     n/a       0    n/a     closure.rst
 R24    isobar_dpa  DRC draws       n/a          n/a     n/a     n/a       0    n/a     closure.rst
 R25    both        own checks      +17.8 flat   0       +6.9    n/a       n/a  n/a     closure.rst
+R26    both        release         +10.4/+63.4  0       +5.2    0         0    5,578   closure.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the
@@ -53,4 +54,4 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``3cadd41``, the last commit that changed
-``rtl/``. Runs R8 to R25 were made on it, and none asked for an RTL change.
+``rtl/``. Runs R8 to R26 were made on it, and none asked for an RTL change.

@@ -9,13 +9,14 @@ the K-loop sequencer with the global stall, the drain to the 128-bit result
 port and the AXI4-Lite register file. The formats are those of OCP MX v1.0
 (E4M3, E5M2, E2M3, E3M2, E2M1) with 32-element blocks and E8M0 scales.
 
-**Release 1.0: both levels are signed off.** The machine's `signoff` command
-gave SIGNOFF PASS on the tile (`signoff run signoff/dpa_tile.toml`, run R19)
-and on the top with its 16 tiles (`signoff run signoff/isobar_dpa.toml`, run
-R20), with the outline goals judged, and every own check passes (R25). The
-release run, `make release` from a fresh clone with `signoff run --release`
-at both levels, is recorded in `runs/closure.rst`. Excerpts of the sign-off
-and own-check output are in `runs/excerpts/`.
+**Release 1.0: both levels are signed off.** The release run (R26), `make
+release` on a fresh clone of commit `45b4dea` (tag `v1.0`) with an empty
+build folder, gave SIGNOFF PASS on the tile (`signoff run
+signoff/dpa_tile.toml --release`) and on the top with its 16 tiles (`signoff
+run signoff/isobar_dpa.toml --release`), with the outline goals judged, and
+every own check and both hand-off checks passed. Its figures equal those of
+the whole runs R19 and R20 and the own checks of R25, which the table below
+names. Excerpts of the sign-off and own-check output are in `runs/excerpts/`.
 
 ![Placed cells of the top with its 16 tiles](doc/images/isobar_dpa.png)
 
@@ -31,8 +32,8 @@ out.
 ## Targets and results
 
 Each figure names its run (see `runs/index.rst`). The layouts of the release
-are those of R19 (tile) and R20 (top), built from the
-committed files of release 1.0, with the RTL frozen at `3cadd41`. "Sign-off" figures come from the `signoff`
+are those of R19 (tile) and R20 (top), which R26 built again from commit
+`45b4dea` with the same figures, with the RTL frozen at `3cadd41`. "Sign-off" figures come from the `signoff`
 command, "own check" figures from the project's checks (`make own-checks`
 and the targets beside it), and "bench" figures from the testbench runs
 inside sign-off.
@@ -103,9 +104,12 @@ open. The following stay open or listed.
   idle power is pessimistic. Activity comes from runs without cell delays, so
   glitch power is left out.
 - Sign-off's DRC samples windows: 36 of the tile's 42 and 162 of the top's
-  810 a draw. Further draws with other seeds covered all 42 windows of the
-  tile (R23) and more of the top's (R24), with no marker outside the rules
-  that stock blocks break.
+  810 a draw. Draws with other seeds covered all 42 windows of the tile (R23)
+  and 453 of the top's 810 (R24), with no marker outside the rules that stock
+  blocks break. The top's other 357 windows were not checked.
+- In the release run the command's lock check was not applicable, because
+  the clone stood apart from the project's locked limits; `signoff lock`
+  passes on the same files, and CI runs it.
 - DR-13 (SLOTS other than 16) is not covered by a run; only SLOTS = 16 is
   built.
 
