@@ -977,7 +977,7 @@ the tile and 17 ps in the top, and hold rounds at the fast corner alone of
 8 ps in the tile and 12 to 15 ps in the top. The tile took them, and signed
 off with setup +10.6 ps and hold +9.0 ps. The top built on that tile did not.
 Its synthesis and clock-gate hoisting changed with the tile's views, and the
-hold round at the fast corner, which can't see the slow corner, took 6,650 to
+hold round at the fast corner, which can't see the slow corner, took 4,840 to
 10,831 buffers and left setup at -66.7 ps on the result-ready and operand
 inputs (run record of R18). The flow therefore keeps the margins
 of R14 and R15, which the table supports as follows.

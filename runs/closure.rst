@@ -198,3 +198,9 @@ passed on the same files in the project's checkout, and CI runs it on every
 landing. The console output is in ``runs/excerpts/release_dpa_tile.txt`` and
 ``release_isobar_dpa.txt``. The commit is tagged ``v1.0``.
 
+CI on the closure
+=================
+
+``.ci/run`` on a fresh clone of commit ``62ce1d6``, with an empty HOME,
+passed in 19 minutes 34 seconds. It holds the code of the release commit,
+with the tools' README brought up to date.
