@@ -32,3 +32,12 @@ uncertainty_ns = [0.008, 0.030]
 [[goal]]
 figure = "die_area_um2"
 max    = 3311.0
+
+# Area and power recovery of release 1.1: hold buffering at the pins and on chain links (1.0: 2,274.6 um2, 3.587 mW)
+[[goal]]
+figure = "cell_area_um2"
+max    = 2200.0
+
+[[goal]]
+figure = "power_mw"
+max    = 3.50

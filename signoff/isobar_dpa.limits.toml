@@ -91,3 +91,12 @@ min    = 253.0
 [[goal]]
 figure = "die_area_um2"
 max    = 79550.0
+
+# Area and power recovery of release 1.1: hold buffering, chain links, operand and result repeaters (1.0: 5,577.8 um2, 69.95 mW)
+[[goal]]
+figure = "cell_area_um2"
+max    = 4950.0
+
+[[goal]]
+figure = "power_mw"
+max    = 67.0
