@@ -38,10 +38,12 @@ set outside [at_mean_arrival clk]
 # ----------------------------------------------------------------------------
 
 # The top's issue register launches them, and the broadcast across the die
-# takes most of the cycle
+# takes most of the cycle. The top's tree holds them at least 40 ps past the
+# tile's mean clock arrival at FF, so the tile needs no hold delay of its own
+# behind these pins (specification, section 11.2).
 set operand_ports [get_ports {a_data[*] b_data[*] ctl[*]}]
 set_input_delay {*}$outside -max 700 $operand_ports
-set_input_delay {*}$outside -min 0   $operand_ports
+set_input_delay {*}$outside -min 40  $operand_ports
 
 # Stall from the top's stall_q through its 16-way tree, to the root clock
 # gates' enable

@@ -43,5 +43,11 @@ set inputs  [get_ports {rst stall ctl[*] a_data[*] b_data[*] scan_en scan_in[*]}
 set outputs [get_ports {c_data[*] scan_out[*]}]
 set_input_delay  {*}$outside -max 4000 $inputs
 set_input_delay  {*}$outside -min 0    $inputs
+
+# The operand and control pins keep the func mode's minimum: the same issue
+# registers and tree drive them in shift, and a scan flop keeps its hold
+# check on D while it shifts
+set operand_ports [get_ports {a_data[*] b_data[*] ctl[*]}]
+set_input_delay  {*}$outside -min 40   $operand_ports
 set_output_delay {*}$outside -max 4000 $outputs
 set_output_delay {*}$outside -min 0    $outputs

@@ -39,11 +39,17 @@ driver  = "BUFx4_ASAP7_75t_L"
 load_ff = 4.0
 against = "mean"
 
-# Operands and control from the top's issue register, across the die
+# Operands and control from the top's issue register, across the die; the
+# top's tree holds them 40 ps past the mean arrival at FF, in both modes
 [[timing.port]]
 name     = ["a_data", "b_data", "ctl"]
 modes    = ["func"]
-input_ns = [0.0, 0.700]
+input_ns = [0.040, 0.700]
+
+[[timing.port]]
+name     = ["a_data", "b_data", "ctl"]
+modes    = ["shift"]
+input_ns = [0.040, 4.0]
 
 # Stall from stall_q through the 16-way tree
 [[timing.port]]

@@ -17,12 +17,23 @@ estimate_parasitics -placement
 report_stage $build_dir 3_1_tree
 
 # ----------------------------------------------------------------------------
+# Scan chains by clock branch
+# ----------------------------------------------------------------------------
+
+# Each chain keeps its flops, taken again one clock net at a time from the
+# latest branch to the earliest, so that a link launches no earlier than it
+# captures
+set ordered [order_segments_by_branch [port_chain_heads $scan_chains scan_in]]
+puts "clock_repair: $ordered flops of $scan_chains chains ordered by clock branch"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+repair_hold_with $hold_cells $hold_margin
 
 # ----------------------------------------------------------------------------
 # Legalization

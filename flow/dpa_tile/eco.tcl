@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_kit_corners $lef_files $corner_liberty
 restore_stage $build_dir 4_route [list $sdc_func]
 apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+apply_via_resistance $via_resistance
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -18,18 +19,20 @@ report_stage $build_dir 5_eco_start
 # Repair
 # ----------------------------------------------------------------------------
 
-# A round runs only where extracted wires leave a setup, hold or slew miss
+# A round runs where extracted wires leave setup or hold below its margin,
+# or a slew miss
 with_output_to_variable limit_misses {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [string trim $limit_misses] ne ""}]
+set misses [expr {[worst_slack -max] < $eco_setup_margin || [worst_slack -min] < $eco_hold_margin
+                  || [string trim $limit_misses] ne ""}]
 puts "eco: [expr {$misses ? {repair round on the routed database} : {nothing to repair}}]"
 
 if {$misses} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_timing -hold  -hold_margin  $eco_hold_margin
+    repair_hold_with $hold_cells $eco_hold_margin
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_kit_corners $lef_files $corner_liberty
 restore_stage $build_dir 3_cts [list $sdc_func]
 apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+apply_via_resistance $via_resistance
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -30,7 +31,7 @@ report_stage $build_dir 4_1_groute_start
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+repair_hold_with $hold_cells $hold_margin
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

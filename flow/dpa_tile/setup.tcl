@@ -125,6 +125,16 @@ set clock_ndr         root_only
 set setup_margin      10
 set hold_margin       4
 
+# The kit's hold cells, barred with the other weak cells, serve hold repair
+# alone. Every tile round times setup at the slow corner too, so all four
+# sizes may serve (specification, section 11.4).
+set hold_cells {
+    HB1xp67_ASAP7_75t_L
+    HB2xp67_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L
+    HB4xp67_ASAP7_75t_L
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
@@ -132,9 +142,21 @@ set hold_margin       4
 set route_adjustment 0.25
 set extraction_rules $platform_dir/rcx_patterns.rules
 
-# ECO round on extracted wires
-set eco_setup_margin 2
-set eco_hold_margin  2
+# The kit's via resistances in kohm a cut, as sign-off extracts them
+set via_resistance {
+    V1 0.0172
+    V2 0.0172
+    V3 0.0172
+    V4 0.0118
+    V5 0.0118
+}
+
+# ECO round on extracted wires, with both corners loaded, so that hold cells
+# are timed at SS. Each margin is the sign-off bound (setup 10 ps at SS, hold
+# 7.3 ps at FF) plus the flow's largest optimism against sign-off (0.4 and
+# 2.7 ps, specification, section 11.4) plus a guard of 1.6 and 1.0 ps.
+set eco_setup_margin 12
+set eco_hold_margin  11
 
 # ----------------------------------------------------------------------------
 # Final

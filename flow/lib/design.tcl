@@ -42,3 +42,11 @@ proc apply_wire_rc {layer_rc signal_rc clock_rc} {
     lassign $clock_rc resistance capacitance
     set_wire_rc -clock -resistance $resistance -capacitance $capacitance
 }
+
+# The kit's via resistances, in kohm a cut, which the technology LEF leaves
+# out and sign-off's extraction counts
+proc apply_via_resistance {via_resistance} {
+    dict for {via resistance} $via_resistance {
+        set_layer_rc -via $via -resistance $resistance
+    }
+}
