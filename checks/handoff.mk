@@ -9,14 +9,16 @@ HANDOFF_FAIL   := $(HANDOFF)/fail_once
 HANDOFF_LEVELS := dpa_tile isobar_dpa
 MODEL_CORNERS  := SS FF
 
-.PHONY: handoff handoff-files check-models check-lef check-models-fail-once check-lef-fail-once
+.PHONY: handoff handoff-files check-models check-lef check-handoff-sdc check-models-fail-once check-lef-fail-once \
+	check-handoff-sdc-fail-once
 
-# Every view gathered, then both checks on the gathered files, the second
-# also where the first fails
+# Every view gathered, then the checks on the gathered files, each also
+# where an earlier one fails
 handoff: handoff-files
 	status=0; \
 	$(MAKE) --no-print-directory check-models || status=1; \
 	$(MAKE) --no-print-directory check-lef || status=1; \
+	$(MAKE) --no-print-directory check-handoff-sdc || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -79,9 +81,15 @@ $(1): $(2)
 	mv $$@.part $$@
 endef
 
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+
+# $(call handoff_sdc_files,LEVEL): one SDC for each mode and corner
+handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(1).$(mode).$(corner).sdc))
+
 # $(call handoff_files,LEVEL)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).v $(1).spef \
-	$(1).func.sdc $(1).shift.sdc $(1).scan.json $(1).scan.txt)
+	$(call handoff_sdc_files,$(1)) $(1).scan.json $(1).scan.txt)
 
 # $(call handoff_level,LEVEL)
 define handoff_level
@@ -89,7 +97,6 @@ $$(eval $$(call handoff_copy,$(HANDOFF)/$(1)/$(1).gds,$(call handoff_source,$(ha
 $$(eval $$(call handoff_copy,$(HANDOFF)/$(1)/$(1).lef,$(call handoff_source,$(handoff_lef_$(1)))))
 $$(eval $$(call handoff_copy,$(HANDOFF)/$(1)/$(1).v,$(call handoff_source,$(handoff_final_$(1))/$(1).v)))
 $(foreach corner,SS TT FF,$$(eval $$(call handoff_copy,$(HANDOFF)/$(1)/$(1)_$(corner).lib,$(call handoff_source,$(handoff_views_$(1))/$(1)_$(corner).lib))))
-$(foreach mode,func shift,$$(eval $$(call handoff_copy,$(HANDOFF)/$(1)/$(1).$(mode).sdc,constraints/$(1).$(mode).sdc)))
 
 # Parasitics of the routed layout, from the final database
 $(HANDOFF)/$(1)/$(1).spef: $(call handoff_source,$(handoff_final_$(1))/$(1).odb) flow/checks/parasitics.tcl \
@@ -122,8 +129,8 @@ $(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) scripts/handoff_manifes
 		$(foreach corner,SS TT FF,--file $(1)_$(corner).lib "$(handoff_views_by_$(1)), $(corner) corner") \
 		--file $(1).v "$(handoff_made_$(1)), scan-stitched netlist without fill, decap and tap cells" \
 		--file $(1).spef "handoff, flow/checks/parasitics.tcl, the kit's one extraction corner (every timing corner uses it)" \
-		--file $(1).func.sdc "handoff, copy of constraints/$(1).func.sdc, which sources /opt/signoff/sdc.tcl" \
-		--file $(1).shift.sdc "handoff, copy of constraints/$(1).shift.sdc, which sources /opt/signoff/sdc.tcl" \
+		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--file $(1).$(mode).$(corner).sdc \
+			"handoff, flow/checks/handoff_sdc.tcl and scripts/handoff_sdc.py, constraints/$(1).$(mode).sdc timed from the clock ports, with the final layout's reference register arrivals and clock reconvergence credits at $(corner) folded into the port delays")) \
 		--file $(1).scan.json "handoff, scripts/describe_scan.py" \
 		--file $(1).scan.txt "handoff, scripts/describe_scan.py"
 endef
@@ -188,6 +195,117 @@ check-models: $(foreach pair,$(MODEL_PAIRS),$(HANDOFF_MODELS)/$(subst :,_model_,
 	tail -1 $(HANDOFF_CHECKS)/models.out; exit $$status
 
 # ----------------------------------------------------------------------------
+# SDC of each mode and corner
+# ----------------------------------------------------------------------------
+
+HANDOFF_SDC        := $(HANDOFF)/sdc
+HANDOFF_SDC_CHECKS := $(HANDOFF_CHECKS)/sdc
+HANDOFF_SDC_HELPER := /opt/signoff/sdc.tcl
+HANDOFF_TECH_LEF   := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# Modes that the Liberty models were written in: the others are checked on
+# the layout alone, against the layout under the committed SDC
+HANDOFF_MODEL_MODES := func
+
+# Levels whose model differs from the layout where the inputs have the SDC's
+# driving cell: their model checks keep it on the clock ports alone, on both
+# sides (flow/checks/handoff_sdc_drive.tcl)
+HANDOFF_CLOCK_DRIVE_LEVELS := isobar_dpa
+
+# $(call handoff_drive,LEVEL,MODE): all or clocks
+handoff_drive = $(if $(and $(filter $(1),$(HANDOFF_CLOCK_DRIVE_LEVELS)),$(filter $(2),$(HANDOFF_MODEL_MODES))),clocks,all)
+
+# $(call handoff_driver_liberty,CORNER): the kit's Liberty that holds the
+# driving cell of the SDC
+handoff_driver_liberty = $(filter %_INVBUF_LVT_$(1).lib,$(call kit_liberty_at,LVT,$(1)))
+
+# $(call handoff_layout_env,LEVEL,CORNER): the final layout and its
+# parasitics at one corner
+handoff_layout_env = $(handoff_env_$(1)) CHECK_SETUP=$(handoff_setup_$(1)) CHECK_CORNER=$(2) \
+	CHECK_LIBERTY='$(call handoff_liberty_$(1),$(2))' CHECK_DB=$(handoff_final_$(1))/$(1).odb \
+	CHECK_SPEF=$(HANDOFF)/$(1)/$(1).spef
+
+handoff_layout_inputs = $(call handoff_source,$(handoff_final_$(1))/$(1).odb) $(HANDOFF)/$(1)/$(1).spef \
+	$(call handoff_sources,$(call handoff_liberty_$(1),$(2)))
+
+handoff_check_scripts = flow/checks/port_slack.tcl flow/checks/handoff_sdc_drive.tcl
+
+# $(call handoff_layout_session,LEVEL,CORNER,SDC,DRIVE,PORTS): port slack of
+# the final layout at one corner
+handoff_layout_session = $(call handoff_layout_env,$(1),$(2)) CHECK_SDC=$(3) CHECK_DRIVE=$(4) CHECK_PORTS=$(5).part \
+		$(call layout,flow/checks/handoff_sdc_check.tcl,$(5:.txt=.log)) && \
+	mv $(5).part $(5)
+
+# $(call handoff_model_session,LEVEL,CORNER,SDC,DRIVE,PORTS): port slack of
+# the level's abstract and model at one corner
+handoff_model_session = CHECK_TECH_LEF=$(HANDOFF_TECH_LEF) CHECK_LEF=$(HANDOFF)/$(1)/$(1).lef \
+	CHECK_DRIVER_LIBERTY='$(call handoff_driver_liberty,$(2))' CHECK_MODEL=$(HANDOFF)/$(1)/$(1)_$(2).lib \
+	CHECK_CONTEXT=$(HANDOFF_MODELS)/$(1)_context.v CHECK_CONTEXT_TOP=$(1)_context CHECK_SDC=$(3) CHECK_DRIVE=$(4) \
+	CHECK_PORTS=$(5).part \
+		$(call layout,flow/checks/handoff_sdc_check_model.tcl,$(5:.txt=.log)) && \
+	mv $(5).part $(5)
+
+handoff_model_inputs = $(HANDOFF)/$(1)/$(1).lef $(HANDOFF)/$(1)/$(1)_$(2).lib $(HANDOFF_MODELS)/$(1)_context.v \
+	$(call handoff_sources,$(call handoff_driver_liberty,$(2))) flow/checks/handoff_sdc_check_model.tcl \
+	$(handoff_check_scripts)
+
+# $(call handoff_sdc_case,LEVEL,MODE,CORNER)
+define handoff_sdc_case
+# Clock arrival of the reference registers and credit of each port, on the
+# final layout under the committed SDC
+$(HANDOFF_SDC)/$(1).$(2).$(3).timing.txt: $(call handoff_layout_inputs,$(1),$(3)) constraints/$(1).$(2).sdc \
+		$(HANDOFF_SDC_HELPER) flow/checks/handoff_sdc.tcl
+	@mkdir -p $$(@D)
+	$(call handoff_layout_env,$(1),$(3)) CHECK_SDC=constraints/$(1).$(2).sdc CHECK_TIMING=$$@.part \
+		$$(call layout,flow/checks/handoff_sdc.tcl,$$(@:.txt=.log))
+	mv $$@.part $$@
+
+$(HANDOFF)/$(1)/$(1).$(2).$(3).sdc: $(HANDOFF_SDC)/$(1).$(2).$(3).timing.txt constraints/$(1).$(2).sdc \
+		scripts/handoff_sdc.py scripts/check_report.py
+	@mkdir -p $$(@D)
+	python3 scripts/handoff_sdc.py --sdc constraints/$(1).$(2).sdc --timing $$< --corner $(3) --output $$@.part
+	mv $$@.part $$@
+
+# The layout's own port slack under the committed SDC
+$(HANDOFF_SDC_CHECKS)/$(1).$(2).$(3).committed.txt: $(call handoff_layout_inputs,$(1),$(3)) \
+		constraints/$(1).$(2).sdc $(HANDOFF_SDC_HELPER) flow/checks/handoff_sdc_check.tcl $(handoff_check_scripts)
+	@mkdir -p $$(@D)
+	$$(call handoff_layout_session,$(1),$(3),constraints/$(1).$(2).sdc,$(call handoff_drive,$(1),$(2)),$$@)
+
+# The same ports under the hand-off SDC, on the model where there is one and
+# on the same layout where there is none
+$(if $(filter $(2),$(HANDOFF_MODEL_MODES)),
+$(HANDOFF_SDC_CHECKS)/$(1).$(2).$(3).handoff.txt: $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(call handoff_model_inputs,$(1),$(3))
+	@mkdir -p $$(@D)
+	$$(call handoff_model_session,$(1),$(3),$$<,$(call handoff_drive,$(1),$(2)),$$@)
+,
+$(HANDOFF_SDC_CHECKS)/$(1).$(2).$(3).handoff.txt: $(HANDOFF)/$(1)/$(1).$(2).$(3).sdc $(call handoff_layout_inputs,$(1),$(3)) \
+		flow/checks/handoff_sdc_check.tcl $(handoff_check_scripts)
+	@mkdir -p $$(@D)
+	$$(call handoff_layout_session,$(1),$(3),$$<,$(call handoff_drive,$(1),$(2)),$$@)
+)
+endef
+
+$(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	$(eval $(call handoff_sdc_case,$(level),$(mode),$(corner))))))
+
+HANDOFF_SDC_CASES := $(foreach level,$(HANDOFF_LEVELS),$(foreach mode,$(HANDOFF_MODES),\
+	$(foreach corner,$(HANDOFF_CORNERS),$(level).$(mode).$(corner))))
+
+# $(call handoff_sdc_compare,CASE,HANDOFF_PORTS)
+handoff_sdc_compare = --compare "$(subst ., ,$(1))" $(2) $(HANDOFF_SDC_CHECKS)/$(1).committed.txt \
+	$(HANDOFF_SDC_CHECKS)/$(1).ports.txt
+
+check-handoff-sdc: $(foreach case,$(HANDOFF_SDC_CASES),$(HANDOFF_SDC_CHECKS)/$(case).handoff.txt \
+		$(HANDOFF_SDC_CHECKS)/$(case).committed.txt) scripts/handoff_sdc_check.py
+	python3 scripts/handoff_sdc_check.py $(foreach case,$(HANDOFF_SDC_CASES),\
+		$(call handoff_sdc_compare,$(case),$(HANDOFF_SDC_CHECKS)/$(case).handoff.txt)) \
+		> $(HANDOFF_CHECKS)/handoff_sdc.out; status=$$?; \
+	grep -E '^(PASS|FAIL) [^ ]+ [a-z]+ [A-Z]+: ' $(HANDOFF_CHECKS)/handoff_sdc.out; \
+	grep -E '^FAIL [^ ]+ [a-z]+ [A-Z]+ [^ ]+ (setup|hold): ' $(HANDOFF_CHECKS)/handoff_sdc.out | head -20; \
+	tail -1 $(HANDOFF_CHECKS)/handoff_sdc.out; exit $$status
+
+# ----------------------------------------------------------------------------
 # Top abstract against the specification and the GDS
 # ----------------------------------------------------------------------------
 
@@ -234,3 +352,29 @@ check-lef-fail-once: $(HANDOFF)/isobar_dpa/isobar_dpa.lef $(HANDOFF)/isobar_dpa/
 		--output $(HANDOFF_FAIL)/lef/isobar_dpa.lef --pin 'a_data[0]'
 	@$(call handoff_expect_fail,lef,$(PYTHON_EXE) scripts/check_lef.py --lef $(HANDOFF_FAIL)/lef/isobar_dpa.lef \
 		--gds $(HANDOFF)/isobar_dpa/isobar_dpa.gds --netlist $(HANDOFF)/isobar_dpa/isobar_dpa.v,a_data[0] at)
+
+# The fast corner's SDC against the slow corner's model and layout, and the
+# reverse, at both levels in the functional mode
+HANDOFF_SDC_SWAPS := $(foreach level,$(HANDOFF_LEVELS),$(level):SS:FF $(level):FF:SS)
+
+# $(call handoff_swap_*,LEVEL:MODEL_CORNER:SDC_CORNER)
+swap_level  = $(word 1,$(subst :, ,$(1)))
+swap_corner = $(word 2,$(subst :, ,$(1)))
+swap_sdc    = $(HANDOFF)/$(call swap_level,$(1))/$(call swap_level,$(1)).func.$(word 3,$(subst :, ,$(1))).sdc
+swap_ports  = $(HANDOFF_FAIL)/sdc/$(call swap_level,$(1)).func.$(call swap_corner,$(1)).with_$(word 3,$(subst :, ,$(1)))
+swap_layout = $(HANDOFF_SDC_CHECKS)/$(call swap_level,$(1)).func.$(call swap_corner,$(1)).committed.txt
+swap_drive  = $(call handoff_drive,$(call swap_level,$(1)),func)
+
+handoff_swap_inputs  = $(call swap_sdc,$(1)) $(call swap_layout,$(1)) \
+	$(call handoff_model_inputs,$(call swap_level,$(1)),$(call swap_corner,$(1)))
+handoff_swap_session = $(call handoff_model_session,$(call swap_level,$(1)),$(call swap_corner,$(1)),$(call swap_sdc,$(1)),$(call swap_drive,$(1)),$(call swap_ports,$(1)).txt)
+handoff_swap_compare = --compare "$(call swap_level,$(1)) func $(call swap_corner,$(1)) with the $(word 3,$(subst :, ,$(1))) SDC" \
+	$(call swap_ports,$(1)).txt $(call swap_layout,$(1)) $(call swap_ports,$(1)).ports.txt
+
+check-handoff-sdc-fail-once: $(foreach swap,$(HANDOFF_SDC_SWAPS),$(call handoff_swap_inputs,$(swap))) \
+		scripts/handoff_sdc_check.py
+	rm -rf $(HANDOFF_FAIL)/sdc
+	@mkdir -p $(HANDOFF_FAIL)/sdc
+	$(foreach swap,$(HANDOFF_SDC_SWAPS),$(call handoff_swap_session,$(swap)) &&) true
+	@$(call handoff_expect_fail,sdc,python3 scripts/handoff_sdc_check.py \
+		$(foreach swap,$(HANDOFF_SDC_SWAPS),$(call handoff_swap_compare,$(swap))),with the FF SDC)

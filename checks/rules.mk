@@ -83,8 +83,12 @@ check-utilization:
 
 OWN_FLAT := $(OWN_BUILD)/flat
 
+# Modes whose sessions write the clock arrival report
+OWN_ARRIVAL_MODES := func
+
 # Each mode and corner in its own session. A failed session leaves its
-# reports short or missing, and the checks fail on them.
+# reports short or missing: a missing report fails the rule, and the checks
+# fail on a short one.
 own_flat_session = -CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=constraints/isobar_dpa.$(1).sdc \
 	CHECK_REPORTS=$(OWN_FLAT)/$(1).part CHECK_LIBERTY='$(call own_liberty,$(2))' \
 	CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) CHECK_TILE_SPEF=$(basename $(OWN_TILE_NETLIST)).spef \
@@ -97,8 +101,9 @@ $(OWN_FLAT)/%/slack.txt: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) flow/checks/flat
 	@mkdir -p $(OWN_FLAT)/$*.part
 	$(call own_flat_session,$*,SS)
 	$(call own_flat_session,$*,FF)
-	-cat $(OWN_FLAT)/$*.part/slack_SS.txt $(OWN_FLAT)/$*.part/slack_FF.txt > $(OWN_FLAT)/$*.part/slack.txt
-	-cat $(OWN_FLAT)/$*.part/arrival_SS.txt $(OWN_FLAT)/$*.part/arrival_FF.txt > $(OWN_FLAT)/$*.part/arrival.txt
+	cat $(OWN_FLAT)/$*.part/slack_SS.txt $(OWN_FLAT)/$*.part/slack_FF.txt > $(OWN_FLAT)/$*.part/slack.txt
+	$(if $(filter $(OWN_ARRIVAL_MODES),$*),cat $(OWN_FLAT)/$*.part/arrival_SS.txt $(OWN_FLAT)/$*.part/arrival_FF.txt \
+		> $(OWN_FLAT)/$*.part/arrival.txt)
 	mv $(OWN_FLAT)/$*.part $(OWN_FLAT)/$*
 
 check-flat-timing: $(OWN_FLAT)/func/slack.txt $(OWN_FLAT)/shift/slack.txt
@@ -191,7 +196,7 @@ own_expect_fail = { $(2) > $(OWN_FAIL_ONCE)/$(1).out 2>&1; status=$$?; } ; \
 		echo "FAIL $(1) gave exit $$status on its bad input"; exit 1; \
 	fi
 
-check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-once
+check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-once check-handoff-sdc-fail-once
 	rm -rf $(OWN_FAIL_ONCE)
 	@mkdir -p $(OWN_FAIL_ONCE)
 	@$(call own_expect_fail,slvt,python3 scripts/check_slvt_share.py --partition dpa_tile case $(OWN_CASES)/slvt_over.v)

@@ -3,13 +3,24 @@
 # excerpt_checks.py : verdict lines of the own checks' output
 # ============================================================================
 """Keep the lines that the project's checks print (PASS, FAIL, NOTE, MISS and
-CHECK verdicts) from a make log, and leave out command lines and tool output."""
+CHECK verdicts) from a make log, and leave out command lines and tool output.
+Paths under the project root are written from the root."""
 
 import argparse
+import os
 import re
 import sys
 
 VERDICT = re.compile(r"^(PASS|FAIL|NOTE|MISS|[A-Z-]+ (PASS|FAIL)\b)")
+ENTERING = re.compile(r"^make(\[\d+\])?: Entering directory '([^']+)'")
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+
+def relative(lines, roots):
+    """The lines with every path under a project root given from that root."""
+    pattern = re.compile("|".join(rf"(?<![\w./-]){re.escape(root)}(/|(?![\w.-]))"
+                                  for root in sorted(roots, key=len, reverse=True)))
+    return [pattern.sub(lambda match: "" if match.group(0).endswith("/") else ".", line) for line in lines]
 
 
 def main():
@@ -22,7 +33,12 @@ def main():
     with open(args.log, encoding="utf-8", errors="replace") as handle:
         lines = [line.rstrip("\n") for line in handle]
 
-    kept = [line for line in lines if VERDICT.match(line)]
+    # The root of this checkout, and the folders that make ran in, which the
+    # checks name their files from
+    roots = {ROOT}
+    roots.update(match.group(2).rstrip("/") for match in map(ENTERING.match, lines) if match)
+
+    kept = relative([line for line in lines if VERDICT.match(line)], roots - {"", "/"})
     verdicts = [line for line in kept if re.match(r"^[A-Z-]+ (PASS|FAIL)", line)]
     if not verdicts:
         print(f"excerpt: {args.log} holds no CHECK verdict", file=sys.stderr)
