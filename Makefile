@@ -26,6 +26,7 @@ include checks/rules.mk
 include checks/handoff.mk
 include checks/docs.mk
 include checks/correlate.mk
+include checks/links.mk
 -include tb/bench.mk
 -include model/model.mk
 

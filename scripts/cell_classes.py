@@ -22,6 +22,7 @@ PORT_BUFFER = re.compile(r"^(input|output)\d+$")
 SCAN_EN_PORT = re.compile(r"^scan_en_port\d*$")
 LOCKUP = re.compile(r"^scan_lockup_\d+$")
 BROADCAST = re.compile(r"^(stall|rst|ctl_\d+)_tile_")
+PLANNED = re.compile(r"^([ab]|c)_tree_\d+_")
 CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|clk_tile_|clk_trunk|clk_registers_|clk_broadcast_|axi_clk_delay_"
                          r"|broadcast_clock_gate_)")
 GATE_ENABLE = re.compile(r"^root_gate_")
@@ -41,6 +42,7 @@ CLASSES = [
     ("scan", "Scan-only cells"),
     ("port_buffers", "Port buffers"),
     ("broadcast", "Broadcast trees (stall, rst, ctl)"),
+    ("chains", "Operand and result chains (planned)"),
     ("repeaters", "Operand and result repeaters"),
     ("hold", "Hold buffers"),
     ("repair", "Other repair cells"),
@@ -50,6 +52,7 @@ CLASSES = [
 SUBCLASSES = {
     "scan": [("scan_en", "scan_en port buffer and tree"), ("lockup", "lockup latches"),
              ("scan_links", "buffers on chain links")],
+    "chains": [("operand", "to the tiles' a_data and b_data"), ("result", "from the tiles' c_data")],
     "repeaters": [("operand", "to the tiles' a_data and b_data"), ("result", "from the tiles' c_data")],
     "hold": [("inputs", "behind input ports"), ("scan_links", "on chain links"), ("tiles", "into tile pins"),
              ("other", "between registers")],
@@ -267,6 +270,8 @@ def classify(layout):
             classes[instance] = ("port_buffers", None)
         elif BROADCAST.match(instance):
             classes[instance] = ("broadcast", None)
+        elif PLANNED.match(instance):
+            classes[instance] = ("chains", "result" if instance.startswith("c_") else "operand")
         elif FLOP.match(master) or LATCH.match(master):
             classes[instance] = ("registers", None)
         elif DESIGN_REPAIR.match(instance) or SETUP_REPAIR.match(instance):

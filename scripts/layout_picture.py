@@ -22,6 +22,7 @@ CLASS_COLOURS = [
     ("repair", 0x6b8e23),
     ("port_buffers", 0x17a2b8),
     ("repeaters", 0x8e44ad),
+    ("chains", 0x2ca02c),
     ("hold", 0xf39c12),
     ("broadcast", 0xe6007e),
     ("clock_gates", 0xd62728),

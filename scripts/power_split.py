@@ -19,6 +19,7 @@ GROUPS = [
 ]
 DETAILS = [
     ("hold", "hold buffers"),
+    ("chains", "operand and result chains"),
     ("repeaters", "operand and result repeaters"),
     ("port_buffers", "port buffers"),
     ("broadcast", "broadcast trees"),

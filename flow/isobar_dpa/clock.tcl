@@ -354,6 +354,78 @@ foreach inst [$block getInsts] {
 }
 puts "clock: $tree_buffers buffers of the register trees kept"
 
+# ----------------------------------------------------------------------------
+# Operand and result chains
+# ----------------------------------------------------------------------------
+
+# A rows run east over the tiles and B columns north, with a repeater before
+# each tile; results run east to the drain with a repeater in each channel
+# they cross (specification, section 9.4). The buffering that placement gave
+# these nets goes.
+set tile_at {}
+foreach tile $tiles {
+    regexp {_r(\d+)_c(\d+)$} [$tile getName] -> row column
+    dict set tile_at $row $column $tile
+}
+proc tile_edge {tile side} {
+    set box [$tile getBBox]
+    set dbu [[ord::get_db_block] getDefUnits]
+    return [expr {[$box $side] / double($dbu)}]
+}
+set column_channel [expr {[tile_edge [dict get $tile_at 0 1] xMin] - [tile_edge [dict get $tile_at 0 0] xMax]}]
+set row_channel    [expr {[tile_edge [dict get $tile_at 0 0] yMin] - [tile_edge [dict get $tile_at 1 0] yMax]}]
+set tile_pins {}
+foreach mterm [[[dict get $tile_at 0 0] getMaster] getMTerms] {
+    dict lappend tile_pins [lindex [split [$mterm getName] {[}] 0] [$mterm getName]
+}
+
+# The register trees' buffers are fixed by now, and the chains' cells take
+# the sites that remain
+unset -nocomplain ::tree_spans
+set data_cells {}
+set data_nets  {}
+set skipped    0
+for {set line 0} {$line < $grid_rows} {incr line} {
+    set row_tiles    [lmap column {0 1 2 3} { list [dict get $tile_at $line $column] [tile_edge [dict get $tile_at $line $column] xMin] }]
+    set column_tiles [lmap row {3 2 1 0} { list [dict get $tile_at $row $line] [tile_edge [dict get $tile_at $row $line] yMin] }]
+    foreach {bus axis order channel} [list a_data x $row_tiles $column_channel b_data y $column_tiles $row_channel] {
+        foreach pin_name [dict get $tile_pins $bus] {
+            set prefix [format "%s_tree_%d_%s" [string index $bus 0] $line [string map {[ _ ] {}} [lindex [split $pin_name {[}] 1]]]
+            set chain [build_operand_chain $prefix $order $pin_name $axis $channel $data_buffer $data_inverter]
+            if {$chain eq {}} {
+                incr skipped
+                continue
+            }
+            lappend data_cells {*}[lindex $chain 0]
+            lappend data_nets  {*}[lindex $chain 1]
+        }
+    }
+    for {set column 0} {$column < $grid_columns - 1} {incr column} {
+        set tile [dict get $tile_at $line $column]
+        set channel_xs [lmap k [lrange {0 1 2} $column end] {
+            expr {[tile_edge [dict get $tile_at $line $k] xMax] + $column_channel / 2.0}
+        }]
+        foreach pin_name [dict get $tile_pins c_data] {
+            set prefix [format "c_tree_%d_%d_%s" $line $column [string map {[ _ ] {}} [lindex [split $pin_name {[}] 1]]]
+            set chain [build_result_chain $prefix [$tile findITerm $pin_name] $channel_xs $data_buffer $data_inverter]
+            if {$chain eq {}} {
+                incr skipped
+                continue
+            }
+
+            # The last stage's net to the drain's loads is left to repair,
+            # which buffers it where the loads stand far off in the margin
+            lappend data_cells {*}[lindex $chain 0]
+            lappend data_nets  {*}[lrange [lindex $chain 1] 0 end-1]
+        }
+    }
+}
+puts "clock: [llength $data_cells] operand and result repeaters planned, $skipped pins left to repair"
+foreach object [concat $data_cells $data_nets] {
+    $object setDoNotTouch 1
+}
+
+
 routed_arrivals
 check_placement -verbose
 global_connect

@@ -43,12 +43,39 @@ if {[llength $data_buffers] > 0} {
     remove_buffers {*}$data_buffers
 }
 puts "clock_repair: [llength $data_buffers] data buffers removed"
+
+# ----------------------------------------------------------------------------
+# Scan chains by clock branch
+# ----------------------------------------------------------------------------
+
+# The top's flops of each chain, behind its last tile and behind its lockup
+# latch, are taken again one clock net at a time from the latest branch to
+# the earliest, so that a link launches no earlier than it captures
+set block [ord::get_db_block]
+set heads {}
+set tiles_per_chain [expr {$scan_chains / $grid_rows}]
+for {set chain 0} {$chain < $scan_chains} {incr chain} {
+    set last_tile [$block findInst [format "u_tile_r%d_c%d" [expr {$chain / $tiles_per_chain}] [expr {$grid_columns - 1}]]]
+    lappend heads [[$last_tile findITerm "scan_out\[[expr {$chain % $tiles_per_chain}]\]"] getNet]
+}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $lockup_master} {
+        lappend heads [[$inst findITerm Q] getNet]
+    }
+}
+set ordered [order_segments_by_branch $heads]
+puts "clock_repair: $ordered top flops of [llength $heads] chain segments ordered by clock branch"
+
 estimate_parasitics -placement
 report_stage $build_dir 4_1_tree_unbuffered
 
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin -max_buffer_percent $hold_buffer_share
+repair_hold_with $hold_cells $hold_margin -max_buffer_percent $hold_buffer_share
 
 # ----------------------------------------------------------------------------
 # Legalization

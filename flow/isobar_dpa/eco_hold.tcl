@@ -12,6 +12,7 @@ set ::clock_tree_built 1
 read_kit_corners $lef_files [dict create fast [dict get $corner_liberty fast]]
 restore_stage $build_dir 6_eco [list $sdc_func]
 apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+apply_via_resistance $via_resistance
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -23,7 +24,7 @@ puts "eco_hold: [expr {$hold_misses ? {hold round at the fast corner} : {nothing
 
 if {$hold_misses} {
     global_route -start_incremental
-    repair_timing -hold -hold_margin $fast_hold_margin -max_buffer_percent $hold_buffer_share
+    repair_hold_with $fast_hold_cells $fast_hold_margin -max_buffer_percent $hold_buffer_share
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 read_kit_corners $lef_files $corner_liberty
 restore_stage $build_dir 4_cts [list $sdc_func]
 apply_wire_rc $layer_rc $signal_wire_rc $clock_wire_rc
+apply_via_resistance $via_resistance
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
@@ -31,7 +32,7 @@ report_stage $build_dir 5_1_groute_start
 # faults and buffered half the die
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-repair_timing -hold  -hold_margin  $route_hold_margin -max_buffer_percent $hold_buffer_share
+repair_hold_with $hold_cells $route_hold_margin -max_buffer_percent $hold_buffer_share
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

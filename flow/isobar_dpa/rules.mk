@@ -143,7 +143,12 @@ TOP_FINAL := $(TOP_BUILD)/final
 
 top-final: $(TOP_FINAL)/isobar_dpa.def
 
-$(TOP_FINAL)/isobar_dpa.def: $(TOP_BUILD)/6_1_hold.odb $(TOP_FLOW)/final.tcl $(TOP_SCRIPTS) $(TOP_TILE_SCAN)
+# Setup at the slow corner alone after the fast hold round
+$(TOP_BUILD)/reports/6_1_hold_slow.summary.rpt: $(TOP_BUILD)/6_1_hold.odb $(TOP_FLOW)/slow_check.tcl $(TOP_SCRIPTS) $(TOP_SLOW_LIBERTY)
+	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/slow_check.tcl,$(TOP_BUILD)/slow_check.log) || { rm -f $@; exit 1; }
+
+$(TOP_FINAL)/isobar_dpa.def: $(TOP_BUILD)/6_1_hold.odb $(TOP_BUILD)/reports/6_1_hold_slow.summary.rpt \
+		$(TOP_FLOW)/final.tcl $(TOP_SCRIPTS) $(TOP_TILE_SCAN)
 	@mkdir -p $(@D)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final.log)
 

@@ -236,6 +236,10 @@ set broadcast_pins      {stall rst ctl[0] ctl[1] ctl[2] ctl[3] ctl[4] ctl[5] ctl
 set broadcast_buffer    BUFx12f_ASAP7_75t_L
 set broadcast_inverter  INVx8_ASAP7_75t_L
 
+# Repeaters of the operand and result chains, one a tile crossed
+set data_buffer   BUFx4_ASAP7_75t_L
+set data_inverter INVx4_ASAP7_75t_L
+
 # Copy of a clock gate beside the broadcast registers, sized for them, since
 # the trees are kept from repair
 set broadcast_clock_gate ICGx4_ASAP7_75t_L
@@ -246,6 +250,21 @@ set broadcast_clock_gate ICGx4_ASAP7_75t_L
 set setup_margin       10
 set hold_margin        4
 set hold_buffer_share  40
+
+# The kit's hold cells, barred with the other weak cells, serve hold repair
+# alone. Rounds with both corners loaded time setup at SS and may take all
+# four sizes; the round at the fast corner alone takes only the smallest,
+# whose 28 ps at SS a path with setup to spare can give (specification,
+# section 11.4).
+set hold_cells {
+    HB1xp67_ASAP7_75t_L
+    HB2xp67_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L
+    HB4xp67_ASAP7_75t_L
+}
+set fast_hold_cells {
+    HB1xp67_ASAP7_75t_L
+}
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -259,9 +278,15 @@ set route_hold_margin  2
 set eco_setup_margin 2
 set eco_hold_margin  2
 
-# Hold round at the fast corner alone, as sign-off times it. Sign-off read
-# 6 ps less hold slack than this session on the operand inputs.
+# Hold round at the fast corner alone, as sign-off times it: the sign-off
+# bound of 5.2 ps, the 3.6 ps that the session's mean clock arrival reads
+# the operand inputs better than sign-off (specification, section 11.4),
+# and a guard of 3.2 ps
 set fast_hold_margin 12
+
+# Least setup slack at SS alone after the round: the sign-off bound of
+# 10 ps, the largest optimistic setup offset of 11.4 ps and a guard of 1.6 ps
+set slow_setup_floor 23
 
 # ----------------------------------------------------------------------------
 # Final
