@@ -4,18 +4,18 @@ dpa_tile,bench_idle_end_ns,979.132
 dpa_tile,bench_idle_start_ns,407.932
 dpa_tile,bench_load_end_ns,339.388
 dpa_tile,bench_load_start_ns,96.628
-dpa_tile,cell_area_um2,2274.61
+dpa_tile,cell_area_um2,2186.9
 dpa_tile,core_area_um2,3066.29
 dpa_tile,die_area_um2,3310.42
 dpa_tile,excepted_endpoints,0
 dpa_tile,exceptions,2
-dpa_tile,hold_slack_ns,0.007256
+dpa_tile,hold_slack_ns,0.010781
 dpa_tile,period_ns,0.952
-dpa_tile,power_mw,3.58695
-dpa_tile,setup_slack_ns,0.010414
+dpa_tile,power_mw,3.44582
+dpa_tile,setup_slack_ns,0.010211
 dpa_tile,synth_cells,14246
 dpa_tile,timed_endpoints,9060
-dpa_tile,wire_length_um,64511.1
+dpa_tile,wire_length_um,64935.7
 isobar_dpa,bench_fp8_macs_per_cycle,256
 isobar_dpa,bench_idle_end_ns,979.132
 isobar_dpa,bench_idle_start_ns,407.932

@@ -14,11 +14,13 @@ read_kit_corners $lef_files [dict create $corner $::env(CHECK_LIBERTY)]
 read_db $::env(CHECK_DB)
 read_sdc $::env(CHECK_SDC)
 
-# Parasitics as the flow's own reports take them, or from a given SPEF to
-# tell extraction apart from delay calculation
+# Parasitics as the flow's routed sessions take them, with the kit's via
+# resistances, or from a given SPEF to tell extraction apart from delay
+# calculation
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
 } else {
+    apply_via_resistance $via_resistance
     extract_parasitics -for_timing -ext_model_file $extraction_rules
 }
 

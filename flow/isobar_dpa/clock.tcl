@@ -217,10 +217,23 @@ proc clock_sinks {net} {
     return $sinks
 }
 
+# Lateness counts against the mean of the top's own registers of the clock,
+# which the tiles' views do not move: against the mean over both levels, a
+# few ps more or less of the tile's insertion moved other gates (R18).
 proc hoist_late_gates {clock limit rounds} {
     set block [ord::get_db_block]
+    set registers {}
+    foreach inst [$block getInsts] {
+        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        set name "[$inst getName]/CLK"
+        if {[lsearch -exact [lmap c [get_property [get_pins $name] clocks] {get_name $c}] $clock] >= 0} {
+            lappend registers $name
+        }
+    }
     for {set round 0} {$round < $rounds} {incr round} {
-        set mean  [mean_clock_arrival $clock]
+        set mean  [mean_pin_arrival $registers]
         set moved 0
         # The gates are listed first, since buffers go while the list is read
         set gates {}
@@ -338,7 +351,10 @@ foreach object [concat $kept_cells $kept_nets] {
 }
 
 # The register trees' buffers too: left to repair, they were sized and
-# moved so that the registers came 40 ps later and the drain's 80 ps
+# moved so that the registers came 40 ps later and the drain's 80 ps. They
+# are legalized around the broadcast trees' cells first, which may stand on
+# them, since two fixed cells can't part.
+detailed_placement
 set tree_buffers 0
 foreach inst [$block getInsts] {
     if {![regexp {^(BUF|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
