@@ -4,9 +4,9 @@
 
 DOCS_BUILD ?= $(BUILD)/docs
 
-.PHONY: doc-tables doc-cells doc-pins doc-power pictures
+.PHONY: doc-tables doc-cells doc-pins doc-power doc-hold-cells pictures
 
-doc-tables: doc-cells doc-pins doc-power
+doc-tables: doc-cells doc-pins doc-power doc-hold-cells
 	@echo "docs: tables in $(DOCS_BUILD)"
 
 DOCS_TILE_DEF := $(abspath $(TILE_BUILD)/final/dpa_tile.def)
@@ -79,6 +79,20 @@ doc-power: $(DOCS_CELLS) $(DOCS_POWER)/load.cells.txt $(DOCS_POWER)/idle.cells.t
 	cat $(DOCS_BUILD)/power_split.rst
 
 # ----------------------------------------------------------------------------
+# Hold cells against the buffers, from the kit's Liberty
+# ----------------------------------------------------------------------------
+
+DOCS_HOLD_CELLS := $(DOCS_BUILD)/hold_cells.rst
+
+doc-hold-cells: $(DOCS_HOLD_CELLS)
+
+$(DOCS_HOLD_CELLS): scripts/hold_cells.py $(KIT_BUILD)/lib/asap7sc7p5t_INVBUF_LVT_FF.lib $(KIT_BUILD)/lib/asap7sc7p5t_INVBUF_LVT_SS.lib
+	@mkdir -p $(@D)
+	python3 scripts/hold_cells.py --fast $(KIT_BUILD)/lib/asap7sc7p5t_INVBUF_LVT_FF.lib \
+		--slow $(KIT_BUILD)/lib/asap7sc7p5t_INVBUF_LVT_SS.lib > $@.part
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
 # Layout pictures
 # ----------------------------------------------------------------------------
 
@@ -103,4 +117,4 @@ doc/images/dpa_tile.png: $(DOCS_TILE_DEF) scripts/layout_picture.py
 
 doc-paste: doc-tables
 	python3 scripts/paste_tables.py --doc doc/specification.rst --doc doc/integration.rst \
-		--table $(DOCS_CELLS) --table $(DOCS_BUILD)/power_split.rst $(DOCS_PINS:%=--table %)
+		--table $(DOCS_CELLS) --table $(DOCS_BUILD)/power_split.rst --table $(DOCS_HOLD_CELLS) $(DOCS_PINS:%=--table %)

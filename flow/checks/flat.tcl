@@ -106,6 +106,46 @@ foreach tile $tiles {
 close $handle
 
 # ----------------------------------------------------------------------------
+# Tile input pins
+# ----------------------------------------------------------------------------
+
+# Earliest data at each tile's operand and control pins against the early
+# clock arrival at the tile's registers, which the tile's minimum input
+# delay counts from (specification, section 11.2)
+set handle [open $report_dir/tile_pins_$corner.txt w]
+puts $handle [format "# %-14s %10s %10s %10s %10s" tile "clock" a_data b_data ctl]
+foreach tile $tiles {
+    set total 0.0
+    set count 0
+    foreach pin [get_pins -quiet $tile/*/CLK] {
+        set cell [get_cells -of_objects $pin]
+        if {![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
+            continue
+        }
+        set total [expr {$total + [get_property $pin arrival_min_rise]}]
+        incr count
+    }
+    if {$count == 0} {
+        error "flat: no registers in $tile"
+    }
+    set mean [expr {$total / $count}]
+    set line [format "  %-14s %10.1f" $tile $mean]
+    foreach group {a_data b_data ctl} {
+        set earliest inf
+        foreach outer [get_pins $tile/${group}*] {
+            foreach load [get_pins -quiet -of_objects [get_nets -of_objects $outer] -filter "direction == input"] {
+                if {[string match $tile/* [get_full_name $load]]} {
+                    set earliest [expr {min($earliest, [get_property $load arrival_min_rise], [get_property $load arrival_min_fall])}]
+                }
+            }
+        }
+        append line [format " %10.1f" [expr {$earliest - $mean}]]
+    }
+    puts $handle $line
+}
+close $handle
+
+# ----------------------------------------------------------------------------
 # Clock arrival
 # ----------------------------------------------------------------------------
 

@@ -217,23 +217,10 @@ proc clock_sinks {net} {
     return $sinks
 }
 
-# Lateness counts against the mean of the top's own registers of the clock,
-# which the tiles' views do not move: against the mean over both levels, a
-# few ps more or less of the tile's insertion moved other gates (R18).
 proc hoist_late_gates {clock limit rounds} {
     set block [ord::get_db_block]
-    set registers {}
-    foreach inst [$block getInsts] {
-        if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        set name "[$inst getName]/CLK"
-        if {[lsearch -exact [lmap c [get_property [get_pins $name] clocks] {get_name $c}] $clock] >= 0} {
-            lappend registers $name
-        }
-    }
     for {set round 0} {$round < $rounds} {incr round} {
-        set mean  [mean_pin_arrival $registers]
+        set mean  [mean_clock_arrival $clock]
         set moved 0
         # The gates are listed first, since buffers go while the list is read
         set gates {}
@@ -282,6 +269,50 @@ proc hoist_late_gates {clock limit rounds} {
     }
 }
 hoist_late_gates clk $gate_late_limit $gate_hoist_rounds
+
+# A move takes a whole buffer of the tree, and a gate moved in the last
+# round can come out far early. Such a gate gets delay buffers ahead of its
+# clock pin, as many as its lead takes.
+proc delay_early_gates {clock limit delay_master per_cell} {
+    set block [ord::get_db_block]
+    set mean  [mean_clock_arrival $clock]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            continue
+        }
+        set gated [[$inst findITerm GCLK] getNet]
+        if {$gated eq "NULL" || [[$inst findITerm CLK] getNet] eq "NULL"} {
+            continue
+        }
+        set clock_pins [get_pins [$inst getName]/CLK]
+        if {[lsearch -exact [lmap c [get_property $clock_pins clocks] {get_name $c}] $clock] < 0} {
+            continue
+        }
+        set sinks [clock_sinks $gated]
+        if {[llength $sinks] == 0} {
+            continue
+        }
+        set early [expr {$mean - [mean_pin_arrival $sinks]}]
+        set count [expr {round($early / $per_cell)}]
+        if {$early <= $limit || $count < 1} {
+            continue
+        }
+        for {set k 0} {$k < $count} {incr k} {
+            set name [string map {[ _ ] _ \\ {}} [$inst getName]]_clock_delay_$k
+            insert_buffer -load_pins [list [$inst getName]/CLK] -buffer_cell $delay_master \
+                -buffer_name $name -net_name $name
+            [[$inst findITerm CLK] getNet] setSigType CLOCK
+        }
+        puts [format "clock: %s, %d registers %.1f ps early, %d delay buffers ahead of its clock pin" \
+                  [$inst getName] [llength $sinks] $early $count]
+        incr added $count
+    }
+    if {$added > 0} {
+        routed_arrivals
+    }
+}
+delay_early_gates clk $gate_late_limit $delay_buffer $gate_delay_per_buffer
 
 # The broadcast registers' chain starts where the trunk reaches the tile
 # tree's root, near them

@@ -36,9 +36,7 @@ if {$misses} {
     global_route -end_incremental
     global_connect
 
-    detailed_route \
-        -output_drc $build_dir/reports/6_eco.drc.rpt \
-        -verbose    1
+    detailed_route_closed $build_dir/reports/6_eco.drc.rpt {1 2}
 }
 
 save_stage $build_dir 6_eco

@@ -30,9 +30,7 @@ if {$hold_misses} {
     global_route -end_incremental
     global_connect
 
-    detailed_route \
-        -output_drc $build_dir/reports/6_1_hold.drc.rpt \
-        -verbose    1
+    detailed_route_closed $build_dir/reports/6_1_hold.drc.rpt {1 2}
 }
 
 save_stage $build_dir 6_1_hold

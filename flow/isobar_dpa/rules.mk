@@ -64,7 +64,7 @@ TOP_LAYOUT_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
 	TOP_SLOW_LIBERTY='$(TOP_SLOW_LIBERTY)' TOP_FAST_LIBERTY='$(TOP_FAST_LIBERTY)' \
 	TOP_TYPICAL_LIBERTY='$(TOP_TYPICAL_LIBERTY)' TOP_TILE_SCAN=$(TOP_TILE_SCAN)
 
-TOP_SCRIPTS := $(TOP_FLOW)/setup.tcl $(wildcard flow/lib/*.tcl)
+TOP_SCRIPTS := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/routing.tcl $(wildcard flow/lib/*.tcl)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-clock top-route top-eco top-final top-gds top-views top-early
 
@@ -74,19 +74,10 @@ TOP_SCRIPTS := $(TOP_FLOW)/setup.tcl $(wildcard flow/lib/*.tcl)
 
 top-synth: $(TOP_NETLIST)
 
-# Synthesis sees the tile through its port budgets alone, so that the top's
-# netlist does not move with the tile's layout; the view is rewritten only
-# when its content changes
-TOP_TILE_BUDGET := $(TOP_BUILD)/synth/dpa_tile_budget.lib
-
-$(TOP_TILE_BUDGET): $(TILE_NETLIST) signoff/dpa_tile.toml signoff/dpa_tile.limits.toml scripts/tile_budget_view.py
-	python3 scripts/tile_budget_view.py --netlist $(TILE_NETLIST) --module dpa_tile \
-		--configuration signoff/dpa_tile.toml --output $@
-
-# The tile's budget view comes last, as the synthesis of a macro
-$(TOP_NETLIST): $(TOP_RTL) constraints/isobar_dpa.func.sdc tools/synth.tcl $(TOP_LIBERTY) $(TOP_TILE_BUDGET)
+# The tile's view comes last, as the synthesis of a macro
+$(TOP_NETLIST): $(TOP_RTL) constraints/isobar_dpa.func.sdc tools/synth.tcl $(TOP_LIBERTY) $(TOP_TILE_LIB)
 	@mkdir -p $(@D)
-	$(call synthesize,isobar_dpa,$(TOP_RTL),constraints/isobar_dpa.func.sdc,$@.part,$(TOP_LIBERTY) $(TOP_TILE_BUDGET),$(@D)) \
+	$(call synthesize,isobar_dpa,$(TOP_RTL),constraints/isobar_dpa.func.sdc,$@.part,$(TOP_LIBERTY) $(TOP_TILE_LIB),$(@D)) \
 		> $(@D)/synth.log 2>&1
 	mv $@.part $@
 

@@ -10,6 +10,7 @@ set build_dir $::env(TOP_BUILD)
 foreach library [glob $root_dir/flow/lib/*.tcl] {
     source $library
 }
+source $flow_dir/routing.tcl
 
 # ----------------------------------------------------------------------------
 # Kit, tile views and libraries
@@ -227,6 +228,10 @@ set chain_end_buffer    BUFx12f_ASAP7_75t_L
 # (ps) takes its clock from one tree level higher, for at most this many rounds
 set gate_late_limit   15
 set gate_hoist_rounds 3
+
+# A gate whose registers come earlier than the mean by more than the limit
+# after the last round gets delay buffers, each worth about this much (ps)
+set gate_delay_per_buffer 30
 
 # The stall, the core reset and the control word reach every tile from
 # their flops at the centre by trees that follow the tile clock tree. A cell
