@@ -71,7 +71,28 @@ make target.
    VR-5 | Reset values at the ports and registers were checked only in part. | Minor | In the cycle after each reset ends the bench checks the readies low (high one cycle later), res_valid and res_last low, no AXI response and AXI readies only for a request at edge r, and it reads STATUS, DONE, both counters, FORMAT, KBLOCKS, RESULTS and both high words first. A read is judged only where no access or run since the reset could have changed it. | Every bench run, without the reads in +test=workload, whose access timing sets the power windows. make check-tests-fail-once (bench_reset_value: res_last set by the core reset)
    VR-6 | Mutant draw with --seed 7 on the bench before these changes (run R21): the tile caught 29 of 30 and 19 of 20, the top 29 of 30 and 16 of 20. Survivors: tile 19 (bit 11 of the accumulate adder's near-path difference stuck at 1 in the leading-one search) and 98 (tile_reset stuck at 0); top 22 (the block rounder's sticky bit stuck at 1), 100 (the latch of BUSY_CYCLES_HI clocked outside the AXI reset instead of in it), 101 (tile_reset stuck at 0 in the root gates' enable), 105 (tile_reset stuck at 0) and 108 (bit 26 of the stall count stuck at 0). | Minor | 19: +test=vectors adds a cancellation sweep in the accumulate adder and in the final sum from every leading-one position of the near-path difference. 22: +test=vectors adds a sweep of rounding ties with every sticky bit. 98, 101 and 105 show at no port, because a reset of minimum length also empties the pipeline with bubbles. 100 and 108 need counts of 2^26 or more. | The same draw on the changed bench (run R22): tile 30 of 30 and 19 of 20, top 30 of 30 and 16 of 20, with 19 and 22 caught by +test=vectors and 98, 100, 101, 105 and 108 left. make check-reset-state (98 and 105, and 101 with the stall held high), make check-counter-carry (100 and 108). The default draw on the changed bench (R19, R20) left the survivors of VR-1 to VR-3
 
-4 Not reviewed
+4 Items from the review of the release 1.1 plan
+===============================================
+
+The plan of release 1.1, which recovers area and power from hold buffering
+and repeaters, was reviewed before the work. Its cases are given in the
+following table, with the run or check that covers each. Runs are named as
+in the run records.
+
+.. csv-table::
+   :header-rows: 1
+   :delim: |
+   :widths: 6 34 8 30 22
+
+   ID | Failing case | Severity | Fix | Cover
+   PR-1 | A scan chain link joins flops of two clock-gate branches. With the 5% derates on the clock paths beyond their common point, early launch against late capture, two top branches that part near the root differ by about 10 ps, and at FF a bare link has about 15 ps of room before the repair margin. In release 1.0 repair put 5,089 hold buffers on the top's links and 421 on each tile's. | Minor | After the tree, each chain segment is ordered one clock net at a time, from the latest mean arrival to the earliest, so that a link launches no earlier than it captures; links between branches remain only where one branch ends (specification, section 8). | make chain-links (links by skew at FF on the final layouts, with the hold cells on them: more than 10 ps of skew on 528 tile links and 1,923 top links in release 1.0, 64 and 65 in release 1.1, runs R27 and R29), sign-off slack in func and shift, make check-flat-timing
+   PR-2 | Hold repair takes one cell for a whole round, the one with the best delay per area, and checks setup only at the corners loaded. An HB4xp67 (about 70 ps at SS) on an endpoint 5 ps short of hold with +40 ps of setup leaves it at about -33 ps at SS. | Serious | The hold cells are barred from every repair but hold repair. Rounds with both corners loaded, which time setup at SS, may take all four sizes; the round at the fast corner alone takes only HB1xp67_ASAP7_75t_L, and setup at SS alone is timed after it against a floor that stops the flow (specification, section 11.4). | The slow check stage of the top's flow (flow/isobar_dpa/slow_check.tcl, report 6_1_hold_slow), sign-off setup at SS at both levels
+   PR-3 | The scan flop keeps a hold check on D while scan_en is 1. A tile whose func budget drops the input hold buffers while its shift budget keeps a minimum input delay of 0 ps fails shift hold at FF by about 30 ps on the operand and control pins. | Serious | The minimum input delay of 40 ps stands on a_data, b_data and ctl in both modes, in the SDC and in the port budgets. | Tile sign-off slack in shift mode (R27), make check-flat-timing (flat shift hold at FF)
+   PR-4 | The tile's minimum input delay is an assumption about the top. A top whose tree brings an operand to the first tile early breaks hold inside the tile while both levels pass alone. | Serious | The top's hold repair times the tile pins by the tile's view and puts the delay that they need ahead of the first tile's repeater, once for the four tiles of a row or column. The derivation is in the specification, section 11.2. | make check-flat-timing (flat hold at FF across the hierarchy in func and shift, and the earliest data at each tile's pins against its registers' early clock arrival)
+   PR-5 | Repair margins that are not derived from the sign-off bounds either give slack away or leave the layout short of the bounds at sign-off. | Minor | Each margin is the sign-off bound plus the largest optimistic offset that the correlation found plus a small guard, and the hold cells that this costs count against the goals (specification, section 11.4). | make correlate on the release 1.1 layouts, the sign-off goals of both levels
+   PR-6 | The hand-off copied the constraints, which source the sign-off installation's clock-arrival helper by absolute path. One SDC resolved at SS asks about 145 ps of needless hold delay at FF on 1,088 operand bits, and one resolved at FF takes about 145 ps from the 430 ps operand budget at SS. Folding the plain mean arrival reads 9 to 29 ps more margin than sign-off, whose reference register takes the derates. | Serious | One SDC for each mode and corner, timed from the clock ports, with that corner's early and late reference arrivals and each output's reconvergence credit folded in. | make check-handoff-sdc (each port's setup and hold slack by the level's model with the hand-off SDC against the final layout with the committed SDC, within 1 ps), make check-handoff-sdc-fail-once (the other corner's file fails by 74 to 166 ps)
+
+5 Not reviewed
 ==============
 
 Wire delay, insertion delay, the broadcast, result and port paths with wire,

@@ -557,7 +557,14 @@ Top    16      scan_in[4r + s], chain s of tiles (r, 0) to (r, 3), a share of th
 =====  ======  ========================================================================
 
 The RTL wires the links between tiles, and the flow stitches the flops of each
-level by location. In the tile RTL scan_in is unused and scan_out is tied low
+level by location after placement. Once the clock tree stands, the flops of
+each chain segment are ordered again one clock net at a time, from the net
+with the latest mean clock arrival to the earliest, and within a net from
+the flop nearest to where the last one left off. A link then launches no
+earlier than it captures, except where one clock branch ends and the next
+begins, and these links need little hold delay. The segments are a tile's
+chains, and at the top the run of top flops behind each chain's last tile
+and behind its lockup latch. In the tile RTL scan_in is unused and scan_out is tied low
 until the chains are stitched. A chain that changes clock gets a lockup latch
 (DLLx1_ASAP7_75t_L). The top places its axi_clk flops at the end of the
 chains that take them, behind one lockup latch each. At about 2,300 flops a
@@ -645,7 +652,46 @@ a trunk from the clk pin at the south centre. Its junctions fall over tiles,
 so its buffers are placed in the nearest channels. The top's own registers
 hang on branches balanced to the tiles' internal insertion delay, which is at
 least 93 ps from the root gate and the buffers below it alone. The stall and
-ctl trees follow the clock tree.
+ctl trees follow the clock tree. A clock gate of the top whose registers come
+more than 15 ps after the mean arrival takes its clock from one tree level
+higher, for at most three rounds. Since each move passes a whole buffer of
+the tree, a gate that comes out more than 15 ps before the mean after the last
+round gets BUFx4_ASAP7_75t_L delay buffers ahead of its clock pin, one for
+each 30 ps of its lead.
+
+The A and B operands and the results run on planned repeater chains, which
+the flow builds after the clock trees and keeps from repair. Each bit of an
+A row leaves its issue register in the west margin and meets a repeater
+beside the west edge of the row's first tile. That repeater drives the first
+tile's pin and the wire east over the tile to a repeater in the middle of the
+channel before the second tile, which drives the second tile's pin and the
+next stage. The third stage drives the pins of the last two tiles. B
+columns run the same way north from the south strip, and each result bit of
+a tile that is not in the last column meets a repeater in the middle of each
+channel east of it. The stages are given in the following table.
+
+===============  =========================================  ===========================  ====================
+Chain            Stage and place                            Drives                       Wire to next stage
+===============  =========================================  ===========================  ====================
+A row bit        0: 1.5 um west of column 0's edge          column 0's pin, stage 1      68.3 um east
+\                1: mid-channel west of column 1            column 1's pin, stage 2      68.3 um east
+\                2: mid-channel west of column 2            columns 2 and 3's pins       68.3 um to column 3
+B column bit     0: 1.5 um south of row 3's edge            row 3's pin, stage 1         64.8 um north
+\                1: mid-channel south of row 2              row 2's pin, stage 2         64.8 um north
+\                2: mid-channel south of row 1              rows 1 and 0's pins          64.8 um to row 0
+Result bit       one stage mid-channel east of each tile    the next stage; the last     68.3 um east
+                 from its own column to column 2            the drain's loads
+===============  =========================================  ===========================  ====================
+
+Every stage is a BUFx4_ASAP7_75t_L. The first stage of an operand chain is an
+INVx4_ASAP7_75t_L where the issue register's output reaches the tiles
+inverted, and that of a result chain where the drain's loads take the result
+inverted. The chains hold 4,032 cells: 1,632 for the A rows, 1,632 for the B
+columns and 768 for the results. Two nets of each chain are left to repair.
+The net from the issue register to stage 0 takes the hold delay that the
+first tile needs (section 11.2), once for the four tiles. The net from a
+result chain's last stage to the drain, whose loads stand up to 240 um away
+in the east margin, takes the buffers that its slew needs.
 
 9.5 Power grid
 --------------
@@ -676,14 +722,17 @@ Top cell area               about 4,000 um2             2,300 um2 of scan flops,
 Block cells                 about 285,000               16 tiles and the top
 Die                         292 x 264 um                4 x 61 + 3 x 8 + 12 + 12, 4 x 53 + 3 x 8 + 20 + 8;
                                                         built 295.812 x 268.920 um (section 9.1)
-Measured cells, tile / top  16,400 / 39,149             final layouts (runs R8, R11); 301,549 in all
+Measured cells, tile / top  15,451 / 29,392             release 1.1 (runs R27, R29); 276,608 in all
 ==========================  ==========================  ===============================================
 
-The block holds 301,549 cells in its final layouts, 6% above the estimate
-of 285,000. The tile came out as estimated; the top, 13,121 cells at
-synthesis, grew to 39,149 with its scan, clock trees, port buffers and the
-hold delay that every operand input needs against the mean clock arrival.
-The planned size of the block is therefore about 300,000 cells.
+The block holds 276,608 cells in the final layouts of release 1.1, 3% below
+the estimate of 285,000. Release 1.0 held 301,549 (16,400 a tile and 39,149
+in the top), 6% above it, because of the hold buffering and repeaters that
+section 10.1 lists. Release 1.1 recovers most of them: the tile came out at
+15,451 cells, and the top, about 13,100 cells at synthesis, grew to 29,392
+with its scan, clock trees, port buffers, planned operand and result chains
+and the hold delay that every operand input needs against the mean clock
+arrival. The planned size of the block is therefore about 277,000 cells.
 
 In the first estimate the tile's shape followed from the die: with the first
 margins, a die of 1.1:1 and a tile area of 3,235 um2 give a tile height of 53
@@ -703,8 +752,8 @@ the counters take about 600 um2 of the east margin, which also receives the
 10.1 Built cells by class
 -------------------------
 
-The placed cells of the final layouts are given by class in the following
-table (layouts of runs R19 and R20). The table is generated by ``scripts/cell_classes.py`` from
+The placed cells of the final layouts of release 1.1 are given by class in the
+following table (layouts of runs R27 and R29). The table is generated by ``scripts/cell_classes.py`` from
 each level's final DEF (``make doc-cells``). Registers are the scan flops,
 whose scan multiplexer is inside the cell. Scan-only cells are the lockup
 latch, the scan_en port buffer with its buffer tree, and buffers that repair
@@ -716,7 +765,8 @@ that repair placed between the issue registers and the tiles' a_data and
 b_data pins, and between the tiles' c_data pins and the drain. Hold buffers
 are the cells that hold repair inserted, listed by where they stand. Other
 repair cells are buffers for slew, load and wire length elsewhere and the
-cells that setup repair rebuffered or restructured. A row that begins with
+cells that setup repair rebuffered or restructured. The operand and result
+chains are the flow's planned repeaters of section 9.4. A row that begins with
 "of which" splits the class above it. Fill and decap cells are left out of
 the counts.
 
@@ -725,32 +775,35 @@ the counts.
 ==============================================  ================  ==============  ==============  ============
 Class                                           isobar_dpa cells  isobar_dpa um2  dpa_tile cells  dpa_tile um2
 ==============================================  ================  ==============  ==============  ============
-Registers (scan flops)                          6,411             2,356.3         2,232           813.7
-Logic from synthesis                            6,508             603.6           11,877          1,253.1
-Clock tree buffers and inverters                323               75.6            111             29.3
-Clock gates                                     68                40.2            28              7.3
-\  of which gates                               68                40.2            26              7.2
+Registers (scan flops)                          6,411             2,366.1         2,232           814.3
+Logic from synthesis                            5,380             543.7           11,872          1,252.9
+Clock tree buffers and inverters                327               75.4            111             29.3
+Clock gates                                     68                39.7            28              7.3
+\  of which gates                               68                39.7            26              7.2
 \  of which root gate enable cells              0                 0.0             2               0.1
-Scan-only cells                                 480               53.7            73              7.9
-\  of which scan_en port buffer and tree        307               28.2            73              7.9
+Scan-only cells                                 648               72.3            73              7.9
+\  of which scan_en port buffer and tree        474               53.4            73              7.9
 \  of which lockup latches                      1                 0.2             0               0.0
-\  of which buffers on chain links              172               25.3            0               0.0
-Port buffers                                    1,344             110.3           321             24.2
+\  of which buffers on chain links              173               18.6            0               0.0
+Port buffers                                    1,290             97.2            321             22.0
 Broadcast trees (stall, rst, ctl)               144               36.7            0               0.0
-Operand and result repeaters                    9,674             1,081.1         0               0.0
-\  of which to the tiles' a_data and b_data     7,658             821.8           0               0.0
-\  of which from the tiles' c_data              2,016             259.3           0               0.0
-Hold buffers                                    12,331            1,001.8         1,500           118.7
-\  of which behind input ports                  6,573             545.5           750             63.4
-\  of which on chain links                      5,089             402.4           421             31.3
-\  of which into tile pins                      59                4.3             0               0.0
-\  of which between registers                   610               49.6            329             24.0
-Other repair cells                              1,866             218.5           258             20.3
-\  of which slew, load and wire length          669               88.2            0               0.0
-\  of which setup: rebuffered and restructured  1,197             130.3           258             20.3
+Operand and result chains (planned)             4,032             395.6           0               0.0
+\  of which to the tiles' a_data and b_data     3,264             317.3           0               0.0
+\  of which from the tiles' c_data              768               78.3            0               0.0
+Operand and result repeaters                    1,622             198.9           0               0.0
+\  of which to the tiles' a_data and b_data     11                1.2             0               0.0
+\  of which from the tiles' c_data              1,611             197.7           0               0.0
+Hold buffers                                    7,385             494.8           552             32.3
+\  of which behind input ports                  4,317             306.9           71              4.3
+\  of which on chain links                      326               19.1            46              2.7
+\  of which into tile pins                      1,630             99.9            0               0.0
+\  of which between registers                   1,112             68.8            435             25.4
+Other repair cells                              2,085             218.3           262             20.8
+\  of which slew, load and wire length          612               64.7            0               0.0
+\  of which setup: rebuffered and restructured  1,473             153.7           262             20.8
 Tap cells                                       9,574             279.2           590             17.2
-Standard cells without taps                     39,149            5,577.8         16,400          2,274.6
-Fill and decap, left out                        77,097            15,455.6        11,551          774.5
+Standard cells without taps                     29,392            4,538.7         15,451          2,186.9
+Fill and decap, left out                        78,388            16,494.7        12,351          862.2
 ==============================================  ================  ==============  ==============  ============
 
 The tile's final layout is shown in the following figure.
@@ -758,7 +811,7 @@ The tile's final layout is shown in the following figure.
 .. figure:: images/dpa_tile.png
    :width: 70%
 
-   Placed cells of the tile's final layout (run R19), coloured by class:
+   Placed cells of the tile's final layout (run R27), coloured by class:
    registers blue, logic from synthesis grey, hold buffers orange, clock tree
    and clock gates red, port buffers cyan, other repair cells olive and the
    scan_en tree brown. Pins stand outside the edges: a_data green (west),
@@ -766,20 +819,22 @@ The tile's final layout is shown in the following figure.
    scan pins black and brown at the south-west corner. Routing, the supply
    straps, taps, fill and decap are left out.
 
-The top grows from 13,121 cells at synthesis (R2) to 39,149 in its final
-layout (R15, and R20 on the same layout). Its registers and the logic from
-synthesis stay at about 12,900 cells. The growth is buffering that the layout
-adds, and hold buffers are the largest part of it, 12,331 cells. Of these,
-6,573 stand behind the input ports, about six for each of the 1,088 operand
-data bits. The operand inputs have a minimum input delay of 0 ps against the
-mean clock arrival (section 11.2 and the integration notes), so each of them
-needs hold delay at FF with the 5% derates on both sides. Another 5,089 hold
-buffers stand on scan chain links, where a link joins flops of different
-clock-gate branches. The operand and result repeaters come next, with 9,674
-cells: each A row and B column reaches four tiles spread across the die, and
-512 result wires run from the tiles to the drain in the east margin. Port
-buffers (1,344), clock trees and gates (391), broadcast trees (144),
-scan-only cells (480) and other repair (1,866) make up the rest.
+The cells of release 1.0 (runs R19 and R20) and of release 1.1 are set side by
+side in the run record of release 1.1. In the tile, hold buffers fell from
+1,500 (118.7 um2) to 552 (32.3 um2). The operand and control pins now have a
+minimum input delay of 40 ps (section 11.2), which took the 750 buffers
+behind the input pins, and the chains are ordered by clock branch (section
+8), which took most of the 421 on chain links. The tile's cells without taps
+fell from 2,274.6 to 2,186.9 um2. In the top, hold buffers fell from 12,331
+(1,001.8 um2) to 7,385 (494.8 um2): 326 stand on chain links where 5,089
+stood, and the hold cells of section 11.5 give the operand inputs their
+delay with fewer cells (4,317 against 6,573). The 1,630 hold buffers into
+tile pins are the delay that the first tile of each row and column needs
+(section 11.2), once for four tiles. The planned chains of section 9.4 (4,032
+cells, 395.6 um2) and the repeaters that repair adds behind the result
+chains' last stages (1,622 cells, 198.9 um2) replace the 9,674 repeaters
+(1,081.1 um2) that repair placed before. The top's cells without taps fell
+from 5,577.8 to 4,538.7 um2.
 
 10.2 Power
 ----------
@@ -787,7 +842,7 @@ scan-only cells (480) and other repair (1,866) make up the rest.
 The block's standard-cell power at TT is split in the following table between
 the tiles and the top, and in each level between the clock tree with its
 gates, the registers, and the combinational cells with the nets that they
-drive (layouts of R19 and R20). The activity is that of the idle-to-load check: the
+drive (layouts of R27 and R29). The activity is that of the idle-to-load check: the
 workload test (seed 1) on both levels' final netlists with extracted
 parasitics, in its full-load FP8 window and its idle window. Each cell's
 power is taken in a timing session of its own window
@@ -801,52 +856,47 @@ combinational row by class.
 =========================================  =========  ======  =========  ======
 Part                                       load (mW)  share   idle (mW)  share
 =========================================  =========  ======  =========  ======
-Block                                      205.75     100.0%  8.74       100.0%
-16 tiles                                   178.34     86.7%   2.25       25.7%
-Tiles' clock tree and clock gates          26.65      13.0%   1.77       20.3%
-Tiles' registers                           77.71      37.8%   0.13       1.5%
-Tiles' combinational cells and their nets  73.98      36.0%   0.34       3.9%
-Top's own cells                            27.41      13.3%   6.50       74.3%
-Top's clock tree and clock gates           2.57       1.2%    1.01       11.5%
-Top's registers                            6.13       3.0%    1.35       15.4%
-Top's combinational cells and their nets   18.70      9.1%    4.15       47.4%
-Top's hold buffers                         3.72       1.8%    3.14       35.9%
-Top's operand and result repeaters         11.34      5.5%    0.03       0.3%
-Top's port buffers                         0.94       0.5%    0.96       11.0%
-Top's broadcast trees                      0.15       0.1%    0.00       0.0%
-Top's scan-only cells                      0.15       0.1%    0.00       0.0%
-Top's other repair cells                   0.91       0.4%    0.01       0.1%
-Top's logic from synthesis                 1.50       0.7%    0.01       0.1%
+Block                                      189.44     100.0%  6.43       100.0%
+16 tiles                                   170.67     90.1%   2.24       34.9%
+Tiles' clock tree and clock gates          26.79      14.1%   1.77       27.6%
+Tiles' registers                           78.08      41.2%   0.13       2.0%
+Tiles' combinational cells and their nets  65.80      34.7%   0.34       5.3%
+Top's own cells                            18.77      9.9%    4.18       65.1%
+Top's clock tree and clock gates           2.59       1.4%    1.00       15.5%
+Top's registers                            6.46       3.4%    1.35       20.9%
+Top's combinational cells and their nets   9.72       5.1%    1.84       28.6%
+Top's hold buffers                         1.54       0.8%    0.93       14.4%
+Top's operand and result chains            5.02       2.6%    0.01       0.1%
+Top's operand and result repeaters         0.10       0.1%    0.01       0.1%
+Top's port buffers                         0.87       0.5%    0.88       13.7%
+Top's broadcast trees                      0.13       0.1%    0.00       0.0%
+Top's scan-only cells                      0.13       0.1%    0.00       0.0%
+Top's other repair cells                   0.85       0.4%    0.01       0.1%
+Top's logic from synthesis                 1.08       0.6%    0.01       0.1%
 =========================================  =========  ======  =========  ======
 
-The tiles draw 87% of the full-load power, 11.1 mW each, with 77.7 mW in
-their registers, 74.0 mW in their logic and 26.7 mW in their clock trees. The
-top's own cells draw 27.4 mW at full load, of which 11.3 mW go to the operand
-and result repeaters, 6.1 mW to the registers and 3.7 mW to hold buffers.
-When idle the tiles are stopped at their root gates, and the top draws 6.5 of
-the 8.7 mW. Of these, hold buffers take 3.1 mW and port buffers 1.0 mW,
-because the testbench drives new data on the pins of the idle streams every
-cycle and the hold delay behind them toggles up to the FIFO registers.
+The tiles draw 90% of the full-load power, 10.7 mW each, with 78.1 mW in
+their registers, 65.8 mW in their logic and 26.8 mW in their clock trees. The
+top's own cells draw 18.8 mW at full load, of which 6.5 mW go to the
+registers, 5.0 mW to the operand and result chains and 1.5 mW to hold
+buffers. When idle the tiles are stopped at their root gates, and the top
+draws 4.2 of the 6.4 mW. Of these, hold buffers take 0.9 mW and port buffers
+0.9 mW, because the testbench drives new data on the pins of the idle
+streams every cycle and the hold delay behind them toggles up to the FIFO
+registers.
 
-Sign-off reports 69.95 mW at TT for the top on the workload run (R15). It
-counts each tile with the 3.587 mW of the tile's own run, 57.39 mW for the 16
-tiles, so the top's own cells make up 12.56 mW of it, between their idle and
-full-load figures above.
+Sign-off reports 63.58 mW at TT for the top on the workload run (R29). It
+counts each tile with the 3.446 mW of the tile's own run (R27), 55.13 mW for
+the 16 tiles, so the top's own cells make up 8.44 mW of it, between their
+idle and full-load figures above. Release 1.0 reported 69.95 mW, with 3.587
+mW a tile and 12.56 mW in the top's own cells.
 
-A later release could recover area and power in the following ways, none of
-which has been tried:
-
-- agree a minimum input delay with the operand sources, which launch from
-  registers at the same mean clock arrival, so that the operand inputs need
-  less hold delay;
-- let hold repair use the kit's hold buffers (HB1xp67_ASAP7_75t_L to
-  HB4xp67_ASAP7_75t_L), which the flow bars with the other weak cells, so
-  that fewer cells give the same delay;
-- order the scan chains again after the clock tree, so that each link stays
-  within the registers of one clock-gate branch;
-- build the A and B broadcasts and the result wires as planned trees with
-  repeaters at the channel crossings, as the stall tree is, in place of the
-  buffering that repair gives them.
+The four ways of recovering area and power that release 1.0 listed were all
+taken in release 1.1. The operand and control pins of the tile have a minimum
+input delay that the top's tree keeps (section 11.2), hold repair uses the
+kit's hold cells (section 11.5), the scan chains are ordered again after the
+clock tree (section 8), and the operand and result wires are planned chains
+(section 9.4). The table of section 10.1 shows what each recovered.
 
 11 Timing budgets
 =================
@@ -917,11 +967,45 @@ following table for the func mode, before derates.
      - the links between tiles and the top's scan_en tree
 
 Every top share is close to the stall tree's, so the three boundary paths are
-about equally hard. The derates take about 80 ps of each at sign-off. Hold is
-checked with a minimum delay of 0 ps at every tile port, and flat timing
-across the hierarchy is the final check of every boundary path. The root gates
-that capture stall are clocked at the pin, ahead of the mean arrival by the
-tile's own insertion, and the stall budget above already pays for that.
+about equally hard. The derates take about 80 ps of each at sign-off. The root
+gates that capture stall are clocked at the pin, ahead of the mean arrival by
+the tile's own insertion, and the stall budget above already pays for that.
+
+The a_data, b_data and ctl pins carry a minimum input delay of 40 ps against
+the tile's mean clock arrival, in the func and in the shift mode, and every
+other pin a minimum of 0 ps. The shift mode needs it as much as func: a scan
+flop keeps its hold check on D while scan_en is 1. The 40 ps come from the
+top's shortest path at FF, which the following table derives with the early
+derate of 0.95 from kit figures at FF (20 ps of slew) and the measured clock
+arrivals.
+
+==================================================  ==========
+Term at FF                                          ps
+==================================================  ==========
+Issue register (SDFHx1), clock to QN at 2 fF        about 35
+Stage 0 of the operand chain (INVx4 at 13 fF)       about 14
+Early derate on both                                about -2
+Issue register clocked before the tile's registers  about -12
+Shortest path from the top, against the tile        about 35
+==================================================  ==========
+
+The issue registers and the tiles' registers are balanced to the same mean
+arrival, and the issue registers of the first column and row come about 12
+ps before the tiles' registers at FF. A pin whose
+data comes earlier than the tile needs, as at the first tile of each row and
+column, gets hold delay from the top's hold repair, which times the tile pins
+by the tile's view. It stands on the net ahead of stage 0, once for the four
+tiles of a row or column (section 9.4), and not in all sixteen tiles. The
+tile's own path from these pins to its registers then needs no hold delay,
+where a minimum of 0 ps had cost 750 hold buffers in each tile. Flat timing
+across the hierarchy at FF, in func and in shift, is the proof of every
+boundary path. The project's flat check also gives the earliest data at each
+tile's operand and control pins against the early clock arrival at its
+registers (run R31): 34.9 to 38.8 ps on a_data at column 0, 60.8 ps and more
+further east, 40.5 to 43.9 ps on b_data at row 3 and more further north, and
+117.9 ps and more on ctl. The 34.9 ps at column 0 is counted from the early
+arrival, 4 to 5 ps below the mean, and flat hold at FF is +11.1 ps in both
+modes.
 
 11.3 Arithmetic stages
 ----------------------
@@ -934,67 +1018,111 @@ about 1,530 ps available.
 11.4 Correlation with sign-off and repair margins
 -------------------------------------------------
 
-The flow's own timing was compared with sign-off's on the final layouts of
-R14 and R15, endpoint by endpoint, in run R16 (``make correlate``). Setup is
-taken at SS and hold at FF, each corner in a session of its own, with the
-functional SDC. The offset is the flow's slack less sign-off's, so a positive
-offset means that the flow reads an endpoint better than sign-off does. The
-figures are given in the following table, in ps.
+The flow's own timing is compared with sign-off's on the final layouts,
+endpoint by endpoint (``make correlate``). Setup is taken at SS and hold at
+FF, each corner in a session of its own, with the functional SDC. The offset
+is the flow's slack less sign-off's, so a positive offset means that the flow
+reads an endpoint better than sign-off does.
+
+On the layouts of release 1.0 (run R16) the difference lay in extraction.
+Sign-off gives each via cut the kit's resistance (17.2 ohm on V1 to V3, 11.8
+on V4 and V5, 8.2 on V6 and V7, 6.3 on V8), which the technology LEF leaves
+out, and the flow's extraction had none. With sign-off's own parasitics read
+into the flow's timer, the WNS of both levels agreed within 0.2 ps. Two
+further sources remained at the top. The port budgets count from the mean
+clock arrival that each session computes, and with both corners loaded the
+mean mixes them: the operand inputs read 3.6 ps better in hold at FF, and a
+routed top read +34.7 ps of setup with both corners and +11.6 ps with the slow
+corner alone.
+
+Release 1.1 gives the flow's routed sessions and the correlation the kit's
+via resistances. The figures on its layouts (runs R27 and R29, correlation
+run R32) are given in the following table, in ps.
 
 ===========  ==========  ===========  ===============  =================================
 Level        Check       Flow WNS     Sign-off WNS     Offset, sign-off's 20 worst
 ===========  ==========  ===========  ===============  =================================
-dpa_tile     setup, SS   +7.7         +10.4            -13.5 to -2.7
-dpa_tile     hold, FF    +7.8         +7.3             -0.5 to +1.1
-isobar_dpa   setup, SS   +62.6        +63.4            -27.5 to +11.4
-isobar_dpa   hold, FF    +2.2         +5.2             +2.8 to +4.8
+dpa_tile     setup, SS   +9.2         +10.2            -9.2 to -1.0
+dpa_tile     hold, FF    +11.1        +10.8            +0.1 to +0.5
+isobar_dpa   setup, SS   +58.2        +40.6            -30.1 to +17.6
+isobar_dpa   hold, FF    +12.3        +11.6            +0.3 to +3.2
 ===========  ==========  ===========  ===============  =================================
 
-The margins rest on the largest optimistic offset among the endpoints that
-sign-off finds close to their limit. That is +2.2 ps of hold in the tile and
-+10.0 ps of hold in the top, over the endpoints with less than 40 ps, and
-+11.4 ps of setup in the top (a scan path into the AXI4-Lite registers),
-over those with less than 100 ps. The tile's setup offsets are all
-pessimistic.
+The largest optimistic offset in the top's setup, +17.6 ps, is a scan path
+into the AXI4-Lite registers, as the +11.4 ps of release 1.0 was. The tile's
+setup offsets near the limit are all pessimistic, and its hold offsets lie
+within +0.5 ps.
 
-The difference lies in extraction. With sign-off's own parasitics read into
-the flow's timer, the tile's WNS agreed within 0.2 ps and the offsets of its
-20 worst endpoints lay within -6.1 and +0.1 ps, and the top's WNS agreed
-within 0.2 ps. Sign-off gives each via cut the kit's resistance (17.2 ohm on
-V1 to V3, 11.8 on V4 and V5, 8.2 on V6 and V7, 6.3 on V8), which the
-technology LEF leaves out, and the flow's extraction had none. With those
-values in the flow, the tile's setup offsets near the limit fell to within
-+0.4 ps and its hold offsets to within +2.7 ps. Two further sources remain at
-the top. The port budgets count from the mean clock arrival that each session
-computes, and with sign-off's parasitics the flow still read the operand
-inputs' hold 3.6 ps better. With both corners loaded the mean mixes them, so
-that the routed top of R18 read +34.7 ps of setup with both corners and
-+11.6 ps with the slow corner alone.
+Each margin is the sign-off bound of release 1.1 plus the largest optimistic
+offset that a correlation found plus a small guard. The bounds are setup of
+at least +10 ps at SS at each level and hold at FF of at least release 1.0's,
++7.3 ps in the tile and +5.2 ps at the top. The margins are given in the
+following table.
 
-Margins of 5 ps beyond these offsets were derived and tried in R17 and R18:
-the kit's via resistances in the repair sessions, setup margins of 6 ps in
-the tile and 17 ps in the top, and hold rounds at the fast corner alone of
-8 ps in the tile and 12 to 15 ps in the top. The tile took them, and signed
-off with setup +10.6 ps and hold +9.0 ps. The top built on that tile did not.
-Its synthesis and clock-gate hoisting changed with the tile's views, and the
-hold round at the fast corner, which can't see the slow corner, took 4,840 to
-10,831 buffers and left setup at -66.7 ps on the result-ready and operand
-inputs (run record of R18). The flow therefore keeps the margins
-of R14 and R15, which the table supports as follows.
+==================================  ========  =====================================================
+Margin                              Value     Basis
+==================================  ========  =====================================================
+Tile ECO round, setup               12 ps     10 + 0.4 (R16, via resistances) + 1.6
+Tile ECO round, hold                11 ps     7.3 + 2.7 (R16, via resistances) + 1.0
+Top hold round, FF alone            12 ps     5.2 + 3.6 (R16, mean arrival) + 3.2
+Top setup at SS alone after it      29 ps     10 + 17.6 (R32) + 1.4; a layout below it stops the flow
+Top ECO rounds, both corners        2 ps      run only on a miss; the two rows above bind
+==================================  ========  =====================================================
 
-=============================  =========  ========================================
-Margin                         Value      Basis
-=============================  =========  ========================================
-Tile ECO setup                 2 ps       every offset near the limit pessimistic
-Tile ECO hold, both corners    2 ps       +2.2 ps offset, sign-off +7.3 ps in R14
-Top ECO setup and hold         2 ps       rounds run only on a miss
-Top hold round, FF alone       12 ps      +10.0 ps offset, 2 ps left, +5.2 ps in R15
-=============================  =========  ========================================
+The tile's ECO round runs with both corners loaded, so that the hold cells it
+takes are timed at SS, and it costs 292 hold cells (17.0 um2) beyond a round
+to 2 ps; they count against the goals of release 1.1, which the tile meets.
+The top's floor was 23 ps (10 + 11.4 + 1.6) when R29 was built, and its
+layout read +58.2 ps, over both. The flow's own flat timing and clock checks
+extract with the kit's via resistances, as sign-off does.
 
-The top's hold guard is therefore 2 ps by this correlation, and flat timing
-across the hierarchy remains the final check of every boundary path. The
-project's own flat timing and clock checks extract with the kit's via
-resistances, as sign-off does.
+The margins of R17 and R18 (release 1.0) failed at the top, because the
+hold round at the fast corner alone, which can't see the slow corner, took
+4,840 to 10,831 buffers and left setup at -66.7 ps. Release 1.1 keeps the
+large hold cells out of that round and times setup at SS alone after it
+(section 11.5). The top's synthesis and clock-gate hoisting still move with
+the tile's views. Three ways of fixing them were tried and failed (run record
+of release 1.1, R28): a view of the tile made from its port budgets for
+synthesis and placement, lateness counted against the top's own registers,
+and moves undone where they did not help. The flow therefore builds the top
+against the tile's own views, as release 1.0 did, and gives a gate that the
+last round leaves early delay buffers (section 9.4).
+
+11.5 Hold cells
+---------------
+
+Hold repair may use the kit's hold cells, HB1xp67_ASAP7_75t_L to
+HB4xp67_ASAP7_75t_L, which the flow bars from every other repair. Their delay
+and that of the buffers that hold repair took in release 1.0 are given in the
+following table at an input slew of 20 ps and a load of 1 fF, from the kit's
+LVT Liberty (``make doc-hold-cells``).
+
+.. Generated by scripts/hold_cells.py at 20 ps input slew and 1.0 fF load
+
+===================  ==========  ================  =============  ================
+Cell                 Area (um2)  Delay at FF (ps)  FF ps per um2  Delay at SS (ps)
+===================  ==========  ================  =============  ================
+BUFx2_ASAP7_75t_L    0.0729      13.9              190            23.3
+BUFx3_ASAP7_75t_L    0.0875      13.0              148            21.4
+BUFx4_ASAP7_75t_L    0.1021      18.2              178            29.6
+HB1xp67_ASAP7_75t_L  0.0583      15.5              266            27.6
+HB2xp67_ASAP7_75t_L  0.0729      23.0              315            40.4
+HB3xp67_ASAP7_75t_L  0.0875      30.2              345            54.5
+HB4xp67_ASAP7_75t_L  0.1021      38.0              373            70.0
+===================  ==========  ================  =============  ================
+
+At FF the hold cells give 266 to 373 ps of delay per um2, against 148 to 190
+ps for the buffers. A hold fix of about 40 ps, which an operand input needs,
+takes one HB4xp67 of 0.102 um2 against three BUFx2 of 0.219 um2. At SS every
+cell takes about 1.8 times its FF delay, the hold cells as the buffers, so a
+fix sized to its need costs the same setup with either. A round of hold repair
+takes one cell for all its endpoints, the one with the best delay per area,
+and checks setup only at the corners loaded. An HB4xp67 on an endpoint 5 ps
+short of hold adds 38 ps at FF and 70 ps at SS, where a BUFx2 adds 14 and 23
+ps. The rounds with both corners loaded time setup at SS and may take all four
+sizes. The round at the fast corner alone takes only HB1xp67, whose 28 ps at
+SS is within 5 ps of a BUFx2, and setup at SS alone is timed after it against
+the floor of section 11.4.
 
 12 Targets
 ==========

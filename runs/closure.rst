@@ -196,7 +196,7 @@ the folder that holds the project's locked limits, so the command's lock
 check had nothing to compare and was not applicable there. ``signoff lock``
 passed on the same files in the project's checkout, and CI runs it on every
 landing. The console output is in ``runs/excerpts/release_dpa_tile.txt`` and
-``release_isobar_dpa.txt``. The commit is tagged ``v1.0``.
+``release_isobar_dpa.txt``. Release 1.0 is commit ``45b4dea``.
 
 CI on the closure
 =================

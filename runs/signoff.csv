@@ -21,15 +21,15 @@ isobar_dpa,bench_idle_end_ns,979.132
 isobar_dpa,bench_idle_start_ns,407.932
 isobar_dpa,bench_load_end_ns,339.388
 isobar_dpa,bench_load_start_ns,96.628
-isobar_dpa,cell_area_um2,5577.81
+isobar_dpa,cell_area_um2,4538.67
 isobar_dpa,core_area_um2,78334.6
 isobar_dpa,die_area_um2,79549.8
 isobar_dpa,excepted_endpoints,0
 isobar_dpa,exceptions,2
-isobar_dpa,hold_slack_ns,0.005221
+isobar_dpa,hold_slack_ns,0.011595
 isobar_dpa,period_ns,0.952
-isobar_dpa,power_mw,69.9461
-isobar_dpa,setup_slack_ns,0.063427
-isobar_dpa,synth_cells,13089
+isobar_dpa,power_mw,63.5777
+isobar_dpa,setup_slack_ns,0.040595
+isobar_dpa,synth_cells,13141
 isobar_dpa,timed_endpoints,35286
-isobar_dpa,wire_length_um,697695
+isobar_dpa,wire_length_um,555070
