@@ -1001,11 +1001,15 @@ where a minimum of 0 ps had cost 750 hold buffers in each tile. Flat timing
 across the hierarchy at FF, in func and in shift, is the proof of every
 boundary path. The project's flat check also gives the earliest data at each
 tile's operand and control pins against the early clock arrival at its
-registers (run R31): 34.9 to 38.8 ps on a_data at column 0, 60.8 ps and more
-further east, 40.5 to 43.9 ps on b_data at row 3 and more further north, and
-117.9 ps and more on ctl. The 34.9 ps at column 0 is counted from the early
-arrival, 4 to 5 ps below the mean, and flat hold at FF is +11.1 ps in both
-modes.
+registers (run R31): 34.1 to 38.4 ps on a_data at column 0, 59.9 ps and more
+further east, 37.0 to 42.3 ps on b_data at row 3 and 62.6 ps and more
+further north, and 118.1 ps and more on ctl. These figures count from the
+early arrival at the tile's registers, as the minimum input delay does at
+sign-off. At column 0 and row 3 the data comes up to 5.9 ps inside the 40 ps
+budget, because the top's hold repair holds the pins to what the tile's view
+asks, which is the tile's own need and less than the budget. Flat hold at FF,
++11.1 ps in both modes, covers these paths; a later release may derive the
+budget from these figures or let the top hold the pins to it.
 
 11.3 Arithmetic stages
 ----------------------

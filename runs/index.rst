@@ -37,6 +37,13 @@ R23    dpa_tile    DRC draws       n/a          n/a     n/a     n/a       0    n
 R24    isobar_dpa  DRC draws       n/a          n/a     n/a     n/a       0    n/a     closure.rst
 R25    both        own checks      +17.8 flat   0       +6.9    n/a       n/a  n/a     closure.rst
 R26    both        release         +10.4/+63.4  0       +5.2    0         0    5,578   closure.rst
+R27    dpa_tile    sign-off        +10.2        0       +10.8   0         0    2,187   release_1_1.rst
+R28    isobar_dpa  attempts a-k    see record   n/a     n/a     0         n/a  n/a     release_1_1.rst
+R29    isobar_dpa  sign-off        +40.6        0       +11.6   0         0    4,539   release_1_1.rst
+R30    isobar_dpa  DRC draws       n/a          n/a     n/a     n/a       0    n/a     release_1_1.rst
+R31    both        own checks      +30.3 flat   0       +11.1   n/a       n/a  n/a     release_1_1.rst
+R32    both        correlation     +10.2/+40.6  0       +11.6   0         0    n/a     release_1_1.rst
+R33    both        release 1.1     +10.2/+40.6  0       +10.8   0         0    4,539   release_1_1.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the
@@ -54,4 +61,4 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``3cadd41``, the last commit that changed
-``rtl/``. Runs R8 to R26 were made on it, and none asked for an RTL change.
+``rtl/``. Runs R8 to R33 were made on it, and none asked for an RTL change.
