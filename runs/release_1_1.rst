@@ -96,7 +96,21 @@ were removed before it, and ``signoff/pending`` is empty.
 R30: top DRC draws
 ==================
 
-RESULT_R30
+``signoff run signoff/isobar_dpa.toml --only drc --seed N`` ran with seeds 21
+to 26, each with its own output folder and three cores, two side by side,
+beside other work, on the layout of R29. Each draw ran the deck on 162 of the
+die's 810 windows, in 33 to 34 minutes. With R29's own draw and the release
+run's (R33, whose layout equals R29's and whose draw took the same windows as
+R29's), eight draws covered 493 distinct windows. No draw found a marker
+outside the twelve rules that stock blocks break too (LIG.LISD.S.7,
+LIG.S.4-5, M1.S.2, M4.S.3, M4.S.4, M4.S.5, M5.S.5, V0.S.1, V2.M3.AUX.2,
+V4.M5.AUX.2, V5.M6.AUX.2 and V7.M8.AUX.2), which the command does not judge.
+``runs/excerpts/drc_draws_isobar_dpa_1_1.txt`` lists each draw's windows by
+the centre of its clip, and the 317 windows that no draw covered by their
+column and row in a grid of 30 x 27 cells from the lower left, as
+``scripts/drc_windows.py --die`` finds them. The 317 were not checked. 278 of
+them lie over the tiles, whose own layout the tile's draws check, though not
+with the top's wires above it.
 
 R31: own checks
 ===============
@@ -183,7 +197,7 @@ Correlation offsets, sign-off's 20 worst    tile setup -13.5 to -2.7,   tile set
                                             hold -0.5 to +1.1; top      hold +0.1 to +0.5; top
                                             setup -27.5 to +11.4, hold  setup -30.1 to +17.6, hold
                                             +2.8 to +4.8 (R16)          +0.3 to +3.2 (R32)
-Top DRC windows drawn                       453 of 810 (R20, R24)       DRC_WINDOWS
+Top DRC windows drawn                       453 of 810 (R20, R24)       493 of 810 (R29, R30, R33)
 Tile DRC windows drawn                      42 of 42 (R19, R23)         36 of 42 (R27)
 ==========================================  ==========================  ==========================
 

@@ -151,8 +151,11 @@ open. The following stay open or listed.
   idle power is pessimistic. Activity comes from runs without cell delays, so
   glitch power is left out.
 - Sign-off's DRC samples windows: 36 of the tile's 42 and 162 of the top's
-  810 a draw. TOP_DRC_TEXT The tile's layout of release 1.1 was drawn once
-  (R27), 36 of its 42 windows.
+  810 a draw. Eight draws on the top's layout of release 1.1 (R29, six
+  seeds in R30, and R33) covered 493 of its 810 windows, with no marker
+  outside the rules that stock blocks break; the other 317 were not checked,
+  and `runs/excerpts/drc_draws_isobar_dpa_1_1.txt` lists them. The tile's
+  layout of release 1.1 was drawn once (R27), 36 of its 42 windows.
 - DR-13 (SLOTS other than 16) is not covered by a run; only SLOTS = 16 is
   built.
 
