@@ -110,7 +110,9 @@ the centre of its clip, and the 317 windows that no draw covered by their
 column and row in a grid of 30 x 27 cells from the lower left, as
 ``scripts/drc_windows.py --die`` finds them. The 317 were not checked. 278 of
 them lie over the tiles, whose own layout the tile's draws check, though not
-with the top's wires above it.
+with the top's wires above it. A draw with seed 11 on the tile's layout of
+R27 took the six windows that R27's own draw left, so that the two covered all
+42 (``runs/excerpts/drc_draws_dpa_tile_1_1.txt``), with no judged marker.
 
 R31: own checks
 ===============
@@ -198,9 +200,16 @@ Correlation offsets, sign-off's 20 worst    tile setup -13.5 to -2.7,   tile set
                                             setup -27.5 to +11.4, hold  setup -30.1 to +17.6, hold
                                             +2.8 to +4.8 (R16)          +0.3 to +3.2 (R32)
 Top DRC windows drawn                       453 of 810 (R20, R24)       493 of 810 (R29, R30, R33)
-Tile DRC windows drawn                      42 of 42 (R19, R23)         36 of 42 (R27)
+Tile DRC windows drawn                      42 of 42 (R19, R23)         42 of 42 (R27, R30)
 ==========================================  ==========================  ==========================
 
 The hold buffers between registers grew in both levels, because the ECO
 rounds now repair to the margins of section 11.4 of the specification; they
 are counted in the figures above, within the goals.
+
+CI on release 1.1
+=================
+
+``.ci/run`` on a fresh clone of commit ``5c711d3``, with an empty HOME,
+passed in 22 minutes 15 seconds. It holds the code of the release commit
+``9aa8585``, with the run records of release 1.1.

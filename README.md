@@ -154,8 +154,9 @@ open. The following stay open or listed.
   810 a draw. Eight draws on the top's layout of release 1.1 (R29, six
   seeds in R30, and R33) covered 493 of its 810 windows, with no marker
   outside the rules that stock blocks break; the other 317 were not checked,
-  and `runs/excerpts/drc_draws_isobar_dpa_1_1.txt` lists them. The tile's
-  layout of release 1.1 was drawn once (R27), 36 of its 42 windows.
+  and `runs/excerpts/drc_draws_isobar_dpa_1_1.txt` lists them. Two draws on
+  the tile's layout of release 1.1 (R27 and R30) covered all 42 of its
+  windows.
 - DR-13 (SLOTS other than 16) is not covered by a run; only SLOTS = 16 is
   built.
 
@@ -182,9 +183,9 @@ It covers the following steps:
 The checks of the reset state of every control register and of the
 counters' carry run in `make signoff` and `make release`, not in CI.
 
-It took 19 minutes 34 seconds from a clean clone here, with `.ci/run` and an
-empty HOME, on commit `62ce1d6`; later commits changed only documents and
-run records.
+It took 22 minutes 15 seconds from a clean clone here, with `.ci/run` and an
+empty HOME, on commit `5c711d3`, which holds the code of release 1.1; later
+commits changed only run records and the README.
 
 Other make targets:
 
