@@ -30,7 +30,8 @@ flow, constraint and scan work, with the RTL and the testbench unchanged:
 - hold repair may use the kit's hold cells, the large ones only in rounds that
   time setup at SS (section 11.5);
 - the tile's a_data, b_data and ctl pins carry a minimum input delay of 40 ps
-  in both modes, which the top's tree keeps, once for four tiles (section 11.2);
+  in both modes, and the top's tree gives them the hold delay that they still
+  need, once for four tiles (section 11.2);
 - the A and B operands and the results run on planned repeater chains with one
   stage a tile crossed (section 9.4);
 - the repair margins follow from the sign-off bounds and the correlation, the
