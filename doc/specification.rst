@@ -892,11 +892,12 @@ idle and full-load figures above. Release 1.0 reported 69.95 mW, with 3.587
 mW a tile and 12.56 mW in the top's own cells.
 
 The four ways of recovering area and power that release 1.0 listed were all
-taken in release 1.1. The operand and control pins of the tile have a minimum
-input delay that the top's tree keeps (section 11.2), hold repair uses the
-kit's hold cells (section 11.5), the scan chains are ordered again after the
-clock tree (section 8), and the operand and result wires are planned chains
-(section 9.4). The table of section 10.1 shows what each recovered.
+taken in release 1.1. The operand and control pins of the tile have a
+minimum input delay, and the top's tree gives them the hold delay that they
+still need (section 11.2). Hold repair uses the kit's hold cells (section
+11.5), the scan chains are ordered again after the clock tree (section 8),
+and the operand and result wires are planned chains (section 9.4). The table
+of section 10.1 shows what each recovered.
 
 11 Timing budgets
 =================
