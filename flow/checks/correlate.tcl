@@ -19,6 +19,41 @@ read_sdc $::env(CHECK_SDC)
 # calculation
 if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)
+
+    # A SPEF of another layout reads with warnings only, and its nets keep
+    # no parasitics: stop on any timed driver that has loads and none
+    report_parasitic_annotation -report_unannotated > $out_dir/annotation_$corner.rpt
+    set handle [open $out_dir/annotation_$corner.rpt]
+    set text [read $handle]
+    close $handle
+    if {![regexp {Found (\d+) partially unannotated drivers} $text -> partial]} {
+        error "correlate: no count of partly annotated drivers in $out_dir/annotation_$corner.rpt"
+    }
+    set bare 0
+    set listing 0
+    foreach line [split $text \n] {
+        set name [string trim $line]
+        if {[string match "Found *" $name]} {
+            set listing [expr {![string match "*partially*" $name]}]
+            continue
+        }
+        if {!$listing || $name eq ""} {
+            continue
+        }
+        set driver [expr {[string first / $name] >= 0 ? [get_pins -quiet $name] : [get_ports -quiet $name]}]
+        set net [get_nets -quiet -of_objects $driver]
+        if {[llength $net] == 0} {
+            continue
+        }
+        set loads [concat [get_pins -quiet -of_objects $net -filter "direction == input"] \
+                          [get_ports -quiet -of_objects $net -filter "direction == output"]]
+        if {[llength $loads] > 0 && [get_property $driver arrival_max] ne "-INF"} {
+            incr bare
+        }
+    }
+    if {$partial > 0 || $bare > 0} {
+        error "correlate: $::env(CHECK_SPEF) leaves $bare timed drivers without parasitics and $partial with them in part"
+    }
 } else {
     apply_via_resistance $via_resistance
     extract_parasitics -for_timing -ext_model_file $extraction_rules
