@@ -1053,10 +1053,72 @@ isobar_dpa   setup, SS   +58.2        +40.6            -30.1 to +17.6
 isobar_dpa   hold, FF    +12.3        +11.6            +0.3 to +3.2
 ===========  ==========  ===========  ===============  =================================
 
-The largest optimistic offset in the top's setup, +17.6 ps, is a scan path
-into the AXI4-Lite registers, as the +11.4 ps of release 1.0 was. The tile's
-setup offsets near the limit are all pessimistic, and its hold offsets lie
-within +0.5 ps.
+The largest optimistic offset among sign-off's 20 worst in the top's setup,
++17.6 ps, is a scan path into the AXI4-Lite registers, as the +11.4 ps of
+release 1.0 was. It runs from the lockup latch ``scan_lockup_15``, which opens
+on the falling edge of clk, to the scan input of
+``u_axi_regs.busy_high[13]``, which axi_clk captures. Both timers read the same
+functional SDC, with scan_en held at 0 by case analysis, the same LVT cells at
+SS, one corner a session, 5% derates, 30 ps of uncertainty and no clock
+source latency. The two clocks share no part of the tree, so neither timer
+credits reconvergence pessimism. The terms of this path in R32 are given in
+the following table, in ps.
+
+=============================================  ======  ========  ======
+Term                                           Flow    Sign-off  Offset
+=============================================  ======  ========  ======
+Launch clock, clk port to the latch's enable   457.8   465.8     +8.0
+Latch and six buffers to the scan input        248.6   255.4     +6.8
+Capture clock, axi_clk port to the register    332.3   329.7     +2.6
+Library setup time                             13.7    13.9      +0.2
+Uncertainty                                    30.0    30.0      0.0
+Slack                                          +58.2   +40.6     +17.6
+=============================================  ======  ========  ======
+
+Every difference lies in the wires. On the launch side, the net from
+``clkbuf_leaf_12_clk`` to ``clkbuf_5_5__f_clk`` takes 19.2 ps in the flow and
+24.3 ps with sign-off's parasitics, and its slew at the far end (61.8 against
+76.2 ps) makes the next buffer 3.7 ps slower. The three long nets of the data
+path take 1.0, 2.4 and 2.1 ps more with sign-off's parasitics, and the buffers
+that they drive 0.6, 1.6 and 1.2 ps more. On the capture side the flow reads
+the short nets of the axi_clk delay chain and of the clock gate's leaf with
+more capacitance than sign-off (18.1 against 17.3 fF on the leaf), so its
+capture edge comes 2.6 ps later. The two extractions agree on the resistance
+of each of these nets within 1% and on their capacitance within 9%, but build
+different networks. The flow's extraction divides each wire into pieces of at
+most 50 ohm, each with its own capacitance. Sign-off's keeps a wire as one
+resistor, up to 880 ohm on the clock net above, with its capacitance and
+couplings at the wire's two ends, and reads the far end of a long wire later
+and with a slower slew. Both use the same rules and via resistances.
+Sign-off's copy of the sequential library drops the conditions on the clock
+gates' arcs, which changes no delay on this path.
+
+With sign-off's own SPEF read into the flow's timer (``make
+correlate-parasitics``, this build), the path reads +40.3 ps, and the offsets
+of all 17,643 endpoints of the top lie within +1.4 ps in setup and +1.5 ps in
+hold. The small remainder is on paths from the AXI4-Lite input ports. In the
+tile they lie within +0.5 ps. The flow's settings are therefore not at fault,
+and no setting of its extraction brought this path closer than +53.9 ps. The
+offset stays, and the margins cover it. ``make correlate`` on this build gives
+the figures of R32 again.
+
+Other endpoints share the cause. The 20 most optimistic setup offsets over
+all endpoints of the top in R32 are the scan path above and 19 registers of
+the drain (``res_data`` and ``row``) that take ``c_data`` from tiles of
+columns 0 and 1 over the result chains' long wires. These read +9.8 to
++19.4 ps, with 246 to 380 ps of slack at sign-off. Within 200 ps of the flow's
+WNS the largest offset is the scan path's +17.6 ps. The offset grows with the
+wire rather than with the kind of path, so the setup floor rests on the
+largest offset over all endpoints.
+
+Hold offsets have the same cause. Over all endpoints of the top they reach
++10.8 ps (R32), on the sequencer's copies of the AXI4-Lite registers at
+104.5 ps of slack at sign-off, and the operand pins of the tiles in column 3
+follow at up to +8.3 ps. Among the endpoints within 10 ps of the flow's hold
+WNS they reach +6.7 ps, so with these offsets an endpoint that the fast round
+leaves at its margin of 12 ps would read 5.3 ps or more at sign-off, above the
+bound. The tile's setup offsets near the limit are all pessimistic, and its
+largest offsets over all endpoints are +0.6 ps in setup and +3.0 ps in hold.
 
 Each margin is the sign-off bound of release 1.1 plus the largest optimistic
 offset that a correlation found plus a small guard. The bounds are setup of
@@ -1070,15 +1132,16 @@ Margin                              Value     Basis
 Tile ECO round, setup               12 ps     10 + 0.4 (R16, via resistances) + 1.6
 Tile ECO round, hold                11 ps     7.3 + 2.7 (R16, via resistances) + 1.0
 Top hold round, FF alone            12 ps     5.2 + 3.6 (R16, mean arrival) + 3.2
-Top setup at SS alone after it      29 ps     10 + 17.6 (R32) + 1.4; a layout below it stops the flow
+Top setup at SS alone after it      31 ps     10 + 19.4 (R32, all endpoints) + 1.6; a layout below it stops the flow
 Top ECO rounds, both corners        2 ps      run only on a miss; the two rows above bind
 ==================================  ========  =====================================================
 
 The tile's ECO round runs with both corners loaded, so that the hold cells it
 takes are timed at SS, and it costs 292 hold cells (17.0 um2) beyond a round
 to 2 ps; they count against the goals of release 1.1, which the tile meets.
-The top's floor was 23 ps (10 + 11.4 + 1.6) when R29 was built, and its
-layout read +58.2 ps, over both. The flow's own flat timing and clock checks
+The top's floor was 23 ps (10 + 11.4 + 1.6) when R29 was built and 29 ps
+(10 + 17.6 + 1.4, from sign-off's 20 worst) after R32. Its layout read
++58.2 ps, over all three. The flow's own flat timing and clock checks
 extract with the kit's via resistances, as sign-off does.
 
 The margins of R17 and R18 (release 1.0) failed at the top, because the

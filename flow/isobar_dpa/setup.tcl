@@ -290,8 +290,9 @@ set eco_hold_margin  2
 set fast_hold_margin 12
 
 # Least setup slack at SS alone after the round: the sign-off bound of
-# 10 ps, the largest optimistic setup offset of 17.6 ps and a guard of 1.4 ps
-set slow_setup_floor 29
+# 10 ps, the largest optimistic setup offset over all endpoints of 19.4 ps,
+# which long wires bring to any path, and a guard of 1.6 ps
+set slow_setup_floor 31
 
 # ----------------------------------------------------------------------------
 # Final
