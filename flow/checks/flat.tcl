@@ -111,8 +111,10 @@ close $handle
 
 # Earliest data at each tile's operand and control pins against the early
 # clock arrival at the tile's registers, which the tile's minimum input
-# delay counts from (specification, section 11.2)
+# delay counts from (specification, section 11.2). The mode heads the file,
+# so that a report of one mode never passes for the other.
 set handle [open $report_dir/tile_pins_$corner.txt w]
+puts $handle "mode $mode corner $corner"
 puts $handle [format "# %-14s %10s %10s %10s %10s" tile "clock" a_data b_data ctl]
 foreach tile $tiles {
     set total 0.0

@@ -23,9 +23,9 @@ $(BUILD)/dpa_tile/views/dpa_tile.lef: $(BUILD)/dpa_tile/final/dpa_tile.def ;
 # that a tile rebuilt meanwhile never mixes into a half-built top. A copy is
 # taken where it is missing, keeping the tile's times, and top-tile-views
 # takes all of them afresh.
-TOP_TILE       := $(TOP_BUILD)/tile
-TOP_TILE_FILES := views/dpa_tile.lef views/dpa_tile_SS.lib views/dpa_tile_TT.lib views/dpa_tile_FF.lib \
-	final/dpa_tile.gds final/dpa_tile.scan
+TOP_TILE        := $(TOP_BUILD)/tile
+TOP_TILE_FILES  := views/dpa_tile.lef final/dpa_tile.gds final/dpa_tile.scan
+TOP_TILE_VIEWS  := views/dpa_tile_SS.lib views/dpa_tile_TT.lib views/dpa_tile_FF.lib
 
 define top_tile_copy
 $(TOP_TILE)/$(notdir $(1)): $(if $(wildcard $(BUILD)/dpa_tile/$(1)),,$(BUILD)/dpa_tile/$(1))
@@ -35,10 +35,30 @@ $(TOP_TILE)/$(notdir $(1)): $(if $(wildcard $(BUILD)/dpa_tile/$(1)),,$(BUILD)/dp
 endef
 $(foreach file,$(TOP_TILE_FILES),$(eval $(call top_tile_copy,$(file))))
 
+# The tile is signed off on a minimum input delay on a_data, b_data and ctl,
+# which the top must keep. Its own views ask only what its layout needs, so
+# the top's copies carry the budget as the hold of these pins, for the top's
+# repair and its sign-off alike (specification, section 11.2).
+TOP_TILE_BUDGET_SDC := constraints/dpa_tile.func.sdc constraints/dpa_tile.shift.sdc \
+	constraints/isobar_dpa.func.sdc constraints/isobar_dpa.shift.sdc
+
+define top_tile_view
+$(TOP_TILE)/dpa_tile_$(1).lib: $(if $(wildcard $(BUILD)/dpa_tile/views/dpa_tile_$(1).lib),,$(BUILD)/dpa_tile/views/dpa_tile_$(1).lib) \
+		scripts/tile_view_budget.py $(TOP_TILE_BUDGET_SDC)
+	@mkdir -p $$(@D)
+	python3 scripts/tile_view_budget.py --view $(BUILD)/dpa_tile/views/dpa_tile_$(1).lib --corner $(1) \
+		--insertion $(BUILD)/dpa_tile/reports/views_$(1).clock.rpt \
+		$(foreach sdc,$(filter constraints/dpa_tile.%,$(TOP_TILE_BUDGET_SDC)),--tile-sdc $(sdc)) \
+		$(foreach sdc,$(filter constraints/isobar_dpa.%,$(TOP_TILE_BUDGET_SDC)),--top-sdc $(sdc)) \
+		--output $$@.part
+	mv $$@.part $$@
+endef
+$(foreach corner,SS TT FF,$(eval $(call top_tile_view,$(corner))))
+
 .PHONY: top-tile-views
 top-tile-views:
-	rm -f $(addprefix $(TOP_TILE)/,$(notdir $(TOP_TILE_FILES)))
-	$(MAKE) $(addprefix $(TOP_TILE)/,$(notdir $(TOP_TILE_FILES)))
+	rm -f $(addprefix $(TOP_TILE)/,$(notdir $(TOP_TILE_FILES) $(TOP_TILE_VIEWS)))
+	$(MAKE) $(addprefix $(TOP_TILE)/,$(notdir $(TOP_TILE_FILES) $(TOP_TILE_VIEWS)))
 
 TOP_TILE_LEF := $(TOP_TILE)/dpa_tile.lef
 TOP_TILE_LIB := $(TOP_TILE)/dpa_tile_SS.lib
