@@ -5,7 +5,7 @@
 OWN_BUILD := $(BUILD)/checks
 
 .PHONY: own-checks check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift \
-	check-own-fail-once
+	check-own-fail-once check-flat-fail-once
 
 own-checks: check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift
 
@@ -196,7 +196,8 @@ own_expect_fail = { $(2) > $(OWN_FAIL_ONCE)/$(1).out 2>&1; status=$$?; } ; \
 		echo "FAIL $(1) gave exit $$status on its bad input"; exit 1; \
 	fi
 
-check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-once check-handoff-sdc-fail-once
+check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-once check-handoff-sdc-fail-once \
+		check-flat-fail-once
 	rm -rf $(OWN_FAIL_ONCE)
 	@mkdir -p $(OWN_FAIL_ONCE)
 	@$(call own_expect_fail,slvt,python3 scripts/check_slvt_share.py --partition dpa_tile case $(OWN_CASES)/slvt_over.v)
@@ -211,6 +212,27 @@ check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-on
 	-@$(call simulate_netlist,$(OWN_CELL_MODELS) $(OWN_CASES)/scan_se_open.v $(OWN_FAIL_ONCE)/scan_pair_tb.sv,scan_shift_tb,1,$(OWN_FAIL_ONCE)/scan_pair.log)
 	@$(call own_expect_fail,scan_shift,python3 scripts/scan_shift.py judge \
 		--run $(OWN_FAIL_ONCE)/scan_pair.json $(OWN_FAIL_ONCE)/scan_pair.log)
+
+# The flat check on a copy of its own reports in which one tile's a_data
+# comes 1 ps inside the budget in the shift mode at FF; it must fail on
+# that pin group
+OWN_FLAT_FAIL := $(OWN_BUILD)/flat_fail_once
+
+check-flat-fail-once: $(OWN_FLAT)/func/slack.txt $(OWN_FLAT)/shift/slack.txt
+	rm -rf $(OWN_FLAT_FAIL)
+	@mkdir -p $(OWN_FLAT_FAIL)
+	cp -r $(OWN_FLAT)/func $(OWN_FLAT)/shift $(OWN_FLAT_FAIL)/
+	awk '$$1 == "u_tile_r0_c0" { $$3 = "39.0" } { print }' $(OWN_FLAT)/shift/tile_pins_FF.txt \
+		> $(OWN_FLAT_FAIL)/shift/tile_pins_FF.txt
+	@grep -q '^u_tile_r0_c0 [-0-9.]* 39.0 ' $(OWN_FLAT_FAIL)/shift/tile_pins_FF.txt
+	@{ python3 scripts/check_flat_timing.py --reports $(OWN_FLAT_FAIL)/func --reports $(OWN_FLAT_FAIL)/shift \
+		> $(OWN_FLAT_FAIL)/check.out 2>&1; status=$$?; } ; \
+	if [ $$status -eq 1 ] && [ "$$(tail -1 $(OWN_FLAT_FAIL)/check.out)" = "CHECK FAIL" ] && \
+		grep -q '^FAIL shift FF: a_data at the tiles at least 39.0 ps .*(u_tile_r0_c0)' $(OWN_FLAT_FAIL)/check.out; then \
+		echo "PASS flat_tile_pins fails on its bad input, at the damaged pin group"; \
+	else \
+		echo "FAIL flat_tile_pins gave exit $$status on its bad input"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Reset values and counter carry, in CI

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# check_flat_timing.py : flat slack of every mode and the stall paths
+# check_flat_timing.py : flat slack, stall paths and tile pin budget
 # ============================================================================
 
 import argparse
@@ -9,9 +9,11 @@ import os
 import sys
 
 from check_report import Unreadable, run
+from tile_view_budget import Unreadable as UnreadableSdc, read_budget
 
 CORNERS = ("SS", "FF")
 TILE_COUNT = 16
+PIN_GROUPS = ("a_data", "b_data", "ctl")
 
 
 # ----------------------------------------------------------------------------
@@ -57,13 +59,59 @@ def read_stall_path(folder, tile, side, corner):
     return worst["slack"] * 1e12, worst["endpoint"]
 
 
+def read_tile_pins(folder, mode, corner):
+    """{tile: {group: ps}}: earliest data at the tile's pins past the mean
+    early clock arrival at its registers."""
+    path = os.path.join(folder, f"tile_pins_{corner}.txt")
+    lines = [line.split() for line in open(path) if line.strip()]
+    if not lines or lines[0] != ["mode", mode, "corner", corner]:
+        raise Unreadable(f"{path} is not headed 'mode {mode} corner {corner}'")
+    pins = {}
+    for words in lines[1:]:
+        if words[0] == "#":
+            continue
+        if len(words) != 2 + len(PIN_GROUPS):
+            raise Unreadable(f"{path}: unknown line {' '.join(words)}")
+        values = [float(value) for value in words[2:]]
+        if any(value != value or abs(value) == float("inf") for value in values):
+            raise Unreadable(f"{path}: {words[0]} has a pin group without timed loads")
+        pins[words[0]] = dict(zip(PIN_GROUPS, values))
+    if len(pins) != TILE_COUNT:
+        raise Unreadable(f"{path} lists {len(pins)} tiles, {TILE_COUNT} were expected")
+    return pins
+
+
 # ----------------------------------------------------------------------------
 # Check
 # ----------------------------------------------------------------------------
 
-def check_mode(report, folder):
+def check_tile_pins(report, folder, mode, budget):
+    """The earliest data at every tile's operand and control pins must come at
+    least the tile's minimum input delay past its reference."""
+    for corner in CORNERS:
+        pins = read_tile_pins(folder, mode, corner)
+        short = []
+        for group in PIN_GROUPS:
+            tile, least = min(((tile, values[group]) for tile, values in pins.items()), key=lambda entry: entry[1])
+            passed = least >= budget
+            report.item(passed, f"{mode} {corner}: {group} at the tiles at least {least:.1f} ps past the tile's "
+                                f"mean early clock arrival ({tile}), budget {budget:.0f} ps")
+            short += [f"{tile} {group} {values[group]:.1f}" for tile, values in sorted(pins.items())
+                      if values[group] < budget]
+        if short:
+            report.miss(f"own_flat_tile_pins_{mode}_{corner}",
+                        f"{len(short)} tile pin groups inside the {budget:.0f} ps budget (tile_pins_{corner}.txt): "
+                        f"{', '.join(short)} ps")
+
+
+def check_mode(report, folder, tile_constraints):
     summary = read_summary(folder)
     mode = summary["mode"]
+    try:
+        budget = read_budget(os.path.join(tile_constraints, f"dpa_tile.{mode}.sdc"))
+    except UnreadableSdc as error:
+        raise Unreadable(str(error))
+    check_tile_pins(report, folder, mode, budget)
     report.item(summary["tiles"] == TILE_COUNT, f"{mode}: {summary['tiles']} tiles linked from the tile's netlist")
     passed = summary["unannotated"] == 0
     report.item(passed, f"{mode}: {summary['unannotated']} timed drivers with loads have no parasitics"
@@ -126,12 +174,14 @@ def check(report, arguments):
     for path in arguments.data:
         report.note(f"data: {open(path).read().strip()}")
     for folder in arguments.reports:
-        check_mode(report, folder)
+        check_mode(report, folder, arguments.tile_constraints)
 
 
 def main():
-    parser = argparse.ArgumentParser(description="Flat slack in every mode and corner, and the stall paths.")
+    parser = argparse.ArgumentParser(description="Flat slack in every mode and corner, the stall paths and the tile pins.")
     parser.add_argument("--reports", action="append", required=True, help="report folder of one mode")
+    parser.add_argument("--tile-constraints", default="constraints",
+                        help="folder of the tile SDC of each mode, which holds the pins' budget")
     parser.add_argument("--data", action="append", default=[], help="what a level's netlist and parasitics rest on")
     parser.add_argument("--pending", help="file for the rows of signoff/pending")
     arguments = parser.parse_args()
