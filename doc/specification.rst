@@ -992,25 +992,89 @@ Shortest path from the top, against the tile        about 35
 
 The issue registers and the tiles' registers are balanced to the same mean
 arrival, and the issue registers of the first column and row come about 12
-ps before the tiles' registers at FF. A pin whose
-data comes earlier than the tile needs, as at the first tile of each row and
-column, gets hold delay from the top's hold repair, which times the tile pins
-by the tile's view. It stands on the net ahead of stage 0, once for the four
-tiles of a row or column (section 9.4), and not in all sixteen tiles. The
-tile's own path from these pins to its registers then needs no hold delay,
-where a minimum of 0 ps had cost 750 hold buffers in each tile. Flat timing
-across the hierarchy at FF, in func and in shift, is the proof of every
-boundary path. The project's flat check also gives the earliest data at each
-tile's operand and control pins against the early clock arrival at its
-registers (run R31): 34.1 to 38.4 ps on a_data at column 0, 59.9 ps and more
-further east, 37.0 to 42.3 ps on b_data at row 3 and 62.6 ps and more
-further north, and 118.1 ps and more on ctl. These figures count from the
-early arrival at the tile's registers, as the minimum input delay does at
-sign-off. At column 0 and row 3 the data comes up to 5.9 ps inside the 40 ps
-budget, because the top's hold repair holds the pins to what the tile's view
-asks, which is the tile's own need and less than the budget. Flat hold at FF,
-+11.1 ps in both modes, covers these paths; a later release may derive the
-budget from these figures or let the top hold the pins to it.
+ps before the tiles' registers at FF, so the first tile of each row and
+column sees its data about 5 ps inside the budget unless the top delays it.
+The tile has no hold delay behind these pins, where a minimum of 0 ps had
+cost 750 hold buffers in each tile, and lowering the budget does not
+converge, because the top's shortest path shrinks with whatever the tile
+adds behind its pins. The top must therefore keep the 40 ps.
+
+The top holds each a_data, b_data and ctl pin of every tile to the budget
+as a hold requirement. The copies of the tile's timing views that the top is
+built on, and that sign-off reads as the tile's views, are generated from
+the tile's own views by ``scripts/tile_view_budget.py`` (``make
+top-tile-views``), and the tile's own views stay as they are. In each copy
+the hold constraint of these pins against clk becomes the larger of the
+view's own value and a floor. The tile's minimum input delay is set against
+the register whose clock arrival lies nearest the mean, taken midway between
+the early and the late arrival, and a hold check counts from that register's
+early arrival, with the early derate of 0.95. The floor is therefore 0.95
+times the mean insertion that the tile's views stage reports, plus the 40 ps
+budget, less the top's hold uncertainty of 8 ps. It grows with the clock's
+slew at the tile's pin as the view's own minimum clock tree path does. The
+floors at zero slew are given in the following table.
+
+======  ==============  =============  ==========  ========================
+Corner  Mean insertion  Early arrival  Floor       Least value of the view
+======  ==============  =============  ==========  ========================
+FF      103.1 ps        97.9 ps        129.9 ps    48.3 ps
+TT      126.6 ps        120.3 ps       152.3 ps    59.5 ps
+SS      168.7 ps        160.3 ps       192.3 ps    81.5 ps
+======  ==============  =============  ==========  ========================
+
+Every hold value of these pins in the tile's views lies below the floor, so
+the floor sets them all. The top's timer adds its own hold uncertainty of 8
+ps to the check at the pin. The tile's sign-off already applies its 8 ps to
+every path from these pins, counted from the minimum input delay, and it is
+the same uncertainty between the issue register's clock and the tile's. The
+floor is lowered by it to avoid counting it twice, so the requirement at the
+pin equals the budget. The top's check counts from the late clock at the
+tile's pin less the reconvergence credit, where the budget counts from an
+early arrival, so what the top must meet is the budget plus the early to
+late spread of its tree below the common point with the issue registers
+(about 13 ps at FF). It is never less than the budget.
+
+The budget binds at FF. The tile's minimum input delay holds at every
+corner, so the SS and TT copies carry the floor of their own insertion too.
+In this build they leave at least +83.0 ps of hold slack at the tile pins at
+SS and +44.8 ps at TT at sign-off, and cost no cells.
+
+Hold repair can act only on the net from the issue register to stage 0 of
+each operand chain, because the stages and the nets between them are kept
+from repair (section 9.4). The delay therefore stands once ahead of all four
+tiles of a row or column. In this build 3,690 hold cells (262.8 um2) stand
+ahead of stage 0, on all 1,088 operand chains, and none stand between stages
+or at a tile's a_data or b_data pin. The layout of release 1.1 had 1,628
+there (99.8 um2), on 899 chains.
+
+Sign-off reads the same copies, so the tile pins are hold endpoints of the
+top's slack check in both modes and at every corner. In this build the worst
+of them at FF is +18.7 ps on b_data, +22.0 ps on a_data and +58.8 ps on ctl,
+in func and in shift alike.
+
+Flat timing across the hierarchy at FF, in func and in shift, is the proof
+of every boundary path. The project's flat check gives the earliest data at
+each tile's operand and control pins against the mean early clock arrival at
+its registers, and fails when any comes inside the budget of the tile's SDC,
+in each mode at SS and FF. Run in this build on the layout of release 1.1,
+it failed at FF in both modes, with 34.1 to 38.4 ps on a_data at column 0
+and 37.0 to 42.3 ps on b_data at row 3. The least figures of this build are
+given in the following table.
+
+======  ============  ============  ============  ============
+Pins    func, FF      shift, FF     func, SS      shift, SS
+======  ============  ============  ============  ============
+a_data  81.5 ps       81.5 ps       154.9 ps      154.9 ps
+b_data  81.3 ps       81.3 ps       159.2 ps      159.2 ps
+ctl     118.4 ps      118.4 ps      218.6 ps      218.6 ps
+======  ============  ============  ============  ============
+
+At FF the data comes about 41 ps later than the budget asks. About 13 ps of
+this is the spread of the top's tree above. About 4 ps is the floor's
+insertion above the tile's insertion as the flat timer reads it (98.1 ps at
+a clock slew of 17 ps). The rest is the hold slack that the flow's rounds
+leave at the pins, with the fast round's margin of 12 ps (section 11.4) and
+the steps of the hold cells, of which most chains carry three or four.
 
 11.3 Arithmetic stages
 ----------------------

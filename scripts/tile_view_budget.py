@@ -196,7 +196,7 @@ def budget_view(lines, templates, floor_at):
                 if 'related_pin : "clk";' not in block:
                     raise Unreadable(f"{opening.group(1)}: hold arc not related to clk")
                 holds += 1
-            if re.match(r"\s*(rise|fall)_constraint\(\w+\)", line) and holds and "hold" in current_type(lines, index):
+            if re.match(r"\s*(rise|fall)_constraint\(\w+\)", line) and current_type(lines, index) == "hold_rising":
                 count, size, low = raise_table(lines, index, templates, floor_at)
                 raised += count
                 total += size
