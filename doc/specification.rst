@@ -1076,6 +1076,13 @@ a clock slew of 17 ps). The rest is the hold slack that the flow's rounds
 leave at the pins, with the fast round's margin of 12 ps (section 11.4) and
 the steps of the hold cells, of which most chains carry three or four.
 
+The delay ahead of stage 0 takes 163.0 um2 more than in release 1.1. In this
+build the top's cells without taps take 4,466.0 um2 against the goal of 4,950
+um2 of release 1.1. Sign-off gives the top's own cells 8.49 mW at TT, and
+with each tile at the 3.446 mW of release 1.1 the top comes to an estimated
+63.6 mW against the goal of 67.0 mW. Sign-off reads +52.1 ps of setup at SS
+and +11.0 ps of hold at FF at the top, within the bounds of section 11.4.
+
 11.3 Arithmetic stages
 ----------------------
 
