@@ -75,6 +75,8 @@ report_stage $build_dir 4_1_tree_unbuffered
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+delay_input_ports [get_ports {a_data[*] b_data[*]}] $hold_cells $port_hold_loaded_delays $port_hold_light_delays \
+    $port_hold_target fast $build_dir/reports/4_cts.port_hold.rpt
 repair_hold_with $hold_cells $hold_margin -max_buffer_percent $hold_buffer_share
 
 # ----------------------------------------------------------------------------

@@ -271,6 +271,28 @@ set fast_hold_cells {
     HB1xp67_ASAP7_75t_L
 }
 
+# Each operand input bit gets its hold delay once, behind its port buffer and
+# ahead of its four FIFO entries, before hold repair (specification, section
+# 11.2). The target is the fast round's 12 ps and 4 ps for the routed top,
+# which read these bits up to 5 ps worse than the placed one (release 1.1).
+set port_hold_target 16
+
+# Delay of each hold cell at FF with the early derate, on its faster edge
+# (ps): driving the four entries, less what the port buffer then saves, and
+# driving another hold cell
+set port_hold_loaded_delays {
+    HB1xp67_ASAP7_75t_L 17
+    HB2xp67_ASAP7_75t_L 23
+    HB3xp67_ASAP7_75t_L 30
+    HB4xp67_ASAP7_75t_L 37
+}
+set port_hold_light_delays {
+    HB1xp67_ASAP7_75t_L 12
+    HB2xp67_ASAP7_75t_L 17
+    HB3xp67_ASAP7_75t_L 23
+    HB4xp67_ASAP7_75t_L 30
+}
+
 # ----------------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------------
