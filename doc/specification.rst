@@ -1012,6 +1012,126 @@ asks, which is the tile's own need and less than the budget. Flat hold at FF,
 +11.1 ps in both modes, covers these paths; a later release may derive the
 budget from these figures or let the top hold the pins to it.
 
+11.2.1 Operand input ports of the top
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each a_data and b_data bit enters through its port buffer and fans out to the
+D pins of its four FIFO entries (section 5.1). Its minimum input delay of 0 ps
+counts from the mean clock arrival at the registers, and the FIFO entries are
+about two thirds of the top's registers, so moving their clock branch moves
+the mean with them. The bit therefore needs hold delay at FF. The delay that
+a bit needs when its entries stand at the mean is derived in the following
+table from the timer's path at FF on the release 1.1 layout, where the mean
+arrival is 212.5 ps.
+
+==================================================  ==========
+Term at FF                                          ps
+==================================================  ==========
+Early derate on the reference register's clock      10.6
+Late derate on the entry's clock                    10.6
+Hold uncertainty                                    8.0
+Hold time of the entry (SDFHx1)                     6.1
+Input pin and port buffer, early                    -14.1
+Wire to the four entries, early                     -0.8
+Short without hold delay                            20.4
+Margin of the hold round at the fast corner alone   12.0
+Guard from the placed to the routed top             4.0
+Hold delay needed                                   36.4
+==================================================  ==========
+
+The timer gives the port's reference register no credit for the clock path
+that it shares with the entry, so both derates count on the whole insertion
+delay. The margin is that of section 11.4. The guard covers the placed top,
+where the delay is inserted, reading a bit up to about 5 ps better than the
+routed top does. With the figures of section 11.5, 36.4 ps is one
+HB4xp67 (0.102 um2), against two hold cells of 0.131 um2 or three BUFx2 of
+0.219 um2. Most bits need more, because their entries do not stand at the
+mean. On a_data[5], for example, the entries came 10.5 ps after it behind
+their clock gates, and the session's reference register 5.7 ps before it.
+Without hold delay the bits of the placed top were 20.4 to 39.0 ps short at
+FF (median 31.1 ps), so that they need 36.4 to 55.0 ps.
+
+The flow therefore inserts each bit's own delay in the clock repair step,
+behind the clock trees and setup repair and ahead of hold repair
+(``flow/lib/port_hold.tcl``). It reads each bit's worst hold slack at FF over
+its four entries and inserts hold cells on the net of the port buffer, ahead
+of the fanout, until the bit reaches 16 ps. The cell that drives the entries
+is chosen first, from the delays in ``flow/isobar_dpa/setup.tcl``, and a
+second cell goes ahead of it when the need exceeds what an HB4xp67 gives. The
+entries' clock branches stay as they were. Hold repair then adds only what
+the later rounds find short.
+
+The hold cells that stand between the operand ports and their entries are
+given by place in the following table, for the release 1.1 layout and for
+this build with the flow's own step (``scripts/port_hold_cells.py`` on the
+final DEF). In release 1.1 the three repair rounds placed most cells ahead
+of the port buffer, where the four entries share them, but each round added
+whole cells to what the one before had left, and 917 more stood on single
+entries' branches.
+
+=============================================  =================  =================
+Place                                          Release 1.1        This build
+=============================================  =================  =================
+Ahead of the port buffer                       3,381 (248.9 um2)  0
+Between the port buffer and the fanout         0                  2,624 (205.7 um2)
+On the entries' own branches                   917 (56.8 um2)     112 (6.5 um2)
+All                                            4,298 (305.8 um2)  2,736 (212.2 um2)
+Added by the clock repair step                 2,278              2,171
+Added by the hold round of routing             1,035              311
+Added by the hold round at the fast corner     985                254
+=============================================  =================  =================
+
+The bits are counted by their structure in the following table, as the
+number of hold cells ahead of the fanout and the number of entries whose
+branch carries hold cells of its own.
+
+===================================  ===========  ==========
+Cells ahead of the fanout            Release 1.1  This build
+===================================  ===========  ==========
+0, every branch with its own cells   33           0
+1                                    3            4
+2, no branch with its own cells      181          588
+2, some branches                     62           49
+3, no branch with its own cells      237          412
+3, some branches                     107          30
+4, no branch with its own cells      284          5
+4, some branches                     181          0
+===================================  ===========  ==========
+
+The results of this build are set against release 1.1 in the following
+table. The sign-off figures come from its slack, clocks and power checks on
+this build's final layout, the others from the flow's reports. The power
+check of this build counted the tiles at 0 mW, so the total adds the 16
+tiles at the 3.446 mW each of release 1.1.
+
+=============================================  ===========  ==========  ============
+Figure                                         Release 1.1  This build  Bound
+=============================================  ===========  ==========  ============
+Hold cells behind input ports, cell table      4,317        2,759
+\  their area (um2)                            306.9        213.5
+Hold buffers of the top                        7,385        6,146
+\  their area (um2)                            494.8        423.2
+Sign-off hold at FF, func and shift (ps)       +11.6        +12.1       at least +5.2
+Sign-off setup at SS (ps)                      +40.6        +30.1       at least +10
+Flow setup at SS alone after the hold round    +58.2        +47.7       at least +29
+Port-register skew, sign-off (ps)              39.0         40.2        47.6
+Top's cells without taps (um2)                 4,538.7      4,468.4     goal 4,950
+Top's own cells at TT, sign-off (mW)           8.44         8.10
+Top with 16 tiles at 3.446 mW (mW)             63.58        63.23       goal 67.0
+=============================================  ===========  ==========  ============
+
+The operand inputs take 1,558 fewer hold cells and 93.4 um2 less, and the
+top's cells shrink by 70.3 um2. Hold buffers into tile pins rose from 1,630
+to 1,887 and those between registers from 1,112 to 1,163 in the same build,
+which repair placed against this layout's routes. The worst setup path at
+SS is still a scan link into the AXI4-Lite registers, which no hold cell of
+the operand inputs reaches. Idle power was not measured on this build. The
+idle power of the top's hold buffers, 0.93 mW in section 10.2, comes from
+the cells behind the operand inputs, which toggle with the pins of the idle
+streams. Scaled by their area it falls to about 0.65 mW, an estimate that
+the idle-to-load check has not confirmed. The tables of sections 10.1 and
+10.2 stay those of release 1.1.
+
 11.3 Arithmetic stages
 ----------------------
 
