@@ -8,7 +8,7 @@ import re
 import sys
 from collections import Counter
 
-from cell_classes import Layout, REPEATER, Unreadable, read_def, read_lef
+from cell_classes import Layout, Unreadable, read_def, read_lef
 
 OPERAND_PORTS = re.compile(r"^[ab]_data\[\d+\]$")
 HOLD_NAMES = re.compile(r"^(hold\d+|port_hold_\w+)$")
