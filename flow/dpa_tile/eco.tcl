@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $root_dir/flow/isobar_dpa/routing.tcl
 
 set ::clock_tree_built 1
 read_kit_corners $lef_files $corner_liberty
@@ -37,10 +38,10 @@ if {$misses} {
     check_placement -verbose
     global_route -end_incremental
 
-    detailed_route \
-        -output_drc $build_dir/reports/5_eco.drc.rpt \
-        -verbose    1
+    detailed_route_recorded $build_dir/reports/5_eco.drc.rpt
     extract_parasitics -for_timing -ext_model_file $extraction_rules
+} else {
+    record_no_route $build_dir/reports/5_eco.drc.rpt
 }
 
 save_stage $build_dir 5_eco

@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source $root_dir/flow/isobar_dpa/routing.tcl
 
 set ::clock_tree_built 1
 read_kit_corners $lef_files $corner_liberty
@@ -47,9 +48,7 @@ check_antennas -report_file $build_dir/reports/4_1_groute.antenna.rpt
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route \
-    -output_drc $build_dir/reports/4_route.drc.rpt \
-    -verbose    1
+detailed_route_recorded $build_dir/reports/4_route.drc.rpt
 
 check_antennas -report_file $build_dir/reports/4_route.antenna.rpt
 save_stage $build_dir 4_route

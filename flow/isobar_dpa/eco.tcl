@@ -37,6 +37,8 @@ if {$misses} {
     global_connect
 
     detailed_route_closed $build_dir/reports/6_eco.drc.rpt {1 2}
+} else {
+    record_no_route $build_dir/reports/6_eco.drc.rpt
 }
 
 save_stage $build_dir 6_eco

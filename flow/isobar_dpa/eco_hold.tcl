@@ -31,6 +31,8 @@ if {$hold_misses} {
     global_connect
 
     detailed_route_closed $build_dir/reports/6_1_hold.drc.rpt {1 2}
+} else {
+    record_no_route $build_dir/reports/6_1_hold.drc.rpt
 }
 
 save_stage $build_dir 6_1_hold
