@@ -15,7 +15,7 @@ import os
 import re
 import sys
 
-CALL = re.compile(r"^call (\d+) seed (\S+) violations (\d+)$")
+CALL = re.compile(r"^call (\d+) seed (\S+) violations (\d+)( seconds \d+)?$")
 RESULT = re.compile(r"^result (closed|open|unrouted) calls (\d+)$")
 
 

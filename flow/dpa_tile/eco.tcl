@@ -38,7 +38,7 @@ if {$misses} {
     check_placement -verbose
     global_route -end_incremental
 
-    detailed_route_recorded $build_dir/reports/5_eco.drc.rpt
+    detailed_route_closed $build_dir/reports/5_eco.drc.rpt
     extract_parasitics -for_timing -ext_model_file $extraction_rules
 } else {
     record_no_route $build_dir/reports/5_eco.drc.rpt

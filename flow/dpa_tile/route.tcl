@@ -48,7 +48,7 @@ check_antennas -report_file $build_dir/reports/4_1_groute.antenna.rpt
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route_recorded $build_dir/reports/4_route.drc.rpt
+detailed_route_closed $build_dir/reports/4_route.drc.rpt
 
 check_antennas -report_file $build_dir/reports/4_route.antenna.rpt
 save_stage $build_dir 4_route

@@ -36,7 +36,7 @@ if {$misses} {
     global_route -end_incremental
     global_connect
 
-    detailed_route_closed $build_dir/reports/6_eco.drc.rpt {1 2}
+    detailed_route_closed $build_dir/reports/6_eco.drc.rpt
 } else {
     record_no_route $build_dir/reports/6_eco.drc.rpt
 }

@@ -30,7 +30,7 @@ if {$hold_misses} {
     global_route -end_incremental
     global_connect
 
-    detailed_route_closed $build_dir/reports/6_1_hold.drc.rpt {1 2}
+    detailed_route_closed $build_dir/reports/6_1_hold.drc.rpt
 } else {
     record_no_route $build_dir/reports/6_1_hold.drc.rpt
 }

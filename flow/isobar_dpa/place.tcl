@@ -53,11 +53,36 @@ set region [odb::dbRegion_create $block east_margin]
 $region setRegionType INCLUSIVE
 odb::dbBox_create $region [expr {round(($grid_x1 + $tile_halo) * $dbu)}] [expr {round($core_y0 * $dbu)}] \
     [expr {round($core_x1 * $dbu)}] [expr {round($core_y1 * $dbu)}]
+
+# The drain's rows of the southern tile rows take bands of their own in the
+# margin, each beside its own tile row and north of the crowded corner. In
+# the east margin region they gathered in the south-east corner with the
+# register file, where the router's violations of release 1.1 lay. The bands
+# leave the channels' east ends to the channels' own repeaters. The drain's
+# control and the northern rows stay in the east margin: moved with row 2,
+# the row select missed setup into the northern rows.
+set band_regions {}
+dict for {tile_row pattern} $drain_row_bands {
+    set tile_box [[$block findInst [format "u_tile_r%d_c%d" $tile_row [expr {$grid_columns - 1}]]] getBBox]
+    set band_y0  [expr {max([$tile_box yMin] / double($dbu), [lindex $crowded_corner 3])}]
+    set band [odb::dbRegion_create $block drain_row_$tile_row]
+    $band setRegionType INCLUSIVE
+    odb::dbBox_create $band [expr {round(($grid_x1 + $tile_halo) * $dbu)}] [expr {round($band_y0 * $dbu)}] \
+        [expr {round($core_x1 * $dbu)}] [$tile_box yMax]
+    lappend band_regions $pattern $band
+}
+
 set held 0
 foreach inst [$block getInsts] {
     foreach pattern $east_modules {
         if {[string match $pattern [$inst getName]]} {
-            $region addInst $inst
+            set target $region
+            foreach {name_pattern band} $band_regions {
+                if {[regexp $name_pattern [$inst getName]]} {
+                    set target $band
+                }
+            }
+            $target addInst $inst
             incr held
             set data [$inst findITerm D]
             if {$data eq "NULL" || [$data getNet] eq "NULL"} {
@@ -66,7 +91,7 @@ foreach inst [$block getInsts] {
             set driver [[$data getNet] getFirstOutput]
             if {$driver ne "NULL" && ![[$driver getInst] isBlock] && [[$driver getInst] getRegion] eq "NULL"
                 && ![string match SDF* [[[$driver getInst] getMaster] getName]]} {
-                $region addInst [$driver getInst]
+                $target addInst [$driver getInst]
                 incr held
             }
             break
@@ -74,6 +99,17 @@ foreach inst [$block getInsts] {
     }
 }
 puts "place: $held registers and their input cells held in the east margin"
+foreach {name_pattern band} $band_regions {
+    puts "place: [llength [$band getRegionInsts]] drain cells held in region [$band getName]"
+}
+
+# ----------------------------------------------------------------------------
+# Crowded corner
+# ----------------------------------------------------------------------------
+
+# The corner's taps and end caps are fixed under it, which the placement check
+# takes for a fault, so the blockage serves global placement alone
+set corner_blockage [create_blockage -region $crowded_corner -max_density $corner_density]
 
 # ----------------------------------------------------------------------------
 # Global placement
@@ -117,6 +153,7 @@ repair_timing -setup
 # Legalization
 # ----------------------------------------------------------------------------
 
+odb::dbBlockage_destroy $corner_blockage
 detailed_placement
 check_placement -verbose
 

@@ -49,7 +49,7 @@ check_antennas -report_file $build_dir/reports/5_1_groute.antenna.rpt
 # Detailed route
 # ----------------------------------------------------------------------------
 
-detailed_route_closed $build_dir/reports/5_route.drc.rpt {1 2}
+detailed_route_closed $build_dir/reports/5_route.drc.rpt
 
 check_antennas -report_file $build_dir/reports/5_route.antenna.rpt
 save_stage $build_dir 5_route

@@ -1,5 +1,5 @@
 # ============================================================================
-# routing.tcl : detailed routing of a stage and its router calls
+# routing.tcl : detailed routing of a stage in one recorded call
 # ============================================================================
 
 # Violations in a detailed route report
@@ -38,45 +38,24 @@ proc record_no_route {report} {
 }
 
 # One call of the router, recorded with the violations that it leaves
-proc router_call {report number seed} {
-    if {$seed eq ""} {
-        detailed_route -output_drc $report -verbose 1
-    } else {
-        detailed_route -or_seed $seed -output_drc $report -verbose 1
-    }
+proc router_call {report} {
+    set start [clock milliseconds]
+    detailed_route -output_drc $report -verbose 1
     set count [route_violations $report]
-    add_router_call $report [format "call %d seed %s violations %d" $number \
-                                 [expr {$seed eq "" ? "default" : $seed}] $count]
+    add_router_call $report [format "call 1 seed default violations %d seconds %.0f" $count \
+                                 [expr {([clock milliseconds] - $start) / 1000.0}]]
     return $count
 }
 
-# Detailed route of a stage. The crowded south-east corner of the east
-# margin, where the drain, the register file and their hold cells meet, can
-# leave a few violations that another call with another seed clears; a route
-# that stays open after the given seeds stops the flow.
-proc detailed_route_closed {report seeds} {
+# Detailed route of a stage, in one call. Violations left stop the flow,
+# since a further call with another seed only hides a crowded placement.
+proc detailed_route_closed {report} {
     start_router_calls $report
-    set count [router_call $report 1 ""]
-    set number 1
-    foreach seed $seeds {
-        if {$count == 0} {
-            break
-        }
-        puts "routing: $count violations left, routing again with seed $seed"
-        incr number
-        set count [router_call $report $number $seed]
-    }
+    set count [router_call $report]
     if {$count > 0} {
-        add_router_call $report "result open calls $number"
+        add_router_call $report "result open calls 1"
         error "routing: $count violations left in $report"
     }
-    add_router_call $report "result closed calls $number"
+    add_router_call $report "result closed calls 1"
     puts "routing: $report closed"
-}
-
-# Detailed route of a stage that goes on whatever the router leaves
-proc detailed_route_recorded {report} {
-    start_router_calls $report
-    set count [router_call $report 1 ""]
-    add_router_call $report "result [expr {$count == 0 ? "closed" : "open"}] calls 1"
 }

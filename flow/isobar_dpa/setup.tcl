@@ -194,6 +194,20 @@ set scan_chains   16
 set scan_band     2.160
 set lockup_master DLLx1_ASAP7_75t_L
 
+# South-east corner of the east margin {x0 y0 x1 y1} (um), where the
+# register file, the drain, their hold cells and the result repeaters met at
+# 61% cell density against 9% in the rest of the margin (release 1.1).
+# Global placement keeps it to this density, and no spare cell goes there.
+set crowded_corner {276.750 1.080 294.732 21.060}
+set corner_density 40
+
+# Drain rows of the southern tile rows, each in a band of its own beside
+# the tile row whose results it loads, by tile row and instance name
+set drain_row_bands {
+    3 {^u_drain\.last_row}
+    2 {^u_drain\.row\\?\[2\\?\]}
+}
+
 # Power of one tile in W for the drop estimate, until the tile's own power
 # figure is known
 set tile_power_estimate 0.006
