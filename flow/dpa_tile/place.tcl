@@ -24,6 +24,12 @@ stitch_scan_chains $scan_chains $scan_band scan_in scan_out
 save_stage $build_dir 2_1_global
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+insert_spares $spare_cells $spare_clusters_dpa_tile {} 0 $build_dir/reports/spares.plan.txt
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 

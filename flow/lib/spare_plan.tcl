@@ -1,0 +1,72 @@
+# ============================================================================
+# spare_plan.tcl : spare cluster composition and placement plan
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Composition of one cluster
+# ----------------------------------------------------------------------------
+
+# Cells of the netlists' own mix, LVT. Each input is tied to the value in
+# the third column, through the cluster's tie cell of that value; the
+# fourth column gives the cluster's row, 1 above, 0 below.
+set spare_cells {
+    flop_0        SDFHx1_ASAP7_75t_L   low   1
+    flop_1        SDFHx1_ASAP7_75t_L   low   1
+    nand          NAND2x1_ASAP7_75t_L  high  0
+    nor           NOR2x1_ASAP7_75t_L   low   0
+    inverter_0    INVx1_ASAP7_75t_L    low   0
+    inverter_1    INVx1_ASAP7_75t_L    high  0
+    and_or_invert AOI22x1_ASAP7_75t_L  high  1
+    or_and_invert OAI22x1_ASAP7_75t_L  low   0
+    xor           XOR2x1_ASAP7_75t_L   low   0
+    buffer        BUFx2_ASAP7_75t_L    low   0
+    tie_high      TIEHIx1_ASAP7_75t_L  high  0
+    tie_low       TIELOx1_ASAP7_75t_L  low   0
+}
+
+# ----------------------------------------------------------------------------
+# Tile clusters
+# ----------------------------------------------------------------------------
+
+# Cluster, the instances it serves and a band (none in the tile). Only the
+# registers keep their module's name after synthesis, so they stand for
+# their module.
+set spare_clusters_dpa_tile {
+    control     {u_control.token* u_control.last* u_control.first* u_control.end* u_control.nan*
+                 u_control.inf* u_control.special* u_control.tile_reset*}                          {}
+    accumulate  {u_accumulator.u_accumulate.* u_accumulator.accumulator*}                           {}
+    final_sum   {u_accumulator.u_final.* u_accumulator.c_data* u_accumulator.select*
+                 u_accumulator.parity* u_accumulator.previous_first*}                               {}
+    scale_adder {u_control.scale_s* u_block_round.exponent_base*}                                   {}
+}
+
+# ----------------------------------------------------------------------------
+# Top clusters
+# ----------------------------------------------------------------------------
+
+# A band {east ROW} keeps the east margin's cells beside tile row ROW,
+# row 0 to the north; the south row's band reaches down to the core's edge.
+set spare_clusters_isobar_dpa {
+    east_row_0  {u_drain* u_axi_regs* u_run_control*}                                   {east 0}
+    east_row_1  {u_drain* u_axi_regs* u_run_control*}                                   {east 1}
+    east_row_2  {u_drain* u_axi_regs* u_run_control*}                                   {east 2}
+    east_row_3  {u_drain* u_axi_regs* u_run_control*}                                   {east 3}
+    counters    {u_run_control*}                                                        {}
+    sequencer   {u_sequencer.blocks_left* u_sequencer.results_left* u_sequencer.run_kblocks*
+                 u_sequencer.result_pending* u_sequencer.first_block* u_sequencer.run_active*} {}
+    shadow      {u_sequencer.shadow_* u_sequencer.run_format* u_sequencer.second_due*}  {}
+    fifo_b0     {u_fifo_b0.*}                                                           {}
+    fifo_b1     {u_fifo_b1.*}                                                           {}
+    fifo_b2     {u_fifo_b2.*}                                                           {}
+    fifo_b3     {u_fifo_b3.*}                                                           {}
+    fifo_a0     {u_fifo_a0.*}                                                           {}
+    fifo_a1     {u_fifo_a1.*}                                                           {}
+    fifo_a2     {u_fifo_a2.*}                                                           {}
+    fifo_a3     {u_fifo_a3.*}                                                           {}
+    broadcast   {u_sequencer.stall_q* u_sequencer.ctl_issue*}                           {}
+}
+
+# The south-east corner of the east margin, where the drain, the register
+# file and their hold cells meet, is left to them: x0 y0 x1 y1 in um, read
+# off the layout of release 1.1. The top's setup may set its own.
+set spare_crowded_corner {276.732 1.080 294.732 21.080}
