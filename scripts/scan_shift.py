@@ -17,6 +17,8 @@ BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^INV\w*_ASAP7_75t_\w+$")
 SCAN_FLOP = re.compile(r"^SDF\w*_ASAP7_75t_\w+$")
 LATCH = re.compile(r"^D[HL]L\w*_ASAP7_75t_\w+$")
+FLOP = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"^\\?spare_\w+$")
 DESCRIBED = re.compile(r"^# chain (\d+): \S+ to \S+, (?:\d+ elements, )?(\d+) cells, output (true|inverted)$", re.M)
 
 
@@ -106,6 +108,44 @@ class Tracer:
             stages += names
         self.cache[key] = (flops, inverted, stages)
         return self.cache[key]
+
+
+def coverage(tracer, modules, top):
+    """Flops of the top and of each module below it that has scan ports: the
+    functional flops on its chains and off them, and the spare flops, which
+    are known by name and must stay off the chains."""
+    names = [top] + sorted({master for master, _, _ in modules[top].instances if master in modules})
+    found = {}
+    for name in names:
+        module = modules[name]
+        if module.ports.get("scan_in") != "input":
+            continue
+        stages = set()
+        for chain in range(len(module.bits("scan_in"))):
+            stages.update(tracer.chain(name, chain)[2])
+        flops = [inst for master, inst, _ in module.instances if FLOP.match(master)]
+        spares = [inst for inst in flops if SPARE.match(inst)]
+        functional = [inst for inst in flops if not SPARE.match(inst)]
+        copies = sum(1 for master, _, _ in modules[top].instances if master == name) if name != top else 1
+        found[name] = {
+            "copies": copies,
+            "functional": len(functional),
+            "off_chains": [inst for inst in functional if inst not in stages],
+            "spares": len(spares),
+            "spares_on_chains": [inst for inst in spares if inst in stages],
+        }
+    return found
+
+
+def coverage_text(name, counts):
+    copies = f" ({counts['copies']} instances)" if counts["copies"] > 1 else ""
+    text = (f"{name}{copies}: {counts['functional'] - len(counts['off_chains'])} of {counts['functional']} "
+            f"functional flops on the chains; {counts['spares']} spare flops, off the chains, not counted")
+    if counts["off_chains"]:
+        text += f"; off the chains: {', '.join(counts['off_chains'][:5])}"
+    if counts["spares_on_chains"]:
+        text += f"; spares on the chains: {', '.join(counts['spares_on_chains'][:5])}"
+    return text
 
 
 def read_description(path):
@@ -244,7 +284,11 @@ def prepare(arguments):
         flops, inverted, stages = tracer.chain(arguments.top, chain)
         chains.append((flops, inverted))
         print(f"{arguments.top} chain {chain}: {flops} flops, output {'inverted' if inverted else 'true'}")
-    expected = {"top": arguments.top, "chains": [list(chain) for chain in chains], "described": {}}
+    covered = coverage(tracer, modules, arguments.top)
+    for name, counts in covered.items():
+        print(coverage_text(name, counts))
+    expected = {"top": arguments.top, "chains": [list(chain) for chain in chains], "described": {},
+                "coverage": covered}
     for path in arguments.description:
         for chain, (cells, inverted) in read_description(path).items():
             expected["described"][str(chain)] = [cells, inverted, path]
@@ -267,6 +311,15 @@ def judge_run(report, expected_path, log_path):
                re.findall(r"^SCAN chain (\d+) length (\d+) sense (\d+) checked (\d+) mismatches (\d+) "
                           r"unknown (\d+) first (-?\d+)$", log, re.M)}
     key = f"own_scan_shift_{top}"
+    if "coverage" not in expected:
+        report.item(False, f"{top}: {expected_path} gives no flop coverage")
+        report.miss(f"{key}_coverage", "the bench did not count the flops off the chains")
+    for name, counts in expected.get("coverage", {}).items():
+        complete = not counts["off_chains"] and not counts["spares_on_chains"]
+        report.item(complete, coverage_text(name, counts))
+        if not complete:
+            report.miss(f"{key}_coverage", f"{name} has {len(counts['off_chains'])} functional flops off the chains "
+                                            f"and {len(counts['spares_on_chains'])} spare flops on them")
     if not re.search(r"^SCAN done$", log, re.M):
         report.item(False, f"{top}: {log_path} has no end of the shift run")
         report.miss(key, "the shift run did not end; see its log")

@@ -1,0 +1,285 @@
+#!/usr/bin/env python3
+# ============================================================================
+# check_spares.py : spare clusters of a layout against their plan
+# ============================================================================
+
+import argparse
+import math
+import os
+import re
+import sys
+
+from check_report import CheckReport, Unreadable
+
+DISTANCE_UM = 3.0
+STATEMENT = re.compile(r"-\s+(\S+)(.*?);", re.S)
+CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
+PLACEMENT = re.compile(r"^\s*(\S+)\s+\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+
+# ----------------------------------------------------------------------------
+# Plan and layout
+# ----------------------------------------------------------------------------
+
+def read_plan(path):
+    """Clusters and cells that the flow placed, from its plan report."""
+    clusters, cells = {}, {}
+    for number, line in enumerate(open(path), 1):
+        fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
+        if fields[0] == "cluster" and len(fields) == 9:
+            name = fields[1]
+            clusters[name] = {"target": (float(fields[2]), float(fields[3])), "served": int(fields[4]),
+                              "centre": (float(fields[5]), float(fields[6])), "cells": []}
+        elif fields[0] == "cell" and len(fields) >= 7 and clusters:
+            cluster = list(clusters)[-1]
+            tied, open_pins = {}, []
+            for entry in fields[6:]:
+                pin, _, net = entry.partition(":")
+                if pin == "open":
+                    open_pins.append(net)
+                else:
+                    tied[pin] = net
+            cells[fields[1]] = {"cluster": cluster, "master": fields[2], "x": float(fields[3]),
+                                "y": float(fields[4]), "tied": tied, "open": open_pins}
+            clusters[cluster]["cells"].append(fields[1])
+        else:
+            raise Unreadable(f"{path} line {number} is not a cluster or cell line: {line.strip()}")
+    if not clusters or not cells:
+        raise Unreadable(f"{path} plans no spare cell")
+    return clusters, cells
+
+
+def sections(path):
+    """Units, COMPONENTS text and NETS text of a DEF."""
+    text = open(path).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M)
+    components = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not units or not components or not nets:
+        raise Unreadable(f"{path} has no UNITS, COMPONENTS or NETS section")
+    return int(units.group(1)), components.group(1), nets.group(1)
+
+
+def plain(name):
+    return name.replace("\\", "")
+
+
+def read_layout(path, names):
+    """Master, status and place of the named instances, and the net on each
+    of their pins."""
+    units, components, nets = sections(path)
+    found = {}
+    for line in components.splitlines():
+        line = line.strip()
+        if not line.startswith("- "):
+            continue
+        fields = line[2:].split()
+        name = plain(fields[0])
+        if name not in names:
+            continue
+        placed = PLACEMENT.match(" ".join(fields[1:]))
+        if not placed:
+            found[name] = {"master": fields[1], "status": "UNPLACED", "x": None, "y": None, "pins": {}}
+            continue
+        found[name] = {"master": placed.group(1), "status": placed.group(2),
+                       "x": int(placed.group(3)) / units, "y": int(placed.group(4)) / units, "pins": {}}
+
+    pins_on = {}
+    for match in STATEMENT.finditer(nets):
+        net = plain(match.group(1))
+        head = match.group(2).split(" + ")[0].split("\n+")[0]
+        for inst, pin in CONNECTION.findall(head):
+            inst = plain(inst)
+            if inst in names:
+                pins_on.setdefault((inst, pin), []).append(net)
+    for (inst, pin), on in pins_on.items():
+        if inst in found:
+            found[inst]["pins"][pin] = on
+    return found
+
+
+# ----------------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------------
+
+def check_stage(report, design, def_path, clusters, cells, distance):
+    stage = os.path.basename(def_path)[:-len(".def")]
+    layout = read_layout(def_path, set(cells))
+    for cluster, plan in clusters.items():
+        faults, farthest, tied, opened = [], 0.0, 0, 0
+        present = [name for name in plan["cells"] if name in layout]
+        for name in plan["cells"]:
+            cell = cells[name]
+            if name not in layout:
+                faults.append(f"{name} ({cell['master']}) is missing")
+                continue
+            placed = layout[name]
+            if placed["master"] != cell["master"]:
+                faults.append(f"{name} is {placed['master']}, planned {cell['master']}")
+            if placed["status"] != "FIXED" or placed["x"] is None:
+                faults.append(f"{name} is {placed['status']}, not FIXED")
+            elif abs(placed["x"] - cell["x"]) > 1e-3 or abs(placed["y"] - cell["y"]) > 1e-3:
+                faults.append(f"{name} moved from {cell['x']:.3f} {cell['y']:.3f} to {placed['x']:.3f} {placed['y']:.3f}")
+            else:
+                offset = math.hypot(placed["x"] - plan["centre"][0], placed["y"] - plan["centre"][1])
+                farthest = max(farthest, offset)
+                if offset > distance:
+                    faults.append(f"{name} stands {offset:.2f} um from the cluster centre")
+            for pin, net in cell["tied"].items():
+                on = placed["pins"].get(pin, [])
+                if on != [net]:
+                    faults.append(f"{name} pin {pin} is on {', '.join(on) or 'no net'}, planned on {net}")
+                else:
+                    tied += 1
+            for pin in cell["open"]:
+                on = placed["pins"].get(pin, [])
+                if on:
+                    faults.append(f"{name} output {pin} is connected to {', '.join(on)}")
+                else:
+                    opened += 1
+        text = (f"{design} {stage} {cluster}: {len(present)} of {len(plan['cells'])} cells")
+        if faults:
+            for fault in faults:
+                report.item(False, f"{text}: {fault}")
+        else:
+            report.item(True, f"{text}, masters as planned, fixed at their planned sites, all within "
+                              f"{farthest:.2f} um of the centre, {tied} pins on the tie nets, {opened} outputs open")
+    return layout
+
+
+def check(report, arguments):
+    clusters, cells = read_plan(arguments.plan)
+    report.note(f"{arguments.design}: {len(cells)} spare cells in {len(clusters)} clusters planned in "
+                f"{arguments.plan}; each must stand FIXED at its planned site within {arguments.distance} um "
+                f"of its cluster's centre")
+    for def_path in arguments.def_files:
+        check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance)
+
+
+# ----------------------------------------------------------------------------
+# Hand-off list
+# ----------------------------------------------------------------------------
+
+def write_list(report, arguments):
+    clusters, cells = read_plan(arguments.plan)
+    def_path = arguments.def_files[-1]
+    layout = check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance)
+    if not all(report.items):
+        return
+    lines = [
+        "# " + "=" * 76,
+        f"# {os.path.basename(arguments.output)} : spare cells of {arguments.design}",
+        "# " + "=" * 76,
+        "",
+        f"# Generated by scripts/check_spares.py (make handoff) from {def_path}",
+        f"# and the flow's plan {arguments.plan}. Every spare is fixed; its",
+        "# inputs are tied to the tie net given beside them and its outputs are open.",
+        "# Locations are the lower left corners of the cells in um.",
+        "",
+        f"Design     {arguments.design}",
+        f"Clusters   {len(clusters)}",
+        f"Cells      {len(cells)}",
+        "",
+        "Cluster              Centre x  Centre y  Cells",
+    ]
+    for cluster, plan in clusters.items():
+        lines.append(f"{cluster:<20s} {plan['centre'][0]:9.3f} {plan['centre'][1]:9.3f}  {len(plan['cells']):5d}")
+    lines += ["", f"{'Instance':<36s} {'Cell':<22s} {'Cluster':<14s} {'x':>9s} {'y':>9s}  Tied inputs"]
+    for cluster, plan in clusters.items():
+        for name in plan["cells"]:
+            cell = cells[name]
+            placed = layout[name]
+            tied = " ".join(f"{pin}={net}" for pin, net in cell["tied"].items()
+                            if not cell["master"].startswith("TIE"))
+            if cell["master"].startswith("TIE"):
+                tied = "drives " + " ".join(cell["tied"].values())
+            lines.append(f"{name:<36s} {placed['master']:<22s} {cluster:<14s} {placed['x']:9.3f} "
+                         f"{placed['y']:9.3f}  {tied}")
+    with open(arguments.output, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+    report.note(f"{len(cells)} spare cells listed in {arguments.output}")
+
+
+# ----------------------------------------------------------------------------
+# Damaged layouts for the check's own test
+# ----------------------------------------------------------------------------
+
+def damage(arguments):
+    """One spare of the DEF resized, removed, with an input on a signal net
+    or with its output connected."""
+    text = open(arguments.input).read()
+    clusters, cells = read_plan(arguments.plan)
+    cluster = list(clusters)[0]
+    gate = next(name for name in clusters[cluster]["cells"] if cells[name]["master"].startswith("NAND2"))
+    nets_at = text.index("\nNETS ")
+    signal = re.compile(r"^\s*- (?!spare_)(\S+) \(", re.M).search(text, nets_at)
+    if not signal:
+        raise Unreadable(f"{arguments.input} has no signal net")
+
+    if arguments.kind == "resized":
+        master = cells[gate]["master"]
+        text, count = re.subn(rf"(- {re.escape(gate)} ){re.escape(master)}", rf"\g<1>{master.replace('x1_', 'x2_')}",
+                              text, count=1)
+    elif arguments.kind == "removed":
+        text, count = re.subn(rf"^\s*- {re.escape(gate)} .*\n", "", text, count=1, flags=re.M)
+        text = text.replace(f"( {gate} A )", "").replace(f"( {gate} B )", "")
+    elif arguments.kind == "input":
+        tie_net = cells[gate]["tied"]["A"]
+        start = text.index(f"- {tie_net} ", nets_at)
+        end = text.index(";", start)
+        statement = text[start:end].replace(f"( {gate} A )", "", 1)
+        text = text[:start] + statement + text[end:]
+        position = signal.end(1)
+        text = text[:position] + f" ( {gate} A )" + text[position:]
+        count = 1
+    else:
+        position = signal.end(1)
+        text = text[:position] + f" ( {gate} Y )" + text[position:]
+        count = 1
+    if count != 1:
+        raise Unreadable(f"{gate} not found in {arguments.input}")
+    with open(arguments.output, "w") as handle:
+        handle.write(text)
+    print(f"spares: {arguments.output} has {gate} {arguments.kind}"
+          f"{' to ' + signal.group(1) if arguments.kind in ('input', 'output') else ''}")
+    return 0
+
+
+def main():
+    parser = argparse.ArgumentParser(description="Spare clusters of a layout against the flow's plan.")
+    commands = parser.add_subparsers(dest="command", required=True)
+    for command in ("check", "list"):
+        sub = commands.add_parser(command)
+        sub.add_argument("--plan", required=True, help="the flow's plan report")
+        sub.add_argument("--def", dest="def_files", action="append", required=True, help="a stage's DEF")
+        sub.add_argument("--design", required=True)
+        sub.add_argument("--distance", type=float, default=DISTANCE_UM, help="um from the cluster centre")
+        if command == "list":
+            sub.add_argument("--output", required=True)
+    hurt = commands.add_parser("damage")
+    hurt.add_argument("--plan", required=True)
+    hurt.add_argument("--input", required=True)
+    hurt.add_argument("--kind", choices=("resized", "removed", "input", "output"), required=True)
+    hurt.add_argument("--output", required=True)
+    arguments = parser.parse_args()
+
+    if arguments.command == "damage":
+        try:
+            return damage(arguments)
+        except (OSError, Unreadable, ValueError, KeyError, StopIteration) as error:
+            print(f"spares: can't damage {arguments.input}: {error}")
+            return 2
+
+    report = CheckReport()
+    action = check if arguments.command == "check" else write_list
+    try:
+        action(report, arguments)
+    except (OSError, Unreadable, ValueError, KeyError, IndexError) as error:
+        return report.fail_unreadable("own_spares", error)
+    return report.finish()
+
+
+if __name__ == "__main__":
+    sys.exit(main())
