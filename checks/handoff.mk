@@ -62,6 +62,9 @@ handoff_views_by_isobar_dpa := top-views, flow/isobar_dpa/views.tcl
 handoff_lef_by_isobar_dpa   := top-final, flow/isobar_dpa/final.tcl (write_abstract_lef)
 handoff_gds_by_isobar_dpa   := top-gds, flow/isobar_dpa/gds.py, with the 16 tiles' layout merged
 
+handoff_spare_plan_dpa_tile   := $(TILE_SPARE_PLAN)
+handoff_spare_plan_isobar_dpa := $(TOP_SPARE_PLAN)
+
 handoff_env_dpa_tile   = $(TILE_LAYOUT_ENV)
 handoff_env_isobar_dpa = $(TOP_LAYOUT_ENV)
 
@@ -89,7 +92,7 @@ handoff_sdc_files = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 
 # $(call handoff_files,LEVEL)
 handoff_files = $(addprefix $(HANDOFF)/$(1)/,$(1).gds $(1).lef $(1)_SS.lib $(1)_TT.lib $(1)_FF.lib $(1).v $(1).spef \
-	$(call handoff_sdc_files,$(1)) $(1).scan.json $(1).scan.txt)
+	$(call handoff_sdc_files,$(1)) $(1).scan.json $(1).scan.txt $(1).spares.txt)
 
 # $(call handoff_level,LEVEL)
 define handoff_level
@@ -122,6 +125,15 @@ $(HANDOFF)/$(1)/$(1).scan.json: $(call handoff_sources,$(handoff_netlists_$(1)) 
 		--flow-description $(handoff_final_$(1))/$(1).scan --json $$@.part --text $(HANDOFF)/$(1)/$(1).scan.txt
 	mv $$@.part $$@
 
+# Spare cells of the final layout, checked against the placement's plan
+$(HANDOFF)/$(1)/$(1).spares.txt: $(call handoff_sources,$(handoff_final_$(1))/$(1).def $(handoff_spare_plan_$(1))) \
+		scripts/check_spares.py
+	@mkdir -p $$(@D) $(HANDOFF_CHECKS)
+	python3 scripts/check_spares.py list --plan $(handoff_spare_plan_$(1)) --def $(handoff_final_$(1))/$(1).def \
+		--design $(1) --output $$@.part > $(HANDOFF_CHECKS)/$(1)_spares.out || \
+		{ grep -v '^PASS' $(HANDOFF_CHECKS)/$(1)_spares.out; exit 1; }
+	mv $$@.part $$@
+
 $(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) scripts/handoff_manifest.py
 	python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(1) --design $(1) --output $$@ \
 		--file $(1).gds "$(handoff_gds_by_$(1))" \
@@ -132,7 +144,8 @@ $(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) scripts/handoff_manifes
 		$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),--file $(1).$(mode).$(corner).sdc \
 			"handoff, flow/checks/handoff_sdc.tcl and scripts/handoff_sdc.py, constraints/$(1).$(mode).sdc timed from the clock ports, with the final layout's reference register arrivals and clock reconvergence credits at $(corner) folded into the port delays")) \
 		--file $(1).scan.json "handoff, scripts/describe_scan.py" \
-		--file $(1).scan.txt "handoff, scripts/describe_scan.py"
+		--file $(1).scan.txt "handoff, scripts/describe_scan.py" \
+		--file $(1).spares.txt "handoff, scripts/check_spares.py list, the final layout's spare cells against the plan report of flow/lib/spares.tcl"
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 

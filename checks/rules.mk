@@ -5,7 +5,7 @@
 OWN_BUILD := $(BUILD)/checks
 
 .PHONY: own-checks check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift \
-	check-own-fail-once
+	check-own-fail-once check-spares-fail-once
 
 own-checks: check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift
 
@@ -196,7 +196,8 @@ own_expect_fail = { $(2) > $(OWN_FAIL_ONCE)/$(1).out 2>&1; status=$$?; } ; \
 		echo "FAIL $(1) gave exit $$status on its bad input"; exit 1; \
 	fi
 
-check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-once check-handoff-sdc-fail-once
+check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-once check-handoff-sdc-fail-once \
+		check-spares-fail-once
 	rm -rf $(OWN_FAIL_ONCE)
 	@mkdir -p $(OWN_FAIL_ONCE)
 	@$(call own_expect_fail,slvt,python3 scripts/check_slvt_share.py --partition dpa_tile case $(OWN_CASES)/slvt_over.v)
@@ -211,6 +212,31 @@ check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-on
 	-@$(call simulate_netlist,$(OWN_CELL_MODELS) $(OWN_CASES)/scan_se_open.v $(OWN_FAIL_ONCE)/scan_pair_tb.sv,scan_shift_tb,1,$(OWN_FAIL_ONCE)/scan_pair.log)
 	@$(call own_expect_fail,scan_shift,python3 scripts/scan_shift.py judge \
 		--run $(OWN_FAIL_ONCE)/scan_pair.json $(OWN_FAIL_ONCE)/scan_pair.log)
+
+# The tile's final DEF four times, each with one spare damaged: its NAND2
+# resized, removed, with an input on a signal net or with its output
+# connected. Each copy must fail, on a FAIL line that names the damage.
+OWN_SPARES_FAIL  := $(OWN_BUILD)/spares_fail_once
+OWN_SPARE_DAMAGE := resized:NAND2x2 removed:is?missing input:pin?A?is?on output:output?Y?is?connected
+
+check-spares-fail-once: $(abspath $(TILE_BUILD)/final/dpa_tile.def) scripts/check_spares.py
+	rm -rf $(OWN_SPARES_FAIL)
+	@mkdir -p $(OWN_SPARES_FAIL)
+	@status=0; \
+	for entry in $(OWN_SPARE_DAMAGE); do \
+		kind=$${entry%%:*}; text=$$(echo $${entry#*:} | tr '?' ' '); \
+		python3 scripts/check_spares.py damage --plan $(TILE_SPARE_PLAN) --input $(TILE_BUILD)/final/dpa_tile.def \
+			--kind $$kind --output $(OWN_SPARES_FAIL)/dpa_tile.$$kind.def || { status=1; continue; }; \
+		python3 scripts/check_spares.py check --plan $(TILE_SPARE_PLAN) --design dpa_tile \
+			--def $(OWN_SPARES_FAIL)/dpa_tile.$$kind.def > $(OWN_SPARES_FAIL)/$$kind.out 2>&1; result=$$?; \
+		if [ $$result -eq 1 ] && [ "$$(tail -1 $(OWN_SPARES_FAIL)/$$kind.out)" = "CHECK FAIL" ] && \
+			grep '^FAIL' $(OWN_SPARES_FAIL)/$$kind.out | grep -qF -- "$$text"; then \
+			echo "PASS spares fails on a spare $$kind: $$(grep -m1 '^FAIL' $(OWN_SPARES_FAIL)/$$kind.out)"; \
+		else \
+			echo "FAIL spares gave exit $$result on a spare $$kind"; status=1; \
+		fi; \
+	done; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Reset values and counter carry, in CI

@@ -11,7 +11,7 @@ from collections import defaultdict
 
 from check_report import Unreadable
 from netlist import read_netlists
-from scan_shift import Tracer, read_description
+from scan_shift import Tracer, coverage, coverage_text, read_description
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_\w+$")
@@ -310,6 +310,14 @@ def write_text(path, description):
         f"Scan enable    {description['scan_enable']}, active high",
         f"Chains         {len(description['chains'])}",
         f"Scan flops     {description['scan_flops']}",
+    ]
+    for name, counts in description["flop_coverage"].items():
+        copies = f" in each of {counts['instances']} instances" if counts["instances"] > 1 else ""
+        lines.append(f"Spare flops    {counts['spare_flops_off_chains']} of {name}{copies}, off the chains, not counted")
+    lines += [
+        "",
+        "Spare flops are the ECO spares (instances named spare_*): their scan",
+        "inputs, scan enables and clocks are tied, and they are on no chain.",
         "",
         "Every scan flop shifts from SI to QN, so the data is inverted once at each flop.",
         "The sense column gives the data at each element's scan input against the bit",
@@ -385,6 +393,10 @@ def main():
         width = len(modules[arguments.top].bits("scan_in"))
         chains = [describer.chain(arguments.top, index) for index in range(width)]
         notes = cross_check(describer, arguments.top, chains, modules, arguments.flow_description)
+        covered = coverage(Tracer(modules), modules, arguments.top)
+        for name, counts in covered.items():
+            if counts["off_chains"] or counts["spares_on_chains"]:
+                raise Unreadable(coverage_text(name, counts))
     except (OSError, Unreadable, ValueError, KeyError, IndexError) as error:
         print(f"scan: can't describe the chains: {error}", file=sys.stderr)
         return 2
@@ -413,6 +425,10 @@ def main():
         "netlists": arguments.netlist,
         "scan_enable": "scan_en",
         "scan_flops": sum(chain["length"] for chain in chains),
+        "flop_coverage": {name: {"instances": counts["copies"], "functional_flops": counts["functional"],
+                                 "functional_flops_on_chains": counts["functional"] - len(counts["off_chains"]),
+                                 "spare_flops_off_chains": counts["spares"]}
+                          for name, counts in covered.items()},
         "cross_checks": notes,
         "chains": chains,
     }
@@ -426,6 +442,8 @@ def main():
     with open(arguments.json, "w") as handle:
         json.dump(description, handle, indent=1)
     write_text(arguments.text, description)
+    for name, counts in covered.items():
+        print(coverage_text(name, counts))
     for chain in chains:
         print(f"{chain['name']}: {chain['length']} flops in {len(chain['elements'])} elements, "
               f"{len(chain['segments'])} segments, {len(chain['lockup_latches'])} lockup latches, "

@@ -29,7 +29,20 @@ TILE_LAYOUT_ENV = TILE_BUILD=$(TILE_BUILD) TILE_NETLIST=$(TILE_NETLIST) \
 	TILE_SLOW_LIBERTY='$(TILE_SLOW_LIBERTY)' TILE_FAST_LIBERTY='$(TILE_FAST_LIBERTY)' \
 	TILE_TYPICAL_LIBERTY='$(TILE_TYPICAL_LIBERTY)'
 
-.PHONY: tile-synth tile-equiv tile-floorplan tile-place tile-clock tile-route tile-eco tile-final tile-gds tile-views tile-layout-equiv tile-check tile-early
+.PHONY: tile-synth tile-equiv tile-floorplan tile-place tile-clock tile-route tile-eco tile-final tile-gds tile-views tile-layout-equiv tile-check tile-early \
+	tile-spares
+
+# Spare cells of each stage from placement on against the plan that
+# placement wrote: a stage that moved, resized, removed or connected a spare
+# fails, and its database or DEF is removed
+TILE_SPARE_PLAN := $(TILE_BUILD)/reports/spares.plan.txt
+TILE_SPARE_DEFS  = $(foreach stage,2_place 3_1_tree 3_cts 4_1_groute 4_route 5_eco,$(TILE_BUILD)/$(stage).def) \
+	$(TILE_BUILD)/final/dpa_tile.def
+
+# $(call tile_spares,TARGET,STAGES)
+tile_spares = python3 scripts/check_spares.py check --plan $(TILE_SPARE_PLAN) --design dpa_tile \
+		$(foreach stage,$(2),--def $(TILE_BUILD)/$(stage).def) > $(TILE_BUILD)/reports/$(notdir $(lastword $(2))).spares.rpt || \
+	{ grep -v '^PASS' $(TILE_BUILD)/reports/$(notdir $(lastword $(2))).spares.rpt; rm -f $(1); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -66,6 +79,7 @@ tile-place: $(TILE_BUILD)/2_place.odb
 
 $(TILE_BUILD)/2_place.odb: $(TILE_BUILD)/1_floorplan.odb $(TILE_FLOW)/place.tcl $(TILE_FLOW)/scan.tcl $(TILE_SCRIPTS)
 	$(TILE_LAYOUT_ENV) $(call layout,$(TILE_FLOW)/place.tcl,$(TILE_BUILD)/place.log)
+	$(call tile_spares,$@,2_place)
 
 # ----------------------------------------------------------------------------
 # Clock tree
@@ -75,9 +89,11 @@ tile-clock: $(TILE_BUILD)/3_cts.odb
 
 $(TILE_BUILD)/3_1_tree.odb: $(TILE_BUILD)/2_place.odb $(TILE_FLOW)/clock.tcl $(TILE_SCRIPTS) $(TILE_SDC) $(TILE_SLOW_LIBERTY)
 	$(TILE_LAYOUT_ENV) $(call layout,$(TILE_FLOW)/clock.tcl,$(TILE_BUILD)/clock.log)
+	$(call tile_spares,$@,3_1_tree)
 
 $(TILE_BUILD)/3_cts.odb: $(TILE_BUILD)/3_1_tree.odb $(TILE_FLOW)/clock_repair.tcl $(TILE_SCRIPTS) $(TILE_CORNER_LIBERTY)
 	$(TILE_LAYOUT_ENV) $(call layout,$(TILE_FLOW)/clock_repair.tcl,$(TILE_BUILD)/clock_repair.log)
+	$(call tile_spares,$@,3_cts)
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -87,6 +103,7 @@ tile-route: $(TILE_BUILD)/4_route.odb
 
 $(TILE_BUILD)/4_route.odb: $(TILE_BUILD)/3_cts.odb $(TILE_FLOW)/route.tcl $(TILE_SCRIPTS)
 	$(TILE_LAYOUT_ENV) $(call layout,$(TILE_FLOW)/route.tcl,$(TILE_BUILD)/route.log)
+	$(call tile_spares,$@,4_1_groute 4_route)
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -96,6 +113,7 @@ tile-eco: $(TILE_BUILD)/5_eco.odb
 
 $(TILE_BUILD)/5_eco.odb: $(TILE_BUILD)/4_route.odb $(TILE_FLOW)/eco.tcl $(TILE_SCRIPTS)
 	$(TILE_LAYOUT_ENV) $(call layout,$(TILE_FLOW)/eco.tcl,$(TILE_BUILD)/eco.log)
+	$(call tile_spares,$@,5_eco)
 
 # ----------------------------------------------------------------------------
 # Fill, final layout and views
@@ -108,6 +126,7 @@ tile-final: $(TILE_FINAL)/dpa_tile.def
 $(TILE_FINAL)/dpa_tile.def: $(TILE_BUILD)/5_eco.odb $(TILE_FLOW)/final.tcl $(TILE_SCRIPTS)
 	@mkdir -p $(@D)
 	$(TILE_LAYOUT_ENV) $(call layout,$(TILE_FLOW)/final.tcl,$(TILE_BUILD)/final.log)
+	$(call tile_spares,$@,final/dpa_tile)
 
 # Stream with the kit's layer map and the cells' own layouts, every Vt flavour
 TILE_GDS_INPUTS = --technology $(PLATFORM_DIR)/KLayout/asap7.lyt \
@@ -145,6 +164,10 @@ $(TILE_VIEWS)/dpa_tile_%.lib: $(TILE_FINAL)/dpa_tile.def $(TILE_FLOW)/views.tcl 
 
 tile-check: $(TILE_BUILD)/2_place.odb
 	PLATFORM_DIR=$(PLATFORM_DIR) python3 scripts/check_floorplan.py --def $(TILE_BUILD)/2_place.def --settings $(TILE_FLOW)/setup.tcl
+
+# Every stage's spares again, without running a stage
+tile-spares:
+	python3 scripts/check_spares.py check --plan $(TILE_SPARE_PLAN) --design dpa_tile $(TILE_SPARE_DEFS:%=--def %)
 
 tile-early: $(TILE_BUILD)/2_place.odb
 	signoff run signoff/dpa_tile.toml --early $(TILE_BUILD)/2_place.def

@@ -66,7 +66,20 @@ TOP_LAYOUT_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
 
 TOP_SCRIPTS := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/routing.tcl $(wildcard flow/lib/*.tcl)
 
-.PHONY: top-synth top-floorplan top-pdn top-place top-clock top-route top-eco top-final top-gds top-views top-early
+.PHONY: top-synth top-floorplan top-pdn top-place top-clock top-route top-eco top-final top-gds top-views top-early \
+	top-spares
+
+# Spare cells of each stage from placement on against the plan that
+# placement wrote: a stage that moved, resized, removed or connected a spare
+# fails, and its database or DEF is removed
+TOP_SPARE_PLAN := $(TOP_BUILD)/reports/spares.plan.txt
+TOP_SPARE_DEFS  = $(foreach stage,3_place 4_1_tree 4_cts 5_1_groute 5_route 6_eco 6_1_hold,$(TOP_BUILD)/$(stage).def) \
+	$(TOP_BUILD)/final/isobar_dpa.def
+
+# $(call top_spares,TARGET,STAGES)
+top_spares = python3 scripts/check_spares.py check --plan $(TOP_SPARE_PLAN) --design isobar_dpa \
+		$(foreach stage,$(2),--def $(TOP_BUILD)/$(stage).def) > $(TOP_BUILD)/reports/$(notdir $(lastword $(2))).spares.rpt || \
+	{ grep -v '^PASS' $(TOP_BUILD)/reports/$(notdir $(lastword $(2))).spares.rpt; rm -f $(1); exit 1; }
 
 # ----------------------------------------------------------------------------
 # Synthesis
@@ -100,6 +113,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_SCRIPTS) $(TOP_TILE_LIB)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place.log)
+	$(call top_spares,$@,3_place)
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -109,9 +123,11 @@ top-clock: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/4_1_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_SCRIPTS) $(TOP_SLOW_LIBERTY)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/clock.log)
+	$(call top_spares,$@,4_1_tree)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_tree.odb $(TOP_FLOW)/clock_repair.tcl $(TOP_SCRIPTS) $(TOP_CORNER_LIBERTY)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/clock_repair.tcl,$(TOP_BUILD)/clock_repair.log)
+	$(call top_spares,$@,4_cts)
 
 # ----------------------------------------------------------------------------
 # Routing
@@ -121,6 +137,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/4_cts.odb $(TOP_FLOW)/route.tcl $(TOP_SCRIPTS)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/route.tcl,$(TOP_BUILD)/route.log)
+	$(call top_spares,$@,5_1_groute 5_route)
 
 # ----------------------------------------------------------------------------
 # ECO on the routed database
@@ -130,10 +147,12 @@ top-eco: $(TOP_BUILD)/6_1_hold.odb
 
 $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_SCRIPTS)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/eco.tcl,$(TOP_BUILD)/eco.log)
+	$(call top_spares,$@,6_eco)
 
 # Hold at the fast corner alone, in a session of its own
 $(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_SCRIPTS) $(TOP_FAST_LIBERTY)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/eco_hold.tcl,$(TOP_BUILD)/eco_hold.log)
+	$(call top_spares,$@,6_1_hold)
 
 # ----------------------------------------------------------------------------
 # Fill, final layout, GDS and views
@@ -151,6 +170,7 @@ $(TOP_FINAL)/isobar_dpa.def: $(TOP_BUILD)/6_1_hold.odb $(TOP_BUILD)/reports/6_1_
 		$(TOP_FLOW)/final.tcl $(TOP_SCRIPTS) $(TOP_TILE_SCAN)
 	@mkdir -p $(@D)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/final.tcl,$(TOP_BUILD)/final.log)
+	$(call top_spares,$@,final/isobar_dpa)
 
 # Stream with the kit's layer map, the cells' own layouts in every Vt
 # flavour and the tile's GDS
@@ -188,6 +208,10 @@ $(TOP_VIEWS)/isobar_dpa_%.lib: $(TOP_FINAL)/isobar_dpa.def $(TOP_FLOW)/views.tcl
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
+
+# Every stage's spares again, without running a stage
+top-spares:
+	python3 scripts/check_spares.py check --plan $(TOP_SPARE_PLAN) --design isobar_dpa $(TOP_SPARE_DEFS:%=--def %)
 
 top-early: $(TOP_BUILD)/3_place.odb
 	signoff run signoff/isobar_dpa.toml --early $(TOP_BUILD)/3_place.def
