@@ -215,11 +215,14 @@ check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-on
 
 # The tile's final DEF four times, each with one spare damaged: its NAND2
 # resized, removed, with an input on a signal net or with its output
-# connected. Each copy must fail, on a FAIL line that names the damage.
+# connected. Each copy must fail, on a FAIL line that names the damage. The
+# reset checks' count of spare flops must fail on the tile's final netlist
+# with one spare flop on the clock, and the scan check's count of flops off
+# the chains where one spare flop has lost its spare name.
 OWN_SPARES_FAIL  := $(OWN_BUILD)/spares_fail_once
 OWN_SPARE_DAMAGE := resized:NAND2x2 removed:is?missing input:pin?A?is?on output:output?Y?is?connected
 
-check-spares-fail-once: $(abspath $(TILE_BUILD)/final/dpa_tile.def) scripts/check_spares.py
+check-spares-fail-once: $(abspath $(TILE_BUILD)/final/dpa_tile.def $(TILE_BUILD)/final/dpa_tile.v) scripts/check_spares.py
 	rm -rf $(OWN_SPARES_FAIL)
 	@mkdir -p $(OWN_SPARES_FAIL)
 	@status=0; \
@@ -236,6 +239,25 @@ check-spares-fail-once: $(abspath $(TILE_BUILD)/final/dpa_tile.def) scripts/chec
 			echo "FAIL spares gave exit $$result on a spare $$kind"; status=1; \
 		fi; \
 	done; \
+	sed '0,/spare_control_flop_0 (.CLK(spare_control_tie_low)/s//spare_control_flop_0 (.CLK(clk)/' \
+		$(TILE_BUILD)/final/dpa_tile.v > $(OWN_SPARES_FAIL)/dpa_tile.clocked.v; \
+	python3 scripts/check_spares.py flops --netlist $(OWN_SPARES_FAIL)/dpa_tile.clocked.v \
+		> $(OWN_SPARES_FAIL)/clocked.out 2>&1; result=$$?; \
+	if [ $$result -eq 1 ] && grep -q '^FAIL dpa_tile: spare_control_flop_0 pin CLK is on clk' $(OWN_SPARES_FAIL)/clocked.out; then \
+		echo "PASS spare flops fail on a clocked spare: $$(grep -m1 '^FAIL' $(OWN_SPARES_FAIL)/clocked.out)"; \
+	else \
+		echo "FAIL spare flops gave exit $$result on a clocked spare"; status=1; \
+	fi; \
+	sed 's/ spare_control_flop_0 (/ stray_flop (/' $(TILE_BUILD)/final/dpa_tile.v > $(OWN_SPARES_FAIL)/dpa_tile.stray.v; \
+	python3 scripts/scan_shift.py bench --netlist $(OWN_SPARES_FAIL)/dpa_tile.stray.v --top dpa_tile --clock clk \
+		--bench $(OWN_SPARES_FAIL)/stray_tb.sv --expected $(OWN_SPARES_FAIL)/stray.json > /dev/null; \
+	python3 scripts/scan_shift.py judge --run $(OWN_SPARES_FAIL)/stray.json /dev/null > $(OWN_SPARES_FAIL)/stray.out 2>&1; \
+	result=$$?; \
+	if [ $$result -eq 1 ] && grep '^FAIL dpa_tile' $(OWN_SPARES_FAIL)/stray.out | grep -qF 'off the chains: stray_flop'; then \
+		echo "PASS scan coverage fails on a flop off the chains: $$(grep -m1 'stray_flop' $(OWN_SPARES_FAIL)/stray.out)"; \
+	else \
+		echo "FAIL scan coverage gave exit $$result on a flop off the chains"; status=1; \
+	fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -10,6 +10,7 @@ import re
 import sys
 
 from check_report import CheckReport, Unreadable
+from netlist import read_netlists
 
 DISTANCE_UM = 3.0
 STATEMENT = re.compile(r"-\s+(\S+)(.*?);", re.S)
@@ -205,6 +206,47 @@ def write_list(report, arguments):
 
 
 # ----------------------------------------------------------------------------
+# Spare flops of the netlists, for the reset checks
+# ----------------------------------------------------------------------------
+
+FLOP = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"^\\?spare_\w+$")
+
+
+def spare_flops(report, arguments):
+    """Spare flops of each netlist module, told apart by name: each must have
+    every input on a tie cell's net and its output open, so that it holds no
+    state that a reset would have to clear."""
+    modules = read_netlists(arguments.netlist)
+    for module in modules.values():
+        drivers, loads = {}, {}
+        for master, name, pins in module.instances:
+            for pin, bits in pins.items():
+                for bit in bits:
+                    if master.startswith("TIE") and pin in ("H", "L"):
+                        drivers[bit] = name
+                    else:
+                        loads.setdefault(bit, []).append((name, pin))
+        flops = [(master, name, pins) for master, name, pins in module.instances if FLOP.match(master)]
+        spares = [(master, name, pins) for master, name, pins in flops if SPARE.match(name)]
+        faults = []
+        for master, name, pins in spares:
+            for pin in ("CLK", "D", "SI", "SE"):
+                bit = (pins.get(pin) or [None])[0]
+                if bit not in drivers:
+                    faults.append(f"{name} pin {pin} is on {bit}, not on a tie cell's net")
+            output = (pins.get("QN") or [None])[0]
+            if output is not None and [load for load in loads.get(output, []) if load != (name, "QN")]:
+                faults.append(f"{name} output QN drives {loads[output][0][0]}")
+        for fault in faults:
+            report.item(False, f"{module.name}: {fault}")
+        if not faults:
+            report.item(True, f"{module.name}: {len(flops) - len(spares)} functional flops; {len(spares)} spare flops "
+                              f"(spare_*), clock and inputs tied, output open, so no reset reaches them; "
+                              f"not counted")
+
+
+# ----------------------------------------------------------------------------
 # Damaged layouts for the check's own test
 # ----------------------------------------------------------------------------
 
@@ -260,6 +302,8 @@ def main():
         sub.add_argument("--distance", type=float, default=DISTANCE_UM, help="um from the cluster centre")
         if command == "list":
             sub.add_argument("--output", required=True)
+    flops = commands.add_parser("flops", help="spare flops of netlists, for the reset checks")
+    flops.add_argument("--netlist", action="append", required=True)
     hurt = commands.add_parser("damage")
     hurt.add_argument("--plan", required=True)
     hurt.add_argument("--input", required=True)
@@ -275,7 +319,7 @@ def main():
             return 2
 
     report = CheckReport()
-    action = check if arguments.command == "check" else write_list
+    action = {"check": check, "list": write_list, "flops": spare_flops}[arguments.command]
     try:
         action(report, arguments)
     except (OSError, Unreadable, ValueError, KeyError, IndexError) as error:

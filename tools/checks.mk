@@ -8,6 +8,14 @@ CELL_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv
 
 .PHONY: check-reset-x
 
+# The RTL that the reset checks simulate holds no spare flop. The spare flops
+# of the final netlists are counted apart by name, and each must have its
+# clock and inputs tied and its output open, so that no reset has to reach it.
+RESET_SPARE_NETLISTS = $(wildcard $(BUILD)/dpa_tile/final/dpa_tile.v $(BUILD)/isobar_dpa/final/isobar_dpa.v)
+reset_spares = $(if $(RESET_SPARE_NETLISTS),python3 scripts/check_spares.py flops $(RESET_SPARE_NETLISTS:%=--netlist %) \
+	> $(CHECK_BUILD)/reset_spares.out; status=$$?; sed 's/^/spares: /' $(CHECK_BUILD)/reset_spares.out; exit $$status,\
+	echo "spares: no final netlist yet; the RTL holds no spare flop")
+
 # Four-state reset check: no control output unknown once the resets have acted
 check-reset-x:
 	@mkdir -p $(CHECK_BUILD)
@@ -15,6 +23,7 @@ check-reset-x:
 	  > $(CHECK_BUILD)/reset_x.log 2>&1 || { tail -5 $(CHECK_BUILD)/reset_x.log; exit 1; }
 	grep -q '^X-CHECK PASS' $(CHECK_BUILD)/reset_x.log
 	tail -1 $(CHECK_BUILD)/reset_x.log
+	@$(reset_spares)
 
 # ----------------------------------------------------------------------------
 # Reset values, counter carry and their bad inputs
@@ -42,6 +51,7 @@ faulted_files = $(addprefix $(CHECK_BUILD)/faults/$(1)/,$(notdir $(2)))
 check-reset-state:
 	rm -rf $(RESET_STATE)
 	@mkdir -p $(RESET_STATE)
+	@$(reset_spares)
 	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(RESET_STATE)/plusargs.txt
 	@status=0; run=0; \
 	while read -r plusargs; do \
