@@ -239,7 +239,7 @@ check-spares-fail-once: $(abspath $(TILE_BUILD)/final/dpa_tile.def $(TILE_BUILD)
 			echo "FAIL spares gave exit $$result on a spare $$kind"; status=1; \
 		fi; \
 	done; \
-	sed '0,/spare_control_flop_0 (.CLK(spare_control_tie_low)/s//spare_control_flop_0 (.CLK(clk)/' \
+	sed '0,/spare_control_flop_0 (.CLK(spare_control_low)/s//spare_control_flop_0 (.CLK(clk)/' \
 		$(TILE_BUILD)/final/dpa_tile.v > $(OWN_SPARES_FAIL)/dpa_tile.clocked.v; \
 	python3 scripts/check_spares.py flops --netlist $(OWN_SPARES_FAIL)/dpa_tile.clocked.v \
 		> $(OWN_SPARES_FAIL)/clocked.out 2>&1; result=$$?; \

@@ -280,9 +280,11 @@ proc insert_spares {cells clusters keep_out halo_um report_file} {
                           $cluster $target_x $target_y $served $centre_x $centre_y $box_width \
                           [expr {($high - $low) * 2.0 / $dbu}]]
 
+        # A tie net is named apart from its tie cell, since Verilog readers
+        # refuse a net and a cell of one name
         set tie_nets {}
         foreach tie {high low} {
-            dict set tie_nets $tie [odb::dbNet_create $block "spare_${cluster}_tie_$tie"]
+            dict set tie_nets $tie [odb::dbNet_create $block "spare_${cluster}_$tie"]
         }
 
         foreach {row_cells y row} [list $lower $low $lower_row $upper $high $upper_row] {
@@ -309,14 +311,14 @@ proc insert_spares {cells clusters keep_out halo_um report_file} {
                     if {[$mterm getIoType] eq "OUTPUT"} {
                         if {[string match TIE* [$master getName]]} {
                             [$inst findITerm $pin] connect [dict get $tie_nets $tie]
-                            lappend tied "$pin:spare_${cluster}_tie_$tie"
+                            lappend tied "$pin:spare_${cluster}_$tie"
                         } else {
                             lappend open "open:$pin"
                         }
                         continue
                     }
                     [$inst findITerm $pin] connect [dict get $tie_nets $tie]
-                    lappend tied "$pin:spare_${cluster}_tie_$tie"
+                    lappend tied "$pin:spare_${cluster}_$tie"
                 }
                 if {![string match SDF* [$master getName]]} {
                     $inst setDoNotTouch 1
