@@ -12,7 +12,7 @@ import sys
 from check_report import CheckReport, Unreadable
 from netlist import read_netlists
 
-DISTANCE_UM = 3.0
+DISTANCE_UM = 5.0
 STATEMENT = re.compile(r"-\s+(\S+)(.*?);", re.S)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"^\s*(\S+)\s+\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
@@ -31,8 +31,8 @@ def read_plan(path):
             continue
         if fields[0] == "cluster" and len(fields) == 9:
             name = fields[1]
-            clusters[name] = {"target": (float(fields[2]), float(fields[3])), "served": int(fields[4]),
-                              "centre": (float(fields[5]), float(fields[6])), "cells": []}
+            clusters[name] = {"centre": (float(fields[2]), float(fields[3])), "served": int(fields[4]),
+                              "cells": []}
         elif fields[0] == "cell" and len(fields) >= 7 and clusters:
             cluster = list(clusters)[-1]
             tied, open_pins = {}, []
@@ -155,7 +155,7 @@ def check_stage(report, design, def_path, clusters, cells, distance):
 def check(report, arguments):
     clusters, cells = read_plan(arguments.plan)
     report.note(f"{arguments.design}: {len(cells)} spare cells in {len(clusters)} clusters planned in "
-                f"{arguments.plan}; each must stand FIXED at its planned site within {arguments.distance} um "
+                f"{arguments.plan}; each must stand FIXED at its planned site, its origin within {arguments.distance} um "
                 f"of its cluster's centre")
     for def_path in arguments.def_files:
         check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance)

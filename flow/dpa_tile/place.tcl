@@ -24,12 +24,6 @@ stitch_scan_chains $scan_chains $scan_band scan_in scan_out
 save_stage $build_dir 2_1_global
 
 # ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-insert_spares $spare_cells $spare_clusters_dpa_tile {} 0 $build_dir/reports/spares.plan.txt
-
-# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
@@ -114,6 +108,9 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 detailed_placement
+
+# Spare cells on free sites, beside the logic that they serve
+insert_spares $spare_cells $spare_clusters_dpa_tile {} 0 $build_dir/reports/spares.plan.txt
 check_placement -verbose
 
 estimate_parasitics -placement

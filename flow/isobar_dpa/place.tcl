@@ -90,13 +90,6 @@ stitch_top_chains $scan_chains [expr {$scan_chains / $grid_rows}] $scan_band $gr
 save_stage $build_dir 3_2_scan
 
 # ----------------------------------------------------------------------------
-# Spare cells
-# ----------------------------------------------------------------------------
-
-set spare_keep_out [expr {[info exists crowded_corner] ? $crowded_corner : $spare_crowded_corner}]
-insert_spares $spare_cells $spare_clusters_isobar_dpa [list $spare_keep_out] $tile_halo $build_dir/reports/spares.plan.txt
-
-# ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
@@ -125,6 +118,10 @@ repair_timing -setup
 # ----------------------------------------------------------------------------
 
 detailed_placement
+
+# Spare cells on free sites, beside the logic that they serve
+set spare_keep_out [expr {[info exists crowded_corner] ? $crowded_corner : $spare_crowded_corner}]
+insert_spares $spare_cells $spare_clusters_isobar_dpa [list $spare_keep_out] $tile_halo $build_dir/reports/spares.plan.txt
 check_placement -verbose
 
 # Supply pins of the buffers, resized cells and lockup latches

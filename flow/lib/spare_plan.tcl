@@ -7,21 +7,20 @@
 # ----------------------------------------------------------------------------
 
 # Cells of the netlists' own mix, LVT. Each input is tied to the value in
-# the third column, through the cluster's tie cell of that value; the
-# fourth column gives the cluster's row, 1 above, 0 below.
+# the third column, through the cluster's tie cell of that value.
 set spare_cells {
-    flop_0        SDFHx1_ASAP7_75t_L   low   1
-    flop_1        SDFHx1_ASAP7_75t_L   low   1
-    nand          NAND2x1_ASAP7_75t_L  high  0
-    nor           NOR2x1_ASAP7_75t_L   low   0
-    inverter_0    INVx1_ASAP7_75t_L    low   0
-    inverter_1    INVx1_ASAP7_75t_L    high  0
-    and_or_invert AOI22x1_ASAP7_75t_L  high  1
-    or_and_invert OAI22x1_ASAP7_75t_L  low   0
-    xor           XOR2x1_ASAP7_75t_L   low   0
-    buffer        BUFx2_ASAP7_75t_L    low   0
-    tie_high      TIEHIx1_ASAP7_75t_L  high  0
-    tie_low       TIELOx1_ASAP7_75t_L  low   0
+    flop_0        SDFHx1_ASAP7_75t_L   low
+    flop_1        SDFHx1_ASAP7_75t_L   low
+    nand          NAND2x1_ASAP7_75t_L  high
+    nor           NOR2x1_ASAP7_75t_L   low
+    inverter_0    INVx1_ASAP7_75t_L    low
+    inverter_1    INVx1_ASAP7_75t_L    high
+    and_or_invert AOI22x1_ASAP7_75t_L  high
+    or_and_invert OAI22x1_ASAP7_75t_L  low
+    xor           XOR2x1_ASAP7_75t_L   low
+    buffer        BUFx2_ASAP7_75t_L    low
+    tie_high      TIEHIx1_ASAP7_75t_L  high
+    tie_low       TIELOx1_ASAP7_75t_L  low
 }
 
 # ----------------------------------------------------------------------------

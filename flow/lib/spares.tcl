@@ -83,7 +83,7 @@ proc spare_band_box {band} {
 }
 
 # Spans taken in each row, keyed by the row's lower edge in database units:
-# fixed cells, blocks with their halo, hard blockages and keep-out boxes
+# placed cells, blocks with their halo, hard blockages and keep-out boxes
 proc spare_taken_spans {halo_um keep_out} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
@@ -95,7 +95,7 @@ proc spare_taken_spans {halo_um keep_out} {
         if {[$inst isBlock]} {
             lappend boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
                                 [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
-        } elseif {[$inst getPlacementStatus] in {FIRM FIXED LOCKED}} {
+        } elseif {[$inst getPlacementStatus] ni {NONE UNPLACED}} {
             lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
@@ -154,65 +154,33 @@ proc spare_free_stretches {extents taken} {
     return $free
 }
 
-# Overlap of two lists of stretches
-proc spare_common_stretches {first second} {
-    set common {}
-    foreach one $first {
-        foreach two $second {
-            set a [expr {max([lindex $one 0], [lindex $two 0])}]
-            set b [expr {min([lindex $one 1], [lindex $two 1])}]
-            if {$a < $b} {
-                lappend common [list $a $b]
-            }
-        }
-    }
-    return $common
-}
-
-# Free two-row box of the given width whose centre lies nearest to x y
-# (um): its left edge, the lower edges of its rows and the two rows
-proc spare_spot {x y width_um spans} {
+# Free sites nearest to x y (um) for a cell of the given width: its left
+# edge and its row
+proc spare_site {x y width rows spans} {
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
-    set width [expr {round($width_um * $dbu)}]
     set target_x [expr {round($x * $dbu)}]
     set target_y [expr {round($y * $dbu)}]
 
-    set rows {}
-    foreach row [$block getRows] {
-        set box [$row getBBox]
-        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $row]
-    }
-    set lows [lsort -integer [dict keys $rows]]
-
-    set pairs {}
-    for {set index 0} {$index + 1 < [llength $lows]} {incr index} {
-        set low  [lindex $lows $index]
-        set high [lindex $lows [expr {$index + 1}]]
-        lappend pairs [list [expr {abs($high - $target_y)}] $low $high]
+    set offsets {}
+    dict for {low entries} $rows {
+        set height [[[lindex $entries 0 2] getBBox] dy]
+        lappend offsets [list [expr {abs($low + $height / 2 - $target_y)}] $low]
     }
 
     set best {}
     set least inf
-    foreach pair [lsort -integer -index 0 $pairs] {
-        lassign $pair offset low high
+    foreach pair [lsort -integer -index 0 $offsets] {
+        lassign $pair offset low
         if {$offset > $least} {
             break
         }
-        set lower_row [lindex [dict get $rows $low] 0 2]
-        set height [[$lower_row getBBox] dy]
-        if {$high != $low + $height} {
-            continue
-        }
-        set site [[$lower_row getSite] getWidth]
-        set free {}
-        foreach key [list $low $high] {
-            set extents [lmap entry [dict get $rows $key] { lrange $entry 0 1 }]
-            set taken [expr {[dict exists $spans $key] ? [dict get $spans $key] : {}}]
-            lappend free [spare_free_stretches $extents $taken]
-        }
-        set row_x [lindex [$lower_row getOrigin] 0]
-        foreach stretch [spare_common_stretches {*}$free] {
+        set entries [dict get $rows $low]
+        set row  [lindex $entries 0 2]
+        set site [[$row getSite] getWidth]
+        set row_x [lindex [$row getOrigin] 0]
+        set taken [expr {[dict exists $spans $low] ? [dict get $spans $low] : {}}]
+        foreach stretch [spare_free_stretches [lmap entry $entries { lrange $entry 0 1 }] $taken] {
             lassign $stretch a b
             set first [expr {$row_x + int(ceil(($a - $row_x) / double($site))) * $site}]
             set last  [expr {$row_x + int(floor(($b - $width - $row_x) / double($site))) * $site}]
@@ -221,64 +189,60 @@ proc spare_spot {x y width_um spans} {
             }
             set left [expr {$row_x + round(($target_x - $width / 2 - $row_x) / double($site)) * $site}]
             set left [expr {min(max($left, $first), $last)}]
-            set distance [expr {hypot($left + $width / 2.0 - $target_x, $high - $target_y)}]
+            set distance [expr {hypot($left + $width / 2.0 - $target_x, $offset)}]
             if {$distance < $least} {
                 set least $distance
-                set best [list $left $low $high $lower_row [lindex [dict get $rows $high] 0 2]]
+                set best [list $left $row]
             }
         }
     }
     if {$best eq {}} {
-        error "spares: no free two-row box of $width_um um near $x $y"
+        error "spares: no free sites near $x $y"
     }
     return $best
 }
 
-# Place each planned cluster beside the logic that it serves, tie every
-# input, leave every output open and write the plan report. Gates and tie
-# cells are dont_touch. The flops are not, since a dont_touch flop stops the
-# clock tree builder; they are fixed with their clock tied low instead, so
-# that no tree reaches them and no repair sizes them.
+# Place each planned cluster beside the logic that it serves, on free sites
+# of the legalized rows, tie every input, leave every output open and write
+# the plan report. The spares take only free sites, so that no placed cell
+# moves for them: a few hundred cells moved by the legalizer were enough to
+# give the tile another clock tree. Gates and tie cells are dont_touch. The
+# flops are not, since a dont_touch flop stops the clock tree builder; they
+# are fixed with their clock tied low instead, so that no tree reaches them
+# and no repair sizes them.
 proc insert_spares {cells clusters keep_out halo_um report_file} {
     set db    [ord::get_db]
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
 
-    # Two rows: the flops above, the gates and ties below
-    set upper {}
-    set lower {}
-    set width {0 0}
-    foreach {label master_name tie row} $cells {
+    # Widest cells first, so that the flops stand nearest the centre
+    set entries {}
+    foreach {label master_name tie} $cells {
         set master [$db findMaster $master_name]
         if {$master eq "NULL"} {
             error "spares: no cell $master_name"
         }
-        lset width $row [expr {[lindex $width $row] + [$master getWidth]}]
-        if {$row} {
-            lappend upper [list $label $master $tie]
-        } else {
-            lappend lower [list $label $master $tie]
-        }
+        lappend entries [list $label $master $tie [$master getWidth]]
     }
-    set box_width [expr {max([lindex $width 0], [lindex $width 1]) / double($dbu)}]
+    set entries [lsort -integer -decreasing -index 3 $entries]
 
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        dict lappend rows [$box yMin] [list [$box xMin] [$box xMax] $row]
+    }
     set spans [spare_taken_spans $halo_um $keep_out]
+
     file mkdir [file dirname $report_file]
     set handle [open $report_file w]
-    puts $handle "# Generated by flow/lib/spares.tcl (insert_spares) after global placement"
-    puts $handle "# cluster name target_x target_y served_cells centre_x centre_y width height"
+    puts $handle "# Generated by flow/lib/spares.tcl (insert_spares) after legalization"
+    puts $handle "# cluster name centre_x centre_y served_cells box_x0 box_y0 box_x1 box_y1"
     puts $handle "# cell instance master x y orient tied_pin:net ... open:pin ..."
     set total 0
     set area  0.0
 
     foreach {cluster patterns band} $clusters {
-        lassign [spare_centroid $patterns [spare_band_box $band]] target_x target_y served
-        lassign [spare_spot $target_x $target_y $box_width $spans] left low high lower_row upper_row
-        set centre_x [expr {($left + $box_width * $dbu / 2.0) / $dbu}]
-        set centre_y [expr {$high / double($dbu)}]
-        puts $handle [format "cluster %-20s %9.3f %9.3f %6d %9.3f %9.3f %6.3f %6.3f" \
-                          $cluster $target_x $target_y $served $centre_x $centre_y $box_width \
-                          [expr {($high - $low) * 2.0 / $dbu}]]
+        lassign [spare_centroid $patterns [spare_band_box $band]] centre_x centre_y served
 
         # A tie net is named apart from its tie cell, since Verilog readers
         # refuse a net and a cell of one name
@@ -287,56 +251,61 @@ proc insert_spares {cells clusters keep_out halo_um report_file} {
             dict set tie_nets $tie [odb::dbNet_create $block "spare_${cluster}_$tie"]
         }
 
-        foreach {row_cells y row} [list $lower $low $lower_row $upper $high $upper_row] {
-            set x $left
-            set orient [$row getOrient]
-            foreach entry $row_cells {
-                lassign $entry label master tie
-                set name "spare_${cluster}_$label"
-                set inst [odb::dbInst_create $block $master $name]
-                $inst setOrient $orient
-                $inst setLocation $x $y
-                $inst setPlacementStatus FIRM
-                dict lappend spans $y [list $x [expr {$x + [$master getWidth]}]]
-                set cell_x $x
-                set x [expr {$x + [$master getWidth]}]
+        set lines {}
+        set xs {}
+        set ys {}
+        foreach entry $entries {
+            lassign $entry label master tie width
+            lassign [spare_site $centre_x $centre_y $width $rows $spans] x row
+            set y [[$row getBBox] yMin]
+            set name "spare_${cluster}_$label"
+            set inst [odb::dbInst_create $block $master $name]
+            $inst setOrient [$row getOrient]
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            dict lappend spans $y [list $x [expr {$x + $width}]]
+            lappend xs $x [expr {$x + $width}]
+            lappend ys $y [expr {$y + [$master getHeight]}]
 
-                set tied {}
-                set open {}
-                foreach mterm [$master getMTerms] {
-                    if {[$mterm getSigType] in {POWER GROUND}} {
-                        continue
-                    }
-                    set pin [$mterm getName]
-                    if {[$mterm getIoType] eq "OUTPUT"} {
-                        if {[string match TIE* [$master getName]]} {
-                            [$inst findITerm $pin] connect [dict get $tie_nets $tie]
-                            lappend tied "$pin:spare_${cluster}_$tie"
-                        } else {
-                            lappend open "open:$pin"
-                        }
-                        continue
-                    }
-                    [$inst findITerm $pin] connect [dict get $tie_nets $tie]
-                    lappend tied "$pin:spare_${cluster}_$tie"
+            set tied {}
+            set open {}
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] in {POWER GROUND}} {
+                    continue
                 }
-                if {![string match SDF* [$master getName]]} {
-                    $inst setDoNotTouch 1
+                set pin [$mterm getName]
+                if {[$mterm getIoType] eq "OUTPUT" && ![string match TIE* [$master getName]]} {
+                    lappend open "open:$pin"
+                    continue
                 }
-                puts $handle [format "cell %-40s %-22s %9.3f %9.3f %-3s %s" $name [$master getName] \
-                                  [expr {$cell_x / double($dbu)}] \
-                                  [expr {$y / double($dbu)}] [$inst getOrient] [join [concat $tied $open]]]
-                incr total
-                set area [expr {$area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+                [$inst findITerm $pin] connect [dict get $tie_nets $tie]
+                lappend tied "$pin:spare_${cluster}_$tie"
             }
+            if {![string match SDF* [$master getName]]} {
+                $inst setDoNotTouch 1
+            }
+            lappend lines [format "cell %-40s %-22s %9.3f %9.3f %-3s %s" $name [$master getName] \
+                               [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] [$inst getOrient] \
+                               [join [concat $tied $open]]]
+            incr total
+            set area [expr {$area + $width * [$master getHeight] / double($dbu * $dbu)}]
         }
 
         # The tie nets are dont_touch too, so that repair never buffers them
         dict for {tie net} $tie_nets {
             $net setDoNotTouch 1
         }
-        puts [format "spares: %-20s beside %5d cells centred at %8.2f %8.2f, placed at %8.2f %8.2f" \
-                  $cluster $served $target_x $target_y $centre_x $centre_y]
+
+        set box [lmap value [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+                                  [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]] {
+            expr {$value / double($dbu)}
+        }]
+        puts $handle [format "cluster %-20s %9.3f %9.3f %6d %9.3f %9.3f %9.3f %9.3f" \
+                          $cluster $centre_x $centre_y $served {*}$box]
+        puts $handle [join $lines \n]
+        puts [format "spares: %-20s beside %5d cells centred at %8.2f %8.2f, in %.2f x %.2f um" \
+                  $cluster $served $centre_x $centre_y \
+                  [expr {[lindex $box 2] - [lindex $box 0]}] [expr {[lindex $box 3] - [lindex $box 1]}]]
     }
     close $handle
     global_connect
