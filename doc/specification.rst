@@ -704,6 +704,108 @@ limit of section 12 (18.9 mV at 0.63 V) is shared as 2.0% in the top, from the
 M9 sources to the tiles' M5 straps and the top's cells, and 1.0% in the tile,
 from its M5 straps to its cells.
 
+9.6 Spare cells
+---------------
+
+Both levels hold planned clusters of spare cells, so that a later fix can be
+made in the metal layers alone. Each cluster holds the cells that a small fix
+of the logic beside it needs, taken from the netlists' own cell mix in LVT.
+The netlists use the x1 sizes of these gates, since the xp sizes are kept out
+of synthesis and repair, so a cluster takes 1.618 um2. Its cells are given in
+the following table.
+
+===================  =====  ===========  =========
+Cell                 Count  Inputs tied  Area um2
+===================  =====  ===========  =========
+SDFHx1_ASAP7_75t_L   2      low          0.729
+NAND2x1_ASAP7_75t_L  1      high         0.087
+NOR2x1_ASAP7_75t_L   1      low          0.087
+INVx1_ASAP7_75t_L    2      one low,     0.087
+                            one high
+AOI22x1_ASAP7_75t_L  1      high         0.146
+OAI22x1_ASAP7_75t_L  1      low          0.146
+XOR2x1_ASAP7_75t_L   1      low          0.175
+BUFx2_ASAP7_75t_L    1      low          0.073
+TIEHIx1_ASAP7_75t_L  1      drives the   0.044
+                            high inputs
+TIELOx1_ASAP7_75t_L  1      drives the   0.044
+                            low inputs
+Cluster              12                  1.618
+===================  =====  ===========  =========
+
+The flops are of the type that the scan swap uses at both levels. Each flop
+has its clock, data, scan input and scan enable tied low, and each gate's
+output is open. The clusters of each level and the logic that each serves are
+given in the following table. Synthesis keeps the module names of registers
+only, so the registers of the modules named stand for their logic. An east
+margin cluster serves the registers of the drain, the register file and the
+cycle counters that lie in the margin beside one tile row, and the south row's
+band reaches down to the core's edge.
+
+=====  ============================  ================================================================
+Level  Clusters                      Serves
+=====  ============================  ================================================================
+Tile   control                       the control pipeline (token, first, last, end, NaN, infinity and
+                                     special flags, tile reset)
+\      accumulate                    the accumulators and their adder
+\      final_sum                     the final sum, its selection and the result register
+\      scale_adder                   the block scale adder and the block exponent base
+Top    east_row_0 to east_row_3      the drain, register file and cycle counters beside tile row 0
+                                     to 3, in the east margin
+\      counters                      the cycle counters
+\      sequencer                     the sequencer's block and result counts
+\      shadow                        the shadow pipeline
+\      fifo_b0 to fifo_b3            the B FIFOs
+\      fifo_a0 to fifo_a3            the A FIFOs
+\      broadcast                     stall_q and the ctl issue register
+=====  ============================  ================================================================
+
+The clusters are placed by the layout flow once placement has legalized the
+rows. A cluster's centre is the centroid of the registers that it serves, and
+each spare, the widest first, takes the free sites nearest to that centre, in
+a row of the core outside the tiles and their 1.08 um halo, outside hard
+blockages and outside the south-east corner of the east margin (x 276.732 to
+294.732 um, y 1.080 to 21.080 um), where the drain, the register file and
+their hold cells meet. The spares take only free sites, so that no placed
+cell moves for them. Placed first, before legalization, they moved 302 tile
+cells, which gave the tile another clock tree and a setup miss of 9.7 ps at a
+root gate's enable.
+
+Every spare is placed FIXED. The gates, the tie cells and the tie nets are
+dont_touch, so that repair neither sizes nor removes them. The tree builder
+also repairs the fanout of tie cells, and without dont_touch it added 88
+buffers behind the tile's tie cells in a trial. The flops are not dont_touch,
+since a dont_touch flop stops the tree builder. Their tied clock keeps them
+out of every clock tree, and nothing drives or loads them, so repair does
+not size them. The spares of each level in this build are given in the
+following table.
+
+=====  ========  =====  ========  =====================  ======================
+Level  Clusters  Cells  Area um2  Share of cells         Spares in blocks
+=====  ========  =====  ========  =====================  ======================
+Tile   4         48     6.47      TILE_SHARE             none
+Top    16        192    25.89     TOP_SHARE              768 cells, 103.6 um2
+=====  ========  =====  ========  =====================  ======================
+
+The spares are on no scan chain. The flow stitches the chains before it
+places them, and the chain traces of the hand-off and of the scan shift check
+count the spare flops apart by name (spare_*), once all functional flops are
+found on the chains. The reset checks count them apart too, and need their
+clock and inputs tied, since no reset reaches them. A spare stays off the
+chains until a fix uses it, and a fix that uses a spare flop links it into a
+chain itself.
+
+After placement and after every later stage of both levels, the flow checks
+each stage's DEF against the plan that placement wrote: every spare of each
+cluster is present, of its planned cell, FIXED at its planned site within
+5 um of the cluster's centre, with each input on its cluster's tie net and
+every output open. A stage that fails the check is removed. The hand-off of
+each level lists its spares with their cell, cluster, location, tied inputs
+and tie nets.
+
+A fix disconnects a spare's inputs from the tie nets, connects them and its
+output to the nets that it mends, and routes those nets again.
+
 10 Sizes
 ========
 
