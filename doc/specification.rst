@@ -767,14 +767,14 @@ a row of the core outside the tiles and their 1.08 um halo, outside hard
 blockages and outside the south-east corner of the east margin (x 276.732 to
 294.732 um, y 1.080 to 21.080 um), where the drain, the register file and
 their hold cells meet. The spares take only free sites, so that no placed
-cell moves for them. Placed first, before legalization, they moved 302 tile
-cells, which gave the tile another clock tree and a setup miss of 9.7 ps at a
-root gate's enable.
+cell moves for them. In a first build, spares placed before legalization
+moved 302 tile cells, which gave the tile another clock tree (171 buffers for
+111) and a setup miss of 9.7 ps at a root gate's enable.
 
 Every spare is placed FIXED. The gates, the tie cells and the tie nets are
 dont_touch, so that repair neither sizes nor removes them. The tree builder
 also repairs the fanout of tie cells, and without dont_touch it added 88
-buffers behind the tile's tie cells in a trial. The flops are not dont_touch,
+buffers behind the tile's tie cells in a trial on this build's placement. The flops are not dont_touch,
 since a dont_touch flop stops the tree builder. Their tied clock keeps them
 out of every clock tree, and nothing drives or loads them, so repair does
 not size them. The spares of each level in this build are given in the
@@ -783,8 +783,8 @@ following table.
 =====  ========  =====  ========  =====================  ======================
 Level  Clusters  Cells  Area um2  Share of cells         Spares in blocks
 =====  ========  =====  ========  =====================  ======================
-Tile   4         48     6.47      TILE_SHARE             none
-Top    16        192    25.89     TOP_SHARE              768 cells, 103.6 um2
+Tile   4         48     6.47      0.31% (0.30% of area)  none
+Top    16        192    25.89     0.72% (0.60% of area)  768 cells, 103.6 um2
 =====  ========  =====  ========  =====================  ======================
 
 The spares are on no scan chain. The flow stitches the chains before it
@@ -802,6 +802,23 @@ cluster is present, of its planned cell, FIXED at its planned site within
 every output open. A stage that fails the check is removed. The hand-off of
 each level lists its spares with their cell, cluster, location, tied inputs
 and tie nets.
+
+The spares' effect in this build, against the same flow without them, is
+given in the following table. The top is built again from synthesis on the
+tile's new views, so its repair differs from that of the build without
+spares. Setup is the flow's estimate at the slow corner and hold at the fast
+corner, after the last stage that reports them.
+
+=================================  ====================  ====================
+Figure                             Without spares        This build
+=================================  ====================  ====================
+Tile cells without taps            15,451, 2,186.9 um2   15,477, 2,191.3 um2
+Tile setup, hold (ECO stage)       +9.2 ps, +11.1 ps     +9.8 ps, +11.4 ps
+Tile clock tree buffers            111                   111
+Top cells without taps             29,392, 4,538.7 um2   26,656, 4,295.0 um2
+Top setup (slow check)             +58.2 ps              +58.2 ps
+Top hold (fast hold round)         +12.3 ps              +11.8 ps
+=================================  ====================  ====================
 
 A fix disconnects a spare's inputs from the tie nets, connects them and its
 output to the nets that it mends, and routes those nets again.
