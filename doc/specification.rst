@@ -804,10 +804,12 @@ each level lists its spares with their cell, cluster, location, tied inputs
 and tie nets.
 
 The spares' effect in this build, against the same flow without them, is
-given in the following table. The top is built again from synthesis on the
-tile's new views, so its repair differs from that of the build without
-spares. Setup is the flow's estimate at the slow corner and hold at the fast
-corner, after the last stage that reports them.
+given in the following table. The build without spares gives the cells of
+release 1.1 exactly, so its sign-off figures are those of release 1.1. The
+top is built again from synthesis on the tile's new views, so its repair
+differs from that of the build without spares. The flow's setup is its
+estimate at the slow corner and its hold that at the fast corner, after the
+last stage that reports them. Sign-off setup is at SS and hold at FF.
 
 =================================  ====================  ====================
 Figure                             Without spares        This build
@@ -818,7 +820,17 @@ Tile clock tree buffers            111                   111
 Top cells without taps             29,392, 4,538.7 um2   26,656, 4,295.0 um2
 Top setup (slow check)             +58.2 ps              +58.2 ps
 Top hold (fast hold round)         +12.3 ps              +11.8 ps
+Tile sign-off setup, hold          +10.2 ps, +10.8 ps    +10.4 ps, +11.5 ps
+Tile sign-off power                3.4458 mW             3.4398 mW
+Top sign-off setup, hold           +40.6 ps, +11.6 ps    +66.4 ps, +11.6 ps
 =================================  ====================  ====================
+
+Sign-off's structure, equivalence, RTL, crossing and placement checks pass
+on both levels of this build with no entry for the spares. They count 2,232
+registers in the tile and 6,411 in the top, the functional flops alone, so
+the spare flops, whose clock and inputs are constant and whose outputs are
+open, take no part in the proofs, and no spare is reported as an unread
+input, constant output or undriven net.
 
 A fix disconnects a spare's inputs from the tie nets, connects them and its
 output to the nets that it mends, and routes those nets again.
