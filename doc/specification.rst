@@ -704,6 +704,137 @@ limit of section 12 (18.9 mV at 0.63 V) is shared as 2.0% in the top, from the
 M9 sources to the tiles' M5 straps and the top's cells, and 1.0% in the tile,
 from its M5 straps to its cells.
 
+9.6 Spare cells
+---------------
+
+Both levels hold planned clusters of spare cells, so that a later fix can be
+made in the metal layers alone. Each cluster holds the cells that a small fix
+of the logic beside it needs, taken from the netlists' own cell mix in LVT.
+The netlists use the x1 sizes of these gates, since the xp sizes are kept out
+of synthesis and repair, so a cluster takes 1.618 um2. Its cells are given in
+the following table.
+
+===================  =====  ===========  =========
+Cell                 Count  Inputs tied  Area um2
+===================  =====  ===========  =========
+SDFHx1_ASAP7_75t_L   2      low          0.729
+NAND2x1_ASAP7_75t_L  1      high         0.087
+NOR2x1_ASAP7_75t_L   1      low          0.087
+INVx1_ASAP7_75t_L    2      one low,     0.087
+                            one high
+AOI22x1_ASAP7_75t_L  1      high         0.146
+OAI22x1_ASAP7_75t_L  1      low          0.146
+XOR2x1_ASAP7_75t_L   1      low          0.175
+BUFx2_ASAP7_75t_L    1      low          0.073
+TIEHIx1_ASAP7_75t_L  1      drives the   0.044
+                            high inputs
+TIELOx1_ASAP7_75t_L  1      drives the   0.044
+                            low inputs
+Cluster              12                  1.618
+===================  =====  ===========  =========
+
+The flops are of the type that the scan swap uses at both levels. Each flop
+has its clock, data, scan input and scan enable tied low, and each gate's
+output is open. The clusters of each level and the logic that each serves are
+given in the following table. Synthesis keeps the module names of registers
+only, so the registers of the modules named stand for their logic. An east
+margin cluster serves the registers of the drain, the register file and the
+cycle counters that lie in the margin beside one tile row, and the south row's
+band reaches down to the core's edge.
+
+=====  ============================  ================================================================
+Level  Clusters                      Serves
+=====  ============================  ================================================================
+Tile   control                       the control pipeline (token, first, last, end, NaN, infinity and
+                                     special flags, tile reset)
+\      accumulate                    the accumulators and their adder
+\      final_sum                     the final sum, its selection and the result register
+\      scale_adder                   the block scale adder and the block exponent base
+Top    east_row_0 to east_row_3      the drain, register file and cycle counters beside tile row 0
+                                     to 3, in the east margin
+\      counters                      the cycle counters
+\      sequencer                     the sequencer's block and result counts
+\      shadow                        the shadow pipeline
+\      fifo_b0 to fifo_b3            the B FIFOs
+\      fifo_a0 to fifo_a3            the A FIFOs
+\      broadcast                     stall_q and the ctl issue register
+=====  ============================  ================================================================
+
+The clusters are placed by the layout flow once placement has legalized the
+rows. A cluster's centre is the centroid of the registers that it serves, and
+each spare, the widest first, takes the free sites nearest to that centre, in
+a row of the core outside the tiles and their 1.08 um halo, outside hard
+blockages and outside the south-east corner of the east margin (x 276.732 to
+294.732 um, y 1.080 to 21.080 um), where the drain, the register file and
+their hold cells meet. The spares take only free sites, so that no placed
+cell moves for them. In a first build, spares placed before legalization
+moved 302 tile cells, which gave the tile another clock tree (171 buffers for
+111) and a setup miss of 9.7 ps at a root gate's enable.
+
+Every spare is placed FIXED. The gates, the tie cells and the tie nets are
+dont_touch, so that repair neither sizes nor removes them. The tree builder
+also repairs the fanout of tie cells, and without dont_touch it added 88
+buffers behind the tile's tie cells in a trial on this build's placement. The flops are not dont_touch,
+since a dont_touch flop stops the tree builder. Their tied clock keeps them
+out of every clock tree, and nothing drives or loads them, so repair does
+not size them. The spares of each level in this build are given in the
+following table.
+
+=====  ========  =====  ========  =====================  ======================
+Level  Clusters  Cells  Area um2  Share of cells         Spares in blocks
+=====  ========  =====  ========  =====================  ======================
+Tile   4         48     6.47      0.31% (0.30% of area)  none
+Top    16        192    25.89     0.72% (0.60% of area)  768 cells, 103.6 um2
+=====  ========  =====  ========  =====================  ======================
+
+The spares are on no scan chain. The flow stitches the chains before it
+places them, and the chain traces of the hand-off and of the scan shift check
+count the spare flops apart by name (spare_*), once all functional flops are
+found on the chains. The reset checks count them apart too, and need their
+clock and inputs tied, since no reset reaches them. A spare stays off the
+chains until a fix uses it, and a fix that uses a spare flop links it into a
+chain itself.
+
+After placement and after every later stage of both levels, the flow checks
+each stage's DEF against the plan that placement wrote: every spare of each
+cluster is present, of its planned cell, FIXED at its planned site within
+5 um of the cluster's centre, with each input on its cluster's tie net and
+every output open. A stage that fails the check is removed. The hand-off of
+each level lists its spares with their cell, cluster, location, tied inputs
+and tie nets.
+
+The spares' effect in this build, against the same flow without them, is
+given in the following table. The build without spares gives the cells of
+release 1.1 exactly, so its sign-off figures are those of release 1.1. The
+top is built again from synthesis on the tile's new views, so its repair
+differs from that of the build without spares. The flow's setup is its
+estimate at the slow corner and its hold that at the fast corner, after the
+last stage that reports them. Sign-off setup is at SS and hold at FF.
+
+=================================  ====================  ====================
+Figure                             Without spares        This build
+=================================  ====================  ====================
+Tile cells without taps            15,451, 2,186.9 um2   15,477, 2,191.3 um2
+Tile setup, hold (ECO stage)       +9.2 ps, +11.1 ps     +9.8 ps, +11.4 ps
+Tile clock tree buffers            111                   111
+Top cells without taps             29,392, 4,538.7 um2   26,656, 4,295.0 um2
+Top setup (slow check)             +58.2 ps              +58.2 ps
+Top hold (fast hold round)         +12.3 ps              +11.8 ps
+Tile sign-off setup, hold          +10.2 ps, +10.8 ps    +10.4 ps, +11.5 ps
+Tile sign-off power                3.4458 mW             3.4398 mW
+Top sign-off setup, hold           +40.6 ps, +11.6 ps    +66.4 ps, +11.6 ps
+=================================  ====================  ====================
+
+Sign-off's structure, equivalence, RTL, crossing and placement checks pass
+on both levels of this build with no entry for the spares. They count 2,232
+registers in the tile and 6,411 in the top, the functional flops alone, so
+the spare flops, whose clock and inputs are constant and whose outputs are
+open, take no part in the proofs, and no spare is reported as an unread
+input, constant output or undriven net.
+
+A fix disconnects a spare's inputs from the tie nets, connects them and its
+output to the nets that it mends, and routes those nets again.
+
 10 Sizes
 ========
 

@@ -3,7 +3,6 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
-source $root_dir/flow/isobar_dpa/routing.tcl
 
 set ::clock_tree_built 1
 read_kit_corners $lef_files $corner_liberty

@@ -108,6 +108,9 @@ set_case_analysis 0 [get_ports scan_en]
 # ----------------------------------------------------------------------------
 
 detailed_placement
+
+# Spare cells on free sites, beside the logic that they serve
+insert_spares $spare_cells $spare_clusters_dpa_tile {} 0 $build_dir/reports/spares.plan.txt
 check_placement -verbose
 
 estimate_parasitics -placement

@@ -10,7 +10,6 @@ set build_dir $::env(TOP_BUILD)
 foreach library [glob $root_dir/flow/lib/*.tcl] {
     source $library
 }
-source $flow_dir/routing.tcl
 
 # ----------------------------------------------------------------------------
 # Kit, tile views and libraries
