@@ -124,7 +124,15 @@ foreach tile $tiles {
         if {![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
             continue
         }
-        set total [expr {$total + [get_property $pin arrival_min_rise]}]
+        # Spare flops have their clock pin tied (specification, section 9.6)
+        if {[string match spare_* [get_property $cell name]]} {
+            continue
+        }
+        set arrival [get_property $pin arrival_min_rise]
+        if {$arrival > 1e30} {
+            error "flat: [get_full_name $pin] has no clock arrival"
+        }
+        set total [expr {$total + $arrival}]
         incr count
     }
     if {$count == 0} {
