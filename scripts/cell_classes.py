@@ -28,6 +28,7 @@ CLOCK_NAMES = re.compile(r"^(clkbuf_|clkload|clk_tile_|clk_trunk|clk_registers_|
 GATE_ENABLE = re.compile(r"^root_gate_")
 DESIGN_REPAIR = re.compile(r"^(load_slew|max_cap|max_length|fanout|wire)\d+$")
 SETUP_REPAIR = re.compile(r"^(rebuffer|remap|split|clone|gate_clone|sizeup)\d+$")
+SPARE = re.compile(r"^spare_")
 
 CLOCK_PORTS = ("clk", "axi_clk")
 OPERAND_PINS = re.compile(r"^[ab]_data\[")
@@ -46,6 +47,7 @@ CLASSES = [
     ("repeaters", "Operand and result repeaters"),
     ("hold", "Hold buffers"),
     ("repair", "Other repair cells"),
+    ("spares", "Spare cells for metal-only ECOs"),
     ("taps", "Tap cells"),
 ]
 
@@ -254,6 +256,8 @@ def classify(layout):
             continue
         if TAP.match(master):
             classes[instance] = ("taps", None)
+        elif SPARE.match(instance):
+            classes[instance] = ("spares", None)
         elif HOLD.match(instance):
             classes[instance] = ("hold", hold_place(layout, instance))
         elif CLOCK_GATE.match(master):

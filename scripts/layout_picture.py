@@ -27,7 +27,10 @@ CLASS_COLOURS = [
     ("broadcast", 0xe6007e),
     ("clock_gates", 0xd62728),
     ("clock_tree", 0xd62728),
+    ("spares", 0xffd600),
 ]
+# Spares are drawn last, framed, so that their clusters stand out
+FRAMED = {"spares": 0x000000}
 TILE_COLOUR = 0xd9d9d9
 TILE_FRAME = 0x707070
 DIE_COLOUR = 0x000000
@@ -190,7 +193,7 @@ def picture(arguments):
     view.clear_layers()
     add_layer(view, numbers["tiles"], TILE_COLOUR, TILE_FRAME)
     for key, colour in CLASS_COLOURS:
-        add_layer(view, numbers[key], colour)
+        add_layer(view, numbers[key], colour, frame=FRAMED.get(key))
     for colour, key in pin_layers.items():
         add_layer(view, numbers[key], colour)
     add_layer(view, numbers["die"], DIE_COLOUR)
