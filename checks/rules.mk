@@ -5,9 +5,18 @@
 OWN_BUILD := $(BUILD)/checks
 
 .PHONY: own-checks check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift \
-	check-own-fail-once check-flat-fail-once check-spares-fail-once
+	check-router-calls check-own-fail-once check-flat-fail-once check-spares-fail-once
 
-own-checks: check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift
+own-checks: check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift \
+	check-router-calls
+
+# ----------------------------------------------------------------------------
+# Router calls: every detailed route of both levels closes at its first call
+# ----------------------------------------------------------------------------
+
+check-router-calls:
+	python3 scripts/router_calls.py $(TILE_BUILD)/reports dpa_tile 4_route 5_eco
+	python3 scripts/router_calls.py $(TOP_BUILD)/reports isobar_dpa 5_route 6_eco 6_1_hold
 
 # ----------------------------------------------------------------------------
 # Stages that the checks read
@@ -212,6 +221,14 @@ check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-on
 	-@$(call simulate_netlist,$(OWN_CELL_MODELS) $(OWN_CASES)/scan_se_open.v $(OWN_FAIL_ONCE)/scan_pair_tb.sv,scan_shift_tb,1,$(OWN_FAIL_ONCE)/scan_pair.log)
 	@$(call own_expect_fail,scan_shift,python3 scripts/scan_shift.py judge \
 		--run $(OWN_FAIL_ONCE)/scan_pair.json $(OWN_FAIL_ONCE)/scan_pair.log)
+	@cp -r $(OWN_CASES)/router_two_calls $(OWN_FAIL_ONCE)/
+	@{ python3 scripts/router_calls.py $(OWN_FAIL_ONCE)/router_two_calls isobar_dpa 5_route \
+		> $(OWN_FAIL_ONCE)/router_calls.out 2>&1; status=$$?; } ; \
+	if [ $$status -eq 1 ] && grep -q '^isobar_dpa router calls: 5_route 2 calls (3/0) closed FAIL$$' $(OWN_FAIL_ONCE)/router_calls.out; then \
+		echo "PASS router_calls fails on its bad input, a route closed at its second call"; \
+	else \
+		echo "FAIL router_calls gave exit $$status on its bad input"; exit 1; \
+	fi
 
 # The flat check on a copy of its own reports in which one tile's a_data
 # comes 1 ps inside the budget in the shift mode at FF; it must fail on
