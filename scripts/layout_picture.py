@@ -46,8 +46,8 @@ PIN_GROUPS = [
 ]
 
 SETTINGS = {
-    "top": {"width": 900, "pin_length": 4.0, "pin_width": 0.6},
-    "tile": {"width": 700, "pin_length": 1.2, "pin_width": 0.15},
+    "top": {"width": 900, "pin_length": 4.0, "pin_width": 0.6, "spare_ring": 2.0},
+    "tile": {"width": 700, "pin_length": 1.2, "pin_width": 0.15, "spare_ring": 0.0},
 }
 
 
@@ -156,6 +156,7 @@ def picture(arguments):
     # Cells by class
     for key, _ in CLASS_COLOURS:
         layer(key)
+    spare_area = db.Region()
     drawn = 0
     for name, (cell_class, _) in classes.items():
         if cell_class == "taps" or name not in placed:
@@ -165,7 +166,17 @@ def picture(arguments):
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
         top.shapes(layers[cell_class]).insert(db.Box(um(x), um(y), um(x + width), um(y + height)))
+        if cell_class == "spares" and settings["spare_ring"]:
+            spare_area.insert(db.Box(um(x), um(y), um(x + width), um(y + height)))
         drawn += 1
+
+    # At the top a cell is a few pixels wide, so each cluster of spares also
+    # gets a ring of the spares' colour around it
+    ring = settings["spare_ring"]
+    if ring:
+        layer("spare_rings")
+        outline = spare_area.sized(um(ring)).merged()
+        top.shapes(layers["spare_rings"]).insert(outline - outline.sized(-um(ring / 3)))
 
     # Pin groups as bars outside the die edge
     length = settings["pin_length"]
@@ -194,6 +205,8 @@ def picture(arguments):
     add_layer(view, numbers["tiles"], TILE_COLOUR, TILE_FRAME)
     for key, colour in CLASS_COLOURS:
         add_layer(view, numbers[key], colour, frame=FRAMED.get(key))
+    if "spare_rings" in numbers:
+        add_layer(view, numbers["spare_rings"], dict(CLASS_COLOURS)["spares"], frame=0x000000)
     for colour, key in pin_layers.items():
         add_layer(view, numbers[key], colour)
     add_layer(view, numbers["die"], DIE_COLOUR)
