@@ -4,32 +4,32 @@ dpa_tile,bench_idle_end_ns,979.132
 dpa_tile,bench_idle_start_ns,407.932
 dpa_tile,bench_load_end_ns,339.388
 dpa_tile,bench_load_start_ns,96.628
-dpa_tile,cell_area_um2,2186.9
+dpa_tile,cell_area_um2,2191.3
 dpa_tile,core_area_um2,3066.29
 dpa_tile,die_area_um2,3310.42
 dpa_tile,excepted_endpoints,0
 dpa_tile,exceptions,2
-dpa_tile,hold_slack_ns,0.010781
+dpa_tile,hold_slack_ns,0.011455
 dpa_tile,period_ns,0.952
-dpa_tile,power_mw,3.44582
-dpa_tile,setup_slack_ns,0.010211
+dpa_tile,power_mw,3.43979
+dpa_tile,setup_slack_ns,0.010424
 dpa_tile,synth_cells,14246
 dpa_tile,timed_endpoints,9060
-dpa_tile,wire_length_um,64935.7
+dpa_tile,wire_length_um,64749.8
 isobar_dpa,bench_fp8_macs_per_cycle,256
 isobar_dpa,bench_idle_end_ns,979.132
 isobar_dpa,bench_idle_start_ns,407.932
 isobar_dpa,bench_load_end_ns,339.388
 isobar_dpa,bench_load_start_ns,96.628
-isobar_dpa,cell_area_um2,4538.67
+isobar_dpa,cell_area_um2,4775.8
 isobar_dpa,core_area_um2,78334.6
 isobar_dpa,die_area_um2,79549.8
 isobar_dpa,excepted_endpoints,0
 isobar_dpa,exceptions,2
-isobar_dpa,hold_slack_ns,0.011595
+isobar_dpa,hold_slack_ns,0.013013
 isobar_dpa,period_ns,0.952
-isobar_dpa,power_mw,63.5777
-isobar_dpa,setup_slack_ns,0.040595
-isobar_dpa,synth_cells,13141
+isobar_dpa,power_mw,63.4236
+isobar_dpa,setup_slack_ns,0.026599
+isobar_dpa,synth_cells,13088
 isobar_dpa,timed_endpoints,35286
-isobar_dpa,wire_length_um,555070
+isobar_dpa,wire_length_um,546888
