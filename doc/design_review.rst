@@ -92,7 +92,28 @@ in the run records.
    PR-5 | Repair margins that are not derived from the sign-off bounds either give slack away or leave the layout short of the bounds at sign-off. | Minor | Each margin is the sign-off bound plus the largest optimistic offset that the correlation found plus a small guard, and the hold cells that this costs count against the goals (specification, section 11.4). | make correlate on the release 1.1 layouts, the sign-off goals of both levels
    PR-6 | The hand-off copied the constraints, which source the sign-off installation's clock-arrival helper by absolute path. One SDC resolved at SS asks about 145 ps of needless hold delay at FF on 1,088 operand bits, and one resolved at FF takes about 145 ps from the 430 ps operand budget at SS. Folding the plain mean arrival reads 9 to 29 ps more margin than sign-off, whose reference register takes the derates. | Serious | One SDC for each mode and corner, timed from the clock ports, with that corner's early and late reference arrivals and each output's reconvergence credit folded in. | make check-handoff-sdc (each port's setup and hold slack by the level's model with the hand-off SDC against the final layout with the committed SDC, within 1 ps), make check-handoff-sdc-fail-once (the other corner's file fails by 74 to 166 ps)
 
-5 Not reviewed
+5 Items from the review of the release 1.2 plan
+===============================================
+
+The plan of release 1.2, which adds spare cells to both levels and mends the
+findings of release 1.1's review, was reviewed before the work. The review
+worked cases by hand from the requirements and the documents and run records
+of release 1.1. Its cases are given in the following table, with the run or
+check that covers each. Runs are named as in the run records.
+
+.. csv-table::
+   :header-rows: 1
+   :delim: |
+   :widths: 6 34 8 30 22
+
+   ID | Failing case | Severity | Fix | Cover
+   ER-1 | The operand FIFO entries are the top's port registers, 4,352 of its 6,411 registers. Clocking them 30 ps earlier at SS to give the input ports hold room pulls the mean clock arrival 20.4 ps along with them: at FF they end only about 6 ps before the mean, less than one HB1xp67 (15.5 ps), and every other register comes 20.4 ps later against the mean, where the port-register skew of release 1.1 is already 39.0 of 47.6 ps. | Serious | The entries' clock stays. The hold that an operand port bit needs at FF is derived with its entries at the mean (specification, section 11.2.1), the hold cells of release 1.1 were found to stand mostly ahead of the port buffer, shared by the four entries, and the flow now gives each bit its delay once behind its port buffer, ahead of its fanout to the entries, before hold repair. | Hold cells behind the operand input ports, 4,317 in release 1.1 against 2,762 in release 1.2 (scripts/port_hold_cells.py on the final layouts, R35); sign-off hold at FF +13.0 ps and port-register skew 40.8 ps at the top (R35)
+   ER-2 | Lowering the tile's minimum input delay does not hold: the top's hold repair times the tile pins by the tile's view, so whatever the tile adds behind its pins the top's delay shrinks by, and column 0 again arrives inside any budget. One HB1xp67 on half of the 272 operand pins costs 7.9 um2 and on all of them about 0.057 mW, against about 6.7 um2 and 0.054 mW left under the tile's goals once the spares are in. | Serious | The budget stays 40 ps. The top's copy of the tile's timing views floors the hold requirement of each a_data, b_data and ctl pin at the budget against the tile's early clock arrival at its registers, so that the top's hold rounds and sign-off of the top in both modes hold the pins to it (specification, section 11.2). | make check-flat-timing: the earliest data at every tile pin against the budget, in func and shift at SS and FF (at least 87.1 ps at FF, R35); make check-flat-fail-once: the check fails on a pin 1 ps inside the budget
+   ER-3 | A spare flop kept from repair by dont_touch stops the clock tree builder, and the spares go in before the tree. | Serious | dont_touch is set on the spare gates, the tie cells and the tie nets only. The spare flops are placed FIXED with their clock, data, scan input and scan enable tied low, so that the tree neither drives nor balances them. The spares go in after global placement, on the free sites of the legalized rows, so that no placed cell moves for them (specification, section 9.6), and the spare check runs after every stage from placement on. | scripts/check_spares.py after every stage of both levels (make tile-spares, make top-spares) and on both final layouts (R35); make check-spares-fail-once: the check fails on a resized, a removed, an input-connected and an output-connected spare, the reset checks on a clocked spare flop and the scan check on a flop off the chains
+   ER-4 | The die cannot grow to relieve the south-east corner of the east margin: it is 79,549.8 um2 against the outline goal of 79,550.0 um2, one more row breaks the goal, and a wider east margin moves all 16 tiles. A spare cluster beside the register file would land in the crowded 18 x 20 um corner. | Serious | The die stays. A 40% partial placement blockage over the corner during global placement and placement regions for the drain's last two rows beside their tile rows spread the corner; no spare stands in it; every detailed route records its router calls, the retry with other seeds is gone, and a route that leaves violations stops the flow (specification, sections 9.1 and 11.4). | Router calls of every detailed route of both levels (reports/STAGE.router_calls.txt, scripts/router_calls.py): every route of both levels closed at its first call, and the top's ECO round had no miss to route; make check-router-calls fails on a route that closed at its second call (R35 and R38)
+   ER-5 | Full DRC coverage of the top by draws is open-ended. A draw favours windows that hold more of the top's wires: seven draws on release 1.1 covered 493 of 810 windows, against about 640 for uniform draws, and the new windows per draw fell to about a tenth of those left, so about 67 draws would be needed, and any rebuild voids them. | Minor | Draws are made only on the release layout, at least twelve, and each window never drawn is listed with the top-level signal nets that it holds and whether it lies over a tile, whose inside the tile's own draws cover. | The DRC draw record of release 1.2 (scripts/drc_windows.py, R@RUN_DRC@): @DRC_WINDOWS@
+
+6 Not reviewed
 ==============
 
 Wire delay, insertion delay, the broadcast, result and port paths with wire,

@@ -606,6 +606,22 @@ was 292 x 264 um with 12 um side margins, a 20 um strip and 8 um channels.
 
 stall_q and the ctl issue register sit near the centre of the tile pin grid.
 
+The south-east corner of the east margin (x 276.750 to 294.732 um, y 1.080
+to 21.060 um) is where the register file, the drain's last rows, their hold
+cells and the result repeaters meet. In release 1.1 it held 1,457 cells at
+61.4% of its area, against 8.9% in the rest of the margin, and the router's
+violations after the top's hold rounds lay there, so that routes closed only
+with other seeds. The die cannot grow to relieve it: its area equals the
+outline goal, and a wider east margin moves all 16 tiles. Global placement
+therefore holds the corner to 40% cell density with a partial blockage,
+which is removed before legalization, and the drain's registers of tile rows
+2 and 3 are placed in regions of their own beside those tile rows, north of
+the corner. The drain's control and its northern rows stay in the east
+margin region, since moved with row 2 the row select missed setup into the
+northern rows. No spare cell stands in the corner (section 9.6). Every
+detailed route of both levels records its router calls and must close at its
+first call; a route that leaves violations stops the flow (section 11.4).
+
 9.2 Pins
 --------
 
@@ -760,31 +776,32 @@ Top    east_row_0 to east_row_3      the drain, register file and cycle counters
 \      broadcast                     stall_q and the ctl issue register
 =====  ============================  ================================================================
 
-The clusters are placed by the layout flow once placement has legalized the
-rows. A cluster's centre is the centroid of the registers that it serves, and
+The clusters are placed by the layout flow after global placement, once
+legalization has settled the rows and before the clock tree. A cluster's centre is the centroid of the registers that it serves, and
 each spare, the widest first, takes the free sites nearest to that centre, in
 a row of the core outside the tiles and their 1.08 um halo, outside hard
-blockages and outside the south-east corner of the east margin (x 276.732 to
-294.732 um, y 1.080 to 21.080 um), where the drain, the register file and
-their hold cells meet. The spares take only free sites, so that no placed
-cell moves for them. In a first build, spares placed before legalization
-moved 302 tile cells, which gave the tile another clock tree (171 buffers for
-111) and a setup miss of 9.7 ps at a root gate's enable.
+blockages and outside the crowded south-east corner of the east margin
+(section 9.1). The spares take only free sites, so that no placed cell moves
+for them. In a first build (run R34a), spares placed right after global
+placement, ahead of legalization, moved 302 tile cells, which gave the tile
+another clock tree (171 buffers for 111) and a setup miss of 9.7 ps at a root
+gate's enable.
 
 Every spare is placed FIXED. The gates, the tie cells and the tie nets are
 dont_touch, so that repair neither sizes nor removes them. The tree builder
 also repairs the fanout of tie cells, and without dont_touch it added 88
-buffers behind the tile's tie cells in a trial on this build's placement. The flops are not dont_touch,
+buffers behind the tile's tie cells in a trial on R34a's placement. The flops are not dont_touch,
 since a dont_touch flop stops the tree builder. Their tied clock keeps them
 out of every clock tree, and nothing drives or loads them, so repair does
-not size them. The spares of each level in this build are given in the
-following table.
+not size them. The spares of each level in release 1.2 are given in the
+following table (final layouts of run R35; the shares are of the level's
+cells without taps).
 
 =====  ========  =====  ========  =====================  ======================
 Level  Clusters  Cells  Area um2  Share of cells         Spares in blocks
 =====  ========  =====  ========  =====================  ======================
 Tile   4         48     6.47      0.31% (0.30% of area)  none
-Top    16        192    25.89     0.72% (0.60% of area)  768 cells, 103.6 um2
+Top    16        192    25.89     0.60% (0.54% of area)  768 cells, 103.6 um2
 =====  ========  =====  ========  =====================  ======================
 
 The spares are on no scan chain. The flow stitches the chains before it
@@ -803,16 +820,17 @@ every output open. A stage that fails the check is removed. The hand-off of
 each level lists its spares with their cell, cluster, location, tied inputs
 and tie nets.
 
-The spares' effect in this build, against the same flow without them, is
-given in the following table. The build without spares gives the cells of
-release 1.1 exactly, so its sign-off figures are those of release 1.1. The
-top is built again from synthesis on the tile's new views, so its repair
-differs from that of the build without spares. The flow's setup is its
-estimate at the slow corner and its hold that at the fast corner, after the
-last stage that reports them. Sign-off setup is at SS and hold at FF.
+The spares' effect, measured in the development build R34a on the flow of
+release 1.1 with the spares added and nothing else changed, is given in the
+following table. The same flow without spares gives the cells of release
+1.1 exactly, so its sign-off figures are those of release 1.1. The top is
+built again from synthesis on the tile's new views, so its repair differs
+from that of release 1.1. The flow's setup is its estimate at the slow
+corner and its hold that at the fast corner, after the last stage that
+reports them. Sign-off setup is at SS and hold at FF.
 
 =================================  ====================  ====================
-Figure                             Without spares        This build
+Figure                             Release 1.1           R34a, with spares
 =================================  ====================  ====================
 Tile cells without taps            15,451, 2,186.9 um2   15,477, 2,191.3 um2
 Tile setup, hold (ECO stage)       +9.2 ps, +11.1 ps     +9.8 ps, +11.4 ps
@@ -826,11 +844,19 @@ Top sign-off setup, hold           +40.6 ps, +11.6 ps    +66.4 ps, +11.6 ps
 =================================  ====================  ====================
 
 Sign-off's structure, equivalence, RTL, crossing and placement checks pass
-on both levels of this build with no entry for the spares. They count 2,232
-registers in the tile and 6,411 in the top, the functional flops alone, so
+on both levels of R34a and of release 1.2 (R35) with no entry for the spares:
+the sign-off configuration is that of release 1.1. Their notes do not name
+the spares. The equivalence check proves 2,232 registers in the tile and
+6,411 in the top against the synthesized netlists, the functional flops
+alone, so
 the spare flops, whose clock and inputs are constant and whose outputs are
 open, take no part in the proofs, and no spare is reported as an unread
-input, constant output or undriven net.
+input, constant output or undriven net. Sign-off traces no scan chain: its
+equivalence and RTL checks compare with scan_en at 0 and leave the scan_out
+ports out, as their notes say. That the spares stay off the chains while
+every functional flop is on one is therefore checked by the project's scan
+shift check alone (make check-scan-shift), which counts the spare flops
+apart: 8 in the tile and 32 in the top's own cells in R35.
 
 A fix disconnects a spare's inputs from the tie nets, connects them and its
 output to the nets that it mends, and routes those nets again.
@@ -853,17 +879,19 @@ Top cell area               about 4,000 um2             2,300 um2 of scan flops,
 Block cells                 about 285,000               16 tiles and the top
 Die                         292 x 264 um                4 x 61 + 3 x 8 + 12 + 12, 4 x 53 + 3 x 8 + 20 + 8;
                                                         built 295.812 x 268.920 um (section 9.1)
-Measured cells, tile / top  15,451 / 29,392             release 1.1 (runs R27, R29); 276,608 in all
+Measured cells, tile / top  15,477 / 32,230             release 1.2 (run R35); 279,862 in all
 ==========================  ==========================  ===============================================
 
-The block holds 276,608 cells in the final layouts of release 1.1, 3% below
-the estimate of 285,000. Release 1.0 held 301,549 (16,400 a tile and 39,149
-in the top), 6% above it, because of the hold buffering and repeaters that
-section 10.1 lists. Release 1.1 recovers most of them: the tile came out at
-15,451 cells, and the top, about 13,100 cells at synthesis, grew to 29,392
-with its scan, clock trees, port buffers, planned operand and result chains
-and the hold delay that every operand input needs against the mean clock
-arrival. The planned size of the block is therefore about 277,000 cells.
+The block holds 279,862 cells in the final layouts of release 1.2, 1.8%
+below the estimate of 285,000. Release 1.0 held 301,549 (16,400 a tile and
+39,149 in the top), 6% above it, because of the hold buffering and repeaters
+that section 10.1 lists, and release 1.1 held 276,608 (15,451 a tile and
+29,392 in the top). Release 1.2 adds the spare cells of section 9.6 (48 a
+tile and 192 in the top) and the hold delay that keeps the tiles' input
+budget (section 11.2): the tile came out at 15,477 cells, and the top, about
+13,100 cells at synthesis, grew to 32,230 with its scan, clock trees, port
+buffers, planned operand and result chains and hold delay. The planned size
+of the block is therefore about 280,000 cells.
 
 In the first estimate the tile's shape followed from the die: with the first
 margins, a die of 1.1:1 and a tile area of 3,235 um2 give a tile height of 53
@@ -883,8 +911,8 @@ the counters take about 600 um2 of the east margin, which also receives the
 10.1 Built cells by class
 -------------------------
 
-The placed cells of the final layouts of release 1.1 are given by class in the
-following table (layouts of runs R27 and R29). The table is generated by ``scripts/cell_classes.py`` from
+The placed cells of the final layouts of release 1.2 are given by class in the
+following table (layouts of run R35). The table is generated by ``scripts/cell_classes.py`` from
 each level's final DEF (``make doc-cells``). Registers are the scan flops,
 whose scan multiplexer is inside the cell. Scan-only cells are the lockup
 latch, the scan_en port buffer with its buffer tree, and buffers that repair
@@ -906,35 +934,36 @@ the counts.
 ==============================================  ================  ==============  ==============  ============
 Class                                           isobar_dpa cells  isobar_dpa um2  dpa_tile cells  dpa_tile um2
 ==============================================  ================  ==============  ==============  ============
-Registers (scan flops)                          6,411             2,366.1         2,232           814.3
-Logic from synthesis                            5,380             543.7           11,872          1,252.9
-Clock tree buffers and inverters                327               75.4            111             29.3
-Clock gates                                     68                39.7            28              7.3
-\  of which gates                               68                39.7            26              7.2
+Registers (scan flops)                          6,411             2,362.3         2,232           813.8
+Logic from synthesis                            5,258             529.9           11,877          1,253.1
+Clock tree buffers and inverters                349               77.2            111             29.3
+Clock gates                                     68                41.4            28              7.3
+\  of which gates                               68                41.4            26              7.2
 \  of which root gate enable cells              0                 0.0             2               0.1
-Scan-only cells                                 648               72.3            73              7.9
-\  of which scan_en port buffer and tree        474               53.4            73              7.9
+Scan-only cells                                 721               78.5            73              7.9
+\  of which scan_en port buffer and tree        464               52.1            73              7.9
 \  of which lockup latches                      1                 0.2             0               0.0
-\  of which buffers on chain links              173               18.6            0               0.0
-Port buffers                                    1,290             97.2            321             22.0
+\  of which buffers on chain links              256               26.2            0               0.0
+Port buffers                                    1,291             93.9            321             22.0
 Broadcast trees (stall, rst, ctl)               144               36.7            0               0.0
 Operand and result chains (planned)             4,032             395.6           0               0.0
 \  of which to the tiles' a_data and b_data     3,264             317.3           0               0.0
-\  of which from the tiles' c_data              768               78.3            0               0.0
-Operand and result repeaters                    1,622             198.9           0               0.0
-\  of which to the tiles' a_data and b_data     11                1.2             0               0.0
-\  of which from the tiles' c_data              1,611             197.7           0               0.0
-Hold buffers                                    7,385             494.8           552             32.3
-\  of which behind input ports                  4,317             306.9           71              4.3
-\  of which on chain links                      326               19.1            46              2.7
-\  of which into tile pins                      1,630             99.9            0               0.0
-\  of which between registers                   1,112             68.8            435             25.4
-Other repair cells                              2,085             218.3           262             20.8
-\  of which slew, load and wire length          612               64.7            0               0.0
-\  of which setup: rebuffered and restructured  1,473             153.7           262             20.8
+\  of which from the tiles' c_data              768               78.4            0               0.0
+Operand and result repeaters                    1,124             147.1           0               0.0
+\  of which to the tiles' a_data and b_data     5                 0.7             0               0.0
+\  of which from the tiles' c_data              1,119             146.4           0               0.0
+Hold buffers                                    9,986             725.9           530             31.0
+\  of which behind input ports                  2,762             243.7           72              4.3
+\  of which on chain links                      522               31.1            48              2.8
+\  of which into tile pins                      3,782             272.1           0               0.0
+\  of which between registers                   2,920             178.9           410             23.9
+Other repair cells                              2,654             261.3           257             20.3
+\  of which slew, load and wire length          966               94.7            0               0.0
+\  of which setup: rebuffered and restructured  1,688             166.5           257             20.3
+Spare cells for metal-only ECOs                 192               25.9            48              6.5
 Tap cells                                       9,574             279.2           590             17.2
-Standard cells without taps                     29,392            4,538.7         15,451          2,186.9
-Fill and decap, left out                        78,388            16,494.7        12,351          862.2
+Standard cells without taps                     32,230            4,775.8         15,477          2,191.3
+Fill and decap, left out                        76,575            16,257.6        12,161          857.8
 ==============================================  ================  ==============  ==============  ============
 
 The tile's final layout is shown in the following figure.
@@ -942,30 +971,38 @@ The tile's final layout is shown in the following figure.
 .. figure:: images/dpa_tile.png
    :width: 70%
 
-   Placed cells of the tile's final layout (run R27), coloured by class:
+   Placed cells of the tile's final layout (run R35), coloured by class:
    registers blue, logic from synthesis grey, hold buffers orange, clock tree
-   and clock gates red, port buffers cyan, other repair cells olive and the
-   scan_en tree brown. Pins stand outside the edges: a_data green (west),
+   and clock gates red, port buffers cyan, other repair cells olive, the
+   scan_en tree brown and the four clusters of spare cells yellow, framed in
+   black. Pins stand outside the edges: a_data green (west),
    b_data teal (south), c_data red (east), and clk, rst, stall, ctl and the
    scan pins black and brown at the south-west corner. Routing, the supply
    straps, taps, fill and decap are left out.
 
-The cells of release 1.0 (runs R19 and R20) and of release 1.1 are set side by
-side in the run record of release 1.1. In the tile, hold buffers fell from
-1,500 (118.7 um2) to 552 (32.3 um2). The operand and control pins now have a
-minimum input delay of 40 ps (section 11.2), which took the 750 buffers
-behind the input pins, and the chains are ordered by clock branch (section
-8), which took most of the 421 on chain links. The tile's cells without taps
-fell from 2,274.6 to 2,186.9 um2. In the top, hold buffers fell from 12,331
-(1,001.8 um2) to 7,385 (494.8 um2): 326 stand on chain links where 5,089
-stood, and the hold cells of section 11.5 give the operand inputs their
-delay with fewer cells (4,317 against 6,573). The 1,630 hold buffers into
-tile pins are the delay that the first tile of each row and column needs
-(section 11.2), once for four tiles. The planned chains of section 9.4 (4,032
-cells, 395.6 um2) and the repeaters that repair adds behind the result
-chains' last stages (1,622 cells, 198.9 um2) replace the 9,674 repeaters
-(1,081.1 um2) that repair placed before. The top's cells without taps fell
-from 5,577.8 to 4,538.7 um2.
+The cells of release 1.1 (runs R27 and R29) and of release 1.2 are set side
+by side in the run record of release 1.2, and those of release 1.0 in the
+run record of release 1.1. The tile's cells without taps grew from 2,186.9
+to 2,191.3 um2, by its 48 spare cells (6.5 um2), with 22 hold buffers fewer.
+The top's cells without taps grew from 4,538.7 to 4,775.8 um2. Its hold
+buffers rose from 7,385 (494.8 um2) to 9,986 (725.9 um2):
+
+- behind the operand input ports 2,762 (243.7 um2) against 4,317 (306.9
+  um2), each bit's delay now once behind its port buffer (section 11.2.1);
+- into tile pins 3,782 (272.1 um2) against 1,630 (99.9 um2), the delay that
+  holds every tile's a_data, b_data and ctl to the tile's 40 ps budget,
+  ahead of stage 0 of the operand chains (section 11.2);
+- between registers 2,920 (178.9 um2) against 1,112 (68.8 um2), of which
+  2,353 stand ahead of the FIFOs' issue registers, whose entries or read
+  pointer are clocked 13 to 28 ps before them at FF in seven of the eight
+  FIFOs. The top's clock-gate hoisting moves these branches with the
+  placement (run record of release 1.1, R28), and this release left it as
+  it was;
+- on chain links 522 (31.1 um2) against 326 (19.1 um2).
+
+The repeaters that repair adds behind the result chains' last stages fell
+from 1,622 (198.9 um2) to 1,124 (147.1 um2), and the spare cells take 25.9
+um2.
 
 10.2 Power
 ----------
@@ -973,13 +1010,13 @@ from 5,577.8 to 4,538.7 um2.
 The block's standard-cell power at TT is split in the following table between
 the tiles and the top, and in each level between the clock tree with its
 gates, the registers, and the combinational cells with the nets that they
-drive (layouts of R27 and R29). The activity is that of the idle-to-load check: the
+drive (layouts of R35). The activity is that of the idle-to-load check: the
 workload test (seed 1) on both levels' final netlists with extracted
 parasitics, in its full-load FP8 window and its idle window. Each cell's
 power is taken in a timing session of its own window
 (``flow/checks/power_split.tcl``), and ``scripts/power_split.py`` sums it by
 the classes of section 10.1 (``make doc-power``). Switching power counts with
-the cell that drives the net. The last seven rows split the top's
+the cell that drives the net. The last nine rows split the top's
 combinational row by class.
 
 .. Generated by scripts/power_split.py from the workload run's load window 96.628 to 339.388 ns, idle window 407.932 to 979.132 ns
@@ -987,48 +1024,50 @@ combinational row by class.
 =========================================  =========  ======  =========  ======
 Part                                       load (mW)  share   idle (mW)  share
 =========================================  =========  ======  =========  ======
-Block                                      189.44     100.0%  6.43       100.0%
-16 tiles                                   170.67     90.1%   2.24       34.9%
-Tiles' clock tree and clock gates          26.79      14.1%   1.77       27.6%
-Tiles' registers                           78.08      41.2%   0.13       2.0%
-Tiles' combinational cells and their nets  65.80      34.7%   0.34       5.3%
-Top's own cells                            18.77      9.9%    4.18       65.1%
-Top's clock tree and clock gates           2.59       1.4%    1.00       15.5%
-Top's registers                            6.46       3.4%    1.35       20.9%
-Top's combinational cells and their nets   9.72       5.1%    1.84       28.6%
-Top's hold buffers                         1.54       0.8%    0.93       14.4%
-Top's operand and result chains            5.02       2.6%    0.01       0.1%
-Top's operand and result repeaters         0.10       0.1%    0.01       0.1%
-Top's port buffers                         0.87       0.5%    0.88       13.7%
+Block                                      189.57     100.0%  6.13       100.0%
+16 tiles                                   170.40     89.9%   2.21       36.1%
+Tiles' clock tree and clock gates          26.79      14.1%   1.77       28.9%
+Tiles' registers                           78.04      41.2%   0.13       2.2%
+Tiles' combinational cells and their nets  65.56      34.6%   0.31       5.0%
+Top's own cells                            19.17      10.1%   3.92       63.9%
+Top's clock tree and clock gates           2.59       1.4%    1.00       16.3%
+Top's registers                            6.33       3.3%    1.38       22.5%
+Top's combinational cells and their nets   10.25      5.4%    1.54       25.1%
+Top's hold buffers                         2.54       1.3%    1.13       18.5%
+Top's operand and result chains            4.99       2.6%    0.01       0.1%
+Top's operand and result repeaters         0.07       0.0%    0.00       0.1%
+Top's port buffers                         0.38       0.2%    0.38       6.1%
 Top's broadcast trees                      0.13       0.1%    0.00       0.0%
-Top's scan-only cells                      0.13       0.1%    0.00       0.0%
-Top's other repair cells                   0.85       0.4%    0.01       0.1%
-Top's logic from synthesis                 1.08       0.6%    0.01       0.1%
+Top's scan-only cells                      0.21       0.1%    0.00       0.0%
+Top's other repair cells                   0.88       0.5%    0.01       0.1%
+Top's logic from synthesis                 1.04       0.5%    0.01       0.1%
+Top's spare cells                          0.00       0.0%    0.00       0.0%
 =========================================  =========  ======  =========  ======
 
-The tiles draw 90% of the full-load power, 10.7 mW each, with 78.1 mW in
-their registers, 65.8 mW in their logic and 26.8 mW in their clock trees. The
-top's own cells draw 18.8 mW at full load, of which 6.5 mW go to the
-registers, 5.0 mW to the operand and result chains and 1.5 mW to hold
+The tiles draw 90% of the full-load power, 10.7 mW each, with 78.0 mW in
+their registers, 65.6 mW in their logic and 26.8 mW in their clock trees. The
+top's own cells draw 19.2 mW at full load, of which 6.3 mW go to the
+registers, 5.0 mW to the operand and result chains and 2.5 mW to hold
 buffers. When idle the tiles are stopped at their root gates, and the top
-draws 4.2 of the 6.4 mW. Of these, hold buffers take 0.9 mW and port buffers
-0.9 mW, because the testbench drives new data on the pins of the idle
+draws 3.9 of the 6.1 mW. Of these, hold buffers take 1.1 mW and port buffers
+0.4 mW, because the testbench drives new data on the pins of the idle
 streams every cycle and the hold delay behind them toggles up to the FIFO
-registers.
+registers. In release 1.1 the port buffers took 0.9 mW idle, when most of
+the operand inputs' hold cells stood ahead of them. The spare cells draw no
+power beyond their leakage, which rounds to 0.00 mW.
 
-Sign-off reports 63.58 mW at TT for the top on the workload run (R29). It
-counts each tile with the 3.446 mW of the tile's own run (R27), 55.13 mW for
-the 16 tiles, so the top's own cells make up 8.44 mW of it, between their
-idle and full-load figures above. Release 1.0 reported 69.95 mW, with 3.587
-mW a tile and 12.56 mW in the top's own cells.
+Sign-off reports 63.42 mW at TT for the top on the workload run (R35). It
+counts each tile with the 3.440 mW of the tile's own run, 55.04 mW for the
+16 tiles, so the top's own cells make up 8.39 mW of it, between their idle
+and full-load figures above. Release 1.1 reported 63.58 mW, with 3.446 mW a
+tile and 8.44 mW in the top's own cells, and release 1.0 69.95 mW.
 
 The four ways of recovering area and power that release 1.0 listed were all
 taken in release 1.1. The operand and control pins of the tile have a
 minimum input delay, and the top's tree gives them the hold delay that they
 still need (section 11.2). Hold repair uses the kit's hold cells (section
 11.5), the scan chains are ordered again after the clock tree (section 8),
-and the operand and result wires are planned chains (section 9.4). The table
-of section 10.1 shows what each recovered.
+and the operand and result wires are planned chains (section 9.4).
 
 11 Timing budgets
 =================
@@ -1143,7 +1182,9 @@ early arrival, with the early derate of 0.95. The floor is therefore 0.95
 times the mean insertion that the tile's views stage reports, plus the 40 ps
 budget, less the top's hold uncertainty of 8 ps. It grows with the clock's
 slew at the tile's pin as the view's own minimum clock tree path does. The
-floors at zero slew are given in the following table.
+floors at zero slew on the tile of development build R34b are given in the
+following table; on the tile of release 1.2 (R35) they are 130.0, 152.4 and
+192.3 ps.
 
 ======  ==============  =============  ==========  ========================
 Corner  Mean insertion  Early arrival  Floor       Least value of the view
@@ -1167,52 +1208,56 @@ late spread of its tree below the common point with the issue registers
 
 The budget binds at FF. The tile's minimum input delay holds at every
 corner, so the SS and TT copies carry the floor of their own insertion too.
-In this build they leave at least +83.0 ps of hold slack at the tile pins at
-SS and +44.8 ps at TT at sign-off, and cost no cells.
+In R34b they left at least +83.0 ps of hold slack at the tile pins at SS and
++44.8 ps at TT at sign-off, and cost no cells.
 
 Hold repair can act only on the net from the issue register to stage 0 of
 each operand chain, because the stages and the nets between them are kept
 from repair (section 9.4). The delay therefore stands once ahead of all four
-tiles of a row or column. In this build 3,690 hold cells (262.8 um2) stand
-ahead of stage 0, on all 1,088 operand chains, and none stand between stages
-or at a tile's a_data or b_data pin. The layout of release 1.1 had 1,628
-there (99.8 um2), on 899 chains.
+tiles of a row or column. In R34b 3,690 hold cells (262.8 um2) stood ahead
+of stage 0, on all 1,088 operand chains, and none between stages or at a
+tile's a_data or b_data pin. The layout of release 1.1 had 1,628 there
+(99.8 um2), on 899 chains, and that of release 1.2 (R35) has 3,782 hold
+cells into tile pins (272.1 um2, section 10.1).
 
 Sign-off reads the same copies, so the tile pins are hold endpoints of the
-top's slack check in both modes and at every corner. In this build the worst
-of them at FF is +18.7 ps on b_data, +22.0 ps on a_data and +58.8 ps on ctl,
-in func and in shift alike.
+top's slack check in both modes and at every corner. In R34b the worst of
+them at FF was +18.7 ps on b_data, +22.0 ps on a_data and +58.8 ps on ctl,
+in func and in shift alike. Release 1.2's top passes sign-off's slack check
+in both modes with hold at FF of +13.0 ps over all endpoints (R35).
 
 Flat timing across the hierarchy at FF, in func and in shift, is the proof
 of every boundary path. The project's flat check gives the earliest data at
 each tile's operand and control pins against the mean early clock arrival at
 its registers, and fails when any comes inside the budget of the tile's SDC,
-in each mode at SS and FF. Run in this build on the layout of release 1.1,
-it failed at FF in both modes, with 34.1 to 38.4 ps on a_data at column 0
-and 37.0 to 42.3 ps on b_data at row 3. The least figures of this build are
-given in the following table.
+in each mode at SS and FF. Run on the layout of release 1.1 (in R34b), it
+failed at FF in both modes, with 34.1 to 38.4 ps on a_data at column 0 and
+37.0 to 42.3 ps on b_data at row 3. The least figures of release 1.2 (R35)
+are given in the following table.
 
 ======  ============  ============  ============  ============
 Pins    func, FF      shift, FF     func, SS      shift, SS
 ======  ============  ============  ============  ============
-a_data  81.5 ps       81.5 ps       154.9 ps      154.9 ps
-b_data  81.3 ps       81.3 ps       159.2 ps      159.2 ps
-ctl     118.4 ps      118.4 ps      218.6 ps      218.6 ps
+a_data  87.2 ps       87.2 ps       146.4 ps      146.4 ps
+b_data  87.1 ps       87.1 ps       167.8 ps      167.8 ps
+ctl     118.4 ps      118.4 ps      217.2 ps      217.2 ps
 ======  ============  ============  ============  ============
 
-At FF the data comes about 41 ps later than the budget asks. About 13 ps of
-this is the spread of the top's tree above. About 4 ps is the floor's
-insertion above the tile's insertion as the flat timer reads it (98.1 ps at
-a clock slew of 17 ps). The rest is the hold slack that the flow's rounds
+At FF the data comes about 47 ps later than the budget asks (41 ps in R34b).
+About 13 ps of this is the spread of the top's tree above. About 4 ps is the
+floor's insertion above the tile's insertion as the flat timer reads it
+(98.1 ps at a clock slew of 17 ps in R34b). The rest is the hold slack that the flow's rounds
 leave at the pins, with the fast round's margin of 12 ps (section 11.4) and
 the steps of the hold cells, of which most chains carry three or four.
 
-The delay ahead of stage 0 takes 163.0 um2 more than in release 1.1. In this
-build the top's cells without taps take 4,466.0 um2 against the goal of 4,950
-um2 of release 1.1. Sign-off gives the top's own cells 8.49 mW at TT, and
-with each tile at the 3.446 mW of release 1.1 the top comes to an estimated
-63.6 mW against the goal of 67.0 mW. Sign-off reads +52.1 ps of setup at SS
+In R34b the delay ahead of stage 0 took 163.0 um2 more than in release 1.1,
+and the top's cells without taps took 4,466.0 um2 against the goal of 4,950
+um2 of release 1.1. Sign-off gave the top's own cells 8.49 mW at TT, and
+with each tile at the 3.446 mW of release 1.1 the top came to an estimated
+63.6 mW against the goal of 67.0 mW. Sign-off read +52.1 ps of setup at SS
 and +11.0 ps of hold at FF at the top, within the bounds of section 11.4.
+The figures of release 1.2, with all of its changes, are in section 10 and
+in the run record of release 1.2.
 
 11.2.1 Operand input ports of the top
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -1264,75 +1309,79 @@ entries' clock branches stay as they were. Hold repair then adds only what
 the later rounds find short.
 
 The hold cells that stand between the operand ports and their entries are
-given by place in the following table, for the release 1.1 layout and for
-this build with the flow's own step (``scripts/port_hold_cells.py`` on the
-final DEF). In release 1.1 the three repair rounds placed most cells ahead
+given by place in the following table, for the release 1.1 layout, for
+development build R34c with the flow's own step and for release 1.2 (R35)
+(``scripts/port_hold_cells.py`` on the final DEF). In release 1.1 the three repair rounds placed most cells ahead
 of the port buffer, where the four entries share them, but each round added
 whole cells to what the one before had left, and 917 more stood on single
 entries' branches.
 
-=============================================  =================  =================
-Place                                          Release 1.1        This build
-=============================================  =================  =================
-Ahead of the port buffer                       3,381 (248.9 um2)  0
-Between the port buffer and the fanout         0                  2,624 (205.7 um2)
-On the entries' own branches                   917 (56.8 um2)     112 (6.5 um2)
-All                                            4,298 (305.8 um2)  2,736 (212.2 um2)
-Added by the clock repair step                 2,278              2,171
-Added by the hold round of routing             1,035              311
-Added by the hold round at the fast corner     985                254
-=============================================  =================  =================
+=============================================  =================  =================  =================
+Place                                          Release 1.1        R34c               Release 1.2
+=============================================  =================  =================  =================
+Ahead of the port buffer                       3,381 (248.9 um2)  0                  0
+Between the port buffer and the fanout         0                  2,624 (205.7 um2)  2,657 (237.4 um2)
+On the entries' own branches                   917 (56.8 um2)     112 (6.5 um2)      61 (3.6 um2)
+All                                            4,298 (305.8 um2)  2,736 (212.2 um2)  2,718 (240.9 um2)
+Added by the clock repair step                  2,278              2,171              not counted
+Added by the hold round of routing             1,035              311                not counted
+Added by the hold round at the fast corner     985                254                not counted
+=============================================  =================  =================  =================
 
 The bits are counted by their structure in the following table, as the
 number of hold cells ahead of the fanout and the number of entries whose
 branch carries hold cells of its own.
 
-===================================  ===========  ==========
-Cells ahead of the fanout            Release 1.1  This build
-===================================  ===========  ==========
-0, every branch with its own cells   33           0
-1                                    3            4
-2, no branch with its own cells      181          588
-2, some branches                     62           49
-3, no branch with its own cells      237          412
-3, some branches                     107          30
-4, no branch with its own cells      284          5
-4, some branches                     181          0
-===================================  ===========  ==========
+===================================  ===========  =====  ===========
+Cells ahead of the fanout            Release 1.1  R34c   Release 1.2
+===================================  ===========  =====  ===========
+0, every branch with its own cells   33           0      0
+1                                    3            4      87
+2, no branch with its own cells      181          588    407
+2, some branches                     62           49     26
+3, no branch with its own cells      237          412    560
+3, some branches                     107          30     8
+4, no branch with its own cells      284          5      0
+4, some branches                     181          0      0
+===================================  ===========  =====  ===========
 
-The results of this build are set against release 1.1 in the following
-table. The sign-off figures come from its slack, clocks and power checks on
-this build's final layout, the others from the flow's reports. The power
-check of this build counted the tiles at 0 mW, so the total adds the 16
-tiles at the 3.446 mW each of release 1.1.
+The results of R34c and of release 1.2 are set against release 1.1 in the
+following table. The sign-off figures come from the slack, clocks and power
+checks on each final layout, the others from the flow's reports. The power
+check of R34c counted the tiles at 0 mW, so its total adds the 16 tiles at
+the 3.446 mW each of release 1.1; release 1.2's counts each tile at the
+3.440 mW of its own run. Release 1.2 carries the other changes of this
+release too, the tile pin budget above among them, so its column is not the
+effect of the operand inputs' step alone.
 
-=============================================  ===========  ==========  ============
-Figure                                         Release 1.1  This build  Bound
-=============================================  ===========  ==========  ============
-Hold cells behind input ports, cell table      4,317        2,759
-\  their area (um2)                            306.9        213.5
-Hold buffers of the top                        7,385        6,146
-\  their area (um2)                            494.8        423.2
-Sign-off hold at FF, func and shift (ps)       +11.6        +12.1       at least +5.2
-Sign-off setup at SS (ps)                      +40.6        +30.1       at least +10
-Flow setup at SS alone after the hold round    +58.2        +47.7       at least +29
-Port-register skew, sign-off (ps)              39.0         40.2        47.6
-Top's cells without taps (um2)                 4,538.7      4,468.4     goal 4,950
-Top's own cells at TT, sign-off (mW)           8.44         8.10
-Top with 16 tiles at 3.446 mW (mW)             63.58        63.23       goal 67.0
-=============================================  ===========  ==========  ============
+=============================================  ===========  =======  ===========  ============
+Figure                                         Release 1.1  R34c     Release 1.2  Bound
+=============================================  ===========  =======  ===========  ============
+Hold cells behind input ports, cell table      4,317        2,759    2,762
+\  their area (um2)                            306.9        213.5    243.7
+Hold buffers of the top                        7,385        6,146    9,986
+\  their area (um2)                            494.8        423.2    725.9
+Sign-off hold at FF, func and shift (ps)       +11.6        +12.1    +13.0        at least +5.2
+Sign-off setup at SS (ps)                      +40.6        +30.1    +26.6        at least +10
+Flow setup at SS alone after the hold round    +58.2        +47.7    +36.6        at least +31
+Port-register skew, sign-off (ps)              39.0         40.2     40.8         47.6
+Top's cells without taps (um2)                 4,538.7      4,468.4  4,775.8      goal 4,950
+Top's own cells at TT, sign-off (mW)           8.44         8.10     8.39
+Top with 16 tiles (mW)                         63.58        63.23    63.42        goal 67.0
+=============================================  ===========  =======  ===========  ============
 
-The operand inputs take 1,558 fewer hold cells and 93.4 um2 less, and the
-top's cells shrink by 70.3 um2. Hold buffers into tile pins rose from 1,630
-to 1,887 and those between registers from 1,112 to 1,163 in the same build,
-which repair placed against this layout's routes. The worst setup path at
-SS is still a scan link into the AXI4-Lite registers, which no hold cell of
-the operand inputs reaches. Idle power was not measured on this build. The
-idle power of the top's hold buffers, 0.93 mW in section 10.2, comes from
-the cells behind the operand inputs, which toggle with the pins of the idle
-streams. Scaled by their area it falls to about 0.65 mW, an estimate that
-the idle-to-load check has not confirmed. The tables of sections 10.1 and
-10.2 stay those of release 1.1.
+In R34c the operand inputs took 1,558 fewer hold cells and 93.4 um2 less
+than in release 1.1, and the top's cells shrank by 70.3 um2. Hold buffers
+into tile pins rose from 1,630 to 1,887 and those between registers from
+1,112 to 1,163 in the same build, which repair placed against that layout's
+routes. In release 1.2 the operand inputs keep 2,762 hold cells; their area
+is 63.2 um2 below release 1.1, though 30.2 um2 above R34c, since more bits
+take an HB4xp67. The top's other hold buffers grew for the tile pin budget
+and between registers (section 10.1). In R34c the worst setup path at SS
+was still a scan link into the AXI4-Lite registers, which no hold cell of
+the operand inputs reaches. In release 1.2 it runs from the a_valid[0] port
+to the enable of an A FIFO entry's clock gate (+26.6 ps), which carries no
+hold cell either. The idle power of release 1.2 is given in section 10.2.
 
 11.3 Arithmetic stages
 ----------------------
@@ -1416,13 +1465,13 @@ Sign-off's copy of the sequential library drops the conditions on the clock
 gates' arcs, which changes no delay on this path.
 
 With sign-off's own SPEF read into the flow's timer (``make
-correlate-parasitics``, this build), the path reads +40.3 ps, and the offsets
+correlate-parasitics`` on the layouts of R27 and R29), the path reads +40.3 ps, and the offsets
 of all 17,643 endpoints of the top lie within +1.4 ps in setup and +1.5 ps in
 hold. The small remainder is on paths from the AXI4-Lite input ports. In the
 tile they lie within +0.5 ps. The flow's settings are therefore not at fault,
 and no setting of its extraction brought this path closer than +53.9 ps. The
-offset stays, and the margins cover it. ``make correlate`` on this build gives
-the figures of R32 again.
+offset stays, and the margins cover it. ``make correlate`` on these layouts
+gives the figures of R32 again.
 
 Other endpoints share the cause. The 20 most optimistic setup offsets over
 all endpoints of the top in R32 are the scan path above and 19 registers of
@@ -1441,6 +1490,21 @@ WNS they reach +6.7 ps, so with these offsets an endpoint that the fast round
 leaves at its margin of 12 ps would read 5.3 ps or more at sign-off, above the
 bound. The tile's setup offsets near the limit are all pessimistic, and its
 largest offsets over all endpoints are +0.6 ps in setup and +3.0 ps in hold.
+
+On the layouts of release 1.2 (run R37) the flow reads +9.8 ps of setup at
+SS and +11.4 ps of hold at FF in the tile, against sign-off's +10.4 and
++11.5 ps, and +36.6 and +13.8 ps at the top, against +26.6 and +13.0 ps. The
+top's worst setup endpoints at sign-off are now the enables of the A FIFOs'
+entry gates, which the a_valid ports drive, and the scan path of R32 reads
++104.7 ps there. The most optimistic setup offset is +12.4 ps among
+sign-off's 20 worst and +13.1 ps over all endpoints, and in hold +0.9 and
++11.3 ps; in the tile +0.3 ps in setup and +2.7 ps in hold over all
+endpoints. With sign-off's SPEF the top's offsets fall to +7.9 ps in setup
+and +2.9 ps in hold over all endpoints, and the remainder lies on paths from
+the operand and valid input ports, whose budgets count from the mean clock
+arrival that each timer computes. That remainder was not traced further.
+Every offset of release 1.2 lies within those that set the margins below,
+so the margins stand.
 
 Each margin is the sign-off bound of release 1.1 plus the largest optimistic
 offset that a correlation found plus a small guard. The bounds are setup of
@@ -1465,6 +1529,15 @@ The top's floor was 23 ps (10 + 11.4 + 1.6) when R29 was built and 29 ps
 (10 + 17.6 + 1.4, from sign-off's 20 worst) after R32. Its layout read
 +58.2 ps, over all three. The flow's own flat timing and clock checks
 extract with the kit's via resistances, as sign-off does.
+
+Every detailed route of both levels is made in one call of the router and
+records it (reports/STAGE.router_calls.txt). A route that leaves violations
+stops the flow: release 1.1 routed the top's ECO rounds again with other
+seeds until they cleared, which hid a crowded south-east corner (section
+9.1). ``make check-router-calls`` fails where a route took more than one call
+or stayed open. In release 1.2 (R35) the tile's route and ECO route and the
+top's route and fast hold round's route each closed at their first call,
+and the top's ECO round had no miss to mend.
 
 The margins of R17 and R18 (release 1.0) failed at the top, because the
 hold round at the fast corner alone, which can't see the slow corner, took

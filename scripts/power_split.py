@@ -26,6 +26,7 @@ DETAILS = [
     ("scan", "scan-only cells"),
     ("repair", "other repair cells"),
     ("logic", "logic from synthesis"),
+    ("spares", "spare cells"),
 ]
 
 

@@ -1,0 +1,127 @@
+=====================================
+Release 1.2 runs (R34 to R38)
+=====================================
+
+Release 1.2 adds planned spare cells to both levels, so that a fault found
+after the masks can be mended in the metal layers alone, and mends the
+findings of release 1.1's review: the tile's input budget that the top did
+not keep, routes that closed only at a second call, the top's DRC windows
+never drawn, the correlation's largest optimistic offset and the hold delay
+behind the operand inputs. The RTL stays frozen at commit ``3cadd41``, and
+the testbench equals its locked copy. The locked limits and the four goals of
+release 1.1 are unchanged: the tile's cell area at most 2,200 um2 and its
+power at most 3.50 mW, the top's cell area at most 4,950 um2 and its power at
+most 67.0 mW. The spares count against them.
+
+R34: development builds
+=======================
+
+Each finding was first built alone, on the flow of release 1.1, in a build
+folder of its own, and judged by the flow's reports, the own checks and parts
+of sign-off. The builds are named by letter.
+
+======  ==================================================  =================================================================
+Build   Change                                              Result
+======  ==================================================  =================================================================
+R34a    spare clusters at both levels (specification,       tile 2,191.3 um2, 3.440 mW, sign-off setup +10.4 ps SS, hold
+        section 9.6)                                        +11.5 ps FF; top 4,295.0 um2, +66.4 ps, +11.6 ps; sign-off's
+                                                            structure, equivalence, RTL, crossing and placement checks
+                                                            passed with no entry for the spares
+R34a'   the same, with the spares placed right after        302 tile cells moved by the legalizer, another clock tree
+        global placement, ahead of legalization             (171 buffers for 111), tile setup -9.7 ps at a root gate's
+                                                            enable; not taken
+R34b    the top's copy of the tile's views holds a_data,    flat tile pins at FF 34.1 ps (release 1.1) to 81.5 ps; 3,690
+        b_data and ctl to the 40 ps budget (section 11.2)   hold cells ahead of stage 0, none at tile pins; top 4,466.0
+                                                            um2, sign-off setup +52.1 ps SS, hold +11.0 ps FF
+R34c    each operand input bit's hold delay once behind     hold cells behind the input ports 4,317 (306.9 um2) to 2,759
+        its port buffer, before hold repair (section        (213.5 um2); sign-off hold +12.1 ps FF, setup +30.1 ps SS,
+        11.2.1)                                             port-register skew 40.2 ps; top 4,468.4 um2
+R34d    the south-east corner spread by a partial           corner 1,457 cells at 61.4% to 1,048 at 48.2%; every route
+        blockage and the drain's last two rows in regions   closed at its first call; flow setup at SS alone +58.2 to
+        of their own; one router call a route               +45.9 ps; top 4,862.6 um2. Two other settings of the change
+                                                            stopped at the slow check (-7.8 and -27.2 ps at SS alone)
+R34e    R34b and R34c together, without R34a and R34d       flow stopped at the slow check: setup at SS alone -5.0 ps
+                                                            after the fast hold round, from u_drain.row_valid[1] to
+                                                            u_drain.res_data[104] through three hold cells ahead of D
+======  ==================================================  =================================================================
+
+The correlation's cause (specification, section 11.4) was found on the
+layouts of release 1.1 with ``make correlate-parasitics``, before these
+builds, and the top's setup floor at SS alone rose from 29 to 31 ps.
+
+In R34e the flow's setup at SS read +31.5 ps after detailed routing and
+-5.3 ps after the top's ECO round, whose worst path ends in three hold cells
+(HB3xp67, HB2xp67 and HB1xp67, 124 ps at SS) ahead of the res_data register,
+behind about 600 ps of the drain's buffered row select. Which round placed
+each of the three was not traced. With the drain's rows 2 and 3 in regions
+beside their tile rows (R34d), the merged flow's ECO round found no miss to
+mend and the slow check read +36.6 ps (R35).
+
+R35: release 1.2 build and whole sign-off
+=========================================
+
+The four changes merged, with the spares placed after the corner is spread
+and kept out of it. ``make THREADS=8 tile-final tile-views tile-gds
+top-tile-views top-final top-gds``, then the own checks, then ``signoff run``
+on the tile and on the top.
+
+- Flow: the tile's ECO stage read +9.8 ps of setup and +11.4 ps of hold; the
+  top's slow check +36.6 ps of setup at SS alone (floor 31 ps) and the fast
+  hold round +13.8 ps of hold at FF. Every detailed route of both levels
+  closed at its first call: the tile's route and ECO route, and the top's
+  route and the fast hold round's route; the top's ECO round had no miss to
+  mend and did not route (``make check-router-calls``).
+- The own checks all passed. The flat check first could not run: the spare
+  flops, whose clock pins are tied, gave every tile an infinite mean clock
+  arrival. It now leaves them out and stops on any other register without a
+  clock arrival.
+- **SIGNOFF PASS dpa_tile**, 27 checks: cell area 2,191.3 um2, power 3.4398
+  mW, setup +10.4 ps at SS, hold +11.5 ps at FF in func and shift,
+  port-register skew 8.3 ps, clock slew 28.0 ps at TT, static drop 0.61%.
+  Its DRC draw ran the deck on 36 of the tile's 42 windows with no judged
+  marker, and its mutants were caught as in release 1.1.
+- The top's whole run passed every check but the record: its cell area,
+  4,775.8 um2, lay more than 2% from the 4,538.7 um2 of release 1.1 in
+  ``runs/signoff.csv``. The top's figures: power 63.42 mW with each tile at
+  3.44 mW, setup +26.6 ps at SS, hold +13.0 ps at FF in func and shift,
+  port-register skew 40.8 ps (limit 47.6), clock slew 36.6 ps at TT, static
+  drop 1.73%. Its worst setup path at SS runs from the a_valid[0] port to the
+  enable of entry 3's clock gate in u_fifo_a0; the scan path from
+  ``scan_lockup_15`` into the AXI4-Lite registers, the worst of release 1.1,
+  reads +104.7 ps. ``signoff run --only
+  placement,size,slack,power,routing,constrained,exceptions,bench --record``
+  then renewed the record of both levels from these layouts.
+
+The top's hold buffers rose from 7,385 (494.8 um2) to 9,986 (725.9 um2).
+3,782 of them stand ahead of stage 0 of the operand chains, the delay that
+holds the tile pins to the budget (R34b). 2,920 stand between registers,
+against 1,112 in release 1.1, and 2,353 of those are ahead of the D pins of
+the FIFOs' issue registers. In the flat check's clock arrivals at FF, the
+entries or the read pointer of each of these FIFOs are clocked 13 to 28 ps
+before its issue registers; in u_fifo_a2, which has 62 such cells, they are
+not. The clock-gate hoisting of the top moves these branches with the
+placement, as R28 of release 1.1 showed, and was not changed in this
+release.
+
+R36: top DRC draws
+==================
+
+``signoff run signoff/isobar_dpa.toml --only drc --seed N`` ran with seeds 31
+to 42 on the layout of R35, each with its own output folder and three cores,
+up to four side by side beside other work. @DRC_DRAWS@
+
+R37: correlation
+================
+
+``make correlate`` and ``make correlate-parasitics`` on the layouts of R35,
+against the timing folders of its whole runs. @CORRELATION@
+
+R38: release 1.2
+================
+
+@RELEASE@
+
+Release 1.1 against release 1.2
+===============================
+
+@TABLE@
