@@ -620,7 +620,9 @@ the corner. The drain's control and its northern rows stay in the east
 margin region, since moved with row 2 the row select missed setup into the
 northern rows. No spare cell stands in the corner (section 9.6). Every
 detailed route of both levels records its router calls and must close at its
-first call; a route that leaves violations stops the flow (section 11.4).
+first call; a route that leaves violations stops the flow (section 11.4). In
+release 1.2 the corner holds 1,037 cells at 42.6% of its area, taps
+included (run R35, ``scripts/corner_density.py``).
 
 9.2 Pins
 --------

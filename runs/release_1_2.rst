@@ -1,5 +1,5 @@
 =====================================
-Release 1.2 runs (R34 to R38)
+Release 1.2 runs (R34 to R37)
 =====================================
 
 Release 1.2 adds planned spare cells to both levels, so that a fault found
@@ -103,25 +103,69 @@ not. The clock-gate hoisting of the top moves these branches with the
 placement, as R28 of release 1.1 showed, and was not changed in this
 release.
 
-R36: top DRC draws
-==================
-
-``signoff run signoff/isobar_dpa.toml --only drc --seed N`` ran with seeds 31
-to 42 on the layout of R35, each with its own output folder and three cores,
-up to four side by side beside other work. @DRC_DRAWS@
-
 R37: correlation
 ================
 
 ``make correlate`` and ``make correlate-parasitics`` on the layouts of R35,
-against the timing folders of its whole runs. @CORRELATION@
-
-R38: release 1.2
-================
-
-@RELEASE@
+against the timing folders of its whole runs. The figures are in the
+specification, section 11.4, and the reports in
+``runs/excerpts/correlation_isobar_dpa_1_2.txt``,
+``correlation_isobar_dpa_1_2.parasitics.txt`` and
+``correlation_dpa_tile_1_2.txt``. The most optimistic setup offset of the
+top is +12.4 ps among sign-off's 20 worst and +13.1 ps over all endpoints,
+within the +19.4 ps of R32 that sets the floor of 31 ps, so the margins
+stand. ``make chain-links`` on the same layouts counts 63 tile links and 193
+top links with more than 10 ps of clock skew at FF.
 
 Release 1.1 against release 1.2
 ===============================
 
-@TABLE@
+The main figures of both releases are set side by side in the following
+table. Release 1.1 is runs R27 to R33; release 1.2 is runs R35 to R37.
+
+==========================================  ==========================  ==========================
+Figure                                      Release 1.1                 Release 1.2
+==========================================  ==========================  ==========================
+Tile cells without taps (sign-off)          15,451, 2,186.9 um2         15,477, 2,191.3 um2
+Tile spare cells                            none                        48, 6.5 um2 (4 clusters)
+Tile registers and logic                    2,232, 814.3 um2 and        2,232, 813.8 um2 and
+                                            11,872, 1,252.9 um2         11,877, 1,253.1 um2
+Tile hold buffers                           552, 32.3 um2               530, 31.0 um2
+Top cells without taps (sign-off)           29,392, 4,538.7 um2         32,230, 4,775.8 um2
+Top spare cells                             none                        192, 25.9 um2 (16 clusters)
+Top registers and logic                     6,411, 2,366.1 um2 and      6,411, 2,362.3 um2 and
+                                            5,380, 543.7 um2            5,258, 529.9 um2
+Top hold buffers                            7,385, 494.8 um2            9,986, 725.9 um2
+\  behind input ports                       4,317, 306.9 um2            2,762, 243.7 um2
+\  on chain links                           326, 19.1 um2               522, 31.1 um2
+\  into tile pins                           1,630, 99.9 um2             3,782, 272.1 um2
+\  between registers                        1,112, 68.8 um2             2,920, 178.9 um2
+Top operand and result chains (planned)     4,032, 395.6 um2            4,032, 395.6 um2
+Top operand and result repeaters            1,622, 198.9 um2            1,124, 147.1 um2
+Top clock tree buffers and gates            395, 115.1 um2              417, 118.6 um2
+Block cells                                 276,608                     279,862
+Tile power at TT (sign-off)                 3.446 mW                    3.440 mW
+Top power at TT with tiles (sign-off)       63.58 mW                    63.42 mW
+Top's own cells at TT (sign-off)            8.44 mW                     8.39 mW
+Block power at TT, full load (own check)    189.44 mW                   189.57 mW
+Block power at TT, idle (own check)         6.43 mW                     6.13 mW
+Idle-to-load ratio (own check)              3.4%                        3.2%
+Tile setup SS, hold FF (sign-off)           +10.2, +10.8 ps             +10.4, +11.5 ps
+Top setup SS, hold FF (sign-off)            +40.6, +11.6 ps             +26.6, +13.0 ps
+Flat setup SS, hold FF func and shift       +30.3, +11.1 ps             +24.7, +11.4 ps
+Earliest data at tile pins, FF (flat)       34.1 ps (a_data, budget     87.1 ps (b_data)
+                                            40 ps)
+Stall paths, worst setup SS and hold FF     +406.6, +180.0 ps           +405.6, +180.4 ps
+Clock insertion SS, FF (own check)          392.5, 238.4 ps             400.9, 249.8 ps
+Clock skew SS, FF across the hierarchy      68.4, 43.7 ps               83.0, 49.4 ps
+Port-register skew, tile and top, SS        8.4, 39.0 ps                8.3, 40.8 ps
+Static drop, tile and top (sign-off)        0.61%, 1.73%                0.61%, 1.73%
+Chain links over 10 ps of skew at FF        64 tile, 65 top             63 tile, 193 top
+Correlation offsets, sign-off's 20 worst    tile setup -9.2 to -1.0,    tile setup -7.2 to -0.6,
+                                            hold +0.1 to +0.5; top      hold -0.0 to +0.7; top
+                                            setup -30.1 to +17.6, hold  setup +1.3 to +12.4, hold
+                                            +0.3 to +3.2 (R32)          +0.1 to +0.9 (R37)
+Router calls a route                        top ECO rounds up to two    one each, every route of
+                                            (seed retry)                both levels (R35)
+South-east corner of the east margin        1,457 cells, 61.4%          1,037 cells, 42.6%
+==========================================  ==========================  ==========================
