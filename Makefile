@@ -69,7 +69,7 @@ ci-top: ci-tile
 	signoff run signoff/isobar_dpa.toml --only routing,slack --out $(BUILD)/signoff/ci_top_routed -j $(THREADS)
 
 ci-checks: ci-top
-	$(MAKE) check-reset-x check-own-fail-once check-flat-timing check-clock-tree check-scan-shift
+	$(MAKE) check-reset-x check-own-fail-once check-flat-timing check-clock-tree check-scan-shift check-router-calls
 
 # ----------------------------------------------------------------------------
 # Sign-off
