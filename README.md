@@ -134,7 +134,12 @@ open. The following stay open or listed.
 - Hold at FF is +10.8 ps in the tile, +11.6 ps at the top and +11.1 ps flat,
   above release 1.0's, with margins derived in the specification, section
   11.4. The top's largest optimistic setup offset grew to +17.6 ps (R32) on a
-  scan path into the AXI4-Lite registers.
+  scan path into the AXI4-Lite registers. Its cause lies in extraction: with
+  sign-off's own parasitics (`make correlate-parasitics`) the flow's timer
+  agrees within +1.5 ps at every endpoint of the 1.1 layouts. After release
+  1.1, main raised the top's setup floor at SS alone from 29 to 31 ps, from
+  the largest offset over all endpoints (+19.4 ps). The 1.1 layout reads
+  +58.2 ps there, so the floor does not change it.
 - One tile mutant, the lost zero test of the second E2M1 element of B, is
   reasoned unobservable because the E2M1 window is exact, but not proved:
   the equivalence run of the faulted tile against the RTL (`make
