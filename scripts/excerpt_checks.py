@@ -11,7 +11,8 @@ import os
 import re
 import sys
 
-VERDICT = re.compile(r"^(PASS|FAIL|NOTE|MISS|[A-Z-]+ (PASS|FAIL)\b)")
+# A verdict may carry the name of its check first, as in "spares: PASS ..."
+VERDICT = re.compile(r"^([a-z_]+: )?(PASS|FAIL|NOTE|MISS|[A-Z-]+ (PASS|FAIL)\b)")
 ENTERING = re.compile(r"^make(\[\d+\])?: Entering directory '([^']+)'")
 ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 
