@@ -11,6 +11,7 @@ import sys
 UTILIZATION_TOLERANCE = 3.0
 BUFFER_MASTERS = re.compile(r"^(BUF|HB|INV)")
 SCAN_FLOP = re.compile(r"^SDFH")
+SPARE = re.compile(r"^\\?spare_")
 LAYER_NUMBER = re.compile(r"^M(\d+)$")
 
 
@@ -253,6 +254,10 @@ def check_scan_chains(design, settings):
     chains = int(setting(settings, "scan_chains"))
     components = design["components"]
     flops = {name for name, (master, *_rest) in components.items() if SCAN_FLOP.match(master)}
+    # Spare flops stay off the chains until a fix uses them (specification,
+    # section 9.6): counted apart, and never taken as a chain's next stop
+    spares = {name for name in flops if SPARE.match(name)}
+    flops -= spares
     loads = {}
     for net, (pins, _) in design["nets"].items():
         for instance, pin in pins:
@@ -318,7 +323,8 @@ def check_scan_chains(design, settings):
     plain = [name for name, (master, *_rest) in components.items() if master.startswith("DFF")]
     if plain:
         misses.append(f"{len(plain)} flops without scan")
-    detail = f"scan: {chains} chains of {', '.join(map(str, lengths))} flops, {len(flops)} scan flops"
+    detail = (f"scan: {chains} chains of {', '.join(map(str, lengths))} flops, {len(flops)} scan flops; "
+              f"{len(spares)} spare flops, off the chains, not counted")
     return not misses, detail if not misses else f"{detail}; misses: {'; '.join(misses[:5])}"
 
 
