@@ -111,7 +111,7 @@ check that covers each. Runs are named as in the run records.
    ER-2 | Lowering the tile's minimum input delay does not hold: the top's hold repair times the tile pins by the tile's view, so whatever the tile adds behind its pins the top's delay shrinks by, and column 0 again arrives inside any budget. One HB1xp67 on half of the 272 operand pins costs 7.9 um2 and on all of them about 0.057 mW, against about 6.7 um2 and 0.054 mW left under the tile's goals once the spares are in. | Serious | The budget stays 40 ps. The top's copy of the tile's timing views floors the hold requirement of each a_data, b_data and ctl pin at the budget against the tile's early clock arrival at its registers, so that the top's hold rounds and sign-off of the top in both modes hold the pins to it (specification, section 11.2). | make check-flat-timing: the earliest data at every tile pin against the budget, in func and shift at SS and FF (at least 87.1 ps at FF, R35); make check-flat-fail-once: the check fails on a pin 1 ps inside the budget
    ER-3 | A spare flop kept from repair by dont_touch stops the clock tree builder, and the spares go in before the tree. | Serious | dont_touch is set on the spare gates, the tie cells and the tie nets only. The spare flops are placed FIXED with their clock, data, scan input and scan enable tied low, so that the tree neither drives nor balances them. The spares go in after global placement, on the free sites of the legalized rows, so that no placed cell moves for them (specification, section 9.6), and the spare check runs after every stage from placement on. | scripts/check_spares.py after every stage of both levels (make tile-spares, make top-spares) and on both final layouts (R35); make check-spares-fail-once: the check fails on a resized, a removed, an input-connected and an output-connected spare, the reset checks on a clocked spare flop and the scan check on a flop off the chains
    ER-4 | The die cannot grow to relieve the south-east corner of the east margin: it is 79,549.8 um2 against the outline goal of 79,550.0 um2, one more row breaks the goal, and a wider east margin moves all 16 tiles. A spare cluster beside the register file would land in the crowded 18 x 20 um corner. | Serious | The die stays. A 40% partial placement blockage over the corner during global placement and placement regions for the drain's last two rows beside their tile rows spread the corner; no spare stands in it; every detailed route records its router calls, the retry with other seeds is gone, and a route that leaves violations stops the flow (specification, sections 9.1 and 11.4). | Router calls of every detailed route of both levels (reports/STAGE.router_calls.txt, scripts/router_calls.py): every route of both levels closed at its first call, and the top's ECO round had no miss to route; make check-router-calls fails on a route that closed at its second call (R35 and R38)
-   ER-5 | Full DRC coverage of the top by draws is open-ended. A draw favours windows that hold more of the top's wires: seven draws on release 1.1 covered 493 of 810 windows, against about 640 for uniform draws, and the new windows per draw fell to about a tenth of those left, so about 67 draws would be needed, and any rebuild voids them. | Minor | Draws are made only on the release layout, at least twelve, and each window never drawn is listed with the top-level signal nets that it holds and whether it lies over a tile, whose inside the tile's own draws cover. | The DRC draw record of release 1.2 in its run record (scripts/drc_windows.py, R36)
+   ER-5 | Full DRC coverage of the top by draws is open-ended. A draw favours windows that hold more of the top's wires: seven draws on release 1.1 covered 493 of 810 windows, against about 640 for uniform draws, and the new windows per draw fell to about a tenth of those left, so about 67 draws would be needed, and any rebuild voids them. | Minor | Draws are made only on the release layout, at least twelve, and each window never drawn is listed with the top-level signal nets that it holds and whether it lies over a tile, whose inside the tile's own draws cover. | The DRC draw record of release 1.2 in its run record (scripts/drc_windows.py, R36): fourteen draws on the release layout covered 587 of 810 windows with no judged marker; 207 of the 223 left lie at least half over a tile
 
 6 Not reviewed
 ==============

@@ -46,7 +46,9 @@ R32    both        correlation     +10.2/+40.6  0       +11.6   0         0    n
 R33    both        release 1.1     +10.2/+40.6  0       +10.8   0         0    4,539   release_1_1.rst
 R34    both        builds a-e      see record   n/a     n/a     0         0    n/a     release_1_2.rst
 R35    both        sign-off        +10.4/+26.6  0       +11.5   0         0    4,776   release_1_2.rst
+R36    isobar_dpa  DRC draws       n/a          n/a     n/a     n/a       0    n/a     release_1_2.rst
 R37    both        correlation     +10.4/+26.6  0       +11.5   0         0    n/a     release_1_2.rst
+R38    both        release 1.2     +10.4/+26.6  0       +11.5   0         0    4,776   release_1_2.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the
@@ -64,4 +66,4 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``3cadd41``, the last commit that changed
-``rtl/``. Runs R8 to R37 were made on it, and none asked for an RTL change.
+``rtl/``. Runs R8 to R38 were made on it, and none asked for an RTL change.

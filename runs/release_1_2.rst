@@ -1,5 +1,5 @@
 =====================================
-Release 1.2 runs (R34 to R37)
+Release 1.2 runs (R34 to R38)
 =====================================
 
 Release 1.2 adds planned spare cells to both levels, so that a fault found
@@ -103,6 +103,29 @@ not. The clock-gate hoisting of the top moves these branches with the
 placement, as R28 of release 1.1 showed, and was not changed in this
 release.
 
+R36: DRC draws
+==============
+
+``signoff run signoff/isobar_dpa.toml --only drc --seed N`` ran with seeds 31
+to 43 on the top's layout of R35, each with its own output folder and three
+cores, up to five side by side beside other work. Each draw ran the deck on
+162 of the die's 810 windows, in 28 to 32 minutes. With R35's own draw,
+fourteen draws covered 587 distinct windows; the new windows per
+draw fell from 73 to 15. No draw found a marker outside the rules that
+stock blocks break too, which the command does not judge.
+``runs/excerpts/drc_draws_isobar_dpa_1_2.txt`` lists each draw's windows by
+the centre of its clip, and each of the 223 windows that no draw
+covered by its column and row in a grid of 30 x 27 cells from the lower left,
+with the top-level signal nets routed through it, their wire length there and
+the share of it that tiles cover (``scripts/drc_windows.py --def
+--tile-lef``). 207 of them lie at least half over a tile, whose inside the tile's own draws check, though not with the top's wires above it. Of the other 16, twelve lie in channels and the north halo with up to 80 top-level nets each, and four in the east margin (column 29) with 23 to 189 nets. These windows were not checked. The release
+run's draw (R38) took the same windows as R35's, since its layout is the
+same.
+
+A draw with seed 11 on the tile's layout of R35 took the six windows that
+R35's own draw left, so that the two covered all 42
+(``runs/excerpts/drc_draws_dpa_tile_1_2.txt``), with no judged marker.
+
 R37: correlation
 ================
 
@@ -117,11 +140,43 @@ within the +19.4 ps of R32 that sets the floor of 31 ps, so the margins
 stand. ``make chain-links`` on the same layouts counts 63 tile links and 193
 top links with more than 10 ps of clock skew at FF.
 
+R38: release 1.2
+================
+
+``make release THREADS=8`` ran on a fresh clone of commit ``9db767d`` that
+stood beside the project's locked limits, as CI's checkout does, with an
+empty build folder and an empty HOME. It rebuilt both levels from synthesis
+to GDS and views, ran every own check and the hand-off with its model, LEF,
+SDC and spare checks, and then ``signoff run --release`` at the tile and at
+the top. It took 38 minutes 29 seconds, beside a CI run on another clone of
+the same commit, and its largest process peaked at 6,799,604 kB (6.5 GiB).
+
+- **SIGNOFF PASS dpa_tile**: 28 checks passed, the lock and the goals
+  included.
+- **SIGNOFF PASS isobar_dpa**: 30 checks passed, the lock, levels, the record
+  and the four goals included.
+
+Every route of both levels closed at its first call, as in R35. The final
+DEF, GDS and netlists of both levels equal those of R35 byte for byte
+(SHA-256), so the DRC draws of R36 stand for the release's layout. The
+console output is in ``runs/excerpts/release_dpa_tile_1_2.txt`` and
+``release_isobar_dpa_1_2.txt``, and the own checks' verdicts in
+``own_checks_1_2.txt``.
+
+A first release run on commit ``9b02e9e`` gave the same two passes and the
+same layouts (39 minutes 14 seconds), but ``.ci/run`` on that commit failed
+at the tile's floorplan check, which took the tile's 8 spare flops for scan
+flops on no chain; neither ``make signoff`` nor ``make release`` runs that
+check. Commit ``9db767d`` makes it count the spare flops apart, as the scan
+shift check does, and changes nothing else. ``.ci/run`` on a fresh clone of
+``9db767d`` with an empty HOME then passed in 19 minutes 41 seconds
+(``runs/excerpts/ci_1_2.txt``). Release 1.2 is commit ``9db767d``.
+
 Release 1.1 against release 1.2
 ===============================
 
 The main figures of both releases are set side by side in the following
-table. Release 1.1 is runs R27 to R33; release 1.2 is runs R35 to R37.
+table. Release 1.1 is runs R27 to R33; release 1.2 is runs R35 to R38.
 
 ==========================================  ==========================  ==========================
 Figure                                      Release 1.1                 Release 1.2
@@ -168,4 +223,6 @@ Correlation offsets, sign-off's 20 worst    tile setup -9.2 to -1.0,    tile set
 Router calls a route                        top ECO rounds up to two    one each, every route of
                                             (seed retry)                both levels (R35)
 South-east corner of the east margin        1,457 cells, 61.4%          1,037 cells, 42.6%
+Top DRC windows drawn                       493 of 810 (R29, R30, R33)  587 of 810 (R35, R36)
+Tile DRC windows drawn                      42 of 42 (R27, R30)         42 of 42 (R35, R36)
 ==========================================  ==========================  ==========================

@@ -9,104 +9,116 @@ the K-loop sequencer with the global stall, the drain to the 128-bit result
 port and the AXI4-Lite register file. The formats are those of OCP MX v1.0
 (E4M3, E5M2, E2M3, E3M2, E2M1) with 32-element blocks and E8M0 scales.
 
-**Release 1.1 is commit `9aa8585`, and both levels are signed off.** The
-release run (R33), `make release` on a fresh clone of that commit with an
-empty build folder, beside the locked limits as CI's checkout stands, gave
-SIGNOFF PASS on the tile (`signoff run signoff/dpa_tile.toml --release`, 28
-checks) and on the top with its 16 tiles (`signoff run
-signoff/isobar_dpa.toml --release`, 30 checks), with the lock, the outline
-goals and the four area and power goals of release 1.1 judged and met, and
-every own check and hand-off check passed. Its layouts equal those of the
-whole runs R27 and R29 byte for byte. Excerpts of the sign-off and own-check
-output are in `runs/excerpts/`, and the runs of release 1.1 are recorded in
-`runs/release_1_1.rst`.
+**Release 1.2 is commit `9db767d`, and both levels are signed off.** The
+release run (R38), `make release THREADS=8` on a fresh clone of that commit
+with an empty build folder and an empty HOME, beside the locked limits as
+CI's checkout stands, gave SIGNOFF PASS on the tile (`signoff run
+signoff/dpa_tile.toml --release`, 28 checks) and on the top with
+its 16 tiles (`signoff run signoff/isobar_dpa.toml --release`, 30
+checks), with the lock, the outline goals and the four area and power goals
+judged and met, and every own check and hand-off check passed. It took
+38 minutes 29 seconds, and its largest process peaked at 6.5 GiB. Its layouts equal
+those of the whole runs of R35 byte for byte. Excerpts of the sign-off and
+own-check output are in `runs/excerpts/`, and the runs of release 1.2 are
+recorded in `runs/release_1_2.rst`.
 
-Release 1.0 is commit `45b4dea` (runs R19, R20 and R26) and stays buildable
-from that commit. Release 1.1 recovers its hold buffering and repeaters by
-flow, constraint and scan work, with the RTL and the testbench unchanged:
+Release 1.1 is commit `9aa8585` (runs R27 to R33) and release 1.0 commit
+`45b4dea` (runs R19, R20 and R26); both stay buildable from their commits.
+Release 1.2 changes the flow, the constraints' use and the checks, with the
+RTL and the testbench unchanged:
 
-- the scan chains are ordered by clock branch once the clock tree stands, so
-  that a link launches no earlier than it captures (specification, section 8);
-- hold repair may use the kit's hold cells, the large ones only in rounds that
-  time setup at SS (section 11.5);
-- the tile's a_data, b_data and ctl pins carry a minimum input delay of 40 ps
-  in both modes, and the top's tree gives them the hold delay that they still
-  need, once for four tiles (section 11.2);
-- the A and B operands and the results run on planned repeater chains with one
-  stage a tile crossed (section 9.4);
-- the repair margins follow from the sign-off bounds and the correlation, the
-  routed sessions extract with the kit's via resistances, setup at SS alone is
-  timed after the fast hold round, and the ECO routes stop the flow if they
-  leave violations (section 11.4);
-- the hand-off holds one SDC for each mode and corner, timed from the clock
-  ports and checked against sign-off within 1 ps (`make handoff`).
+- both levels hold planned clusters of spare cells for metal-only fixes, 4
+  in the tile (48 cells, 6.5 um2) and 16 in the top (192 cells, 25.9 um2),
+  placed by the flow beside the logic that they serve, tied, off the scan
+  chains, checked after every stage and listed in the hand-off
+  (specification, section 9.6);
+- the top keeps the tile's 40 ps minimum input delay on a_data, b_data and
+  ctl: its copy of the tile's views holds each pin to the budget, so that
+  its repair and sign-off time the pins against it, and the flat check fails
+  on a pin inside it (section 11.2);
+- each operand input bit gets its hold delay once, behind its port buffer
+  and ahead of its four FIFO entries (section 11.2.1);
+- the crowded south-east corner of the east margin is spread by a partial
+  placement blockage and regions for the drain's last two rows, the router's
+  retry with other seeds is gone, and every detailed route must close at its
+  first call (sections 9.1 and 11.4);
+- the correlation's largest optimistic offset (+17.6 ps, R32) lies in
+  extraction's networks on long wires, and the top's setup floor follows the
+  largest offset over all endpoints (31 ps, section 11.4);
+- sign-off's DRC was drawn at least twelve times on the release layout, and
+  every window never drawn is listed with its top-level wires and tile
+  cover (R36).
 
-The four goals of release 1.1 against release 1.0 are given in the following
-table (sign-off figures; runs R19, R20 and R27, R29).
+The four goals against release 1.1 are given in the following table
+(sign-off figures; runs R27, R29 and R35).
 
-| Level | Figure | Release 1.0 | Goal | Release 1.1 |
+| Level | Figure | Release 1.1 | Goal | Release 1.2 |
 |---|---|---|---|---|
-| dpa_tile | cell area | 2,274.6 um2 | at most 2,200 | 2,186.9 um2 |
-| dpa_tile | power at TT | 3.587 mW | at most 3.50 | 3.446 mW |
-| isobar_dpa | cell area | 5,577.8 um2 | at most 4,950 | 4,538.7 um2 |
-| isobar_dpa | power at TT | 69.95 mW | at most 67.0 | 63.58 mW |
+| dpa_tile | cell area | 2,186.9 um2 | at most 2,200 | 2,191.3 um2 |
+| dpa_tile | power at TT | 3.446 mW | at most 3.50 | 3.440 mW |
+| isobar_dpa | cell area | 4,538.7 um2 | at most 4,950 | 4,775.8 um2 |
+| isobar_dpa | power at TT | 63.58 mW | at most 67.0 | 63.42 mW |
 
 ![Placed cells of the top with its 16 tiles](doc/images/isobar_dpa.png)
 
-Placed cells of the top's final layout with its 16 tiles in grey (run R29).
+Placed cells of the top's final layout with its 16 tiles in grey (run R35).
 Registers are blue, logic from synthesis grey, hold buffers orange, the
 planned operand and result chains green, other repeaters purple, broadcast
 trees magenta, the clock tree and gates red, port buffers cyan, scan-only
-cells brown and other repair olive. The pin groups stand outside the edges:
+cells brown, other repair olive and the spare cells yellow, each cluster
+ringed in yellow. The pin groups stand outside the edges:
 A operands green (west), B operands teal (south), results red and AXI4-Lite
 blue (east), scan pins brown, and clk and rst_n black. Routing, supply
 straps, taps, fill and decap are left out.
 
 ## Targets and results
 
-Each figure names its run (see `runs/index.rst`). The layouts of release 1.1
-are those of R27 (tile) and R29 (top), with the RTL frozen at `3cadd41`.
+Each figure names its run (see `runs/index.rst`). The layouts of release 1.2
+are those of R35, with the RTL frozen at `3cadd41`.
 "Sign-off" figures come from the `signoff` command, "own check" figures from
 the project's checks (`make own-checks` and the targets beside it), and
 "bench" figures from the testbench runs inside sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 952 ps (1.05 GHz) | setup +10.2 ps tile, +40.6 ps top (sign-off) | R27, R29 |
-| AXI4-Lite clock | 1904 ps, synchronous to clk | timed with clk in every path between them, met within the top's +40.6 ps (sign-off) | R29 |
-| Uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC, held by sign-off's sdc check | R27, R29 |
-| On-chip variation | 5%, at SS and FF | in both levels' SDC, held by sign-off's sdc check | R27, R29 |
-| Hold at FF | >= 0; release 1.1 at least 1.0's | +10.8 ps tile (1.0: +7.3), +11.6 ps top (1.0: +5.2) (sign-off); flat +11.1 ps in func and shift (1.0: +6.9) (own check) | R27, R29, R31 |
-| A and B operand inputs | 430 ps input delay, minimum 0 ps | met (sign-off slack and port checks) | R29 |
-| a_ready, b_ready | 500 ps output delay | met | R29 |
-| Result port | 400 ps output delay, res_ready 400 ps input delay | met | R29 |
-| AXI4-Lite ports | 950 ps input and output delay | met | R29 |
-| Modes | func, and scan shift at 100 MHz | both timed at SS and FF; flat shift hold +11.1 ps FF (own check) | R29, R31 |
-| Full scan | every flop on a chain, synchronous reset | 4 chains of 558 in the tile; 16 chains of 2,632 or 2,633, 42,123 scan flops in all; shift passes on every chain (own check) | R31 |
-| Latency, operand port registers to accumulator | <= 14 cycles | 12 in FP4, 13 and 14 in FP8 and FP6, and res_valid checked exactly at the port in each of the five formats (bench, +test=control) | R29 |
-| SLVT share per partition | <= 28% | 3.9% tile, 0% top (own check) | R31 |
-| Clock insertion across the hierarchy | <= 650 ps | 392.5 ps SS, 238.4 ps FF (own check) | R31 |
-| Clock skew across the hierarchy | <= 120 ps | 68.4 ps SS, 43.7 ps FF (own check) | R31 |
-| Port-register skew | <= 5% of the period (47.6 ps) | 8.4 ps tile, 39.0 ps top, at SS (sign-off) | R27, R29 |
-| Clock slew at TT | <= 60 ps | tile 29.6 ps, top 36.7 ps (sign-off) | R27, R29 |
-| Idle-to-load power | <= 15% | 3.4%: 6.43 mW idle against 189.44 mW full-load FP8, TT (own check) | R31 |
-| Static IR drop | 1.0% tile, 2.0% top, 3% summed | tile 0.61%, top 1.73%, worst rail of each; summed 2.34% (sign-off) | R27, R29 |
-| Outline | 1.1:1; goals 3,311.0 and 79,550.0 um2 | tile 60.102 x 55.080 um, top 295.812 x 268.920 um (1.100:1), both goals met (sign-off) | R27, R29 |
-| Cell area and power of release 1.1 | goals of the table above | all four met (sign-off) | R27, R29 |
-| Tile utilization | 68% at start | 70.0% placed, 71.9% final (own check) | R31 |
+| Core clock at SS | 952 ps (1.05 GHz) | setup +10.4 ps tile, +26.6 ps top (sign-off); flat +24.7 ps (own check) | R35 |
+| AXI4-Lite clock | 1904 ps, synchronous to clk | timed with clk in every path between them, met within the top's +26.6 ps (sign-off) | R35 |
+| Uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC, held by sign-off's sdc check | R35 |
+| On-chip variation | 5%, at SS and FF | in both levels' SDC, held by sign-off's sdc check | R35 |
+| Hold at FF | >= 0; at least release 1.0's | +11.5 ps tile (1.0: +7.3), +13.0 ps top (1.0: +5.2) (sign-off); flat +11.4 ps in func and shift (1.0: +6.9) (own check) | R35 |
+| Tile input budget at the top | a_data, b_data, ctl at least 40 ps past the tile's mean early clock arrival | at least 87.1 ps at FF, 146.4 ps at SS, in func and shift (own check, flat) | R35 |
+| A and B operand inputs | 430 ps input delay, minimum 0 ps | met (sign-off slack and port checks) | R35 |
+| a_ready, b_ready | 500 ps output delay | met | R35 |
+| Result port | 400 ps output delay, res_ready 400 ps input delay | met | R35 |
+| AXI4-Lite ports | 950 ps input and output delay | met | R35 |
+| Modes | func, and scan shift at 100 MHz | both timed at SS and FF; flat shift hold +11.4 ps FF (own check) | R35 |
+| Full scan | every functional flop on a chain, synchronous reset | 4 chains of 558 in the tile; 16 chains of 2,632 or 2,633, 42,123 scan flops in all; shift passes on every chain; the 8 spare flops of each tile and 32 of the top are counted apart, off the chains (own check) | R35 |
+| Latency, operand port registers to accumulator | <= 14 cycles | 12 in FP4, 13 and 14 in FP8 and FP6, and res_valid checked exactly at the port in each of the five formats (bench, +test=control) | R35 |
+| SLVT share per partition | <= 28% | 2.6% tile, 0% top (own check) | R35 |
+| Clock insertion across the hierarchy | <= 650 ps | 400.9 ps SS, 249.8 ps FF (own check) | R35 |
+| Clock skew across the hierarchy | <= 120 ps | 83.0 ps SS, 49.4 ps FF (own check) | R35 |
+| Port-register skew | <= 5% of the period (47.6 ps) | 8.3 ps tile, 40.8 ps top, at SS (sign-off) | R35 |
+| Clock slew at TT | <= 60 ps | tile 28.0 ps, top 36.6 ps (sign-off) | R35 |
+| Idle-to-load power | <= 15% | 3.2%: 6.13 mW idle against 189.57 mW full-load FP8, TT (own check) | R35 |
+| Static IR drop | 1.0% tile, 2.0% top, 3% summed | tile 0.61%, top 1.73%, worst rail of each; summed 2.34% (sign-off) | R35 |
+| Outline | 1.1:1; goals 3,311.0 and 79,550.0 um2 | tile 60.102 x 55.080 um, top 295.812 x 268.920 um (1.100:1), both goals met (sign-off) | R35 |
+| Cell area and power goals | goals of the table above | all four met (sign-off) | R35 |
+| Spare cells | planned clusters at both levels | tile 4 clusters, 48 cells, 6.5 um2; top 16 clusters, 192 cells, 25.9 um2; every spare at its site, tied and open after every stage (own check) | R35 |
+| Router calls | every detailed route closes at its first call | one call each, both levels (own check) | R35 |
+| Tile utilization | 68% at start | 70.3% placed, 72.0% final (own check) | R35 |
 | Channels between tiles | <= 10 um | 8.154 and 9.720 um | R5 |
-| Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | held by sign-off's routing check | R27, R29 |
-| Cells | about 285,000 placed | 276,608: 16 x 15,451 in the tiles and 29,392 in the top | R27, R29 |
-| Sustained FP8 throughput | >= 253 MACs a cycle | 256 (bench, workload run) | R29 |
-| Stall in every tile the next cycle | flat timing and bench | all 16 tiles' root gates met from stall_q: setup +406.6 ps SS, hold +180.0 ps FF (own check); +test=stall (bench) | R31, R29 |
-| Power at TT, workload | reported | tile 3.446 mW; top 63.58 mW with each tile at its own run's figure (sign-off) | R27, R29 |
-| Bench coverage | 90% of lines and branches | 100% at both levels (sign-off) | R27, R29 |
-| Mutants caught | 26 of 30, 14 of 20 | tile 29 of 30 and 18 of 20, top 30 of 30 and 18 of 20 (sign-off) | R27, R29 |
+| Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | held by sign-off's routing check | R35 |
+| Cells | about 285,000 placed | 279,862: 16 x 15,477 in the tiles and 32,230 in the top | R35 |
+| Sustained FP8 throughput | >= 253 MACs a cycle | 256 (bench, workload run) | R35 |
+| Stall in every tile the next cycle | flat timing and bench | all 16 tiles' root gates met from stall_q: setup +405.6 ps SS, hold +180.4 ps FF (own check); +test=stall (bench) | R35 |
+| Power at TT, workload | reported | tile 3.440 mW; top 63.42 mW with each tile at its own run's figure (sign-off) | R35 |
+| Bench coverage | 90% of lines and branches | 100% at both levels (sign-off) | R35 |
+| Mutants caught | 26 of 30, 14 of 20 | tile 29 of 30 and 18 of 20, top 30 of 30 and 18 of 20 (sign-off) | R35 |
 
 ## RTL freeze
 
 The RTL is frozen at commit `3cadd41`, the last commit that changed `rtl/`.
-No run of the closure or of release 1.1 asked for an RTL change, and the
+No run of the closure or of releases 1.1 and 1.2 asked for an RTL change, and the
 testbench equals its locked copy. A later change to `rtl/` needs
 every level built and signed off again.
 
@@ -116,30 +128,35 @@ The pending list, `signoff/pending`, is an empty file: no sign-off item is
 open. The following stay open or listed.
 
 - The top's synthesis and clock-gate hoisting still move with the tile's
-  views. Three ways of fixing that were tried and failed (runs R28d to R28j:
-  a view of the tile from its port budgets, lateness against the top's own
-  registers, moves undone or withheld where they overshoot), each on the
-  clock skew or on setup at SS. The flow keeps the tile's own views and gives
-  a gate that the last hoisting round leaves early delay buffers; a new tile
-  layout needs the top checked again.
-- The ECO rounds of the top route the crowded south-east corner of the east
-  margin with up to three seeds; R29's fast hold round needed two retries
-  (R28d showed 44 violations left by one). The flow stops if violations
-  remain.
-- The tile's operand pins assume a minimum input delay of 40 ps, but the
-  top brings the data to column 0 and row 3 up to 5.9 ps earlier (34.1 ps,
-  R31), because its hold repair holds the pins to the tile's view. Flat hold
-  at FF (+11.1 ps in func and shift) covers these paths (specification,
+  views and the placement. Three ways of fixing that were tried and failed
+  in release 1.1 (runs R28d to R28j). In release 1.2 the hoisted branches
+  leave the entries or the read pointer of seven of the eight FIFOs 13 to
+  28 ps ahead of their issue registers at FF: the top's hold buffers between
+  registers rose from 1,112 (68.8 um2) to 2,920 (178.9 um2), 2,353 of them
+  ahead of the issue registers, the clock skew across the hierarchy from
+  68.4 to 83.0 ps at SS (limit 120), and the top's chain links with more
+  than 10 ps of skew at FF from 65 to 193 (R35, R37). All goals and bounds
+  are met with them.
+- The top holds the tile pins to the 40 ps budget, but gives them about 47
+  ps more at FF (87.1 ps, R35): the spread of its tree, the fast round's
+  margin and the steps of the hold cells. The 3,782 hold cells into tile
+  pins take 272.1 um2, against 99.9 um2 in release 1.1 (specification,
   section 11.2).
-- Hold at FF is +10.8 ps in the tile, +11.6 ps at the top and +11.1 ps flat,
+- The spares go in after global placement once legalization has settled the
+  rows, on free sites only, not ahead of legalization: placed there, they
+  moved 302 tile cells and cost the tile 9.7 ps of setup (R34a'). The spare
+  check allows a spare 5 um from its cluster's centre, and the hand-off list
+  gives each input's tie net by the tie cell that drives it.
+- Hold at FF is +11.5 ps in the tile, +13.0 ps at the top and +11.4 ps flat,
   above release 1.0's, with margins derived in the specification, section
-  11.4. The top's largest optimistic setup offset grew to +17.6 ps (R32) on a
-  scan path into the AXI4-Lite registers. Its cause lies in extraction: with
-  sign-off's own parasitics (`make correlate-parasitics`) the flow's timer
-  agrees within +1.5 ps at every endpoint of the 1.1 layouts. After release
-  1.1, main raised the top's setup floor at SS alone from 29 to 31 ps, from
-  the largest offset over all endpoints (+19.4 ps). The 1.1 layout reads
-  +58.2 ps there, so the floor does not change it.
+  11.4. The correlation's most optimistic setup offset at the top is +13.1
+  ps over all endpoints on the release 1.2 layouts (R37), within the +19.4 ps
+  that sets the floor. With sign-off's own SPEF +7.9 ps remain on paths from
+  the operand and valid input ports, whose cause was not traced.
+- The setup miss of the first merged build (R34e, -5.0 ps at SS alone, into
+  the drain's res_data registers through three hold cells) was not traced to
+  the round that placed each hold cell; the merged flow with the corner
+  change does not show it.
 - One tile mutant, the lost zero test of the second E2M1 element of B, is
   reasoned unobservable because the E2M1 window is exact, but not proved:
   the equivalence run of the faulted tile against the RTL (`make
@@ -157,12 +174,15 @@ open. The following stay open or listed.
   idle power is pessimistic. Activity comes from runs without cell delays, so
   glitch power is left out.
 - Sign-off's DRC samples windows: 36 of the tile's 42 and 162 of the top's
-  810 a draw. Eight draws on the top's layout of release 1.1 (R29, six
-  seeds in R30, and R33) covered 493 of its 810 windows, with no marker
-  outside the rules that stock blocks break; the other 317 were not checked,
-  and `runs/excerpts/drc_draws_isobar_dpa_1_1.txt` lists them. Two draws on
-  the tile's layout of release 1.1 (R27 and R30) covered all 42 of its
-  windows.
+  810 a draw. Fourteen draws on the top's release layout (R35 and thirteen
+  seeds in R36) covered 587 of its 810 windows, with no marker outside the
+  rules that stock blocks break; the new windows per draw fell from 73 to 15.
+  The other 223 were not checked. 207 of them lie at least half over a tile,
+  whose inside the tile's draws check without the top's wires above it; 16
+  lie in channels and margins, four of them in the east margin with 23 to
+  189 top-level nets. `runs/excerpts/drc_draws_isobar_dpa_1_2.txt` lists
+  each with its nets, wire length and tile cover. Two draws on the tile's
+  layout (R35 and R36) covered all 42 of its windows.
 - DR-13 (SLOTS other than 16) is not covered by a run; only SLOTS = 16 is
   built.
 
@@ -182,16 +202,16 @@ It covers the following steps:
 - the top on that tile, through detailed routing and GDS, with its floorplan
   check, equivalence proofs of the synthesized and the layout netlist, early
   sign-off on the placed DEF, and routing and slack on the final layout;
-- the project's checks of flat timing, the clock tree, scan shift and reset
-  with four-state values, and each of the project's checks on a bad input,
-  the hand-off checks of models, LEF and SDC included.
+- the project's checks of flat timing, the clock tree, scan shift, router
+  calls and reset with four-state values, and each of the project's checks
+  on a bad input, the hand-off, spare and router call checks included.
 
 The checks of the reset state of every control register and of the
 counters' carry run in `make signoff` and `make release`, not in CI.
 
-It took 22 minutes 15 seconds from a clean clone here, with `.ci/run` and an
-empty HOME, on commit `5c711d3`, which holds the code of release 1.1; later
-commits changed only run records and the README.
+It took 19 minutes 41 seconds from a clean clone here, with `.ci/run` and an
+empty HOME, on commit `9db767d`, release 1.2 (R38); later commits changed
+only run records, excerpts and the README.
 
 Other make targets:
 
@@ -199,7 +219,9 @@ Other make targets:
 |---|---|
 | `make signoff` | every level from the committed files to GDS and views, the own checks, then the whole sign-off of the tile and of the top |
 | `make release` | the same with the hand-off views and `signoff run --release` at both levels |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, one SDC for each mode and corner, and the scan chain description of both levels under `build/handoff/`, with a manifest, and the model, LEF and hand-off SDC checks |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, one SDC for each mode and corner, the scan chain description and the spare cell list of both levels under `build/handoff/`, with a manifest, and the model, LEF and hand-off SDC checks |
+| `make tile-spares top-spares` | the spare cells of every stage's DEF against the placement's plan |
+| `make check-router-calls` | every detailed route of both levels closed at its first call |
 | `make chain-links` | the scan chain links of both final layouts by clock skew at FF, with the hold cells on them |
 | `make correlate` | the flow's endpoint slacks against sign-off's on the final layouts |
 | `make doc-paste pictures` | the documents' generated tables (cells by class, power split, pins, hold cells) and the layout pictures |
