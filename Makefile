@@ -20,6 +20,7 @@ all: test
 include tools/tools.mk
 include flow/dpa_tile/rules.mk
 include flow/isobar_dpa/rules.mk
+include flow/isobar_dpa_eco/rules.mk
 include tools/checks.mk
 include tools/own_checks.mk
 include checks/rules.mk

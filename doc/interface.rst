@@ -210,18 +210,18 @@ SLVERR (0b10).
 ----------------
 
 The registers are given in the following table. The reset value of ID is
-fixed, of DONE and the counters is set by rst_n, and of the others by
-axi_rst_n.
+fixed, of DONE, the counters and the result-held bit is set by rst_n, and of
+the others by axi_rst_n.
 
 ======  ===============  =======  ===========  ===================================================
 Offset  Name             Access   Reset        Content
 ======  ===============  =======  ===========  ===================================================
-0x00    ID               RO       0x0001_4410  identity (section 5.5)
+0x00    ID               RO       0x0002_4410  identity (section 5.5)
 0x04    CTRL             W        0            [0] START when written with 1, reads 0
 0x08    FORMAT           RW       0            [2:0] format code, latched at START
 0x0C    KBLOCKS          RW       0            [15:0] blocks a result
 0x10    RESULTS          RW       0            [15:0] results a run
-0x14    STATUS           RO, W1C  0            busy, core in reset, refused (section 5.5)
+0x14    STATUS           RO, W1C  0            busy, core in reset, refused, result held (section 5.5)
 0x18    DONE             RO       0            [31:0] results drained since the core reset
 0x20    BUSY_CYCLES_LO   RO       0            low word of the busy count, latches the high word
 0x24    BUSY_CYCLES_HI   RO       0            high word latched by the last low-word read
@@ -240,8 +240,11 @@ Bits     Value  Field
 [7:0]    0x10   SLOTS, slots a tile
 [11:8]   4      rows of tiles
 [15:12]  4      columns of tiles
-[31:16]  1      version
+[31:16]  2      version
 =======  =====  ====================
+
+Release 1.3 is a metal revision of release 1.2 and reads version 2. Release
+1.2 reads version 1 (0x0001_4410).
 
 The fields of STATUS are given in the following table.
 
@@ -251,10 +254,34 @@ Bit   Access      Field
 0     RO          busy, from the acceptance of START until the run has drained
 1     RO          core in reset, high while the core reset register is set
 2     W1C         refused, set by a refused START and cleared by writing 1
+3     W1C         result held, set at every clk edge at which res_valid is 1
+                  and res_ready is 0, and cleared by writing 1
 ====  ==========  ============================================================
 
 A write to STATUS clears bit 2 when s_axi_wstrb[0] and s_axi_wdata[2] are
-both 1, and changes nothing else.
+both 1, clears bit 3 when s_axi_wstrb[0] and s_axi_wdata[3] are both 1, and
+changes nothing else. Release 1.2 has no bit 3, which reads 0 there.
+
+Bit 3 tells software that the result receiver has held the array. Its clear
+acts once, at the clk edge one clk cycle after the axi_clk edge T that takes
+the write (T + 952 ps). The outcome of an event, that is a clk edge at which
+res_valid is 1 and res_ready is 0, is given in the following table, with
+edges in ps from T.
+
+==========  ==================================================================
+Event at    Bit 3 read after T + 952
+==========  ==================================================================
+T - 952     cleared
+T           cleared
+T + 952     set, and kept until a later clear
+T + 1904    set, and kept until a later clear
+==========  ==================================================================
+
+A STATUS read taken at T returns bit 3 from before T, as for every other
+register. A read taken at T + 1904 or later returns the bit after the clear.
+The bit is cleared at e0 of rst_n and reads 0 while the core is in reset. An
+AXI reset alone leaves it as it is, and a clear that has been taken is not
+lost by an AXI reset that follows it.
 
 6 Runs
 ======
@@ -362,6 +389,10 @@ axi_rst_n on axi_clk.
    * - FORMAT, KBLOCKS, RESULTS, refused bit, pending flag, high-word latches
      - cleared at e0 of axi_rst_n
      - as written by later accesses
+   * - STATUS result held
+     - cleared at e0 of rst_n, reads 0 while the core is in reset, and kept
+       through an AXI reset
+     - set by the first event from edge r on
    * - scan ports
      - no reset
      - no reset
@@ -402,6 +433,12 @@ the following table.
    * - A write of 1 to STATUS bit 2 and a refused START
      - Writes are taken one at a time in the order of their handshakes, and
        the later one decides the bit.
+   * - A write of 1 to STATUS bit 3 and a held result beat
+     - Events up to and including the axi_clk edge that takes the write are
+       cleared, and events from the next clk edge on are kept (section 5.5).
+   * - A write of 1 to STATUS bit 3 and a core reset
+     - The core reset clears the bit. The clear of the write then has
+       nothing to clear, and events after the reset set the bit again.
    * - A write to FORMAT, KBLOCKS or RESULTS right after START
      - The run uses the values from before the START edge. The write changes
        the register for the next run, and a read returns the new value.
