@@ -14,6 +14,16 @@ def   = "build/isobar_dpa_eco/final/isobar_dpa.def"
 gds   = "build/isobar_dpa_eco/final/isobar_dpa.gds"
 
 # ----------------------------------------------------------------------------
+# Metal-only change of the release 1.2 top: base layers, placement, ports,
+# pins and outline stay, and so do M5 to M9 with their vias
+# ----------------------------------------------------------------------------
+[frozen]
+start  = "build/isobar_dpa/final/isobar_dpa.def"
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+layers = ["M5", "M6", "M7", "M8", "M9", "V4", "V5", "V6", "V7", "V8"]
+reason = "release 1.3 changes the top in metal only, on release 1.2's spare cells; its new connections lie on M1 to M4 with V1 to V3"
+
+# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]

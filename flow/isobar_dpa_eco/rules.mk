@@ -25,3 +25,107 @@ $(ECO_SRC)/patched.txt: $(ECO_SOURCES) $(ECO_PATCH_FILES)
 	$(foreach patch,$(ECO_PATCH_FILES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).part -i $(ROOT)/$(patch) &&) true
 	cd $(ECO_SRC).part && sha256sum rtl/*.sv tb/*.sv > patched.txt
 	mv $(ECO_SRC).part $(ECO_SRC)
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched top, for equivalence only
+# ----------------------------------------------------------------------------
+
+ECO_RTL     := $(TOP_RTL:rtl/%=$(ECO_SRC)/rtl/%)
+ECO_NETLIST := $(ECO_BUILD)/synth/isobar_dpa.v
+
+.PHONY: eco-synth
+eco-synth: $(ECO_NETLIST)
+
+$(ECO_RTL): $(ECO_SRC)/patched.txt ;
+
+$(ECO_NETLIST): $(ECO_SRC)/patched.txt constraints/isobar_dpa.func.sdc tools/synth.tcl $(TOP_LIBERTY) $(TOP_TILE_LIB)
+	@mkdir -p $(@D)
+	$(call synthesize,isobar_dpa,$(ECO_RTL),constraints/isobar_dpa.func.sdc,$@.part,$(TOP_LIBERTY) $(TOP_TILE_LIB),$(@D)) \
+		> $(@D)/synth.log 2>&1
+	mv $@.part $@
+
+# ----------------------------------------------------------------------------
+# The ECO on the rebuilt release 1.2 top
+# ----------------------------------------------------------------------------
+
+ECO_FLOW     := flow/isobar_dpa_eco
+ECO_BASE_DEF := $(TOP_FINAL)/isobar_dpa.def
+ECO_SCRIPTS  := $(ECO_FLOW)/setup.tcl $(TOP_SCRIPTS) $(TOP_FLOW)/setup.tcl
+ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+ECO_LEFS     := $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(TOP_TILE_LEF)
+ECO_FINAL    := $(ECO_BUILD)/final
+
+ECO_LAYOUT_ENV = $(subst TOP_BUILD=$(TOP_BUILD),TOP_BUILD=$(ECO_BUILD),$(TOP_LAYOUT_ENV)) \
+	ECO_BUILD=$(ECO_BUILD) ECO_BASE_DEF=$(ECO_BASE_DEF) ECO_EDITS=$(ECO_BUILD)/7_map.edits
+
+.PHONY: eco eco-map eco-route eco-final eco-gds eco-views
+
+eco: eco-synth eco-final eco-gds eco-views $(ECO_BUILD)/reports/spares.used.txt
+
+# Patch netlist onto spares, clock leaves and chains
+eco-map: $(ECO_BUILD)/7_map.edits
+
+$(ECO_BUILD)/7_map.edits: $(ECO_BASE_DEF) $(ECO_PATCHES)/patch.txt scripts/eco_map.py $(TOP_SPARE_PLAN) $(TOP_LIBERTY) \
+		$(TOP_TILE_LEF)
+	@mkdir -p $(ECO_BUILD)/reports
+	python3 scripts/eco_map.py --netlist $(TOP_FINAL)/isobar_dpa.v --def $(ECO_BASE_DEF) --plan $(TOP_SPARE_PLAN) \
+		$(foreach lib,$(TOP_LIBERTY),--liberty $(lib)) --patch $(ECO_PATCHES)/patch.txt --tile-lef $(TOP_TILE_LEF) \
+		--edits $@.part --report $(ECO_BUILD)/reports/7_map.rpt > $(ECO_BUILD)/map.log
+	mv $@.part $@
+
+# Pin moves on the release 1.2 layout
+$(ECO_BUILD)/7_edit.def: $(ECO_BUILD)/7_map.edits $(ECO_FLOW)/edit.tcl $(ECO_SCRIPTS)
+	$(ECO_LAYOUT_ENV) $(call layout,$(ECO_FLOW)/edit.tcl,$(ECO_BUILD)/edit.log)
+
+# Route session: every existing net held, taps and new nets routed
+ECO_HELD := $(ECO_BUILD)/7_held
+$(ECO_HELD).def: $(ECO_BUILD)/7_edit.def scripts/eco_wiring.py
+	python3 scripts/eco_wiring.py hold --def $< --base-def $(ECO_BASE_DEF) --changes $(ECO_BUILD)/7_edit.nets \
+		--tech-lef $(ECO_TECH_LEF) $(ECO_LEFS) --output $@.part --report $(ECO_BUILD)/reports/7_held.rpt \
+		--fresh $(ECO_HELD).fresh --taps $(ECO_HELD).taps --kept $(ECO_HELD).kept --block $(ECO_HELD).block
+	mv $@.part $@
+
+$(ECO_BUILD)/7_routed.def: $(ECO_HELD).def $(ECO_FLOW)/route.tcl $(ECO_SCRIPTS)
+	$(ECO_LAYOUT_ENV) $(call layout,$(ECO_FLOW)/route.tcl,$(ECO_BUILD)/route.log)
+
+# The routed connections into the edited layout, held layers checked
+$(ECO_BUILD)/7_spliced.def: $(ECO_BUILD)/7_routed.def scripts/eco_wiring.py
+	python3 scripts/eco_wiring.py splice --def $(ECO_BUILD)/7_edit.def --routed $< --base-def $(ECO_BASE_DEF) \
+		--changes $(ECO_BUILD)/7_edit.nets --tech-lef $(ECO_TECH_LEF) --held-layers "M5 M6 M7 M8 M9" \
+		--taps $(ECO_HELD).taps --kept $(ECO_HELD).kept --output $@.part --report $(ECO_BUILD)/reports/7_splice.rpt
+	mv $@.part $@
+
+eco-route: $(ECO_BUILD)/7_spliced.def
+
+# Router check, final layout, netlist and chains. The abstract is release
+# 1.2's: pins, outline and the blocked layers are those of the start.
+eco-final: $(ECO_FINAL)/isobar_dpa.def
+
+$(ECO_FINAL)/isobar_dpa.def: $(ECO_BUILD)/7_spliced.def $(ECO_FLOW)/final.tcl $(ECO_SCRIPTS) $(TOP_TILE_SCAN) \
+		$(TOP_CORNER_LIBERTY) $(TOP_FINAL)/isobar_dpa.lef
+	@mkdir -p $(@D)
+	$(ECO_LAYOUT_ENV) $(call layout,$(ECO_FLOW)/final.tcl,$(ECO_BUILD)/final.log)
+	cp $(TOP_FINAL)/isobar_dpa.lef $(ECO_FINAL)/isobar_dpa.lef
+
+eco-gds: $(ECO_FINAL)/isobar_dpa.gds
+
+$(ECO_FINAL)/isobar_dpa.gds: $(ECO_FINAL)/isobar_dpa.def $(TOP_FLOW)/gds.py $(TOP_TILE_GDS) $(TOP_TILE_LEF)
+	$(PYTHON_EXE) $(TOP_FLOW)/gds.py --def $< $(TOP_GDS_INPUTS) --top isobar_dpa --output $@.part \
+		> $(ECO_BUILD)/gds.log 2>&1 || { tail -5 $(ECO_BUILD)/gds.log; exit 1; }
+	mv $@.part $@
+
+# Timing views of the changed top, one corner a session
+ECO_VIEW_LIBS := $(foreach corner,SS TT FF,$(ECO_BUILD)/views/isobar_dpa_$(corner).lib)
+
+eco-views: $(ECO_VIEW_LIBS)
+
+$(ECO_BUILD)/views/isobar_dpa_%.lib: $(ECO_FINAL)/isobar_dpa.def $(TOP_FLOW)/views.tcl $(TOP_VIEW_SDC) $(TOP_SCRIPTS) \
+		$(TOP_SLOW_LIBERTY) $(TOP_TYPICAL_LIBERTY) $(TOP_FAST_LIBERTY)
+	@mkdir -p $(@D)
+	TOP_VIEW_CORNER=$* TOP_VIEW_SDC=$(TOP_VIEW_SDC) $(ECO_LAYOUT_ENV) \
+		$(call layout,$(TOP_FLOW)/views.tcl,$(ECO_BUILD)/views_$*.log)
+
+# The spares that the patch uses, with their roles and nets
+$(ECO_BUILD)/reports/spares.used.txt: $(ECO_FINAL)/isobar_dpa.def $(ECO_BUILD)/7_map.edits scripts/eco_map.py
+	python3 scripts/eco_map.py used --edits $(ECO_BUILD)/7_map.edits --def $< --plan $(TOP_SPARE_PLAN) --output $@.part
+	mv $@.part $@

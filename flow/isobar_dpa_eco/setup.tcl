@@ -9,7 +9,7 @@ set base_def $::env(ECO_BASE_DEF)
 
 # New connections stay on the lower layers, so that M5 to M9 and their vias
 # keep the release 1.2 layout
-set eco_route_layers M2-M4
+set eco_route_layers M3-M4
 set eco_held_layers {M5 M6 M7 M8 M9}
 
 proc read_kit_lefs {lef_files} {
