@@ -11,11 +11,15 @@ import sys
 
 from check_report import CheckReport, Unreadable
 from netlist import read_netlists
+from used_spares import read_used
 
 DISTANCE_UM = 5.0
 STATEMENT = re.compile(r"-\s+(\S+)(.*?);", re.S)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"^\s*(\S+)\s+\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
+
+# The plan gives the database's names of the orientations, DEF its own
+DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
 
 
 # ----------------------------------------------------------------------------
@@ -43,7 +47,7 @@ def read_plan(path):
                 else:
                     tied[pin] = net
             cells[fields[1]] = {"cluster": cluster, "master": fields[2], "x": float(fields[3]),
-                                "y": float(fields[4]), "tied": tied, "open": open_pins}
+                                "y": float(fields[4]), "orient": fields[5], "tied": tied, "open": open_pins}
             clusters[cluster]["cells"].append(fields[1])
         else:
             raise Unreadable(f"{path} line {number} is not a cluster or cell line: {line.strip()}")
@@ -82,10 +86,12 @@ def read_layout(path, names):
             continue
         placed = PLACEMENT.match(" ".join(fields[1:]))
         if not placed:
-            found[name] = {"master": fields[1], "status": "UNPLACED", "x": None, "y": None, "pins": {}}
+            found[name] = {"master": fields[1], "status": "UNPLACED", "x": None, "y": None, "orient": None,
+                           "pins": {}}
             continue
         found[name] = {"master": placed.group(1), "status": placed.group(2),
-                       "x": int(placed.group(3)) / units, "y": int(placed.group(4)) / units, "pins": {}}
+                       "x": int(placed.group(3)) / units, "y": int(placed.group(4)) / units,
+                       "orient": placed.group(5), "pins": {}}
 
     pins_on = {}
     for match in STATEMENT.finditer(nets):
@@ -105,13 +111,35 @@ def read_layout(path, names):
 # Check
 # ----------------------------------------------------------------------------
 
-def check_stage(report, design, def_path, clusters, cells, distance):
+def check_used(name, cell, placed, entry):
+    """Faults of a spare that the ECO's list names, and the count of its
+    listed pins on their nets."""
+    faults, listed = [], 0
+    if entry["master"] != cell["master"]:
+        faults.append(f"{name} is listed as {entry['master']}, planned {cell['master']}")
+    planned = DEF_ORIENT.get(cell["orient"], cell["orient"])
+    if placed["orient"] is not None and placed["orient"] != planned:
+        faults.append(f"{name} is turned {placed['orient']}, planned {planned}")
+    for pin, net in entry["pins"].items():
+        on = placed["pins"].get(pin, [])
+        if pin not in cell["tied"] and pin not in cell["open"]:
+            faults.append(f"{name} has no pin {pin} in the plan, listed on {net}")
+        elif on != [net]:
+            faults.append(f"{name} pin {pin} is on {', '.join(on) or 'no net'}, listed on {net}")
+        else:
+            listed += 1
+    return faults, listed
+
+
+def check_stage(report, design, def_path, clusters, cells, distance, used=None):
     stage = os.path.basename(def_path)[:-len(".def")]
     if os.path.basename(os.path.dirname(os.path.abspath(def_path))) == "final":
         stage = "final"
+    used = used or {}
     layout = read_layout(def_path, set(cells))
     for cluster, plan in clusters.items():
         faults, farthest, tied, opened = [], 0.0, 0, 0
+        used_here, listed = [], 0
         present = [name for name in plan["cells"] if name in layout]
         for name in plan["cells"]:
             cell = cells[name]
@@ -130,13 +158,23 @@ def check_stage(report, design, def_path, clusters, cells, distance):
                 farthest = max(farthest, offset)
                 if offset > distance:
                     faults.append(f"{name} stands {offset:.2f} um from the cluster centre")
+            entry = used.get(name)
+            if entry:
+                used_faults, used_pins = check_used(name, cell, placed, entry)
+                faults += used_faults
+                listed += used_pins
+                used_here.append(entry["role"])
             for pin, net in cell["tied"].items():
+                if entry and pin in entry["pins"]:
+                    continue
                 on = placed["pins"].get(pin, [])
                 if on != [net]:
                     faults.append(f"{name} pin {pin} is on {', '.join(on) or 'no net'}, planned on {net}")
                 else:
                     tied += 1
             for pin in cell["open"]:
+                if entry and pin in entry["pins"]:
+                    continue
                 on = placed["pins"].get(pin, [])
                 if on:
                     faults.append(f"{name} output {pin} is connected to {', '.join(on)}")
@@ -147,9 +185,27 @@ def check_stage(report, design, def_path, clusters, cells, distance):
             for fault in faults:
                 report.item(False, f"{text}: {fault}")
         else:
-            report.item(True, f"{text}, masters as planned, fixed at their planned sites, all within "
-                              f"{farthest:.2f} um of the centre, {tied} pins on the tie nets, {opened} outputs open")
+            text = (f"{text}, masters as planned, fixed at their planned sites, all within {farthest:.2f} um of "
+                    f"the centre, {tied} pins on the tie nets, {opened} outputs open")
+            if used_here:
+                text += (f"; {len(used_here)} used ({', '.join(used_here)}), turned as planned, "
+                         f"{listed} pins on their listed nets")
+            report.item(True, text)
     return layout
+
+
+def read_use(report, arguments, cells):
+    """The ECO's list of used spares, each of which the plan must hold."""
+    if not arguments.used:
+        return {}
+    used = read_used(arguments.used)
+    report.note(f"{arguments.design}: {len(used)} spares used by an ECO, listed in {arguments.used}; each keeps its "
+                f"planned master, site, orientation and FIXED status, its listed pins stand on the listed nets, its "
+                f"other inputs on their tie nets and its other outputs open")
+    for name, entry in used.items():
+        if name not in cells:
+            report.item(False, f"{arguments.design}: {name} ({entry['role']}) is listed as used but is no planned spare")
+    return used
 
 
 def check(report, arguments):
@@ -157,8 +213,9 @@ def check(report, arguments):
     report.note(f"{arguments.design}: {len(cells)} spare cells in {len(clusters)} clusters planned in "
                 f"{arguments.plan}; each must stand FIXED at its planned site, its origin within {arguments.distance} um "
                 f"of its cluster's centre")
+    used = read_use(report, arguments, cells)
     for def_path in arguments.def_files:
-        check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance)
+        check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance, used)
 
 
 # ----------------------------------------------------------------------------
@@ -168,7 +225,8 @@ def check(report, arguments):
 def write_list(report, arguments):
     clusters, cells = read_plan(arguments.plan)
     def_path = arguments.def_files[-1]
-    layout = check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance)
+    used = read_use(report, arguments, cells)
+    layout = check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance, used)
     if not all(report.items):
         return
     lines = [
@@ -177,13 +235,31 @@ def write_list(report, arguments):
         "# " + "=" * 76,
         "",
         f"# Generated by scripts/check_spares.py (make handoff) from {def_path}",
-        f"# and the flow's plan {arguments.plan}. Every spare is fixed; its",
-        "# inputs are tied to the tie net given beside them and its outputs are open.",
+    ]
+    if used:
+        lines += [
+            f"# and the flow's plan {arguments.plan}. The spares that an ECO",
+            f"# connected are listed in {arguments.used}.",
+            "# Every spare is fixed at its planned site. An unused spare has its inputs",
+            "# tied to the tie net given beside them and its outputs open. A used spare",
+            "# gives its role and the nets of its listed pins; its other inputs stay tied",
+            "# and its other outputs open.",
+        ]
+    else:
+        lines += [
+            f"# and the flow's plan {arguments.plan}. Every spare is fixed; its",
+            "# inputs are tied to the tie net given beside them and its outputs are open.",
+        ]
+    lines += [
         "# Locations are the lower left corners of the cells in um.",
         "",
         f"Design     {arguments.design}",
         f"Clusters   {len(clusters)}",
         f"Cells      {len(cells)}",
+    ]
+    if used:
+        lines.append(f"Used       {len(used)}")
+    lines += [
         "",
         "Cluster              Centre x  Centre y  Cells",
     ]
@@ -198,11 +274,18 @@ def write_list(report, arguments):
                             if not cell["master"].startswith("TIE"))
             if cell["master"].startswith("TIE"):
                 tied = "drives " + " ".join(cell["tied"].values())
+            if name in used:
+                entry = used[name]
+                tied = f"used as {entry['role']}: " + " ".join(f"{pin}={net}" for pin, net in entry["pins"].items())
+                kept = [f"{pin}={net}" for pin, net in cell["tied"].items() if pin not in entry["pins"]]
+                if kept:
+                    tied += "; tied " + " ".join(kept)
             lines.append(f"{name:<36s} {placed['master']:<22s} {cluster:<14s} {placed['x']:9.3f} "
                          f"{placed['y']:9.3f}  {tied}")
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
-    report.note(f"{len(cells)} spare cells listed in {arguments.output}")
+    report.note(f"{len(cells)} spare cells listed in {arguments.output}"
+                f"{f', {len(used)} of them marked used' if used else ''}")
 
 
 # ----------------------------------------------------------------------------
@@ -213,11 +296,37 @@ FLOP = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_\w+$")
 SPARE = re.compile(r"^\\?spare_\w+$")
 
 
+def used_flop_faults(name, pins, entry, drivers, loads):
+    """A used spare flop's listed pins on their listed nets, its other inputs
+    on a tie cell's net and its output, unless listed, open."""
+    faults = []
+    master_pins = ("CLK", "D", "SI", "SE", "QN")
+    for pin, net in entry["pins"].items():
+        bit = (pins.get(pin) or [None])[0]
+        if pin not in master_pins:
+            faults.append(f"{name} has no pin {pin}, listed on {net}")
+        elif bit is None or plain(bit) != net:
+            faults.append(f"{name} pin {pin} is on {bit}, listed on {net}")
+    for pin in ("CLK", "D", "SI", "SE"):
+        bit = (pins.get(pin) or [None])[0]
+        if pin not in entry["pins"] and bit not in drivers:
+            faults.append(f"{name} pin {pin} is on {bit}, neither listed nor on a tie cell's net")
+    output = (pins.get("QN") or [None])[0]
+    if "QN" not in entry["pins"] and output is not None and \
+            [load for load in loads.get(output, []) if load != (name, "QN")]:
+        faults.append(f"{name} output QN drives {loads[output][0][0]}, unlisted")
+    return faults
+
+
 def spare_flops(report, arguments):
     """Spare flops of each netlist module, told apart by name: each must have
     every input on a tie cell's net and its output open, so that it holds no
-    state that a reset would have to clear."""
+    state that a reset would have to clear. A spare flop that an ECO's list
+    names is a functional flop, whose reset the simulated RTL holds."""
     modules = read_netlists(arguments.netlist)
+    used = read_used(arguments.used) if arguments.used else {}
+    used_flops = {name for name, entry in used.items() if FLOP.match(entry["master"])}
+    found_used = set()
     for module in modules.values():
         drivers, loads = {}, {}
         for master, name, pins in module.instances:
@@ -228,8 +337,17 @@ def spare_flops(report, arguments):
                     else:
                         loads.setdefault(bit, []).append((name, pin))
         flops = [(master, name, pins) for master, name, pins in module.instances if FLOP.match(master)]
-        spares = [(master, name, pins) for master, name, pins in flops if SPARE.match(name)]
+        spares = [(master, name, pins) for master, name, pins in flops
+                  if SPARE.match(name) and plain(name) not in used]
+        connected = [(master, name, pins) for master, name, pins in flops
+                     if SPARE.match(name) and plain(name) in used]
         faults = []
+        for master, name, pins in connected:
+            entry = used[plain(name)]
+            found_used.add(plain(name))
+            if master != entry["master"]:
+                faults.append(f"{name} is {master}, listed as {entry['master']}")
+            faults += used_flop_faults(name, pins, entry, drivers, loads)
         for master, name, pins in spares:
             for pin in ("CLK", "D", "SI", "SE"):
                 bit = (pins.get(pin) or [None])[0]
@@ -241,18 +359,53 @@ def spare_flops(report, arguments):
         for fault in faults:
             report.item(False, f"{module.name}: {fault}")
         if not faults:
-            report.item(True, f"{module.name}: {len(flops) - len(spares)} functional flops; {len(spares)} spare flops "
-                              f"(spare_*), clock and inputs tied, output open, so no reset reaches them; "
-                              f"not counted")
+            counted = f" ({len(connected)} of them used spares, as listed)" if connected else ""
+            report.item(True, f"{module.name}: {len(flops) - len(spares)} functional flops{counted}; "
+                              f"{len(spares)} spare flops (spare_*), clock and inputs tied, output open, so no reset "
+                              f"reaches them; not counted")
+    for name in sorted(used_flops - found_used):
+        report.item(False, f"{name} is listed as a used spare flop, but no netlist holds it as one")
 
 
 # ----------------------------------------------------------------------------
 # Damaged layouts for the check's own test
 # ----------------------------------------------------------------------------
 
+def move_pin(text, nets_at, instance, pin, old_net, new_net):
+    """A pin taken off one net statement, if on one, and put on another."""
+    if old_net:
+        start = text.index(f"- {old_net} ", nets_at)
+        end = text.index(";", start)
+        statement = text[start:end]
+        if f"( {instance} {pin} )" not in statement:
+            raise Unreadable(f"{instance} pin {pin} is not on {old_net}")
+        text = text[:start] + statement.replace(f"( {instance} {pin} )", "", 1) + text[end:]
+    target = re.compile(rf"^\s*- {re.escape(new_net)}(?= )", re.M).search(text, nets_at)
+    if not target:
+        raise Unreadable(f"no net {new_net}")
+    return text[:target.end()] + f" ( {instance} {pin} )" + text[target.end():]
+
+
+def use_spares(text, clusters, cells, gate):
+    """A metal-only change as an ECO makes it: the cluster's NAND2 on two
+    new nets and its first flop clocked from the clock port's net."""
+    cluster = cells[gate]["cluster"]
+    flop = next(name for name in clusters[cluster]["cells"] if FLOP.match(cells[name]["master"]))
+    nets = re.search(r"^NETS (\d+) ;\n", text, re.M)
+    if not nets:
+        raise Unreadable("no NETS section")
+    text = (text[:nets.start()] + f"NETS {int(nets.group(1)) + 2} ;\n"
+            "    - eco_case_input ;\n    - eco_case_output ;\n" + text[nets.end():])
+    text = move_pin(text, nets.start(), gate, "A", cells[gate]["tied"]["A"], "eco_case_input")
+    text = move_pin(text, nets.start(), gate, "Y", None, "eco_case_output")
+    text = move_pin(text, nets.start(), flop, "CLK", cells[flop]["tied"]["CLK"], "clk")
+    return text, flop
+
+
 def damage(arguments):
     """One spare of the DEF resized, removed, with an input on a signal net
-    or with its output connected."""
+    or with its output connected, or a NAND2 and a flop used as an ECO
+    would use them."""
     text = open(arguments.input).read()
     clusters, cells = read_plan(arguments.plan)
     cluster = list(clusters)[0]
@@ -269,6 +422,13 @@ def damage(arguments):
     elif arguments.kind == "removed":
         text, count = re.subn(rf"^\s*- {re.escape(gate)} .*\n", "", text, count=1, flags=re.M)
         text = text.replace(f"( {gate} A )", "").replace(f"( {gate} B )", "")
+    elif arguments.kind == "used":
+        text, flop = use_spares(text, clusters, cells, gate)
+        with open(arguments.output, "w") as handle:
+            handle.write(text)
+        print(f"spares: {arguments.output} has {gate} A on eco_case_input and Y on eco_case_output, "
+              f"{flop} CLK on clk")
+        return 0
     elif arguments.kind == "input":
         tie_net = cells[gate]["tied"]["A"]
         start = text.index(f"- {tie_net} ", nets_at)
@@ -294,20 +454,23 @@ def damage(arguments):
 def main():
     parser = argparse.ArgumentParser(description="Spare clusters of a layout against the flow's plan.")
     commands = parser.add_subparsers(dest="command", required=True)
+    used_help = "the ECO's list of the spares that it connected"
     for command in ("check", "list"):
         sub = commands.add_parser(command)
         sub.add_argument("--plan", required=True, help="the flow's plan report")
         sub.add_argument("--def", dest="def_files", action="append", required=True, help="a stage's DEF")
         sub.add_argument("--design", required=True)
         sub.add_argument("--distance", type=float, default=DISTANCE_UM, help="um from the cluster centre")
+        sub.add_argument("--used", help=used_help)
         if command == "list":
             sub.add_argument("--output", required=True)
     flops = commands.add_parser("flops", help="spare flops of netlists, for the reset checks")
     flops.add_argument("--netlist", action="append", required=True)
+    flops.add_argument("--used", help=used_help)
     hurt = commands.add_parser("damage")
     hurt.add_argument("--plan", required=True)
     hurt.add_argument("--input", required=True)
-    hurt.add_argument("--kind", choices=("resized", "removed", "input", "output"), required=True)
+    hurt.add_argument("--kind", choices=("resized", "removed", "input", "output", "used"), required=True)
     hurt.add_argument("--output", required=True)
     arguments = parser.parse_args()
 
