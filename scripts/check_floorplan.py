@@ -8,6 +8,9 @@ import os
 import re
 import sys
 
+from check_report import Unreadable as ListUnreadable
+from used_spares import read_used
+
 UTILIZATION_TOLERANCE = 3.0
 BUFFER_MASTERS = re.compile(r"^(BUF|HB|INV)")
 SCAN_FLOP = re.compile(r"^SDFH")
@@ -250,13 +253,15 @@ def check_layers(design, settings):
     return not misses, detail if not misses else f"{detail}; misses: {', '.join(misses[:5])}"
 
 
-def check_scan_chains(design, settings):
+def check_scan_chains(design, settings, used=None):
     chains = int(setting(settings, "scan_chains"))
     components = design["components"]
     flops = {name for name, (master, *_rest) in components.items() if SCAN_FLOP.match(master)}
     # Spare flops stay off the chains until a fix uses them (specification,
-    # section 9.6): counted apart, and never taken as a chain's next stop
-    spares = {name for name in flops if SPARE.match(name)}
+    # section 9.6): counted apart, and never taken as a chain's next stop.
+    # Those that an ECO's list names are scan flops of the chains.
+    spares = {name for name in flops if SPARE.match(name) and name.replace("\\", "") not in (used or ())}
+    connected = {name for name in flops if SPARE.match(name)} - spares
     flops -= spares
     loads = {}
     for net, (pins, _) in design["nets"].items():
@@ -320,10 +325,15 @@ def check_scan_chains(design, settings):
     unchained = flops - visited
     if unchained:
         misses.append(f"{len(unchained)} scan flops on no chain")
+    found = {name.replace("\\", "") for name in connected}
+    absent = sorted(name for name, entry in (used or {}).items() if SCAN_FLOP.match(entry["master"]) and name not in found)
+    if absent:
+        misses.append(f"used spare flops {', '.join(absent[:5])} are no scan flops of the layout")
     plain = [name for name, (master, *_rest) in components.items() if master.startswith("DFF")]
     if plain:
         misses.append(f"{len(plain)} flops without scan")
-    detail = (f"scan: {chains} chains of {', '.join(map(str, lengths))} flops, {len(flops)} scan flops; "
+    detail = (f"scan: {chains} chains of {', '.join(map(str, lengths))} flops, {len(flops)} scan flops"
+              f"{f' ({len(connected)} of them used spares)' if connected else ''}; "
               f"{len(spares)} spare flops, off the chains, not counted")
     return not misses, detail if not misses else f"{detail}; misses: {'; '.join(misses[:5])}"
 
@@ -357,9 +367,11 @@ def main():
     parser = argparse.ArgumentParser(description="Holds a placed DEF to the floorplan and scan targets.")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--settings", required=True)
+    parser.add_argument("--used", help="the ECO's list of the spares that it connected")
     arguments = parser.parse_args()
 
     try:
+        used = read_used(arguments.used) if arguments.used else None
         settings = read_settings(arguments.settings)
         sizes = read_macro_sizes(lef_paths(arguments.settings))
         design = read_def(arguments.def_file)
@@ -370,10 +382,10 @@ def main():
             check_bus_edge(design, "c_data", "east", setting(settings, "east_pin_layer"), "y"),
             check_control_pins(design, settings),
             check_layers(design, settings),
-            check_scan_chains(design, settings),
+            check_scan_chains(design, settings, used),
             check_keepouts(design, sizes),
         ]
-    except (OSError, Unreadable, ValueError, AttributeError, IndexError) as error:
+    except (OSError, Unreadable, ListUnreadable, ValueError, AttributeError, IndexError) as error:
         print(f"FAIL unreadable: {error}")
         return 2
 

@@ -11,7 +11,8 @@ from collections import defaultdict
 
 from check_report import Unreadable
 from netlist import read_netlists
-from scan_shift import Tracer, coverage, coverage_text, read_description
+from scan_shift import Tracer, check_used_flops, coverage, coverage_text, read_description
+from used_spares import read_used
 
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
 INVERTER = re.compile(r"^(CK)?INV\w*_ASAP7_75t_\w+$")
@@ -314,10 +315,20 @@ def write_text(path, description):
     for name, counts in description["flop_coverage"].items():
         copies = f" in each of {counts['instances']} instances" if counts["instances"] > 1 else ""
         lines.append(f"Spare flops    {counts['spare_flops_off_chains']} of {name}{copies}, off the chains, not counted")
+        if counts.get("used_spare_flops_on_chains"):
+            lines.append(f"Used spares    {counts['used_spare_flops_on_chains']} flops of {name}{copies}, on the chains, "
+                         f"counted as scan flops")
     lines += [
         "",
         "Spare flops are the ECO spares (instances named spare_*): their scan",
         "inputs, scan enables and clocks are tied, and they are on no chain.",
+    ]
+    if description.get("used_spares"):
+        lines += [
+            "Spare flops that an ECO connected, as listed in",
+            f"{description['used_spares']}, are functional scan flops on the chains.",
+        ]
+    lines += [
         "",
         "Every scan flop shifts from SI to QN, so the data is inverted once at each flop.",
         "The sense column gives the data at each element's scan input against the bit",
@@ -381,6 +392,7 @@ def main():
     parser.add_argument("--top", required=True)
     parser.add_argument("--flow-description", action="append", default=[],
                         help="the layout flow's chain description, to compare with")
+    parser.add_argument("--used", help="the ECO's list of the spares that it connected")
     parser.add_argument("--json", required=True)
     parser.add_argument("--text", required=True)
     arguments = parser.parse_args()
@@ -389,11 +401,14 @@ def main():
         modules = read_netlists(arguments.netlist)
         if arguments.top not in modules:
             raise Unreadable(f"no module {arguments.top} in {', '.join(arguments.netlist)}")
+        used = read_used(arguments.used) if arguments.used else None
+        if used is not None:
+            check_used_flops(modules, used)
         describer = Describer(modules)
         width = len(modules[arguments.top].bits("scan_in"))
         chains = [describer.chain(arguments.top, index) for index in range(width)]
         notes = cross_check(describer, arguments.top, chains, modules, arguments.flow_description)
-        covered = coverage(Tracer(modules), modules, arguments.top)
+        covered = coverage(Tracer(modules), modules, arguments.top, used)
         for name, counts in covered.items():
             if counts["off_chains"] or counts["spares_on_chains"]:
                 raise Unreadable(coverage_text(name, counts))
@@ -432,6 +447,10 @@ def main():
         "cross_checks": notes,
         "chains": chains,
     }
+    if used is not None:
+        description["used_spares"] = arguments.used
+        for name, counts in covered.items():
+            description["flop_coverage"][name]["used_spare_flops_on_chains"] = len(counts["used_spares"])
     if lower:
         description["block_chains"] = [
             {"chain": chain["name"], "scan_in": chain["scan_in"], "scan_out": chain["scan_out"],

@@ -11,6 +11,7 @@ from collections import defaultdict
 
 from check_report import Unreadable, run
 from netlist import read_netlists
+from used_spares import plain, read_used
 
 CHECKED_BITS = 64
 BUFFER = re.compile(r"^(BUF|HB)\w*_ASAP7_75t_\w+$")
@@ -110,10 +111,11 @@ class Tracer:
         return self.cache[key]
 
 
-def coverage(tracer, modules, top):
+def coverage(tracer, modules, top, used=None):
     """Flops of the top and of each module below it that has scan ports: the
     functional flops on its chains and off them, and the spare flops, which
-    are known by name and must stay off the chains."""
+    are known by name and must stay off the chains. Spares that an ECO's list
+    names are functional flops."""
     names = [top] + sorted({master for master, _, _ in modules[top].instances if master in modules})
     found = {}
     for name in names:
@@ -124,8 +126,8 @@ def coverage(tracer, modules, top):
         for chain in range(len(module.bits("scan_in"))):
             stages.update(tracer.chain(name, chain)[2])
         flops = [inst for master, inst, _ in module.instances if FLOP.match(master)]
-        spares = [inst for inst in flops if SPARE.match(inst)]
-        functional = [inst for inst in flops if not SPARE.match(inst)]
+        spares = [inst for inst in flops if SPARE.match(inst) and plain(inst) not in (used or ())]
+        functional = [inst for inst in flops if inst not in spares]
         copies = sum(1 for master, _, _ in modules[top].instances if master == name) if name != top else 1
         found[name] = {
             "copies": copies,
@@ -134,13 +136,25 @@ def coverage(tracer, modules, top):
             "spares": len(spares),
             "spares_on_chains": [inst for inst in spares if inst in stages],
         }
+        if used is not None:
+            found[name]["used_spares"] = [inst for inst in functional if SPARE.match(inst)]
     return found
+
+
+def check_used_flops(modules, used):
+    """Each flop of the ECO's list must be a flop of the netlists."""
+    flops = {plain(inst) for module in modules.values() for master, inst, _ in module.instances if FLOP.match(master)}
+    missing = sorted(name for name, entry in used.items() if FLOP.match(entry["master"]) and name not in flops)
+    if missing:
+        raise Unreadable(f"the used spares {', '.join(missing)} are flops of the list but of no netlist")
 
 
 def coverage_text(name, counts):
     copies = f" ({counts['copies']} instances)" if counts["copies"] > 1 else ""
+    used = len(counts.get("used_spares", []))
     text = (f"{name}{copies}: {counts['functional'] - len(counts['off_chains'])} of {counts['functional']} "
-            f"functional flops on the chains; {counts['spares']} spare flops, off the chains, not counted")
+            f"functional flops on the chains{f', {used} used spares among them' if used else ''}; "
+            f"{counts['spares']} spare flops, off the chains, not counted")
     if counts["off_chains"]:
         text += f"; off the chains: {', '.join(counts['off_chains'][:5])}"
     if counts["spares_on_chains"]:
@@ -278,13 +292,17 @@ def prepare(arguments):
         raise Unreadable(f"no module {arguments.top} in {', '.join(arguments.netlist)}")
     module = modules[arguments.top]
     width = len(module.bits("scan_in"))
+    used = None
+    if arguments.used:
+        used = read_used(arguments.used)
+        check_used_flops(modules, used)
     tracer = Tracer(modules)
     chains = []
     for chain in range(width):
         flops, inverted, stages = tracer.chain(arguments.top, chain)
         chains.append((flops, inverted))
         print(f"{arguments.top} chain {chain}: {flops} flops, output {'inverted' if inverted else 'true'}")
-    covered = coverage(tracer, modules, arguments.top)
+    covered = coverage(tracer, modules, arguments.top, used)
     for name, counts in covered.items():
         print(coverage_text(name, counts))
     expected = {"top": arguments.top, "chains": [list(chain) for chain in chains], "described": {},
@@ -372,6 +390,7 @@ def main():
     bench.add_argument("--top", required=True)
     bench.add_argument("--clock", action="append", required=True)
     bench.add_argument("--description", action="append", default=[], help="the flow's chain description")
+    bench.add_argument("--used", help="the ECO's list of the spares that it connected")
     bench.add_argument("--bench", required=True)
     bench.add_argument("--expected", required=True)
     verdict = commands.add_parser("judge", help="read the shift run's log")
