@@ -9,6 +9,9 @@ import re
 import sys
 from collections import defaultdict
 
+import check_report
+from used_spares import read_used
+
 FILL = re.compile(r"^(FILLER|DECAP)")
 TAP = re.compile(r"^TAPCELL")
 FLOP = re.compile(r"^(SDF|DFF|ASYNC_DFF)")
@@ -61,6 +64,9 @@ SUBCLASSES = {
     "repair": [("design", "slew, load and wire length"), ("setup", "setup: rebuffered and restructured")],
     "clock_gates": [("gates", "gates"), ("enable", "root gate enable cells")],
 }
+
+# Spares that an ECO connected join the class of their use, as a subclass
+USED = ("used_spares", "spare cells that an ECO connected")
 
 
 class Unreadable(Exception):
@@ -233,8 +239,9 @@ class Layout:
 # Classes
 # ----------------------------------------------------------------------------
 
-def classify(layout):
-    """{instance: (class, subclass)} for every placed cell but the blocks and the fill."""
+def classify(layout, used=()):
+    """{instance: (class, subclass)} for every placed cell but the blocks and
+    the fill. The spares in used are classed by their use."""
     components = layout.components
     classes = {}
 
@@ -256,7 +263,7 @@ def classify(layout):
             continue
         if TAP.match(master):
             classes[instance] = ("taps", None)
-        elif SPARE.match(instance):
+        elif SPARE.match(instance) and instance not in used:
             classes[instance] = ("spares", None)
         elif HOLD.match(instance):
             classes[instance] = ("hold", hold_place(layout, instance))
@@ -282,7 +289,19 @@ def classify(layout):
             classes[instance] = repair_place(layout, instance)
         else:
             classes[instance] = ("logic", None)
+    for instance in used:
+        if instance in classes and classes[instance][1] is None:
+            classes[instance] = (classes[instance][0], USED[0])
     return classes
+
+
+def read_level_use(path, components):
+    """Names of an ECO's used spares, each a spare cell of the level."""
+    used = set(read_used(path))
+    strays = sorted(name for name in used if name not in components or not SPARE.match(name))
+    if strays:
+        raise Unreadable(f"{path} lists {', '.join(strays[:5])}, which are no spare cells of the layout")
+    return used
 
 
 def path_ends(layout, instance):
@@ -387,7 +406,7 @@ def table(levels):
         if not present:
             continue
         rows.append([label] + cells)
-        for sub, sublabel in SUBCLASSES.get(key, []):
+        for sub, sublabel in SUBCLASSES.get(key, []) + [USED]:
             values = [levels[name]["counts"].get((key, sub), (0, 0.0)) for name in names]
             if all(count == 0 for count, _ in values):
                 continue
@@ -407,9 +426,14 @@ def main():
     parser.add_argument("--macro", default="dpa_tile")
     parser.add_argument("--instances", nargs=2, action="append", default=[], metavar=("NAME", "FILE"),
                         help="write each cell's class of level NAME to FILE")
+    parser.add_argument("--used", nargs=2, action="append", default=[], metavar=("NAME", "FILE"),
+                        help="the ECO's list of the spares of level NAME that it connected")
     arguments = parser.parse_args()
 
     try:
+        unknown = sorted({level for level, _ in arguments.used} - {name for name, _ in arguments.level})
+        if unknown:
+            raise Unreadable(f"--used names {', '.join(unknown)}, which no --level gives")
         sizes, outputs = read_lef(arguments.lef)
         levels = {}
         for name, path in arguments.level:
@@ -418,7 +442,11 @@ def main():
             if missing:
                 raise Unreadable(f"{path} places {', '.join(missing[:5])}, which no LEF holds")
             layout = Layout(components, nets, outputs, arguments.macro)
-            classes = classify(layout)
+            used = set()
+            for level, file_name in arguments.used:
+                if level == name:
+                    used |= read_level_use(file_name, components)
+            classes = classify(layout, used)
             levels[name] = level_summary(layout, classes, sizes)
             for level, file_name in arguments.instances:
                 if level == name:
@@ -427,7 +455,7 @@ def main():
                             cls, sub = classes[instance]
                             handle.write(f"{instance} {layout.components[instance]} {cls} {sub or '-'} "
                                          f"{sizes[layout.components[instance]]:.5f}\n")
-    except (OSError, Unreadable) as error:
+    except (OSError, Unreadable, check_report.Unreadable) as error:
         print(f"cell_classes: {error}", file=sys.stderr)
         return 1
 

@@ -13,6 +13,7 @@ import klayout.lay as lay
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import cell_classes  # noqa: E402
+import check_report  # noqa: E402
 
 # Colours of the cell classes, drawn in this order; taps and fill are left out
 CLASS_COLOURS = [
@@ -29,8 +30,10 @@ CLASS_COLOURS = [
     ("clock_tree", 0xd62728),
     ("spares", 0xffd600),
 ]
-# Spares are drawn last, framed, so that their clusters stand out
-FRAMED = {"spares": 0x000000}
+# Spares are drawn last, framed, so that their clusters stand out. Those
+# that an ECO connected get a colour of their own, drawn after them.
+FRAMED = {"spares": 0x000000, "used_spares": 0x000000}
+USED_COLOUR = ("used_spares", 0xff3d00)
 TILE_COLOUR = 0xd9d9d9
 TILE_FRAME = 0x707070
 DIE_COLOUR = 0x000000
@@ -125,7 +128,9 @@ def picture(arguments):
     missing = sorted({master for master in components.values() if master not in dimensions})
     if missing:
         raise Unreadable(f"{arguments.def_file} places {', '.join(missing[:5])}, which no LEF holds")
-    classes = cell_classes.classify(cell_classes.Layout(components, nets, outputs, arguments.macro))
+    used = cell_classes.read_level_use(arguments.used, components) if arguments.used else set()
+    classes = cell_classes.classify(cell_classes.Layout(components, nets, outputs, arguments.macro), used)
+    colours = CLASS_COLOURS + ([USED_COLOUR] if used else [])
     die, placed, ports = read_placement(arguments.def_file)
     settings = SETTINGS[arguments.level]
 
@@ -154,7 +159,7 @@ def picture(arguments):
         top.shapes(die_layer).insert(db.Box(*[um(value) for value in box]))
 
     # Cells by class
-    for key, _ in CLASS_COLOURS:
+    for key, _ in colours:
         layer(key)
     spare_area = db.Region()
     drawn = 0
@@ -165,8 +170,9 @@ def picture(arguments):
         width, height = dimensions[master]
         if orient in ("E", "W", "FE", "FW"):
             width, height = height, width
-        top.shapes(layers[cell_class]).insert(db.Box(um(x), um(y), um(x + width), um(y + height)))
-        if cell_class == "spares" and settings["spare_ring"]:
+        drawn_as = "used_spares" if name in used else cell_class
+        top.shapes(layers[drawn_as]).insert(db.Box(um(x), um(y), um(x + width), um(y + height)))
+        if drawn_as in ("spares", "used_spares") and settings["spare_ring"]:
             spare_area.insert(db.Box(um(x), um(y), um(x + width), um(y + height)))
         drawn += 1
 
@@ -203,7 +209,7 @@ def picture(arguments):
     view.show_layout(layout, False)
     view.clear_layers()
     add_layer(view, numbers["tiles"], TILE_COLOUR, TILE_FRAME)
-    for key, colour in CLASS_COLOURS:
+    for key, colour in colours:
         add_layer(view, numbers[key], colour, frame=FRAMED.get(key))
     if "spare_rings" in numbers:
         add_layer(view, numbers["spare_rings"], dict(CLASS_COLOURS)["spares"], frame=0x000000)
@@ -227,11 +233,12 @@ def main():
     parser.add_argument("--lef", action="append", required=True)
     parser.add_argument("--level", choices=sorted(SETTINGS), required=True)
     parser.add_argument("--macro", default="dpa_tile")
+    parser.add_argument("--used", help="the ECO's list of the spares that it connected")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     try:
         picture(arguments)
-    except (OSError, Unreadable, cell_classes.Unreadable) as error:
+    except (OSError, Unreadable, cell_classes.Unreadable, check_report.Unreadable) as error:
         print(f"layout_picture: {error}", file=sys.stderr)
         return 1
     return 0

@@ -8,6 +8,9 @@ import re
 import sys
 from collections import defaultdict
 
+import check_report
+from used_spares import read_used
+
 TILE = re.compile(r"^(u_tile_r\d+_c\d+)/(.+)$")
 AGREEMENT = 0.005
 
@@ -83,8 +86,9 @@ def group_of(cell_class):
     return "combinational"
 
 
-def split(cells, top_classes, tile_classes):
-    """Power in W by (level, group) and by (level, class)."""
+def split(cells, top_classes, tile_classes, used=()):
+    """Power in W by (level, group) and by (level, class), and of the top's
+    spares that an ECO connected."""
     sums = defaultdict(float)
     missing = []
     tiles = set()
@@ -103,6 +107,8 @@ def split(cells, top_classes, tile_classes):
         sums[(level, None)] += power
         sums[(level, "group", group_of(cell_class))] += power
         sums[(level, "class", cell_class)] += power
+        if level == "top" and name in used:
+            sums[("top", "used")] += power
     if missing:
         raise Unreadable(f"{len(missing)} cells have no class in the layouts, such as {missing[0]}")
     return sums, len(tiles)
@@ -122,21 +128,27 @@ def main():
     parser.add_argument("--window", nargs=3, action="append", required=True, metavar=("NAME", "CELLS", "TOTAL_REPORT"))
     parser.add_argument("--top-classes", required=True)
     parser.add_argument("--tile-classes", required=True)
+    parser.add_argument("--used", help="the ECO's list of the top's spares that it connected")
     arguments = parser.parse_args()
 
     try:
         top_classes = read_classes(arguments.top_classes)
         tile_classes = read_classes(arguments.tile_classes)
+        used = set(read_used(arguments.used)) if arguments.used else set()
+        unclassed = sorted(name for name in used if top_classes.get(name, "spares") == "spares")
+        if unclassed:
+            raise Unreadable(f"{arguments.top_classes} classes the used spares {', '.join(unclassed[:5])} as unused "
+                             f"spares or not at all; write it with the used list")
         windows = []
         for name, cells_path, total_path in arguments.window:
             header, cells = read_cells(cells_path)
-            sums, tile_count = split(cells, top_classes, tile_classes)
+            sums, tile_count = split(cells, top_classes, tile_classes, used)
             total = read_total(total_path)
             summed = sums[("tiles", None)] + sums[("top", None)]
             if abs(summed - total) > AGREEMENT * total:
                 raise Unreadable(f"{name}: the cells sum to {summed * 1e3:.3f} mW, the report gives {total * 1e3:.3f} mW")
             windows.append((name, header, sums, summed, tile_count))
-    except (OSError, ValueError, Unreadable) as error:
+    except (OSError, ValueError, Unreadable, check_report.Unreadable) as error:
         print(f"power_split: {error}", file=sys.stderr)
         return 1
 
@@ -157,6 +169,8 @@ def main():
             rows.append([f"{owner} {group_label}"] + values(level, "group", key))
     for detail, detail_label in DETAILS:
         rows.append([f"Top's {detail_label}"] + values("top", "class", detail))
+    if used:
+        rows.append(["Top's spare cells that an ECO connected, within the rows above"] + values("top", "used"))
 
     header = ["Part"]
     for name, *_ in windows:
