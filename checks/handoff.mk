@@ -65,6 +65,14 @@ handoff_gds_by_isobar_dpa   := top-gds, flow/isobar_dpa/gds.py, with the 16 tile
 handoff_spare_plan_dpa_tile   := $(TILE_SPARE_PLAN)
 handoff_spare_plan_isobar_dpa := $(TOP_SPARE_PLAN)
 
+# A metal-only ECO's list of the spares that it connected, where a level has
+# one: its spare list, chain description and manifest then count them as used
+handoff_spares_used_dpa_tile   ?=
+handoff_spares_used_isobar_dpa ?=
+
+# $(call handoff_used,LEVEL): the option that passes a level's list
+handoff_used = $(if $(handoff_spares_used_$(1)),--used $(handoff_spares_used_$(1)))
+
 handoff_env_dpa_tile   = $(TILE_LAYOUT_ENV)
 handoff_env_isobar_dpa = $(TOP_LAYOUT_ENV)
 
@@ -118,24 +126,24 @@ $(HANDOFF_MODELS)/$(1)_context.v: $(HANDOFF)/$(1)/$(1).v scripts/model_context.p
 
 # Scan chains traced through the final netlists
 $(HANDOFF)/$(1)/$(1).scan.txt: $(HANDOFF)/$(1)/$(1).scan.json ;
-$(HANDOFF)/$(1)/$(1).scan.json: $(call handoff_sources,$(handoff_netlists_$(1)) $(handoff_final_$(1))/$(1).scan) \
-		scripts/describe_scan.py scripts/scan_shift.py scripts/netlist.py
+$(HANDOFF)/$(1)/$(1).scan.json: $(call handoff_sources,$(handoff_netlists_$(1)) $(handoff_final_$(1))/$(1).scan \
+		$(handoff_spares_used_$(1))) scripts/describe_scan.py scripts/scan_shift.py scripts/netlist.py
 	@mkdir -p $$(@D)
-	python3 scripts/describe_scan.py $(handoff_netlists_$(1):%=--netlist %) --top $(1) \
+	python3 scripts/describe_scan.py $(handoff_netlists_$(1):%=--netlist %) --top $(1) $(call handoff_used,$(1)) \
 		--flow-description $(handoff_final_$(1))/$(1).scan --json $$@.part --text $(HANDOFF)/$(1)/$(1).scan.txt
 	mv $$@.part $$@
 
 # Spare cells of the final layout, checked against the placement's plan
-$(HANDOFF)/$(1)/$(1).spares.txt: $(call handoff_sources,$(handoff_final_$(1))/$(1).def $(handoff_spare_plan_$(1))) \
-		scripts/check_spares.py
+$(HANDOFF)/$(1)/$(1).spares.txt: $(call handoff_sources,$(handoff_final_$(1))/$(1).def $(handoff_spare_plan_$(1)) \
+		$(handoff_spares_used_$(1))) scripts/check_spares.py
 	@mkdir -p $$(@D) $(HANDOFF_CHECKS)
 	python3 scripts/check_spares.py list --plan $(handoff_spare_plan_$(1)) --def $(handoff_final_$(1))/$(1).def \
-		--design $(1) --output $$@.part > $(HANDOFF_CHECKS)/$(1)_spares.out || \
+		--design $(1) $(call handoff_used,$(1)) --output $$@.part > $(HANDOFF_CHECKS)/$(1)_spares.out || \
 		{ grep -v '^PASS' $(HANDOFF_CHECKS)/$(1)_spares.out; exit 1; }
 	mv $$@.part $$@
 
-$(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) scripts/handoff_manifest.py
-	python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(1) --design $(1) --output $$@ \
+$(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) $(handoff_spares_used_$(1)) scripts/handoff_manifest.py
+	python3 scripts/handoff_manifest.py --folder $(HANDOFF)/$(1) --design $(1) $(call handoff_used,$(1)) --output $$@ \
 		--file $(1).gds "$(handoff_gds_by_$(1))" \
 		--file $(1).lef "$(handoff_lef_by_$(1))" \
 		$(foreach corner,SS TT FF,--file $(1)_$(corner).lib "$(handoff_views_by_$(1)), $(corner) corner") \

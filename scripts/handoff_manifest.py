@@ -9,6 +9,9 @@ import os
 import subprocess
 import sys
 
+from check_report import Unreadable
+from used_spares import read_used
+
 
 def digest(path):
     sha = hashlib.sha256()
@@ -36,8 +39,17 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--file", nargs=2, action="append", required=True, metavar=("NAME", "ORIGIN"),
                         help="a file of the folder and the make target and script that made it")
+    parser.add_argument("--used", help="the ECO's list of the spares that it connected")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
+
+    used = None
+    if arguments.used:
+        try:
+            used = read_used(arguments.used)
+        except (OSError, Unreadable) as error:
+            print(f"manifest: {error}", file=sys.stderr)
+            return 2
 
     listed = {name for name, _ in arguments.file}
     present = {name for name in os.listdir(arguments.folder)
@@ -67,6 +79,11 @@ def main():
         f"Design     {arguments.design}",
         f"Source     {source_state()}",
         f"Files      {len(rows)}",
+    ]
+    if used is not None:
+        lines.append(f"Used       {len(used)} spare cells that an ECO connected, listed in {arguments.used} "
+                     f"(SHA-256 {digest(arguments.used)})")
+    lines += [
         "",
         f"{'File':<{width}s}  {'Bytes':>11s}  {'SHA-256':<64s}  Made by",
     ]
