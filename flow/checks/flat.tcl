@@ -64,6 +64,56 @@ puts $handle [join $loaded \n]
 close $handle
 
 # ----------------------------------------------------------------------------
+# Used spares
+# ----------------------------------------------------------------------------
+
+# Spares that a metal-only ECO connected (CHECK_USED_SPARES names its list)
+# are functional cells of the top: a flop among them without a clock
+# arrival stops the session before its slack is written
+proc slack_text {value} {
+    if {$value eq "" || abs($value) > 1e29} {
+        return untimed
+    }
+    return [format %.1f $value]
+}
+
+set used_spares {}
+if {[info exists ::env(CHECK_USED_SPARES)] && $::env(CHECK_USED_SPARES) ne ""} {
+    set handle [open $::env(CHECK_USED_SPARES)]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^used\s+(\S+)} $line -> name]} {
+            lappend used_spares [string map {\\ {}} $name]
+        }
+    }
+    close $handle
+
+    set handle [open $report_dir/used_spares_$corner.txt w]
+    puts $handle "mode $mode corner $corner used_spares [llength $used_spares]"
+    foreach name $used_spares {
+        set cell [get_cells -quiet $name]
+        if {[llength $cell] != 1} {
+            error "flat: the used spare $name is not a cell of the netlist"
+        }
+        if {![get_property $cell is_sequential]} {
+            puts $handle "$name gate"
+            continue
+        }
+        set arrival [get_property [get_pins $name/CLK] arrival_min_rise]
+        if {$arrival > 1e30} {
+            error "flat: the used spare flop $name has no clock arrival"
+        }
+        set line [format "%s flop clock %.1f" $name $arrival]
+        foreach pin {D SI} {
+            set data [get_pins $name/$pin]
+            append line " $pin setup [slack_text [get_property $data slack_max]]" \
+                " hold [slack_text [get_property $data slack_min]]"
+        }
+        puts $handle $line
+    }
+    close $handle
+}
+
+# ----------------------------------------------------------------------------
 # Slack
 # ----------------------------------------------------------------------------
 
@@ -124,8 +174,9 @@ foreach tile $tiles {
         if {![get_property $cell is_sequential] || [get_property $cell is_clock_gate]} {
             continue
         }
-        # Spare flops have their clock pin tied (specification, section 9.6)
-        if {[string match spare_* [get_property $cell name]]} {
+        # Spare flops have their clock pin tied (specification, section 9.6),
+        # unless an ECO's list names them
+        if {[string match spare_* [get_property $cell name]] && [get_full_name $cell] ni $used_spares} {
             continue
         }
         set arrival [get_property $pin arrival_min_rise]
