@@ -33,6 +33,12 @@ OWN_TOP_DB     := $(call own_stage_db,$(TOP_BUILD),isobar_dpa)
 OWN_TILE_STAGE := $(call own_stage,$(OWN_TILE_DB))
 OWN_TOP_STAGE  := $(call own_stage,$(OWN_TOP_DB))
 
+# The top's final layout, and the list of the spares that a metal-only ECO
+# connected, which release 1.2 does not have: the changed top's checks set
+# both (flow/isobar_dpa_eco/checks.mk)
+OWN_TOP_FINAL   := $(TOP_BUILD)/final
+OWN_SPARES_USED :=
+
 OWN_EXPORT       := $(OWN_BUILD)/export
 OWN_TILE_NETLIST := $(OWN_EXPORT)/dpa_tile.$(OWN_TILE_STAGE).v
 OWN_TOP_NETLIST  := $(OWN_EXPORT)/isobar_dpa.$(OWN_TOP_STAGE).v
@@ -83,7 +89,7 @@ OWN_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 check-utilization:
 	python3 scripts/check_utilization.py $(OWN_LEF:%=--lef %) \
 		--level dpa_tile $(TILE_FLOW)/setup.tcl utilization $(TILE_BUILD)/2_place.def $(TILE_BUILD)/final/dpa_tile.def \
-		--level isobar_dpa $(TOP_FLOW)/setup.tcl margin_utilization $(TOP_BUILD)/3_place.def $(TOP_BUILD)/final/isobar_dpa.def \
+		--level isobar_dpa $(TOP_FLOW)/setup.tcl margin_utilization $(TOP_BUILD)/3_place.def $(OWN_TOP_FINAL)/isobar_dpa.def \
 		--pending $(OWN_PENDING)/utilization.rows
 
 # ----------------------------------------------------------------------------
@@ -102,10 +108,11 @@ own_flat_session = -CHECK_MODE=$(1) CHECK_CORNER=$(2) CHECK_SDC=constraints/isob
 	CHECK_REPORTS=$(OWN_FLAT)/$(1).part CHECK_LIBERTY='$(call own_liberty,$(2))' \
 	CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) CHECK_TILE_SPEF=$(basename $(OWN_TILE_NETLIST)).spef \
 	CHECK_TOP_NETLIST=$(OWN_TOP_NETLIST) CHECK_TOP_SPEF=$(basename $(OWN_TOP_NETLIST)).spef \
+	CHECK_USED_SPARES=$(OWN_SPARES_USED) \
 		$(call layout,flow/checks/flat.tcl,$(OWN_FLAT)/$(1)_$(2).log)
 
 $(OWN_FLAT)/%/slack.txt: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) flow/checks/flat.tcl constraints/isobar_dpa.%.sdc \
-		$(call own_liberty,SS) $(call own_liberty,FF)
+		$(call own_liberty,SS) $(call own_liberty,FF) $(OWN_SPARES_USED)
 	rm -rf $(OWN_FLAT)/$*.part $(OWN_FLAT)/$*
 	@mkdir -p $(OWN_FLAT)/$*.part
 	$(call own_flat_session,$*,SS)
@@ -146,11 +153,11 @@ own_shift_run = python3 scripts/scan_shift.py bench $(2:%=--netlist %) --top $(1
 		--bench $(OWN_SCAN)/$(1)_tb.sv --expected $(OWN_SCAN)/$(1).json && \
 	$(call simulate_netlist,$(OWN_CELL_MODELS) $(2) $(OWN_SCAN)/$(1)_tb.sv,scan_shift_tb,1,$(OWN_SCAN)/$(1).log)
 
-check-scan-shift: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_CELL_MODELS)
+check-scan-shift: $(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST) $(OWN_CELL_MODELS) $(OWN_SPARES_USED)
 	rm -rf $(OWN_SCAN)
 	@mkdir -p $(OWN_SCAN)
 	-$(call own_shift_run,dpa_tile,$(OWN_TILE_NETLIST),clk,$(call own_description,$(TILE_BUILD)/final/dpa_tile.scan,$(OWN_TILE_STAGE)))
-	-$(call own_shift_run,isobar_dpa,$(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST),clk axi_clk,$(call own_description,$(TOP_BUILD)/final/isobar_dpa.scan,$(OWN_TOP_STAGE)))
+	-$(call own_shift_run,isobar_dpa,$(OWN_TILE_NETLIST) $(OWN_TOP_NETLIST),clk axi_clk,$(call own_description,$(OWN_TOP_FINAL)/isobar_dpa.scan,$(OWN_TOP_STAGE)) $(OWN_SPARES_USED:%=--used %))
 	python3 scripts/scan_shift.py judge --data $(OWN_TILE_DATA) --data $(OWN_TOP_DATA) \
 		--run $(OWN_SCAN)/dpa_tile.json $(OWN_SCAN)/dpa_tile.log \
 		--run $(OWN_SCAN)/isobar_dpa.json $(OWN_SCAN)/isobar_dpa.log \
@@ -257,10 +264,30 @@ check-flat-fail-once: $(OWN_FLAT)/func/slack.txt $(OWN_FLAT)/shift/slack.txt
 # reset checks' count of spare flops must fail on the tile's final netlist
 # with one spare flop on the clock, and the scan check's count of flops off
 # the chains where one spare flop has lost its spare name.
+#
+# A fifth copy has the control cluster's NAND2 and first flop connected as a
+# metal-only ECO connects them, and tests/cases/own_checks/spares_used.txt
+# lists both. The spare check must pass with that list and fail where the
+# list leaves the NAND2 out or gives its input another net. With the list,
+# the clocked netlist passes the count of spare flops, and the scan check
+# fails on the used flop, which no chain holds.
 OWN_SPARES_FAIL  := $(OWN_BUILD)/spares_fail_once
 OWN_SPARE_DAMAGE := resized:NAND2x2 removed:is?missing input:pin?A?is?on output:output?Y?is?connected
+OWN_SPARES_USED_CASE := $(OWN_CASES)/spares_used.txt
 
-check-spares-fail-once: $(abspath $(TILE_BUILD)/final/dpa_tile.def $(TILE_BUILD)/final/dpa_tile.v) scripts/check_spares.py
+# $(call own_used_spares,NAME,LIST,VERDICT,TEXT): the spare check on the
+# used copy with LIST must end in VERDICT with a line that holds TEXT
+own_used_spares = python3 scripts/check_spares.py check --plan $(TILE_SPARE_PLAN) --design dpa_tile \
+		--def $(OWN_SPARES_FAIL)/dpa_tile.used.def --used $(2) > $(OWN_SPARES_FAIL)/$(1).out 2>&1; result=$$?; \
+	if [ $$result -eq $(if $(filter PASS,$(3)),0,1) ] && [ "$$(tail -1 $(OWN_SPARES_FAIL)/$(1).out)" = "CHECK $(3)" ] && \
+		grep '^$(3)' $(OWN_SPARES_FAIL)/$(1).out | grep -qF -- '$(4)'; then \
+		echo "PASS spares $(if $(filter PASS,$(3)),passes,fails) with the $(1) list: $$(grep -m1 -F -- '$(4)' $(OWN_SPARES_FAIL)/$(1).out)"; \
+	else \
+		echo "FAIL spares gave exit $$result with the $(1) list"; status=1; \
+	fi
+
+check-spares-fail-once: $(abspath $(TILE_BUILD)/final/dpa_tile.def $(TILE_BUILD)/final/dpa_tile.v) scripts/check_spares.py \
+		$(OWN_SPARES_USED_CASE)
 	rm -rf $(OWN_SPARES_FAIL)
 	@mkdir -p $(OWN_SPARES_FAIL)
 	@status=0; \
@@ -295,6 +322,29 @@ check-spares-fail-once: $(abspath $(TILE_BUILD)/final/dpa_tile.def $(TILE_BUILD)
 		echo "PASS scan coverage fails on a flop off the chains: $$(grep -m1 'stray_flop' $(OWN_SPARES_FAIL)/stray.out)"; \
 	else \
 		echo "FAIL scan coverage gave exit $$result on a flop off the chains"; status=1; \
+	fi; \
+	python3 scripts/check_spares.py damage --plan $(TILE_SPARE_PLAN) --input $(TILE_BUILD)/final/dpa_tile.def \
+		--kind used --output $(OWN_SPARES_FAIL)/dpa_tile.used.def || status=1; \
+	grep -v '^used spare_control_nand ' $(OWN_SPARES_USED_CASE) > $(OWN_SPARES_FAIL)/left_out.txt; \
+	sed 's/A:eco_case_input/A:eco_case_output/' $(OWN_SPARES_USED_CASE) > $(OWN_SPARES_FAIL)/wrong_net.txt; \
+	$(call own_used_spares,complete,$(OWN_SPARES_USED_CASE),PASS,2 used (case_flop$(comma) case_gate)); \
+	$(call own_used_spares,left_out,$(OWN_SPARES_FAIL)/left_out.txt,FAIL,spare_control_nand pin A is on eco_case_input$(comma) planned on); \
+	$(call own_used_spares,wrong_net,$(OWN_SPARES_FAIL)/wrong_net.txt,FAIL,spare_control_nand pin A is on eco_case_input$(comma) listed on eco_case_output); \
+	python3 scripts/check_spares.py flops --netlist $(OWN_SPARES_FAIL)/dpa_tile.clocked.v --used $(OWN_SPARES_USED_CASE) \
+		> $(OWN_SPARES_FAIL)/clocked_used.out 2>&1; result=$$?; \
+	if [ $$result -eq 0 ] && grep -q '^PASS dpa_tile: .* (1 of them used spares, as listed)' $(OWN_SPARES_FAIL)/clocked_used.out; then \
+		echo "PASS spare flops pass a clocked spare that the list names: $$(grep -m1 '^PASS' $(OWN_SPARES_FAIL)/clocked_used.out)"; \
+	else \
+		echo "FAIL spare flops gave exit $$result on a clocked spare that the list names"; status=1; \
+	fi; \
+	python3 scripts/scan_shift.py bench --netlist $(TILE_BUILD)/final/dpa_tile.v --top dpa_tile --clock clk \
+		--used $(OWN_SPARES_USED_CASE) --bench $(OWN_SPARES_FAIL)/used_tb.sv --expected $(OWN_SPARES_FAIL)/used.json > /dev/null; \
+	python3 scripts/scan_shift.py judge --run $(OWN_SPARES_FAIL)/used.json /dev/null > $(OWN_SPARES_FAIL)/used_scan.out 2>&1; \
+	result=$$?; \
+	if [ $$result -eq 1 ] && grep '^FAIL dpa_tile' $(OWN_SPARES_FAIL)/used_scan.out | grep -qF 'off the chains: spare_control_flop_0'; then \
+		echo "PASS scan coverage fails on a used spare flop off the chains: $$(grep -m1 'used spares among' $(OWN_SPARES_FAIL)/used_scan.out)"; \
+	else \
+		echo "FAIL scan coverage gave exit $$result on a used spare flop off the chains"; status=1; \
 	fi; \
 	exit $$status
 
