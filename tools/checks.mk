@@ -2,17 +2,22 @@
 # checks.mk : simulator runs of the project's own checks
 # ============================================================================
 
-CHECK_BUILD := $(BUILD)/checks
-RTL_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
-CELL_MODELS := tb/models/ICGx2_ASAP7_75t_L.sv
+CHECK_BUILD  := $(BUILD)/checks
+CHECK_DESIGN := design.json
+RTL_FILES    := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['files']))")
+CELL_MODELS  := tb/models/ICGx2_ASAP7_75t_L.sv
 
 .PHONY: check-reset-x
 
 # The RTL that the reset checks simulate holds no spare flop. The spare flops
 # of the final netlists are counted apart by name, and each must have its
 # clock and inputs tied and its output open, so that no reset has to reach it.
+# Spare flops that a metal-only ECO's list (RESET_SPARES_USED) names are
+# functional flops of the patched RTL.
 RESET_SPARE_NETLISTS = $(wildcard $(BUILD)/dpa_tile/final/dpa_tile.v $(BUILD)/isobar_dpa/final/isobar_dpa.v)
+RESET_SPARES_USED   :=
 reset_spares = $(if $(RESET_SPARE_NETLISTS),python3 scripts/check_spares.py flops $(RESET_SPARE_NETLISTS:%=--netlist %) \
+	$(RESET_SPARES_USED:%=--used %) \
 	> $(CHECK_BUILD)/reset_spares.out; status=$$?; sed 's/^/spares: /' $(CHECK_BUILD)/reset_spares.out; exit $$status,\
 	echo "spares: no final netlist yet; the RTL holds no spare flop")
 
@@ -31,7 +36,7 @@ check-reset-x:
 
 .PHONY: check-reset-state check-counter-carry check-tests-fail-once check-mutant-equivalence
 
-BENCH_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['bench']['files']))")
+BENCH_FILES   := $(shell python3 -c "import json; print(' '.join(json.load(open('$(CHECK_DESIGN)'))['bench']['files']))")
 RESET_STATE   := $(CHECK_BUILD)/reset_state
 TESTS_FAILING := $(CHECK_BUILD)/tests_fail_once
 MUTANT_PROOF  := $(CHECK_BUILD)/mutant_proof
@@ -52,7 +57,7 @@ check-reset-state:
 	rm -rf $(RESET_STATE)
 	@mkdir -p $(RESET_STATE)
 	@$(reset_spares)
-	@python3 -c "import json; print('\n'.join(json.load(open('design.json'))['bench']['plusargs']))" > $(RESET_STATE)/plusargs.txt
+	@python3 -c "import json; print('\n'.join(json.load(open('$(CHECK_DESIGN)'))['bench']['plusargs']))" > $(RESET_STATE)/plusargs.txt
 	@status=0; run=0; \
 	while read -r plusargs; do \
 	  run=$$((run + 1)); \
