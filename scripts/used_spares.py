@@ -33,7 +33,3 @@ def read_used(path):
         used[name] = {"master": fields[2], "role": fields[3], "pins": pins}
     return used
 
-
-def used_names(path):
-    """Instance names of the list, or an empty set where no list is given."""
-    return set(read_used(path)) if path else set()
