@@ -312,9 +312,9 @@ def used_flop_faults(name, pins, entry, drivers, loads):
         if pin not in entry["pins"] and bit not in drivers:
             faults.append(f"{name} pin {pin} is on {bit}, neither listed nor on a tie cell's net")
     output = (pins.get("QN") or [None])[0]
-    if "QN" not in entry["pins"] and output is not None and \
-            [load for load in loads.get(output, []) if load != (name, "QN")]:
-        faults.append(f"{name} output QN drives {loads[output][0][0]}, unlisted")
+    others = [load for load in loads.get(output, []) if load != (name, "QN")] if output is not None else []
+    if "QN" not in entry["pins"] and others:
+        faults.append(f"{name} output QN drives {others[0][0]}, unlisted")
     return faults
 
 
