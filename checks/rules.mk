@@ -239,10 +239,12 @@ check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-on
 
 # The flat check on a copy of its own reports in which one tile's a_data
 # comes 1 ps inside the budget in the shift mode at FF; it must fail on
-# that pin group
-OWN_FLAT_FAIL := $(OWN_BUILD)/flat_fail_once
+# that pin group. A session whose used-spare list names a top spare flop
+# with its clock still tied must stop before its slack, naming the flop.
+OWN_FLAT_FAIL      := $(OWN_BUILD)/flat_fail_once
+OWN_UNCLOCKED_CASE := $(OWN_CASES)/spares_used_unclocked.txt
 
-check-flat-fail-once: $(OWN_FLAT)/func/slack.txt $(OWN_FLAT)/shift/slack.txt
+check-flat-fail-once: $(OWN_FLAT)/func/slack.txt $(OWN_FLAT)/shift/slack.txt $(OWN_UNCLOCKED_CASE)
 	rm -rf $(OWN_FLAT_FAIL)
 	@mkdir -p $(OWN_FLAT_FAIL)
 	cp -r $(OWN_FLAT)/func $(OWN_FLAT)/shift $(OWN_FLAT_FAIL)/
@@ -256,6 +258,17 @@ check-flat-fail-once: $(OWN_FLAT)/func/slack.txt $(OWN_FLAT)/shift/slack.txt
 		echo "PASS flat_tile_pins fails on its bad input, at the damaged pin group"; \
 	else \
 		echo "FAIL flat_tile_pins gave exit $$status on its bad input"; exit 1; \
+	fi
+	@{ CHECK_MODE=func CHECK_CORNER=SS CHECK_SDC=constraints/isobar_dpa.func.sdc CHECK_REPORTS=$(OWN_FLAT_FAIL)/unclocked \
+	CHECK_LIBERTY='$(call own_liberty,SS)' CHECK_USED_SPARES=$(OWN_UNCLOCKED_CASE) \
+	CHECK_TILE_NETLIST=$(OWN_TILE_NETLIST) CHECK_TILE_SPEF=$(basename $(OWN_TILE_NETLIST)).spef \
+	CHECK_TOP_NETLIST=$(OWN_TOP_NETLIST) CHECK_TOP_SPEF=$(basename $(OWN_TOP_NETLIST)).spef \
+		$(call layout,flow/checks/flat.tcl,$(OWN_FLAT_FAIL)/unclocked.log); status=$$?; } ; \
+	if [ $$status -ne 0 ] && [ ! -e $(OWN_FLAT_FAIL)/unclocked/slack_SS.txt ] && \
+		grep -q 'flat: the used spare flop spare_east_row_1_flop_0 has no clock arrival' $(OWN_FLAT_FAIL)/unclocked.log; then \
+		echo "PASS flat_used_spares stops on a used spare flop without a clock arrival"; \
+	else \
+		echo "FAIL flat_used_spares gave exit $$status on a used spare flop without a clock arrival"; exit 1; \
 	fi
 
 # The tile's final DEF four times, each with one spare damaged: its NAND2
