@@ -24,6 +24,7 @@ include flow/isobar_dpa_eco/rules.mk
 include tools/checks.mk
 include tools/own_checks.mk
 include checks/rules.mk
+include flow/isobar_dpa_eco/checks.mk
 include checks/handoff.mk
 include checks/docs.mk
 include checks/correlate.mk
