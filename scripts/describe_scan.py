@@ -316,7 +316,8 @@ def write_text(path, description):
         copies = f" in each of {counts['instances']} instances" if counts["instances"] > 1 else ""
         lines.append(f"Spare flops    {counts['spare_flops_off_chains']} of {name}{copies}, off the chains, not counted")
         if counts.get("used_spare_flops_on_chains"):
-            lines.append(f"Used spares    {counts['used_spare_flops_on_chains']} flops of {name}{copies}, on the chains, "
+            used = counts["used_spare_flops_on_chains"]
+            lines.append(f"Used spares    {used} flop{'s' if used > 1 else ''} of {name}{copies}, on the chains, "
                          f"counted as scan flops")
     lines += [
         "",
