@@ -601,9 +601,44 @@ def write_used(argv):
     return 0
 
 
+def write_renamed(argv):
+    """The final netlist with each used spare flop under the name that its
+    register has in the patched RTL's synthesis, for an equivalence tool
+    that pairs registers by name."""
+    parser = argparse.ArgumentParser(prog="eco_map.py rename")
+    parser.add_argument("--edits", required=True)
+    parser.add_argument("--patch", required=True)
+    parser.add_argument("--netlist", required=True)
+    parser.add_argument("--synthesis", required=True)
+    parser.add_argument("--output", required=True)
+    args = parser.parse_args(argv)
+    registers = {name: register for name, _, register in read_patch(args.patch)["flop"]}
+    roles = {}
+    for line in open(args.edits):
+        fields = line.split()
+        if fields and fields[0] == "role" and fields[2] in registers:
+            roles[fields[1]] = registers[fields[2]]
+    synthesis = open(args.synthesis).read()
+    text = open(args.netlist).read()
+    for spare, register in sorted(roles.items()):
+        found = re.findall(rf"(\\{re.escape(register)}\$\S+)", synthesis)
+        if len(set(found)) != 1:
+            print(f"eco_map: {register} is not one register in {args.synthesis}", file=sys.stderr)
+            return 1
+        name = found[0]
+        text, count = re.subn(rf"(\s){re.escape(spare)}(\s*\()", lambda m: f"{m.group(1)}{name} {m.group(2)}", text)
+        if count != 1:
+            print(f"eco_map: {spare} is not one instance of {args.netlist}", file=sys.stderr)
+            return 1
+    open(args.output, "w").write(text)
+    return 0
+
+
 def main():
     if len(sys.argv) > 1 and sys.argv[1] == "used":
         return write_used(sys.argv[2:])
+    if len(sys.argv) > 1 and sys.argv[1] == "rename":
+        return write_renamed(sys.argv[2:])
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--def", dest="def_file", required=True)

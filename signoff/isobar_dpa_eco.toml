@@ -95,3 +95,29 @@ reason = "no register has writable bits above bit 15 (the interface specificatio
 what   = "constant_output"
 names  = ["s_axi_bresp[0]", "s_axi_rresp[0]", "s_axi_rresp[1]"]
 reason = "writes answer OKAY or SLVERR and reads always OKAY, so these response bits are 0 (the interface specification, section 5.3)"
+
+# ----------------------------------------------------------------------------
+# Goals of the metal-only change: no cell touched, and no net rerouted that
+# the patch does not plan (20 patch nets, 20 existing nets that gain a pin,
+# 6 spare tie nets and 3 chain links that lose one, 3 nets left without a
+# load; the specification, section 13)
+# ----------------------------------------------------------------------------
+[[goal]]
+figure = "cells_added"
+max    = 0
+
+[[goal]]
+figure = "cells_removed"
+max    = 0
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_resized"
+max    = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max    = 52

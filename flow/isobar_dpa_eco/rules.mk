@@ -60,7 +60,7 @@ ECO_LAYOUT_ENV = $(subst TOP_BUILD=$(TOP_BUILD),TOP_BUILD=$(ECO_BUILD),$(TOP_LAY
 
 .PHONY: eco eco-map eco-route eco-final eco-gds eco-views
 
-eco: eco-synth eco-final eco-gds eco-views $(ECO_BUILD)/reports/spares.used.txt
+eco: eco-synth eco-final eco-gds eco-views eco-paths $(ECO_BUILD)/reports/spares.used.txt
 
 # Patch netlist onto spares, clock leaves and chains
 eco-map: $(ECO_BUILD)/7_map.edits
@@ -129,3 +129,32 @@ $(ECO_BUILD)/views/isobar_dpa_%.lib: $(ECO_FINAL)/isobar_dpa.def $(TOP_FLOW)/vie
 $(ECO_BUILD)/reports/spares.used.txt: $(ECO_FINAL)/isobar_dpa.def $(ECO_BUILD)/7_map.edits scripts/eco_map.py
 	python3 scripts/eco_map.py used --edits $(ECO_BUILD)/7_map.edits --def $< --plan $(TOP_SPARE_PLAN) --output $@.part
 	mv $@.part $@
+
+# Slack of every path through a pin that the patch connects, each corner and
+# mode in a session of its own
+ECO_PATH_REPORTS := $(foreach mode,func shift,$(foreach corner,SS FF,$(ECO_BUILD)/reports/8_paths_$(mode)_$(corner).rpt))
+
+.PHONY: eco-paths
+eco-paths: $(ECO_PATH_REPORTS)
+
+$(ECO_BUILD)/reports/8_paths_%.rpt: $(ECO_FINAL)/isobar_dpa.def $(ECO_FLOW)/paths.tcl $(ECO_SCRIPTS) $(TOP_CORNER_LIBERTY)
+	ECO_MODE=$(word 1,$(subst _, ,$*)) ECO_CORNER=$(word 2,$(subst _, ,$*)) $(ECO_LAYOUT_ENV) \
+		$(call layout,$(ECO_FLOW)/paths.tcl,$(ECO_BUILD)/paths_$*.log)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the changed layout's netlist with the patched RTL
+# ----------------------------------------------------------------------------
+
+# The used spare flops take their registers' names in a copy of the
+# netlist, since the proof pairs registers by name
+ECO_EQUIV_NETLIST := $(ECO_BUILD)/equiv_names/isobar_dpa.v
+
+$(ECO_EQUIV_NETLIST): $(ECO_FINAL)/isobar_dpa.def $(ECO_NETLIST) $(ECO_PATCHES)/patch.txt scripts/eco_map.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_map.py rename --edits $(ECO_BUILD)/7_map.edits --patch $(ECO_PATCHES)/patch.txt \
+		--netlist $(ECO_FINAL)/isobar_dpa.v --synthesis $(ECO_NETLIST) --output $@.part
+	mv $@.part $@
+
+.PHONY: eco-layout-equiv
+eco-layout-equiv: $(ECO_EQUIV_NETLIST)
+	$(call prove_layout,isobar_dpa,$(ECO_RTL),$(ECO_EQUIV_NETLIST),$(ECO_BUILD)/synth/hints,$(TOP_LIBERTY) $(TOP_TILE_LIB),clk --clock axi_clk,$(ECO_BUILD)/layout_equiv,scan_en: 0,scan_out)
