@@ -29,7 +29,17 @@
  
    // Resets
    int core_reset_left         = CORE_RESET_CYCLES - 1;
-@@ -283,6 +290,23 @@
+@@ -277,12 +284,33 @@
+   logic [1:0]  r_held_response     = '0;
+   int          rready_percent      = 100;
+ 
++  // Requests stay presented at e0 of axi_rst_n, as from a master whose own
++  // synchronous reset clears its valid registers at that edge
++  bit          valid_at_reset      = 1'b0;
++
+   // Register model
+   logic [31:0] model_format  = '0;
+   logic [31:0] model_kblocks = '0;
    logic [31:0] model_results = '0;
    bit          model_refused = 1'b0;
  
@@ -53,7 +63,7 @@
    // Work done in the per-cycle task
    localparam int SERVICE_NONE    = 0;
    localparam int SERVICE_PREPARE = 1;
-@@ -514,10 +538,10 @@
+@@ -514,10 +542,10 @@
      end
      if (kind == PROBE_CORE) begin
        addresses = '{ADDRESS_STATUS, ADDRESS_DONE, ADDRESS_BUSY_LOW, ADDRESS_BUSY_HIGH,
@@ -66,7 +76,7 @@
      end
      foreach (addresses[n]) begin
        probe_tag.push_back(submit_read(addresses[n], 0));
-@@ -545,6 +569,7 @@
+@@ -545,6 +573,7 @@
      logic [11:0] address;
      logic [31:0] value;
      logic [31:0] mask;
@@ -74,7 +84,7 @@
      bit          started;
  
      tag       = probe_tag[n];
-@@ -564,17 +589,22 @@
+@@ -564,17 +593,22 @@
  
      // Bits that still hold their reset value at the edge that takes the read.
      // The counts never reach 2^32 in a bench run, so both high words read 0.
@@ -99,7 +109,7 @@
          end else begin
            mask = 32'h4;
            if (started || written_between(reset_end, take_edge, ADDRESS_STATUS)) begin
-@@ -601,9 +631,9 @@
+@@ -601,9 +635,9 @@
        return;
      end
      probes_judged++;
@@ -112,7 +122,7 @@
      end
    endtask
  
-@@ -922,6 +952,10 @@
+@@ -922,6 +956,10 @@
  
      // Result port readiness
      ready_pin = timing_chance(res_ready_percent);
@@ -123,7 +133,7 @@
  
      // Result port, checked before any reset of this cycle acts on the bench's state
      if (core_checks_on && core_reset_sampled) begin
-@@ -1074,6 +1108,25 @@
+@@ -1074,6 +1112,25 @@
        end
      end
  
@@ -149,7 +159,22 @@
      // AXI4-Lite master, once an axi_clk cycle, in its first half
      if (axi_phase) begin
        axi_reset_sampled = !axi_rst_n;
-@@ -1199,6 +1252,11 @@
+@@ -1183,9 +1240,11 @@
+           read_response[read_tag_queue[0]] = RESPONSE_LOST;
+           pop_read_head();
+         end
+-        awvalid_pin = 1'b0;
+-        wvalid_pin  = 1'b0;
+-        arvalid_pin = 1'b0;
++        if (!valid_at_reset || !axi_rst_n) begin
++          awvalid_pin = 1'b0;
++          wvalid_pin  = 1'b0;
++          arvalid_pin = 1'b0;
++        end
+         b_waiting   = 1'b0;
+         r_waiting   = 1'b0;
+       end else begin
+@@ -1199,6 +1258,11 @@
          if (write_head_active && write_aw_done && write_w_done) begin
            tag = write_tag_queue[0];
            write_handshake[tag] = cycle + 2;
@@ -161,7 +186,7 @@
            taken_write_edge.push_back(cycle + 2);
            taken_write_address.push_back(write_address_queue[0]);
            write_outstanding.push_back(tag);
-@@ -1232,6 +1290,10 @@
+@@ -1232,6 +1296,10 @@
          if (arvalid_pin && arready_now === 1'b1) begin
            tag = read_tag_queue[0];
            read_handshake[tag] = cycle + 2;
@@ -172,7 +197,7 @@
            taken_read_edge.push_back(cycle + 2);
            taken_read_address.push_back(read_address_queue[0]);
            read_outstanding.push_back(tag);
-@@ -1253,6 +1315,15 @@
+@@ -1253,6 +1321,15 @@
              read_response[tag] = int'(rresp_now);
              read_value[tag]    = rdata_now;
              r_waiting          = 1'b0;
@@ -188,7 +213,7 @@
            end else begin
              r_waiting       = 1'b1;
              r_held_data     = rdata_now;
-@@ -1422,13 +1493,25 @@
+@@ -1422,13 +1499,25 @@
  
      tag = submit_read(address, 0);
      wait_read(tag, value, response);
@@ -214,7 +239,7 @@
      if (response != RESPONSE_OKAY) begin
        fail($sformatf("%s: read of 0x%03h answered %0d", what, address, response));
      end
-@@ -2734,7 +2817,7 @@
+@@ -2734,7 +2823,7 @@
        end
        model_refused = 1'b1;
        read_status(status);
@@ -223,7 +248,7 @@
          fail($sformatf("STATUS 0x%h after a refused second START, expected busy and refused", status));
        end
        release_beats(context_beats);
-@@ -2826,7 +2909,7 @@
+@@ -2826,7 +2915,7 @@
      wait_resets_released();
      step(8);
      read_status(status);
@@ -232,7 +257,7 @@
        fail($sformatf("STATUS 0x%h after a START refused in reset", status));
      end
      expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
-@@ -3181,7 +3264,7 @@
+@@ -3181,7 +3270,7 @@
        end
        model_refused = 1'b1;
        read_status(status);
@@ -241,7 +266,7 @@
          fail($sformatf("STATUS 0x%h after a START refused at the end of rst_n", status));
        end
        expect_write(ADDRESS_STATUS, 32'h4, 4'hF, RESPONSE_OKAY, "clear");
-@@ -3291,6 +3374,363 @@
+@@ -3291,6 +3380,387 @@
    endtask
  
    // ==========================================================================
@@ -574,6 +599,30 @@
 +    end
 +    expect_status(32'h8, "after a clear lost to axi_rst_n");
 +
++    // The same with the master's valid still high at e0, and then a START
++    // and a read offered there: none is a transfer
++    valid_at_reset = 1'b1;
++    arm_trigger(TRIGGER_AW_HANDSHAKE, 0, AXI_RESET_CYCLES);
++    tag = submit_write(ADDRESS_STATUS, HELD_CLEAR, 4'h1, 0, 0);
++    wait_fired(100, "clear at axi_rst_n, valid high");
++    wait_resets_released();
++    wait_write(tag, response);
++    expect_status(32'h8, "after a clear offered at e0 of axi_rst_n");
++    program_run(FORMAT_E2M1, 1, 1);
++    arm_trigger(TRIGGER_AW_HANDSHAKE, 0, AXI_RESET_CYCLES);
++    tag = submit_write(ADDRESS_CTRL, 32'h1, 4'hF, 0, 0);
++    wait_fired(100, "START at axi_rst_n, valid high");
++    wait_resets_released();
++    wait_write(tag, response);
++    check_no_run(60, "START offered at e0 of axi_rst_n");
++    arm_trigger(TRIGGER_AR_HANDSHAKE, 0, AXI_RESET_CYCLES);
++    tag = submit_read(ADDRESS_STATUS, 0);
++    wait_fired(100, "read at axi_rst_n, valid high");
++    wait_resets_released();
++    valid_at_reset = 1'b0;
++    expect_status(32'h8, "after a read offered at e0 of axi_rst_n");
++    expect_read(ADDRESS_ID, ID_VALUE, "ID after a read offered at e0 of axi_rst_n");
++
 +    // Both resets together at their minimum length in mid-traffic
 +    start_result_flow(40, 50, "both resets in mid-traffic");
 +    ready_low_at[cycle + 2] = 1'b1;
@@ -605,7 +654,7 @@
    // Main
    // ==========================================================================
  
-@@ -3299,9 +3739,40 @@
+@@ -3299,9 +3769,40 @@
    function automatic bit test_known(input string name);
      return name == "workload" || name == "formats" || name == "specials" || name == "vectors"
             || name == "control" || name == "stall" || name == "registers" || name == "core_reset"
@@ -647,7 +696,7 @@
    task automatic conclude();
      step(10);
      note($sformatf("reset values: %0d probe reads judged, %0d left out because an access or a run could have changed them",
-@@ -3309,8 +3780,23 @@
+@@ -3309,8 +3810,23 @@
      if (probes_on && probes_judged == 0) begin
        fail("reset values: no probe read was judged");
      end
@@ -672,7 +721,7 @@
        $display("BENCH PASS");
      end
      $finish;
-@@ -3320,6 +3806,8 @@
+@@ -3320,6 +3836,8 @@
      if (!$value$plusargs("test=%s", test_name)) begin
        test_name = "workload";
      end
@@ -681,7 +730,7 @@
      if (!$value$plusargs("seed=%d", seed)) begin
        seed = 1;
      end
-@@ -3336,7 +3824,7 @@
+@@ -3336,7 +3854,7 @@
      // The workload run's access timing sets the power windows, so its reset
      // values are checked at the ports alone
      probes_on = (test_name != "workload");
@@ -690,7 +739,7 @@
      for (int s = 0; s < STREAMS; s++) begin
        stream_presenting[s] = 1'b0;
        stream_accepted[s]   = 0;
-@@ -3348,8 +3836,10 @@
+@@ -3348,8 +3866,10 @@
      wait_resets_released();
      step(4);
  
@@ -703,7 +752,7 @@
      end
      -> tests_start;
    end
-@@ -3358,7 +3848,8 @@
+@@ -3358,7 +3878,8 @@
    // keeps every one of them small enough to compile quickly
    initial begin
      @(tests_start);
@@ -713,7 +762,7 @@
        test_workload();
        conclude();
      end
-@@ -3366,7 +3857,8 @@
+@@ -3366,7 +3887,8 @@
  
    initial begin
      @(tests_start);
@@ -723,7 +772,7 @@
        test_formats();
        conclude();
      end
-@@ -3374,7 +3866,8 @@
+@@ -3374,7 +3896,8 @@
  
    initial begin
      @(tests_start);
@@ -733,7 +782,7 @@
        test_specials();
        conclude();
      end
-@@ -3382,7 +3875,8 @@
+@@ -3382,7 +3905,8 @@
  
    initial begin
      @(tests_start);
@@ -743,7 +792,7 @@
        test_vectors();
        conclude();
      end
-@@ -3390,7 +3884,8 @@
+@@ -3390,7 +3914,8 @@
  
    initial begin
      @(tests_start);
@@ -753,7 +802,7 @@
        test_control();
        conclude();
      end
-@@ -3398,7 +3893,8 @@
+@@ -3398,7 +3923,8 @@
  
    initial begin
      @(tests_start);
@@ -763,7 +812,7 @@
        test_stall();
        conclude();
      end
-@@ -3406,7 +3902,8 @@
+@@ -3406,7 +3932,8 @@
  
    initial begin
      @(tests_start);
@@ -773,7 +822,7 @@
        test_registers();
        conclude();
      end
-@@ -3414,7 +3911,8 @@
+@@ -3414,7 +3941,8 @@
  
    initial begin
      @(tests_start);
@@ -783,7 +832,7 @@
        test_core_reset();
        conclude();
      end
-@@ -3422,7 +3920,8 @@
+@@ -3422,7 +3950,8 @@
  
    initial begin
      @(tests_start);
@@ -793,7 +842,7 @@
        test_axi_reset();
        conclude();
      end
-@@ -3430,7 +3929,8 @@
+@@ -3430,7 +3959,8 @@
  
    initial begin
      @(tests_start);
@@ -803,7 +852,7 @@
        test_reset_crossing();
        conclude();
      end
-@@ -3438,7 +3938,8 @@
+@@ -3438,7 +3968,8 @@
  
    initial begin
      @(tests_start);
@@ -813,7 +862,7 @@
        test_random_start();
        conclude();
      end
-@@ -3446,10 +3947,20 @@
+@@ -3446,10 +3977,20 @@
  
    initial begin
      @(tests_start);
