@@ -113,7 +113,30 @@ check that covers each. Runs are named as in the run records.
    ER-4 | The die cannot grow to relieve the south-east corner of the east margin: it is 79,549.8 um2 against the outline goal of 79,550.0 um2, one more row breaks the goal, and a wider east margin moves all 16 tiles. A spare cluster beside the register file would land in the crowded 18 x 20 um corner. | Serious | The die stays. A 40% partial placement blockage over the corner during global placement and placement regions for the drain's last two rows beside their tile rows spread the corner; no spare stands in it; every detailed route records its router calls, the retry with other seeds is gone, and a route that leaves violations stops the flow (specification, sections 9.1 and 11.4). | Router calls of every detailed route of both levels (reports/STAGE.router_calls.txt, scripts/router_calls.py): every route of both levels closed at its first call, and the top's ECO round had no miss to route; make check-router-calls fails on a route that closed at its second call (R35 and R38)
    ER-5 | Full DRC coverage of the top by draws is open-ended. A draw favours windows that hold more of the top's wires: seven draws on release 1.1 covered 493 of 810 windows, against about 640 for uniform draws, and the new windows per draw fell to about a tenth of those left, so about 67 draws would be needed, and any rebuild voids them. | Minor | Draws are made only on the release layout, at least twelve, and each window never drawn is listed with the top-level signal nets that it holds and whether it lies over a tile, whose inside the tile's own draws cover. | The DRC draw record of release 1.2 in its run record (scripts/drc_windows.py, R36): fourteen draws on the release layout covered 587 of 810 windows with no judged marker; 207 of the 223 left lie at least half over a tile
 
-6 Not reviewed
+6 Items from the review of the release 1.3 plan
+===============================================
+
+The plan of release 1.3, a metal-only change of the top on release 1.2's
+spare cells, was reviewed before the work in the same way. EC-1 to EC-5 are
+its cases. EC-6 and EC-7 were found while the change was built, and the plan
+was corrected for them. The cases are given in the following table, with the
+run or check that covers each.
+
+.. csv-table::
+   :header-rows: 1
+   :delim: |
+   :widths: 6 34 8 30 22
+
+   ID | Failing case | Severity | Fix | Cover
+   EC-1 | The top routes clock nets on M4 to M7, so a leaf that spans rows has M5 or M7 wire. Routing a whole leaf again to add a flop's clock pin changes held layers and moves every sink on the leaf, where the port-register skew stands at 40.8 of 47.6 ps. rst_n spans the die on M5 in the same way. | Serious | A changed net keeps its wires and only its new pins are routed, to a tap on its own M2 to M4 wire, on M1 to M4. The clock stubs leave the clock nets' M4 to M7 rule, with the reason in the specification, section 13.4. The reset term taps a branch of the rst_n tree beside the change, and the layers of every touched net are listed before the route. | Sign-off's frozen check of the changed top: base layers, placement, ports, pins, outline and M5 to M9 with V4 to V8 unchanged (R39); port-register skew 40.8 ps and flat timing of the changed top (R39)
+   EC-2 | A used spare keeps its name, because a renamed cell reads as removed and added. The reset checks then find its clock pin off a tie net, the spare check and the hand-off list find its inputs off their ties and its output connected, and the chain check stops at a spare flop on a chain. | Serious | The ECO writes a list of the used spares (instance, role, nets), and every check that matches spare names reads it, counts the used spares as functional and still checks their sites. | make eco-own-checks on the changed top: the spare, reset, scan shift, flat timing and clock tree checks (R39); make handoff: the spare list with the used spares marked (R40); make check-spares-fail-once: the spare check fails on a used spare left out of the list and on one listed on another net
+   EC-3 | VERSION is a dpa_pkg constant and the tile's design lists that package, so patching it changes the tile's RTL under the changed top's configuration, and the levels check then needs a tile signed off on other RTL. | Serious | The version goes into the register file's own ID value, and dpa_pkg stays as it is. | make eco-sources fails where a patched copy of a tile file differs from rtl/; sign-off's levels check of the changed top (R39)
+   EC-4 | The concern was that a configuration of another name must include a locked limits file of that name. | None | The changed top's configuration includes the top's locked limits, which serve, and its own goals stay in the project's configuration. The record check needs its own row, made with --record. | Sign-off's lock and record checks of the changed top (R39, R40)
+   EC-5 | held_clear rises at the axi_clk edge T, which is also a clk edge. An event sampled at T sets result_held and the clear at T + 952 ps removes it, so a set in the cycles of a clear does not win at T. | Minor | The clear covers every event sampled up to and including the edge that takes the write, and events from the next clk edge on are kept (interface specification, section 5.5). | +test=result_held: one held beat at T - 952, T, T + 952 and T + 1904 ps, each read at T and at T + 1904
+   EC-6 | held_clear is high for a whole axi_clk period, which holds the clk edges T + 952 and T + 1904. With the plan's two flops the clear acts at both, so an event sampled at T + 952 sets result_held and the clear at T + 1904 removes it, against the rule of EC-5. | Serious | held_clear_seen, a third flop on clk, copies held_clear one clk edge later, and the clear acts only where held_clear is high and its copy low (specification, section 13.1). | +test=result_held: the beat at T + 952 is read set at T + 1904; the bench fails on a copy of the register file whose clear acts at both edges
+   EC-7 | The patch needs 17 gates and 3 flops, against 9 to 13 gates and 2 flops by the plan's hand count, and its gate types need three clusters. Only east_row_3 of the east margin's clusters lies within 70 um of the register file, and no free-running clk leaf lies in the east margin, so the other east margin clusters would put 75 to 220 um of M1 to M4 wire on each connection. | Minor | Spares are taken from the clusters nearest the change, as many as its cells need: counters, sequencer and east_row_3, all within 30 um of its centre (specification, section 13.2). | The mapping report of the changed top (reports/7_map.rpt) and the spare check with the used list (R39)
+
+7 Not reviewed
 ==============
 
 Wire delay, insertion delay, the broadcast, result and port paths with wire,

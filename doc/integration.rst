@@ -17,6 +17,13 @@ The block routes signals on M1 to M7 and its supply grid on M8 and M9. Its
 abstract blocks M1 to M9 over the whole outline, apart from the pins and the
 M9 straps, so the chip routes no signal over the block.
 
+The block is delivered as release 1.3, a change of release 1.2's top in the
+metal layers alone: ID reads version 2 and STATUS gains bit 3, result held
+(interface specification, sections 5.4 and 5.5). The tiles, the outline, the
+pins, the placement and the base layers are those of release 1.2, and so are
+M5 to M9. The change uses 20 of the top's spare cells (specification,
+section 13).
+
 Every figure below names the run that made it, as listed in the run table of
 the runs record. Figures from the project's own checks are marked "own check".
 
@@ -26,7 +33,9 @@ the runs record. Figures from the project's own checks are marked "own check".
 The views delivered for each level are given in the following table.
 ``make handoff`` gathers the views of both levels from their final layouts
 into ``build/handoff/isobar_dpa/`` and ``build/handoff/dpa_tile/``, with a
-manifest that lists each file.
+manifest that lists each file. The top's views are those of the changed top
+of release 1.3. Its LEF abstract is release 1.2's, since the change keeps the
+pins, the outline and every blocked layer.
 
 ================================  ==========================  ==========================
 View                              isobar_dpa                  dpa_tile
@@ -39,14 +48,16 @@ SPEF                              yes                         yes
 SDC                               func and shift, each at     func and shift, each at
                                   SS, TT and FF               SS, TT and FF
 Scan chain description            16 chains                   4 chains
-Spare cell list                   16 clusters, 192 cells      4 clusters, 48 cells
+Spare cell list                   16 clusters, 192 cells,     4 clusters, 48 cells
+                                  20 used by release 1.3
 ================================  ==========================  ==========================
 
 The spare cell list of each level (``NAME.spares.txt``) gives every spare
 cell with its cell, cluster, location and orientation, its tied inputs and
 the tie net of each, for a fix in the metal layers alone. The top's list
-names its own spares; each tile holds its four clusters, which the tile's
-list gives in the tile's coordinates. The spares are on no scan chain,
+names its own spares and marks the 20 that release 1.3 uses, each with its
+role and nets; each tile holds its four clusters, which the tile's list gives
+in the tile's coordinates. The spares are on no scan chain,
 their flops have their clock, data, scan input and scan enable tied low,
 and no spare drives a net (specification, section 9.6). A fix that uses a
 spare flop links it into a chain itself, and the chain description of the
@@ -226,16 +237,17 @@ The block has 16 scan chains from scan_in[n] on the west edge to scan_out[n]
 on the east edge. Chain 4r + s passes chain s of the four tiles of row r, then
 a share of the top's own flops. In the shift mode scan_en is 1 and every clock
 gate is open, and in the func mode scan_en is held at 0. The chain lengths are
-given in the following table (chain descriptions of the final layouts, R35,
-whose lengths the scan shift simulation confirmed on every chain). The 8
-spare flops of each tile and the 32 of the top are on no chain.
+given in the following table (chain descriptions of the final layouts, R35
+and R39, whose lengths the scan shift simulation confirmed on every chain).
+Release 1.3 adds its three flops to chains 13 and 15. The 8 spare flops of
+each tile and the 29 unused ones of the top are on no chain.
 
 ==========  ======  =====================================  ====================
 Level       Chains  Scan cells a chain                     Shift at 100 MHz
 ==========  ======  =====================================  ====================
 dpa_tile    4       558                                    5.6 us
-isobar_dpa  16      2,632 or 2,633, of which 2,232 in the  26.3 us
-                    tiles and 400 or 401 in the top
+isobar_dpa  16      2,632 to 2,635, of which 2,232 in the  26.4 us
+                    tiles and 400 to 403 in the top
 ==========  ======  =====================================  ====================
 
 Chain 15 passes from the clk flops to the axi_clk flops through one lockup

@@ -1626,3 +1626,176 @@ The stall effect is shown by flat timing and by the testbench. The FP8
 throughput is printed by the workload run over a steady window of at least 8
 FP8 results of at least 16 blocks, which also gives the activity for the power
 ratio.
+
+13 Release 1.3: result held and ID version 2
+============================================
+
+Release 1.3 changes the top in metal only, on the spare cells of release 1.2
+(section 9.6). ID reads version 2 and STATUS gains bit 3, result held, as the
+interface specification gives in its sections 5.4, 5.5, 8 and 9. The RTL and
+scripts of release 1.2 stay as they are, so that make rebuilds its layout,
+and the change is a script on that layout. The RTL and testbench changes are
+patches in ``eco/result_held``, which ``make eco-sources`` applies to copies of
+``rtl/`` and ``tb/`` in the build folder, where the tile's files stay equal to
+``rtl/``. The release 1.2 layout reads version 1 (0x0001_4410) and bit 3 as 0.
+
+13.1 Logic
+----------
+
+The registers of the change are given in the following table. The version is
+the register file's own value, because ``dpa_pkg`` is read by the tiles and
+stays as it is.
+
+===================  ========  ==========  =================================================
+Register             Clock     Reset       Next value
+===================  ========  ==========  =================================================
+held_clear           axi_clk   axi_rst_n   write taken to STATUS with wstrb[0] and wdata[3]
+held_clear_seen      clk       none        held_clear
+result_held          clk       rst_n       (res_valid and not res_ready) or (result_held and
+                                           not (held_clear and not held_clear_seen))
+===================  ========  ==========  =================================================
+
+The clear is registered on axi_clk, because an AXI input arrives 950 ps into
+the axi_clk period and would leave 2 ps to the next clk edge. held_clear is
+high for a whole axi_clk period, which holds two clk edges, T + 952 and
+T + 1904 ps after the edge T that takes the write. Cleared at both, the bit
+would lose an event sampled at T + 952, which the interface specification
+keeps. held_clear_seen, a copy of held_clear on clk, limits the clear to the
+first of the two edges. It needs no reset, since held_clear is reset and the
+copy follows it one clk edge later. s_axi_rdata[3] gains the term STATUS
+selected and result_held, s_axi_rdata[16] loses the ID term and
+s_axi_rdata[17] gains it.
+
+13.2 Patch netlist and spare cells
+----------------------------------
+
+The patch netlist (``eco/result_held/patch.txt``) holds 17 gates and 3 flops.
+``scripts/eco_map.py`` finds each net that a gate reads by its function over
+ports and register states, through random simulation of the release 1.2
+netlist, and takes the one furthest behind its source's buffers among those
+within 3 um of the nearest, so that port inputs are read behind their hold
+delay, never from a port net. The write decode reads the existing nets of the
+address bits [9:6] and of bits 4, 5, 10 and 11 from the refused flop's cone,
+address bits 2 and 3 behind their input buffers, write_take and wstrb[0],
+wdata[3] behind its hold buffers and an inverted axi_rst_n. The read terms
+tap the inverse of each changed bit's old next value, and the select of ID
+and of STATUS from the read address decode. Three existing inverters are left
+without a load, because the bits that they drove now come from the patch:
+their output wires are removed and the cells stay.
+
+Spare cells of AOI22 and OAI22 serve as NOR2 and NAND2 with their second
+inputs on the cluster's tie nets. Each spare is taken from the clusters
+nearest the change, as many clusters as the patch's cells need. The change's
+centre is (266.2, 11.9) um, and the three clusters within 32 um of it hold
+exactly the NAND2, NOR2, AOI22 and OAI22 cells that the patch needs. The east
+margin's other clusters lie 75 to 220 um north of every tapped net and of the
+free-running clock leaf, so these three are used. The cells used are given
+in the following table.
+
+=========================  ======  ======================  ====================================
+Cluster                    Used    Cells                   Function
+=========================  ======  ======================  ====================================
+counters (261.7, 6.4)      6 of 10 AOI22, NOR2, NAND2,     write address decode, read ID select,
+                                   OAI22, 2 INV            result event, held_clear next value
+sequencer (250.5, 10.9)    8 of 10 2 SDFH, AOI22, NAND2,   held_clear_seen, result_held, the
+                                   NOR2, OAI22, 2 INV      clear, result_held's next value,
+                                                           read bit 3
+east_row_3 (287.6, 19.8)   6 of 10 SDFH, AOI22, NAND2,     held_clear, write data and status
+                                   NOR2, OAI22, INV        decode, read bits 16 and 17
+=========================  ======  ======================  ====================================
+
+The ECO writes the used spares with their roles and nets to
+``reports/spares.used.txt``, which the spare, reset, scan, floorplan, flat
+timing and hand-off checks read. A used spare counts as functional there, and
+its master, site, orientation and fixed status are still checked.
+
+13.3 Clocks, chains and hold
+----------------------------
+
+held_clear's clock pin joins clknet_leaf_7_axi_clk, the ungated axi_clk leaf
+of eight register-file flops, 12.4 um from the spare. held_clear_seen and
+result_held join clknet_leaf_38_clk, the free-running clk leaf of four run
+control and sequencer flops beside the sequencer cluster, because the drain's
+clock gate is closed in every cycle of an event. No free-running clk leaf
+lies in the east margin. At FF the axi_clk leaf arrives at 190.3 ps and the
+clk leaf at 234.2 ps, so the paths from held_clear into the clk flops start
+43.9 ps earlier than they are captured. held_clear's clock-to-output and the
+gates behind it give these paths 47.0 ps or more at FF.
+
+Each flop joins the chain of its clock between two existing links, at a link
+whose net feeds that link alone and has no wire above M4. The positions are
+given in the following table. The chain description, the scan shift check and
+the hand-off follow.
+
+=================  =====  ===========================================  ======================
+Flop               Chain  Between                                      Chain length after
+=================  =====  ===========================================  ======================
+held_clear         15     kblocks[0] and results[0] (axi_clk segment)  2,634 cells
+held_clear_seen    13     sequencer run_active and run_kblocks[7]      2,635 cells, with
+result_held        13     fifo_b3 data[101] and done_count[8]          result_held
+=================  =====  ===========================================  ======================
+
+No hold cell can be added, so each new path takes its hold from its tap.
+res_ready is read behind the four buffers that the flow gave it for hold. At
+FF its path to result_held arrives at 278.3 ps (194.6 ps of the port's clock,
+49.3 ps of those buffers and three gates of 29.0 ps) against a required 247.7
+ps, which gives 30.6 ps, where the port net itself would give about -18.7 ps. The
+worst path through each pin that the patch connects is reported by ``make
+eco-paths`` in each mode at SS and FF. The endpoints are given in the
+following table, in ps, from the reports of the changed layout (R39).
+
+====================================  ===========  ==========  ===========
+Endpoint                              Setup SS     Hold FF     Hold FF
+                                      func         func        shift
+====================================  ===========  ==========  ===========
+held_clear D                          186.8        101.6       101.6
+held_clear_seen D                     562.8        63.1        63.1
+result_held D                         201.8        30.7        30.7
+s_axi_rdata[3] D                      360.0        49.6        49.6
+s_axi_rdata[16] D                     447.2        54.4        54.4
+s_axi_rdata[17] through its AO221     401.8        67.0        67.0
+held_clear SI                         1700.8       53.0        53.0
+held_clear_seen SI                    785.7        39.9        39.9
+result_held SI                        720.2        35.3        35.3
+results[0] SI, from held_clear        1686.2       21.4        21.4
+run_kblocks[7] SI, from               780.1        14.3        14.3
+held_clear_seen
+done_count[8] SI, from result_held    759.9        13.7        13.7
+====================================  ===========  ==========  ===========
+
+13.4 Routing
+------------
+
+A changed net keeps its wires, and only its new connections are routed. In a
+route session from the edited DEF every existing net is special wiring, so
+that the router keeps it exactly. The new pins of an existing net get a net
+of their own to a short pin on that net's own M2 to M4 wire, away from the
+tile channels and clear of the vias beside it, and these nets and the patch's
+new nets are routed on M3 and M4 with M5 blocked around them for the session.
+``scripts/eco_wiring.py`` then splices each tap's wiring into its net and
+checks that every net outside the patch and every held layer is as in release
+1.2. New wire lies on M1 to M4 with V1 to V3, and M5 to M9 with V4 to V8 stay.
+
+The three clock stubs therefore leave the clock nets' M4 to M7 rule: each
+runs on M2 to M4 from its leaf's M4 wire to the flop, at most 12.4 um, since
+the held layers may not change. The patch changes 52 nets, and no other net
+is rerouted. These are given in the following table, and the layers of each
+net's existing wire before the route are listed in ``reports/7_held.rpt``.
+
+=======================================  =====  ====================================
+Nets                                     Count  Wire
+=======================================  =====  ====================================
+New nets of the patch's gates and flops  20     routed on M1 to M4
+Existing nets that gain a pin            20     existing wire kept, tap routed
+Spare tie nets that lose pins            6      routed anew on M1 to M4, no wire
+                                                above M4 before
+Chain links that lose their flop         3      routed anew on M1 to M4, no wire
+                                                above M4 before
+Nets left without a load                 3      wire removed
+Total                                    52
+=======================================  =====  ====================================
+
+The route closes at its one call: the router's check of the spliced layout
+finds no violation, and ``make eco-router-calls`` reads its record. The new
+wire lies in 21 of the 810 DRC windows, which ``reports/7_splice.windows``
+lists.

@@ -129,7 +129,10 @@ def main():
     parser.add_argument("--def", dest="def_file", help="the layout's DEF, for the wires of each window never drawn")
     parser.add_argument("--tile-lef", help="the tile's LEF, for the tile cover of each window never drawn")
     parser.add_argument("--tile-macro", default="dpa_tile")
+    parser.add_argument("--changed", help="an ECO's list of the windows that hold its new wire: which draws took each")
     args = parser.parse_args()
+    if args.changed and not args.die:
+        raise SystemExit("drc_windows: --changed needs --die")
     if bool(args.def_file) != bool(args.tile_lef) or (args.def_file and not args.die):
         raise SystemExit("drc_windows: --def and --tile-lef go together, and need --die")
 
@@ -181,6 +184,18 @@ def main():
                 raise SystemExit(f"drc_windows: windows at {cells[cell]} and {(x, y)} fall in one grid cell {cell}")
             cells[cell] = (x, y)
         missing = sorted({(c, r) for c in range(columns) for r in range(rows)} - set(cells))
+        if args.changed:
+            wanted = []
+            for line in open(args.changed):
+                fields = line.split()
+                if fields and not fields[0].startswith("#"):
+                    wanted.append((int(fields[0]), int(fields[1])))
+            if not wanted:
+                raise SystemExit(f"drc_windows: {args.changed} lists no window")
+            drawn = [cell for cell in wanted if cell in cells]
+            lines.append(f"windows with the ECO's new wire: {len(drawn)} of {len(wanted)} drawn")
+            lines.append("  drawn: " + " ".join(f"[{c},{r}]" for c, r in drawn))
+            lines.append("  not drawn: " + " ".join(f"[{c},{r}]" for c, r in wanted if (c, r) not in cells))
         lines.append(f"grid of {columns} x {rows} cells of {width / columns:.2f} x {height / rows:.2f} um, "
                      f"column and row from the lower left: {len(missing)} not drawn")
         lines.append("  " + " ".join(f"[{c},{r}]" for c, r in missing))

@@ -8,7 +8,11 @@ ECO_SPARE_PLAN  := $(ECO_BUILD)/reports/spares.plan.txt
 ECO_SPARES_USED := $(ECO_BUILD)/reports/spares.used.txt
 ECO_DESIGN      := $(ECO_PATCHES)/design.json
 
-.PHONY: eco-own-checks eco-spares
+.PHONY: eco-own-checks eco-spares eco-router-calls
+
+# The ECO's route closes at its one call
+eco-router-calls:
+	python3 scripts/router_calls.py $(ECO_BUILD)/reports isobar_dpa_eco 7_route
 
 # ----------------------------------------------------------------------------
 # Spares of the final layout
@@ -40,7 +44,7 @@ ECO_CHECK_SETTINGS = OWN_BUILD=$(ECO_CHECKS) CHECK_BUILD=$(ECO_CHECKS) \
 	OWN_BENCH_FILES='$(ECO_BENCH_FILES)' CHECK_DESIGN=$(ECO_DESIGN) CELL_MODELS=$(ECO_SRC)/tb/models/ICGx2_ASAP7_75t_L.sv \
 	RESET_SPARE_NETLISTS='$(TILE_FINAL)/dpa_tile.v $(ECO_FINAL)/isobar_dpa.v' RESET_SPARES_USED=$(ECO_SPARES_USED)
 
-ECO_OWN_CHECKS := eco-spares check-slvt check-utilization check-scan-shift check-flat-timing check-clock-tree \
+ECO_OWN_CHECKS := eco-spares eco-router-calls check-slvt check-utilization check-scan-shift check-flat-timing check-clock-tree \
 	check-power check-reset-x check-reset-state
 
 # Every check runs, also where an earlier one fails

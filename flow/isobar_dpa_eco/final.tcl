@@ -20,11 +20,18 @@ file mkdir $final_dir
 check_placement -verbose
 set faults [check_wiring -verbose]
 puts "eco: check_wiring finds $faults faults"
+# The route session held every other net, so its own count holds the taps
+# and blockages of that session: the route's one call is judged here
 detailed_route -check_only -output_drc $eco_dir/reports/8_final.drc.rpt
 set violations [route_violations $eco_dir/reports/8_final.drc.rpt]
+set record $eco_dir/reports/7_route.drc.rpt
+start_router_calls $record
+add_router_call $record "call 1 seed default violations $violations"
 if {$violations > 0} {
+    add_router_call $record "result open calls 1"
     error "eco: $violations router violations on the changed layout"
 }
+add_router_call $record "result closed calls 1"
 
 # ----------------------------------------------------------------------------
 # Final layout, netlist, abstract and scan chains

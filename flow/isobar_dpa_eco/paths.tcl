@@ -42,5 +42,14 @@ foreach pin $ends {
         [expr {$hold  eq "INF" || $hold  eq "" ? "-" : [format %.1f $hold]}]]
 }
 close $handle
-report_checks -path_delay min -through $ends -group_path_count 10 -digits 1 > $eco_dir/reports/8_paths_${mode}_${corner}.hold.rpt
-report_checks -path_delay max -through $ends -group_path_count 10 -digits 1 > $eco_dir/reports/8_paths_${mode}_${corner}.setup.rpt
+# The worst path through each pin, in full
+set handle_min [open $eco_dir/reports/8_paths_${mode}_${corner}.hold.rpt w]
+set handle_max [open $eco_dir/reports/8_paths_${mode}_${corner}.setup.rpt w]
+foreach pin $ends {
+    with_output_to_variable text { report_checks -path_delay min -through $pin -digits 1 }
+    puts $handle_min $text
+    with_output_to_variable text { report_checks -path_delay max -through $pin -digits 1 }
+    puts $handle_max $text
+}
+close $handle_min
+close $handle_max

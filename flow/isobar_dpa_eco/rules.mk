@@ -23,6 +23,9 @@ $(ECO_SRC)/patched.txt: $(ECO_SOURCES) $(ECO_PATCH_FILES)
 	@mkdir -p $(ECO_SRC).part
 	cp -r rtl tb $(ECO_SRC).part/
 	$(foreach patch,$(ECO_PATCH_FILES),patch -p1 -s --no-backup-if-mismatch -d $(ECO_SRC).part -i $(ROOT)/$(patch) &&) true
+	@# The tile's sources must stay as they are, since the tile is not changed
+	$(foreach file,$(TILE_RTL),cmp -s $(file) $(ECO_SRC).part/$(file) || \
+		{ echo "eco-sources: the patch changes the tile's $(file)"; exit 1; };)
 	cd $(ECO_SRC).part && sha256sum rtl/*.sv tb/*.sv > patched.txt
 	mv $(ECO_SRC).part $(ECO_SRC)
 
@@ -60,7 +63,8 @@ ECO_LAYOUT_ENV = $(subst TOP_BUILD=$(TOP_BUILD),TOP_BUILD=$(ECO_BUILD),$(TOP_LAY
 
 .PHONY: eco eco-map eco-route eco-final eco-gds eco-views
 
-eco: eco-synth eco-final eco-gds eco-views eco-paths $(ECO_BUILD)/reports/spares.used.txt
+eco: eco-synth eco-final eco-gds eco-views eco-paths $(ECO_BUILD)/reports/spares.used.txt \
+	$(ECO_BUILD)/reports/spares.plan.txt
 
 # Patch netlist onto spares, clock leaves and chains
 eco-map: $(ECO_BUILD)/7_map.edits
@@ -92,7 +96,8 @@ $(ECO_BUILD)/7_routed.def: $(ECO_HELD).def $(ECO_FLOW)/route.tcl $(ECO_SCRIPTS)
 $(ECO_BUILD)/7_spliced.def: $(ECO_BUILD)/7_routed.def scripts/eco_wiring.py
 	python3 scripts/eco_wiring.py splice --def $(ECO_BUILD)/7_edit.def --routed $< --base-def $(ECO_BASE_DEF) \
 		--changes $(ECO_BUILD)/7_edit.nets --tech-lef $(ECO_TECH_LEF) --held-layers "M5 M6 M7 M8 M9" \
-		--taps $(ECO_HELD).taps --kept $(ECO_HELD).kept --output $@.part --report $(ECO_BUILD)/reports/7_splice.rpt
+		--taps $(ECO_HELD).taps --kept $(ECO_HELD).kept --output $@.part --report $(ECO_BUILD)/reports/7_splice.rpt \
+		--windows $(ECO_BUILD)/reports/7_splice.windows
 	mv $@.part $@
 
 eco-route: $(ECO_BUILD)/7_spliced.def
@@ -106,6 +111,10 @@ $(ECO_FINAL)/isobar_dpa.def: $(ECO_BUILD)/7_spliced.def $(ECO_FLOW)/final.tcl $(
 	@mkdir -p $(@D)
 	$(ECO_LAYOUT_ENV) $(call layout,$(ECO_FLOW)/final.tcl,$(ECO_BUILD)/final.log)
 	cp $(TOP_FINAL)/isobar_dpa.lef $(ECO_FINAL)/isobar_dpa.lef
+
+# Files that the final stage writes beside its DEF
+$(ECO_FINAL)/isobar_dpa.v $(ECO_FINAL)/isobar_dpa.odb $(ECO_FINAL)/isobar_dpa.scan \
+	$(ECO_FINAL)/isobar_dpa.lef: $(ECO_FINAL)/isobar_dpa.def ;
 
 eco-gds: $(ECO_FINAL)/isobar_dpa.gds
 
@@ -124,6 +133,12 @@ $(ECO_BUILD)/views/isobar_dpa_%.lib: $(ECO_FINAL)/isobar_dpa.def $(TOP_FLOW)/vie
 	@mkdir -p $(@D)
 	TOP_VIEW_CORNER=$* TOP_VIEW_SDC=$(TOP_VIEW_SDC) $(ECO_LAYOUT_ENV) \
 		$(call layout,$(TOP_FLOW)/views.tcl,$(ECO_BUILD)/views_$*.log)
+
+# Release 1.2's spare plan, which the changed top's checks read
+$(ECO_BUILD)/reports/spares.plan.txt: $(TOP_SPARE_PLAN)
+	@mkdir -p $(@D)
+	cp $< $@.part
+	mv $@.part $@
 
 # The spares that the patch uses, with their roles and nets
 $(ECO_BUILD)/reports/spares.used.txt: $(ECO_FINAL)/isobar_dpa.def $(ECO_BUILD)/7_map.edits scripts/eco_map.py
