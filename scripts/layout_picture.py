@@ -107,6 +107,10 @@ def read_placement(path):
 # Drawing
 # ----------------------------------------------------------------------------
 
+# The new wire of an ECO, over the cells
+ECO_WIRE_COLOUR = 0x000000
+
+
 def um(value):
     return int(round(value * 1000))
 
@@ -202,6 +206,33 @@ def picture(arguments):
             box = (x - half, y1, x + half, y1 + length)
         top.shapes(layers[pin_layers[colour]]).insert(db.Box(*[um(value) for value in box]))
 
+    # Wire that an ECO added: what the changed nets hold beyond the start
+    wire_key = None
+    if arguments.base_def:
+        import eco_wiring
+        text = open(arguments.def_file).read()
+        units = int(re.search(r"^UNITS DISTANCE MICRONS (\d+)", text, re.M).group(1))
+        vias = eco_wiring.def_via_layers(text)
+        for path in arguments.lef:
+            vias.update(eco_wiring.via_layers(open(path).read()))
+        changes = eco_wiring.read_changes(arguments.nets)
+        start = {eco_wiring.net_name(item): item for item in
+                 eco_wiring.statements(eco_wiring.section(open(arguments.base_def).read(), "NETS").group(2))}
+        wire_key = layer("eco_wire")
+        for item in eco_wiring.statements(eco_wiring.section(text, "NETS").group(2)):
+            name = eco_wiring.net_name(item)
+            if name not in changes:
+                continue
+            old = set(eco_wiring.route_elements(eco_wiring.split_net(start[name])[1])) if name in start else set()
+            for element in eco_wiring.route_elements(eco_wiring.split_net(item)[1]):
+                if element in old:
+                    continue
+                for kind, _, box in eco_wiring.element_shapes(element, units, vias):
+                    if kind == "path":
+                        grow = 0.08 * units
+                        top.shapes(wire_key).insert(db.Box(int((box[0] - grow) * 1000 / units), int((box[1] - grow) * 1000 / units),
+                                                           int((box[2] + grow) * 1000 / units), int((box[3] + grow) * 1000 / units)))
+
     view = lay.LayoutView()
     view.set_config("background-color", "#ffffff")
     view.set_config("grid-visible", "false")
@@ -216,10 +247,14 @@ def picture(arguments):
     for colour, key in pin_layers.items():
         add_layer(view, numbers[key], colour)
     add_layer(view, numbers["die"], DIE_COLOUR)
+    if wire_key is not None:
+        add_layer(view, numbers["eco_wire"], ECO_WIRE_COLOUR)
     view.max_hier()
 
     margin = length + 1.0
     target = db.DBox(x0 - margin, y0 - margin, x1 + margin, y1 + margin)
+    if arguments.window:
+        target = db.DBox(*arguments.window)
     width = settings["width"]
     height = int(round(width * target.height() / target.width()))
     view.save_image_with_options(arguments.output, width, height, 0, 2, 0, target, False)
@@ -234,6 +269,10 @@ def main():
     parser.add_argument("--level", choices=sorted(SETTINGS), required=True)
     parser.add_argument("--macro", default="dpa_tile")
     parser.add_argument("--used", help="the ECO's list of the spares that it connected")
+    parser.add_argument("--base-def", help="the ECO's start: the changed nets' new wire is drawn")
+    parser.add_argument("--nets", help="the ECO's list of the nets that it changed, with --base-def")
+    parser.add_argument("--window", nargs=4, type=float, metavar=("X0", "Y0", "X1", "Y1"),
+                        help="the part of the die to draw, in um")
     parser.add_argument("--output", required=True)
     arguments = parser.parse_args()
     try:
