@@ -33,3 +33,20 @@ isobar_dpa,setup_slack_ns,0.026599
 isobar_dpa,synth_cells,13088
 isobar_dpa,timed_endpoints,35286
 isobar_dpa,wire_length_um,546888
+isobar_dpa_eco,bench_fp8_macs_per_cycle,256
+isobar_dpa_eco,bench_idle_end_ns,979.132
+isobar_dpa_eco,bench_idle_start_ns,407.932
+isobar_dpa_eco,bench_load_end_ns,339.388
+isobar_dpa_eco,bench_load_start_ns,96.628
+isobar_dpa_eco,cell_area_um2,4775.8
+isobar_dpa_eco,core_area_um2,78334.6
+isobar_dpa_eco,die_area_um2,79549.8
+isobar_dpa_eco,excepted_endpoints,0
+isobar_dpa_eco,exceptions,2
+isobar_dpa_eco,hold_slack_ns,0.011226
+isobar_dpa_eco,period_ns,0.952
+isobar_dpa_eco,power_mw,63.4302
+isobar_dpa_eco,setup_slack_ns,0.02644
+isobar_dpa_eco,synth_cells,13096
+isobar_dpa_eco,timed_endpoints,35298
+isobar_dpa_eco,wire_length_um,547941
