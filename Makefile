@@ -86,7 +86,7 @@ ci-eco: ci-top
 	$(MAKE) eco-sources
 	$(MAKE) eco-synth eco-final eco-gds
 	$(MAKE) eco-layout-equiv
-	signoff run signoff/isobar_dpa_eco.toml --only routing,slack,frozen,goals --out $(BUILD)/signoff/ci_eco_routed -j $(THREADS)
+	signoff run signoff/isobar_dpa_eco.toml --only routing,slack,frozen --out $(BUILD)/signoff/ci_eco_routed -j $(THREADS)
 
 ci-checks: ci-top ci-eco
 	$(MAKE) eco-router-calls

@@ -4,9 +4,10 @@
 
 # Existing nets, found by their function over ports and registers: port(),
 # reg() (a register's state), d() (a register's next state) and pin() (the
-# net on a pin of the cell that drives a register's D). Where several nets
-# match, the one furthest behind its source's buffers is taken, then the
-# nearest to the gate.
+# net on a pin of the cell that drives a register's D). A port net itself is
+# never taken. Where several nets match, the ones whose wire below M5 lies
+# within 3 um of the nearest to the gate count alike, and of these the one
+# furthest behind its source's buffers is taken, for hold.
 input  write_high_any    port('s_axi_awaddr[6]') | port('s_axi_awaddr[7]') | port('s_axi_awaddr[8]') | port('s_axi_awaddr[9]')
 input  write_low_other   ~(port('s_axi_awaddr[4]') & ~port('s_axi_awaddr[5]') & ~port('s_axi_awaddr[10]') & ~port('s_axi_awaddr[11]'))
 input  write_bit_3       port('s_axi_awaddr[3]')
