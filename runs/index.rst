@@ -49,6 +49,8 @@ R35    both        sign-off        +10.4/+26.6  0       +11.5   0         0    4
 R36    isobar_dpa  DRC draws       n/a          n/a     n/a     n/a       0    n/a     release_1_2.rst
 R37    both        correlation     +10.4/+26.6  0       +11.5   0         0    n/a     release_1_2.rst
 R38    both        release 1.2     +10.4/+26.6  0       +11.5   0         0    4,776   release_1_2.rst
+R39    isobar_dpa  ECO, sign-off   +26.4        0       +11.2   n/a       0    4,776   release_1_3.rst
+R40    both        release 1.3     +10.4/+26.4  0       +11.2   0         0    4,776   release_1_3.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the
@@ -66,4 +68,5 @@ RTL freeze
 ==========
 
 The RTL is frozen at commit ``3cadd41``, the last commit that changed
-``rtl/``. Runs R8 to R38 were made on it, and none asked for an RTL change.
+``rtl/``. Runs R8 to R40 were made on it, and none asked for an RTL change.
+Release 1.3's change (R39, R40) is a patch applied to copies of ``rtl/``.

@@ -69,12 +69,39 @@ Sign-off's DRC draws 162 of the top's 810 windows. The new wire lies in 21
 windows. R39's own draw and draws with seeds 51 and 52 covered 298 windows
 with no judged marker, 20 of the 21 among them. Window [28,6] (x 276 to 286,
 y 60 to 70 um), through which the wdata[3] tap runs on M3, was not drawn by
-these, and a draw with seed 53 followed.
+these, and draws with seeds 53 to 57 followed.
+
+Four more draws with seeds 54 to 57 left window [28,6] undrawn as well:
+eight draws covered 471 of the 810 windows, with no judged marker, and the
+new windows per draw fell from 76 to 22
+(``runs/excerpts/drc_draws_isobar_dpa_eco_1_3.txt``). The window was not
+checked by the kit's deck. The router's check of the whole changed layout,
+which covers it, found no violation.
 
 R40: release run
 ================
 
-The release run is recorded below once it has ended.
+``make release THREADS=8`` ran on a fresh clone of commit ``4773b9c`` beside
+the locked limits, with an empty build folder and an empty HOME. It rebuilt
+the tile and release 1.2's top, ran the ECO, both tops' own checks and the
+hand-off with its checks, and gave SIGNOFF PASS on the tile with
+``--release`` (28 checks), on release 1.2's top (30 checks) and on the
+changed top with ``--release`` (31 checks, the frozen check, record, levels
+and goals included). It took 1 hour 11 minutes 57 seconds, and its largest
+process peaked at 7,459,928 kB. Its final layouts of release 1.2's top and of
+the changed top equal R35's and R39's byte for byte, and the hand-off's LEF
+of the top equals release 1.2's. The sign-off lines are in
+``runs/excerpts/release_dpa_tile_1_3.txt``,
+``runs/excerpts/release_isobar_dpa_1_3.txt`` and
+``runs/excerpts/release_isobar_dpa_eco_1_3.txt``, and the ECO's own reports
+in ``runs/excerpts/eco_result_held_1_3.txt``.
+
+A first release run on ``9e97505`` was stopped at the tile's sign-off,
+because CI on that commit failed at 20 minutes: the changed top's routed
+check in CI also named the goals, which need a whole run's figures.
+``4773b9c`` takes the goals out of that CI step. ``.ci/run`` on a fresh clone
+of ``4773b9c`` with an empty HOME then passed in 21 minutes 42 seconds
+(``runs/excerpts/ci_1_3.txt``).
 
 Figures
 =======
@@ -84,7 +111,7 @@ following table. Sign-off figures of the changed top are from R39's whole
 run, own checks from ``make eco-own-checks`` in R39.
 
 ==========================================  ==========================  ==========================
-Figure                                      Release 1.2 (R35)           Release 1.3 (R39)
+Figure                                      Release 1.2 (R35)           Release 1.3 (R39, R40)
 ==========================================  ==========================  ==========================
 Spares used, by cluster                     none                        counters 6, sequencer 8,
                                                                         east_row_3 6 (17 gates,
@@ -103,7 +130,10 @@ Clock skew, SS and FF (own check)           83.0 and 49.4 ps            83.0 and
 Idle-to-load power (own check)              3.2%, 6.13 of 189.57 mW     3.2%, 6.14 of 189.57 mW
 New paths, least setup at SS                none                        +186.8 ps (held_clear D)
 New paths, least hold at FF                 none                        +13.7 ps (done_count[8] SI)
-DRC windows with new wire drawn             none                        20 of 21 (R39, seeds 51, 52)
+Power at TT, top with tiles (sign-off)      63.42 mW                    63.43 mW
+IR drop, top (sign-off)                     1.73%                       1.73%
+DRC windows with new wire drawn             none                        20 of 21 (R39, seeds 51
+                                                                        to 57)
 ==========================================  ==========================  ==========================
 
 The top's hold at FF fell from +13.0 to +11.2 ps, above the bound of +5.2

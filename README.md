@@ -9,22 +9,51 @@ the K-loop sequencer with the global stall, the drain to the 128-bit result
 port and the AXI4-Lite register file. The formats are those of OCP MX v1.0
 (E4M3, E5M2, E2M3, E3M2, E2M1) with 32-element blocks and E8M0 scales.
 
-**Release 1.2 is commit `9db767d`, and both levels are signed off.** The
-release run (R38), `make release THREADS=8` on a fresh clone of that commit
-with an empty build folder and an empty HOME, beside the locked limits as
-CI's checkout stands, gave SIGNOFF PASS on the tile (`signoff run
-signoff/dpa_tile.toml --release`, 28 checks) and on the top with
-its 16 tiles (`signoff run signoff/isobar_dpa.toml --release`, 30
-checks), with the lock, the outline goals and the four area and power goals
-judged and met, and every own check and hand-off check passed. It took
-38 minutes 29 seconds, and its largest process peaked at 6.5 GiB. Its layouts equal
-those of the whole runs of R35 byte for byte. Excerpts of the sign-off and
-own-check output are in `runs/excerpts/`, and the runs of release 1.2 are
-recorded in `runs/release_1_2.rst`.
+**Release 1.3 is commit `4773b9c`, and the tile and the changed top are signed off.** It changes the top in the metal
+layers alone, on release 1.2's spare cells: ID reads version 2
+(0x0002_4410) and STATUS gains bit 3, result held, which is set at every clk
+edge at which res_valid is 1 and res_ready is 0 and cleared by writing 1
+(`doc/interface.rst`, sections 5.4 and 5.5). Its function is the frozen RTL
+with the patch in `eco/result_held`, which make applies to copies in the build
+folder; `rtl/` and `tb/` are unchanged. `make eco` rebuilds release 1.2's
+top from the committed files and runs the change on it: 17 gates and 3 flops
+of three spare clusters, 52 nets, new wire on M1 to M4 only, with no cell
+added, removed, moved or resized and M5 to M9 unchanged (specification,
+section 13). The release run (R40), `make release THREADS=8` on a fresh clone
+of that commit with an empty build folder and an empty HOME, beside the
+locked limits as CI's checkout stands, gave SIGNOFF PASS on the tile
+(`signoff run signoff/dpa_tile.toml --release`, 28 checks), on release 1.2's
+top (`signoff run signoff/isobar_dpa.toml`, 30 checks) and on the changed top
+(`signoff run signoff/isobar_dpa_eco.toml --release`, 31 checks, with the
+frozen check, the record and the change's goals judged and met), and every
+own check of both tops and every hand-off check passed. It took 1 hour 12
+minutes, and its largest process peaked at 7.1 GiB. Its changed layout
+equals R39's byte for byte. Excerpts are in `runs/excerpts/`, and the runs of
+release 1.3 are recorded in `runs/release_1_3.rst`.
 
-Release 1.1 is commit `9aa8585` (runs R27 to R33) and release 1.0 commit
-`45b4dea` (runs R19, R20 and R26); both stay buildable from their commits.
-Release 1.2 changes the flow, the constraints' use and the checks, with the
+Release 1.2 is commit `9db767d` (runs R34 to R38), release 1.1 commit
+`9aa8585` (runs R27 to R33) and release 1.0 commit `45b4dea` (runs R19, R20
+and R26); all stay buildable from their commits. Release 1.3 adds to
+release 1.2:
+
+- the change's RTL and testbench patches, the patched design description
+  and the changed top's sign-off configuration,
+  `signoff/isobar_dpa_eco.toml`, with the top's locked limits, a frozen
+  check of the base layers, placement, ports, pins, outline and M5 to M9,
+  and goals of no cell touched and at most the 52 planned nets rerouted;
+- a third flop that the plan lacked: held_clear is high for two clk edges,
+  and a copy of it on clk limits the clear to the first, so that an event in
+  the second is kept (design review EC-6);
+- the ECO's scripts, which find spares and existing nets by function, hold
+  every existing net as special wiring while the new pins are routed to taps
+  on their own nets' wire, and splice and check the result
+  (`scripts/eco_map.py`, `scripts/eco_wiring.py`, `flow/isobar_dpa_eco/`);
+- the project's checks of spares, reset, scan, flat timing, hand-off and
+  layout pictures, which read the list of the used spares (design review
+  EC-2), `make eco-own-checks` on the changed top, and CI through the
+  changed top's route, GDS and equivalence proof.
+
+Release 1.2 changed the flow, the constraints' use and the checks, with the
 RTL and the testbench unchanged:
 
 - both levels hold planned clusters of spare cells for metal-only fixes, 4
@@ -49,17 +78,25 @@ RTL and the testbench unchanged:
   every window never drawn is listed with its top-level wires and tile
   cover (R36).
 
-The four goals against release 1.1 are given in the following table
-(sign-off figures; runs R27, R29 and R35).
+The four goals and the change's own goals are given in the following table
+(sign-off figures; runs R29, R35 and R39).
 
-| Level | Figure | Release 1.1 | Goal | Release 1.2 |
-|---|---|---|---|---|
-| dpa_tile | cell area | 2,186.9 um2 | at most 2,200 | 2,191.3 um2 |
-| dpa_tile | power at TT | 3.446 mW | at most 3.50 | 3.440 mW |
-| isobar_dpa | cell area | 4,538.7 um2 | at most 4,950 | 4,775.8 um2 |
-| isobar_dpa | power at TT | 63.58 mW | at most 67.0 | 63.42 mW |
+| Level | Figure | Release 1.1 | Release 1.2 | Goal | Release 1.3 |
+|---|---|---|---|---|---|
+| dpa_tile | cell area | 2,186.9 um2 | 2,191.3 um2 | at most 2,200 | 2,191.3 um2 (unchanged) |
+| dpa_tile | power at TT | 3.446 mW | 3.440 mW | at most 3.50 | 3.440 mW |
+| isobar_dpa | cell area | 4,538.7 um2 | 4,775.8 um2 | at most 4,950 | 4,775.8 um2 |
+| isobar_dpa | power at TT | 63.58 mW | 63.42 mW | at most 67.0 | 63.43 mW |
+| isobar_dpa | cells added, removed, moved, resized | | | 0 each | 0 each |
+| isobar_dpa | nets rerouted | | | at most 52 | 52 |
 
 ![Placed cells of the top with its 16 tiles](doc/images/isobar_dpa.png)
+
+![The south-east of the changed top with its new wire](doc/images/isobar_dpa_eco.png)
+
+The south-east of the changed top, 56 x 100 um (run R39): the used spares
+in their own colour inside their clusters' rings, and the new wire of the
+change in black, with the wdata[3] connection up the east margin.
 
 Placed cells of the top's final layout with its 16 tiles in grey (run R35).
 Registers are blue, logic from synthesis grey, hold buffers orange, the
@@ -73,59 +110,92 @@ straps, taps, fill and decap are left out.
 
 ## Targets and results
 
-Each figure names its run (see `runs/index.rst`). The layouts of release 1.2
-are those of R35, with the RTL frozen at `3cadd41`.
+Each figure names its run (see `runs/index.rst`). The tile and release 1.2's
+top are the layouts of R35, with the RTL frozen at `3cadd41`; the changed
+top of release 1.3 is R39's, with the patch of `eco/result_held`. Figures of
+the top are the changed top's where the row names R39.
 "Sign-off" figures come from the `signoff` command, "own check" figures from
 the project's checks (`make own-checks` and the targets beside it), and
 "bench" figures from the testbench runs inside sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 952 ps (1.05 GHz) | setup +10.4 ps tile, +26.6 ps top (sign-off); flat +24.7 ps (own check) | R35 |
-| AXI4-Lite clock | 1904 ps, synchronous to clk | timed with clk in every path between them, met within the top's +26.6 ps (sign-off) | R35 |
+| Core clock at SS | 952 ps (1.05 GHz) | setup +10.4 ps tile (R35), +26.4 ps top (sign-off); flat +24.8 ps (own check) | R39 |
+| AXI4-Lite clock | 1904 ps, synchronous to clk | timed with clk in every path between them, met within the top's +26.4 ps (sign-off) | R39 |
 | Uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC, held by sign-off's sdc check | R35 |
 | On-chip variation | 5%, at SS and FF | in both levels' SDC, held by sign-off's sdc check | R35 |
-| Hold at FF | >= 0; at least release 1.0's | +11.5 ps tile (1.0: +7.3), +13.0 ps top (1.0: +5.2) (sign-off); flat +11.4 ps in func and shift (1.0: +6.9) (own check) | R35 |
-| Tile input budget at the top | a_data, b_data, ctl at least 40 ps past the tile's mean early clock arrival | at least 87.1 ps at FF, 146.4 ps at SS, in func and shift (own check, flat) | R35 |
+| Hold at FF | >= 0; at least release 1.0's | +11.5 ps tile (1.0: +7.3, R35), +11.2 ps top (1.0: +5.2; 1.2: +13.0) (sign-off); flat +11.4 ps in func and shift (1.0: +6.9) (own check) | R39 |
+| Tile input budget at the top | a_data, b_data, ctl at least 40 ps past the tile's mean early clock arrival | at least 87.1 ps at FF, 146.4 ps at SS, in func and shift (own check, flat) | R39 |
 | A and B operand inputs | 430 ps input delay, minimum 0 ps | met (sign-off slack and port checks) | R35 |
 | a_ready, b_ready | 500 ps output delay | met | R35 |
 | Result port | 400 ps output delay, res_ready 400 ps input delay | met | R35 |
 | AXI4-Lite ports | 950 ps input and output delay | met | R35 |
 | Modes | func, and scan shift at 100 MHz | both timed at SS and FF; flat shift hold +11.4 ps FF (own check) | R35 |
-| Full scan | every functional flop on a chain, synchronous reset | 4 chains of 558 in the tile; 16 chains of 2,632 or 2,633, 42,123 scan flops in all; shift passes on every chain; the 8 spare flops of each tile and 32 of the top are counted apart, off the chains (own check) | R35 |
+| Full scan | every functional flop on a chain, synchronous reset | 4 chains of 558 in the tile; 16 chains of 2,632 to 2,635, 42,126 scan flops in all, the 3 used spare flops among them; shift passes on every chain; the 8 spare flops of each tile and the 29 unused ones of the top are counted apart, off the chains (own check) | R39 |
 | Latency, operand port registers to accumulator | <= 14 cycles | 12 in FP4, 13 and 14 in FP8 and FP6, and res_valid checked exactly at the port in each of the five formats (bench, +test=control) | R35 |
 | SLVT share per partition | <= 28% | 2.6% tile, 0% top (own check) | R35 |
-| Clock insertion across the hierarchy | <= 650 ps | 400.9 ps SS, 249.8 ps FF (own check) | R35 |
-| Clock skew across the hierarchy | <= 120 ps | 83.0 ps SS, 49.4 ps FF (own check) | R35 |
-| Port-register skew | <= 5% of the period (47.6 ps) | 8.3 ps tile, 40.8 ps top, at SS (sign-off) | R35 |
+| Clock insertion across the hierarchy | <= 650 ps | 400.9 ps SS, 249.8 ps FF (own check) | R39 |
+| Clock skew across the hierarchy | <= 120 ps | 83.0 ps SS, 49.4 ps FF (own check) | R39 |
+| Port-register skew | <= 5% of the period (47.6 ps) | 8.3 ps tile (R35), 40.8 ps top, at SS (sign-off) | R39 |
 | Clock slew at TT | <= 60 ps | tile 28.0 ps, top 36.6 ps (sign-off) | R35 |
-| Idle-to-load power | <= 15% | 3.2%: 6.13 mW idle against 189.57 mW full-load FP8, TT (own check) | R35 |
+| Idle-to-load power | <= 15% | 3.2%: 6.14 mW idle against 189.57 mW full-load FP8, TT (own check) | R39 |
 | Static IR drop | 1.0% tile, 2.0% top, 3% summed | tile 0.61%, top 1.73%, worst rail of each; summed 2.34% (sign-off) | R35 |
 | Outline | 1.1:1; goals 3,311.0 and 79,550.0 um2 | tile 60.102 x 55.080 um, top 295.812 x 268.920 um (1.100:1), both goals met (sign-off) | R35 |
 | Cell area and power goals | goals of the table above | all four met (sign-off) | R35 |
-| Spare cells | planned clusters at both levels | tile 4 clusters, 48 cells, 6.5 um2; top 16 clusters, 192 cells, 25.9 um2; every spare at its site, tied and open after every stage (own check) | R35 |
-| Router calls | every detailed route closes at its first call | one call each, both levels (own check) | R35 |
+| Spare cells | planned clusters at both levels | tile 4 clusters, 48 cells, 6.5 um2; top 16 clusters, 192 cells, 25.9 um2, of which 20 used by release 1.3; every spare at its site, the unused ones tied and open, the used ones on their listed nets (own check) | R39 |
+| Router calls | every detailed route closes at its first call | one call each, both levels and the ECO's route (own check) | R39 |
+| Metal-only change | no cell added, removed, moved or resized; M5 to M9 and V4 to V8 unchanged | 0 cells touched, 52 of 52 planned nets rerouted, base layers, placement, ports, pins, outline and held layers with 0 changes (sign-off frozen and goals); changed netlist equal to the patched RTL (sign-off and own proof) | R39 |
+| New paths of the change | release 1.2's bounds | least setup +186.8 ps at SS, least hold +13.7 ps at FF (own report, `make eco-paths`) | R39 |
 | Tile utilization | 68% at start | 70.3% placed, 72.0% final (own check) | R35 |
 | Channels between tiles | <= 10 um | 8.154 and 9.720 um | R5 |
 | Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | held by sign-off's routing check | R35 |
 | Cells | about 285,000 placed | 279,862: 16 x 15,477 in the tiles and 32,230 in the top | R35 |
 | Sustained FP8 throughput | >= 253 MACs a cycle | 256 (bench, workload run) | R35 |
 | Stall in every tile the next cycle | flat timing and bench | all 16 tiles' root gates met from stall_q: setup +405.6 ps SS, hold +180.4 ps FF (own check); +test=stall (bench) | R35 |
-| Power at TT, workload | reported | tile 3.440 mW; top 63.42 mW with each tile at its own run's figure (sign-off) | R35 |
+| Power at TT, workload | reported | tile 3.440 mW (R35); top 63.43 mW with each tile at its own run's figure (sign-off) | R39 |
 | Bench coverage | 90% of lines and branches | 100% at both levels (sign-off) | R35 |
-| Mutants caught | 26 of 30, 14 of 20 | tile 29 of 30 and 18 of 20, top 30 of 30 and 18 of 20 (sign-off) | R35 |
+| Mutants caught | 26 of 30, 14 of 20 | tile 29 of 30 and 18 of 20 (R35), changed top 30 of 30 and 18 of 20 (sign-off) | R39 |
 
 ## RTL freeze
 
 The RTL is frozen at commit `3cadd41`, the last commit that changed `rtl/`.
 No run of the closure or of releases 1.1 and 1.2 asked for an RTL change, and the
-testbench equals its locked copy. A later change to `rtl/` needs
-every level built and signed off again.
+testbench equals its locked copy. Release 1.3's function change stands as a
+patch in `eco/result_held`, applied to copies, with the tile's files equal to
+`rtl/`. A later change to `rtl/` needs every level built and signed off again.
 
 ## Open items and known weaknesses
 
 The pending list, `signoff/pending`, is an empty file: no sign-off item is
 open. The following stay open or listed.
+
+- Release 1.3's new wire lies in 21 of the top's 810 DRC windows. Six draws
+  on the changed layout (R39's own and seeds 51 to 55) are recorded in
+  `runs/excerpts/drc_draws_isobar_dpa_eco_1_3.txt`. Eight draws on the
+  changed layout (R39's own, which the release run's repeats, and seeds 51
+  to 57) covered 471 windows with no judged marker, 20 of the 21 among them.
+  Window [28,6] (x 276 to 286, y 60 to 70 um), through which the wdata[3]
+  connection runs on M3 in the east margin, was drawn by none and is not
+  checked by the kit's deck; the router's check of the whole changed layout
+  found no violation there.
+- The change uses the spare clusters nearest to it, counters, sequencer and
+  east_row_3, not the east margin's clusters alone, because it needs 17 gates
+  and 3 flops and the other east margin clusters lie 75 to 220 um away (design
+  review EC-7). Its wdata[3] input comes from that bit's hold chain 72 um up
+  the east margin, since that bit has no wire nearer the change; the route
+  is clean at the router's check and the new paths meet with at least +186.8
+  ps of setup at SS.
+- The route of the change's new pins holds every other net as special
+  wiring and connects each new pin to a short pin on its net's own wire. The
+  route session's own violation count is dominated by that session's
+  blockages and taps, so the route is judged by the router's check of the
+  spliced layout (0 violations, R39) and by sign-off.
+- The top's hold at FF is +11.2 ps on the changed top, against +13.0 ps on
+  release 1.2's, above the bound of +5.2 ps; sign-off's worst endpoint was
+  not traced. The new paths hold with at least +13.7 ps at FF.
+- Trimming the wire of a changed net that loses a pin and has wire above M4
+  is written but was not needed: every net that lost a pin had no wire above
+  M4 and was routed anew on M1 to M4.
 
 - The top's synthesis and clock-gate hoisting still move with the tile's
   views and the placement. Three ways of fixing that were tried and failed
@@ -195,13 +265,17 @@ The test command is
 It covers the following steps:
 
 - the locked limits and the reference model's tests;
-- bench, coverage and mutants at both levels;
+- bench, coverage and mutants at both levels and on the changed top, beside
+  the flows;
 - the tile through synthesis, placement, clock tree, routing, views and GDS,
   with its floorplan check, its equivalence proofs of the synthesized and the
   layout netlist, early sign-off, and routing and slack;
 - the top on that tile, through detailed routing and GDS, with its floorplan
   check, equivalence proofs of the synthesized and the layout netlist, early
   sign-off on the placed DEF, and routing and slack on the final layout;
+- release 1.3's change on that top through its route and GDS, its
+  equivalence proof against the patched RTL, and sign-off's routing, slack
+  and frozen checks on it;
 - the project's checks of flat timing, the clock tree, scan shift, router
   calls and reset with four-state values, and each of the project's checks
   on a bad input, the hand-off, spare and router call checks included.
@@ -209,17 +283,23 @@ It covers the following steps:
 The checks of the reset state of every control register and of the
 counters' carry run in `make signoff` and `make release`, not in CI.
 
-It took 19 minutes 41 seconds from a clean clone here, with `.ci/run` and an
-empty HOME, on commit `9db767d`, release 1.2 (R38); later commits changed
-only run records, excerpts and the README.
+It took 21 minutes 42 seconds from a clean clone here, with `.ci/run` and an
+empty HOME, on commit `4773b9c`, release 1.3 (R40). A run on the commit
+before, `9e97505`, failed at 20 minutes, where the changed top's routed check
+also asked for its goals, which need a whole run's figures; `4773b9c` changes
+only that and a comment. Later commits changed only documents, run records,
+excerpts and the README.
 
 Other make targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from the committed files to GDS and views, the own checks, then the whole sign-off of the tile and of the top |
-| `make release` | the same with the hand-off views and `signoff run --release` at both levels |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, one SDC for each mode and corner, the scan chain description and the spare cell list of both levels under `build/handoff/`, with a manifest, and the model, LEF and hand-off SDC checks |
+| `make signoff` | every level from the committed files to GDS and views, release 1.3's change, the own checks of both tops, then the whole sign-off of the tile, of release 1.2's top and of the changed top |
+| `make release` | the same with the hand-off views and `signoff run --release` at the tile and the changed top |
+| `make eco` | release 1.3's change on release 1.2's rebuilt top: patched sources, synthesis for equivalence, mapping, edit, route, splice, final layout, GDS, views, the paths of the change and the used-spare list under `build/isobar_dpa_eco/` |
+| `make eco-own-checks` | the project's own checks on the changed top, with results in `build/checks_eco/` |
+| `make eco-layout-equiv` | the changed netlist proved equal to the patched RTL |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, one SDC for each mode and corner, the scan chain description and the spare cell list of the tile and the changed top under `build/handoff/`, with a manifest, and the model, LEF and hand-off SDC checks |
 | `make tile-spares top-spares` | the spare cells of every stage's DEF against the placement's plan |
 | `make check-router-calls` | every detailed route of both levels closed at its first call |
 | `make chain-links` | the scan chain links of both final layouts by clock skew at FF, with the hold cells on them |
@@ -230,7 +310,8 @@ Other make targets:
 The project needs the following:
 
 - the machine's `signoff` command, which is its sign-off (`signoff run
-  signoff/dpa_tile.toml`, then `signoff run signoff/isobar_dpa.toml`);
+  signoff/dpa_tile.toml`, then `signoff run signoff/isobar_dpa.toml` and
+  `signoff run signoff/isobar_dpa_eco.toml`);
 - the OpenROAD flow's ASAP7 platform in `$FLOW_HOME`;
 - Python 3 with pytest, and `$PYTHON_EXE` with the klayout module;
 - the synthesis, layout, simulation and equivalence tools that
@@ -245,6 +326,7 @@ only the stages whose inputs changed.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
+| `eco/` | release 1.3's RTL and testbench patches, patch netlist and patched design description |
 | `tb/` | the self-checking top-level testbench and its vector files |
 | `model/` | the bit-exact Python reference model |
 | `tests/` | the model's tests, hand-worked cases, the reset check |
