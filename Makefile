@@ -39,7 +39,7 @@ clean:
 # Continuous integration
 # ----------------------------------------------------------------------------
 
-.PHONY: ci ci-lock ci-model ci-function ci-flows ci-tile ci-top ci-eco ci-checks
+.PHONY: ci ci-lock ci-model ci-function ci-flows ci-tile ci-top ci-checks
 
 # The bench runs beside the flows, on threads of their own
 CI_FUNCTION_THREADS ?= 6
@@ -54,16 +54,13 @@ ci-lock:
 ci-model:
 	python3 -m pytest -q tests/test_model.py
 
-# The bench at both levels and on the changed top, its coverage and its
-# mutants
+# The bench at both levels, its coverage and its mutants
 ci-function:
 	signoff run signoff/dpa_tile.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) --out $(BUILD)/signoff/ci_tile_function
 	signoff run signoff/isobar_dpa.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) --out $(BUILD)/signoff/ci_top_function
-	$(MAKE) eco-sources
-	signoff run signoff/isobar_dpa_eco.toml --only lock,design,bench,coverage,mutants -j $(CI_FUNCTION_THREADS) --out $(BUILD)/signoff/ci_eco_function
 
-# Every level's flow, the ECO and the own checks, one after another
-ci-flows: ci-tile ci-top ci-eco ci-checks
+# Every level's flow and the own checks, one after another
+ci-flows: ci-tile ci-top ci-checks
 
 ci-tile:
 	$(MAKE) tile-final tile-views tile-gds
@@ -80,16 +77,7 @@ ci-top: ci-tile
 	$(MAKE) top-layout-equiv
 	signoff run signoff/isobar_dpa.toml --only routing,slack --out $(BUILD)/signoff/ci_top_routed -j $(THREADS)
 
-# The metal-only change of the top through its route and GDS, proved equal
-# to the patched RTL
-ci-eco: ci-top
-	$(MAKE) eco-sources
-	$(MAKE) eco-synth eco-final eco-gds
-	$(MAKE) eco-layout-equiv
-	signoff run signoff/isobar_dpa_eco.toml --only routing,slack,frozen --out $(BUILD)/signoff/ci_eco_routed -j $(THREADS)
-
-ci-checks: ci-top ci-eco
-	$(MAKE) eco-router-calls
+ci-checks: ci-top
 	$(MAKE) check-reset-x check-own-fail-once check-flat-timing check-clock-tree check-scan-shift check-router-calls
 
 # ----------------------------------------------------------------------------
@@ -104,29 +92,21 @@ signoff:
 	$(MAKE) tile-final tile-views tile-gds
 	$(MAKE) top-tile-views
 	$(MAKE) top-final top-gds top-views
-	$(MAKE) eco
 	$(MAKE) $(OWN_CHECK_TARGETS)
-	$(MAKE) eco-own-checks
 	signoff run signoff/dpa_tile.toml -j $(THREADS) --out $(BUILD)/signoff/dpa_tile
 	signoff run signoff/isobar_dpa.toml -j $(THREADS) --out $(BUILD)/signoff/isobar_dpa
-	signoff run signoff/isobar_dpa_eco.toml -j $(THREADS) --out $(BUILD)/signoff/isobar_dpa_eco
 
-# Release 1.3: every level from the committed files with the ECO on release
-# 1.2's top, the own checks of both tops, the hand-off views with their
-# checks, then the release sign-off of the tile and the changed top, and the
-# whole sign-off of release 1.2's top
+# Release: every level from the committed files, the own checks, the hand-off
+# views with their checks, then the release sign-off of the tile and the top
 .PHONY: release
 release:
 	$(MAKE) tile-final tile-views tile-gds
 	$(MAKE) top-tile-views
 	$(MAKE) top-final top-gds top-views
-	$(MAKE) eco
 	$(MAKE) $(OWN_CHECK_TARGETS)
-	$(MAKE) eco-own-checks
 	$(MAKE) handoff
 	signoff run signoff/dpa_tile.toml --release -j $(THREADS) --out $(BUILD)/signoff/dpa_tile
-	signoff run signoff/isobar_dpa.toml -j $(THREADS) --out $(BUILD)/signoff/isobar_dpa
-	signoff run signoff/isobar_dpa_eco.toml --release -j $(THREADS) --out $(BUILD)/signoff/isobar_dpa_eco
+	signoff run signoff/isobar_dpa.toml --release -j $(THREADS) --out $(BUILD)/signoff/isobar_dpa
 
 # The own checks' verdicts on the current layouts, for runs/excerpts
 .PHONY: own-checks-excerpt

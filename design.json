@@ -69,7 +69,7 @@
       "+test=axi_reset +seed=9",
       "+test=reset_crossing +seed=10",
       "+test=random_start +seed=11 +verilator+rand+reset+2 +verilator+seed+11",
-      "+test=mixed +seed=12"
+      "+test=result_held,mixed +seed=12 +verilator+rand+reset+2 +verilator+seed+12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -99,19 +99,11 @@ $(DOCS_HOLD_CELLS): scripts/hold_cells.py $(KIT_BUILD)/lib/asap7sc7p5t_INVBUF_LV
 DOCS_CELL_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
 
-pictures: doc/images/isobar_dpa.png doc/images/dpa_tile.png doc/images/isobar_dpa_eco.png
+pictures: doc/images/isobar_dpa.png doc/images/dpa_tile.png
 
 doc/images/isobar_dpa.png: $(DOCS_TOP_DEF) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --level top --def $(DOCS_TOP_DEF) \
 		$(DOCS_CELL_LEF:%=--lef %) --lef $(TOP_TILE_LEF) --output $@
-
-# The south-east of the changed top: its used spares and its new wire
-DOCS_ECO_DEF := $(abspath $(ECO_BUILD)/final/isobar_dpa.def)
-
-doc/images/isobar_dpa_eco.png: $(DOCS_ECO_DEF) scripts/layout_picture.py scripts/eco_wiring.py
-	$(PYTHON_EXE) scripts/layout_picture.py --level top --def $(DOCS_ECO_DEF) \
-		$(DOCS_CELL_LEF:%=--lef %) --lef $(TOP_TILE_LEF) --used $(ECO_BUILD)/reports/spares.used.txt \
-		--base-def $(DOCS_TOP_DEF) --nets $(ECO_BUILD)/7_edit.nets --window 240 0 296 100 --output $@
 
 doc/images/dpa_tile.png: $(DOCS_TILE_DEF) scripts/layout_picture.py
 	$(PYTHON_EXE) scripts/layout_picture.py --level tile --def $(DOCS_TILE_DEF) \

@@ -51,18 +51,16 @@ handoff_views_by_dpa_tile := tile-views, flow/dpa_tile/views.tcl
 handoff_lef_by_dpa_tile   := tile-final, flow/dpa_tile/final.tcl (write_abstract_lef)
 handoff_gds_by_dpa_tile   := tile-gds, flow/dpa_tile/gds.py
 
-# The top is handed off as release 1.3, the metal-only change of release
-# 1.2's layout
-handoff_final_isobar_dpa    := $(ECO_FINAL)
-handoff_views_isobar_dpa    := $(ECO_BUILD)/views
-handoff_lef_isobar_dpa      := $(ECO_FINAL)/isobar_dpa.lef
+handoff_final_isobar_dpa    := $(TOP_FINAL)
+handoff_views_isobar_dpa    := $(TOP_VIEWS)
+handoff_lef_isobar_dpa      := $(TOP_FINAL)/isobar_dpa.lef
 handoff_setup_isobar_dpa    := $(TOP_FLOW)/setup.tcl
 handoff_view_sdc_isobar_dpa := $(TOP_VIEW_SDC)
-handoff_netlists_isobar_dpa := $(TILE_FINAL)/dpa_tile.v $(ECO_FINAL)/isobar_dpa.v
-handoff_made_isobar_dpa     := eco-final, flow/isobar_dpa_eco/final.tcl on release 1.2's top-final
-handoff_views_by_isobar_dpa := eco-views, flow/isobar_dpa/views.tcl on the changed top
-handoff_lef_by_isobar_dpa   := top-final, flow/isobar_dpa/final.tcl (write_abstract_lef), release 1.2's abstract, which the metal-only change keeps
-handoff_gds_by_isobar_dpa   := eco-gds, flow/isobar_dpa/gds.py on the changed top, with the 16 tiles' layout merged
+handoff_netlists_isobar_dpa := $(TILE_FINAL)/dpa_tile.v $(TOP_FINAL)/isobar_dpa.v
+handoff_made_isobar_dpa     := top-final, flow/isobar_dpa/final.tcl
+handoff_views_by_isobar_dpa := top-views, flow/isobar_dpa/views.tcl
+handoff_lef_by_isobar_dpa   := top-final, flow/isobar_dpa/final.tcl (write_abstract_lef)
+handoff_gds_by_isobar_dpa   := top-gds, flow/isobar_dpa/gds.py, with the 16 tiles' layout merged
 
 handoff_spare_plan_dpa_tile   := $(TILE_SPARE_PLAN)
 handoff_spare_plan_isobar_dpa := $(TOP_SPARE_PLAN)
@@ -70,13 +68,13 @@ handoff_spare_plan_isobar_dpa := $(TOP_SPARE_PLAN)
 # A metal-only ECO's list of the spares that it connected, where a level has
 # one: its spare list, chain description and manifest then count them as used
 handoff_spares_used_dpa_tile   ?=
-handoff_spares_used_isobar_dpa ?= $(ECO_BUILD)/reports/spares.used.txt
+handoff_spares_used_isobar_dpa ?=
 
 # $(call handoff_used,LEVEL): the option that passes a level's list
 handoff_used = $(if $(handoff_spares_used_$(1)),--used $(handoff_spares_used_$(1)))
 
 handoff_env_dpa_tile   = $(TILE_LAYOUT_ENV)
-handoff_env_isobar_dpa = $(ECO_LAYOUT_ENV)
+handoff_env_isobar_dpa = $(TOP_LAYOUT_ENV)
 
 # $(call handoff_liberty_LEVEL,CORNER): the cells' Liberty of the level's final layout
 handoff_liberty_dpa_tile   = $(call kit_liberty_at,$(TILE_REPAIR_VT),$(1))
@@ -165,7 +163,7 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 handoff_made_from = $(addsuffix :$(handoff_final_$(1))/$(1).def,$(handoff_final_$(1))/$(1).gds:$(2)-gds \
 	$(handoff_lef_$(1)):$(2)-final $(handoff_final_$(1))/$(1).v:$(2)-final \
 	$(foreach corner,SS TT FF,$(handoff_views_$(1))/$(1)_$(corner).lib:$(2)-views))
-HANDOFF_MADE_FROM := $(call handoff_made_from,dpa_tile,tile) $(call handoff_made_from,isobar_dpa,eco)
+HANDOFF_MADE_FROM := $(call handoff_made_from,dpa_tile,tile) $(call handoff_made_from,isobar_dpa,top)
 
 handoff-files: $(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/$(level)/MANIFEST.txt)
 	@stale=0; \

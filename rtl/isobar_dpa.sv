@@ -475,6 +475,8 @@ module isobar_dpa
   dpa_axi_regs u_axi_regs (
     .axi_clk       (axi_clk),
     .axi_rst_n     (axi_rst_n),
+    .clk           (clk),
+    .rst_n         (rst_n),
     .scan_en       (scan_en),
     .s_axi_awvalid (s_axi_awvalid),
     .s_axi_awready (s_axi_awready),
@@ -497,6 +499,8 @@ module isobar_dpa
     .format        (format),
     .kblocks       (kblocks),
     .results       (results),
+    .res_valid     (res_valid),
+    .res_ready     (res_ready),
     .core_busy     (core_busy),
     .core_reset    (rst_q),
     .done_count    (done_count),

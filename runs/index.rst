@@ -67,6 +67,9 @@ the first passing whole run of the top.
 RTL freeze
 ==========
 
-The RTL is frozen at commit ``3cadd41``, the last commit that changed
-``rtl/``. Runs R8 to R40 were made on it, and none asked for an RTL change.
-Release 1.3's change (R39, R40) is a patch applied to copies of ``rtl/``.
+The RTL was frozen at commit ``3cadd41`` for runs R8 to R40, and none of
+them asked for an RTL change. Release 1.3's change (R39, R40) was a patch
+applied to copies of ``rtl/``. Release 1.4 rebuilds the top's base layers,
+and a base-layer revision carries every metal change before it, so that
+patch is part of ``rtl/`` and ``tb/`` from R41 on, with the tile's files
+unchanged.

@@ -35,10 +35,6 @@ def read_netlist(path):
     module = re.search(r"^module\s+(\w+)\s*\((.*?)\);", text, re.M | re.S)
     if not module:
         raise MapError(f"{path}: no module header")
-    inputs = set()
-    for kind, body in re.findall(r"^\s*(input|output)\s+(.*?);", text, re.M | re.S):
-        for name in re.findall(r"(\\\S+|\w+)", re.sub(r"\[\d+:\d+\]", "", body)):
-            pass
     ports = {}
     for kind, rng, names in re.findall(r"^\s*(input|output)\s+(\[\d+:\d+\])?\s*(.*?);", text, re.M | re.S):
         for name in [n.strip() for n in names.split(",") if n.strip()]:

@@ -92,11 +92,12 @@ min    = 253.0
 figure = "die_area_um2"
 max    = 79550.0
 
-# Area and power recovery of release 1.1: hold buffering, chain links, operand and result repeaters (1.0: 5,577.8 um2, 69.95 mW)
+# Area recovery of release 1.4: hold cells ahead of the FIFO issue registers and the tile pins (1.0: 5,577.8 um2; 1.1: 4,538.7; 1.2: 4,775.8)
 [[goal]]
 figure = "cell_area_um2"
-max    = 4950.0
+max    = 4650.0
 
+# Power recovery of release 1.1 (1.0: 69.95 mW)
 [[goal]]
 figure = "power_mw"
 max    = 67.0

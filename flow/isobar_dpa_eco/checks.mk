@@ -1,5 +1,5 @@
 # ============================================================================
-# checks.mk : own checks of the release 1.3 top
+# checks.mk : own checks of a changed top
 # ============================================================================
 
 ECO_CHECKS      := $(BUILD)/checks_eco
@@ -18,7 +18,7 @@ eco-router-calls:
 # Spares of the final layout
 # ----------------------------------------------------------------------------
 
-# Every spare against release 1.2's plan, the used ones against the ECO's list
+# Every spare against the start's plan, the used ones against the change's list
 eco-spares:
 	@mkdir -p $(ECO_CHECKS)
 	python3 scripts/check_spares.py check --plan $(ECO_SPARE_PLAN) --design isobar_dpa --def $(ECO_FINAL)/isobar_dpa.def \
@@ -26,7 +26,7 @@ eco-spares:
 	status=$$?; grep -v '^PASS' $(ECO_CHECKS)/spares.out; grep -m1 ' used (' $(ECO_CHECKS)/spares.out; exit $$status
 
 # ----------------------------------------------------------------------------
-# Release 1.2's own checks on the changed top
+# The top's own checks on the changed top
 # ----------------------------------------------------------------------------
 
 # Each check runs in a make call of its own, on the changed top's final
@@ -34,9 +34,9 @@ eco-spares:
 # and with an output folder of its own. The database is named by absolute
 # path, for which make has no rule, so no flow stage of the top runs; the
 # tile's final netlist is exported again into that folder. A metal-only
-# change keeps the placement, so utilization reads release 1.2's placed DEF
+# change keeps the placement, so utilization reads the start's placed DEF
 # beside the changed final DEF. Router calls are left out, since the check
-# reads the routes of release 1.2's stages, which the ECO does not run again.
+# reads the routes of the start's stages, which the ECO does not run again.
 ECO_BENCH_FILES = $(shell python3 -c "import json; print(' '.join(json.load(open('$(ECO_DESIGN)'))['bench']['files']))")
 
 ECO_CHECK_SETTINGS = OWN_BUILD=$(ECO_CHECKS) CHECK_BUILD=$(ECO_CHECKS) \

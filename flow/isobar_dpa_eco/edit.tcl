@@ -1,5 +1,5 @@
 # ============================================================================
-# edit.tcl : patch onto the spare cells of the release 1.2 top
+# edit.tcl : patch onto the spare cells of the start layout
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]

@@ -1,9 +1,25 @@
 # ============================================================================
-# rules.mk : release 1.3 metal-only change of the top
+# rules.mk : metal-only change of a routed top
 # ============================================================================
 
+# A change names its patch folder (rtl.patch, tb.patch, patch.txt and the
+# patched design.json) and the final layout that it starts from, with the
+# netlist, abstract and spare plan written beside it:
+#   make eco ECO_PATCHES=eco/NAME ECO_BASE_FINAL=path/to/final
+# Release 1.3's change (eco/result_held on release 1.2's top) is built from
+# its own commit, since its patch is part of rtl/ and tb/ from release 1.4 on.
+ECO_PATCHES    ?=
+ECO_BASE_FINAL ?= $(TOP_FINAL)
+ECO_BASE_PLAN  ?= $(TOP_SPARE_PLAN)
+
+ECO_GOALS := $(filter eco eco-%,$(MAKECMDGOALS))
+ifneq ($(ECO_GOALS),)
+ifeq ($(ECO_PATCHES),)
+$(error $(firstword $(ECO_GOALS)): name the change's patch folder as ECO_PATCHES)
+endif
+endif
+
 ECO_BUILD   := $(BUILD)/isobar_dpa_eco
-ECO_PATCHES := eco/result_held
 ECO_SRC     := $(ECO_BUILD)/src
 
 # ----------------------------------------------------------------------------
@@ -48,11 +64,11 @@ $(ECO_NETLIST): $(ECO_SRC)/patched.txt constraints/isobar_dpa.func.sdc tools/syn
 	mv $@.part $@
 
 # ----------------------------------------------------------------------------
-# The ECO on the rebuilt release 1.2 top
+# The ECO on the start layout
 # ----------------------------------------------------------------------------
 
 ECO_FLOW     := flow/isobar_dpa_eco
-ECO_BASE_DEF := $(TOP_FINAL)/isobar_dpa.def
+ECO_BASE_DEF := $(ECO_BASE_FINAL)/isobar_dpa.def
 ECO_SCRIPTS  := $(ECO_FLOW)/setup.tcl $(TOP_SCRIPTS) $(TOP_FLOW)/setup.tcl
 ECO_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 ECO_LEFS     := $(foreach vt,L SL R,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) --lef $(TOP_TILE_LEF)
@@ -69,15 +85,15 @@ eco: eco-synth eco-final eco-gds eco-views eco-paths $(ECO_BUILD)/reports/spares
 # Patch netlist onto spares, clock leaves and chains
 eco-map: $(ECO_BUILD)/7_map.edits
 
-$(ECO_BUILD)/7_map.edits: $(ECO_BASE_DEF) $(ECO_PATCHES)/patch.txt scripts/eco_map.py $(TOP_SPARE_PLAN) $(TOP_LIBERTY) \
+$(ECO_BUILD)/7_map.edits: $(ECO_BASE_DEF) $(ECO_PATCHES)/patch.txt scripts/eco_map.py $(ECO_BASE_PLAN) $(TOP_LIBERTY) \
 		$(TOP_TILE_LEF)
 	@mkdir -p $(ECO_BUILD)/reports
-	python3 scripts/eco_map.py --netlist $(TOP_FINAL)/isobar_dpa.v --def $(ECO_BASE_DEF) --plan $(TOP_SPARE_PLAN) \
+	python3 scripts/eco_map.py --netlist $(ECO_BASE_FINAL)/isobar_dpa.v --def $(ECO_BASE_DEF) --plan $(ECO_BASE_PLAN) \
 		$(foreach lib,$(TOP_LIBERTY),--liberty $(lib)) --patch $(ECO_PATCHES)/patch.txt --tile-lef $(TOP_TILE_LEF) \
 		--edits $@.part --report $(ECO_BUILD)/reports/7_map.rpt > $(ECO_BUILD)/map.log
 	mv $@.part $@
 
-# Pin moves on the release 1.2 layout
+# Pin moves on the start layout
 $(ECO_BUILD)/7_edit.def: $(ECO_BUILD)/7_map.edits $(ECO_FLOW)/edit.tcl $(ECO_SCRIPTS)
 	$(ECO_LAYOUT_ENV) $(call layout,$(ECO_FLOW)/edit.tcl,$(ECO_BUILD)/edit.log)
 
@@ -102,15 +118,15 @@ $(ECO_BUILD)/7_spliced.def: $(ECO_BUILD)/7_routed.def scripts/eco_wiring.py
 
 eco-route: $(ECO_BUILD)/7_spliced.def
 
-# Router check, final layout, netlist and chains. The abstract is release
-# 1.2's: pins, outline and the blocked layers are those of the start.
+# Router check, final layout, netlist and chains. The abstract is the
+# start's, since pins, outline and the blocked layers are kept.
 eco-final: $(ECO_FINAL)/isobar_dpa.def
 
 $(ECO_FINAL)/isobar_dpa.def: $(ECO_BUILD)/7_spliced.def $(ECO_FLOW)/final.tcl $(ECO_SCRIPTS) $(TOP_TILE_SCAN) \
-		$(TOP_CORNER_LIBERTY) $(TOP_FINAL)/isobar_dpa.lef
+		$(TOP_CORNER_LIBERTY) $(ECO_BASE_FINAL)/isobar_dpa.lef
 	@mkdir -p $(@D)
 	$(ECO_LAYOUT_ENV) $(call layout,$(ECO_FLOW)/final.tcl,$(ECO_BUILD)/final.log)
-	cp $(TOP_FINAL)/isobar_dpa.lef $(ECO_FINAL)/isobar_dpa.lef
+	cp $(ECO_BASE_FINAL)/isobar_dpa.lef $(ECO_FINAL)/isobar_dpa.lef
 
 # Files that the final stage writes beside its DEF
 $(ECO_FINAL)/isobar_dpa.v $(ECO_FINAL)/isobar_dpa.odb $(ECO_FINAL)/isobar_dpa.scan \
@@ -134,15 +150,15 @@ $(ECO_BUILD)/views/isobar_dpa_%.lib: $(ECO_FINAL)/isobar_dpa.def $(TOP_FLOW)/vie
 	TOP_VIEW_CORNER=$* TOP_VIEW_SDC=$(TOP_VIEW_SDC) $(ECO_LAYOUT_ENV) \
 		$(call layout,$(TOP_FLOW)/views.tcl,$(ECO_BUILD)/views_$*.log)
 
-# Release 1.2's spare plan, which the changed top's checks read
-$(ECO_BUILD)/reports/spares.plan.txt: $(TOP_SPARE_PLAN)
+# The start's spare plan, which the changed top's checks read
+$(ECO_BUILD)/reports/spares.plan.txt: $(ECO_BASE_PLAN)
 	@mkdir -p $(@D)
 	cp $< $@.part
 	mv $@.part $@
 
 # The spares that the patch uses, with their roles and nets
 $(ECO_BUILD)/reports/spares.used.txt: $(ECO_FINAL)/isobar_dpa.def $(ECO_BUILD)/7_map.edits scripts/eco_map.py
-	python3 scripts/eco_map.py used --edits $(ECO_BUILD)/7_map.edits --def $< --plan $(TOP_SPARE_PLAN) --output $@.part
+	python3 scripts/eco_map.py used --edits $(ECO_BUILD)/7_map.edits --def $< --plan $(ECO_BASE_PLAN) --output $@.part
 	mv $@.part $@
 
 # Slack of every path through a pin that the patch connects, each corner and

@@ -8,7 +8,7 @@ set eco_dir  $::env(ECO_BUILD)
 set base_def $::env(ECO_BASE_DEF)
 
 # New connections stay on the lower layers, so that M5 to M9 and their vias
-# keep the release 1.2 layout
+# keep the start layout
 set eco_route_layers M3-M4
 set eco_held_layers {M5 M6 M7 M8 M9}
 

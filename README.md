@@ -158,22 +158,24 @@ the project's checks (`make own-checks` and the targets beside it), and
 
 ## RTL freeze
 
-The RTL is frozen at commit `3cadd41`, the last commit that changed `rtl/`.
-No run of the closure or of releases 1.1 and 1.2 asked for an RTL change, and the
-testbench equals its locked copy. Release 1.3's function change stands as a
-patch in `eco/result_held`, applied to copies, with the tile's files equal to
-`rtl/`. A later change to `rtl/` needs every level built and signed off again.
+The RTL was frozen at commit `3cadd41` for releases 1.0 to 1.3, whose closure
+asked for no RTL change. Release 1.4 builds the top's base layers again, and a
+base-layer revision carries every metal change before it, so release 1.3's
+patch (result held and ID version 2) is part of `rtl/` and `tb/` from release
+1.4 on. The tile's files, `dpa_pkg.sv` among them, are unchanged, and the
+testbench equals its locked copy. A later change to `rtl/` needs every level
+built and signed off again.
 
 ## Open items and known weaknesses
 
 The pending list, `signoff/pending`, is an empty file: no sign-off item is
 open. The following stay open or listed.
 
-- Release 1.3's new wire lies in 21 of the top's 810 DRC windows. Six draws
-  on the changed layout (R39's own and seeds 51 to 55) are recorded in
-  `runs/excerpts/drc_draws_isobar_dpa_eco_1_3.txt`. Eight draws on the
-  changed layout (R39's own, which the release run's repeats, and seeds 51
-  to 57) covered 471 windows with no judged marker, 20 of the 21 among them.
+- Release 1.3's new wire lies in 21 of the top's 810 DRC windows. Eight
+  draws on the changed layout (R39's own, which the release run's repeats,
+  and seeds 51 to 57), recorded in
+  `runs/excerpts/drc_draws_isobar_dpa_eco_1_3.txt`, covered 471 windows with
+  no judged marker, 20 of the 21 among them.
   Window [28,6] (x 276 to 286, y 60 to 70 um), through which the wdata[3]
   connection runs on M3 in the east margin, was drawn by none and is not
   checked by the kit's deck; the router's check of the whole changed layout
