@@ -44,19 +44,22 @@ proc spare_centroid {patterns {area {}}} {
     return [list [expr {$sum_x / $count}] [expr {$sum_y / $count}] $count]
 }
 
-# Box in um of a band {east ROW}: the core east of the blocks, beside block
-# row ROW counted from the north; the south row reaches the core's edge
+# Box in um of a band beside the block grid: {east ROW} and {west ROW} beside
+# block row ROW counted from the north, {south COLUMN} below block column
+# COLUMN counted from the west. The first and last row and the first column
+# reach the core's edges.
 proc spare_band_box {band} {
     if {[llength $band] == 0} {
         return {}
     }
-    lassign $band side row
-    if {$side ne "east"} {
+    lassign $band side index
+    if {$side ni {east west south}} {
         error "spares: no band $side"
     }
     set block [ord::get_db_block]
     set dbu   [$block getDefUnits]
     set lows  {}
+    set lefts {}
     set edges_x {}
     set edges_y {}
     foreach inst [$block getInsts] {
@@ -65,21 +68,60 @@ proc spare_band_box {band} {
         }
         set box [$inst getBBox]
         lappend lows [$box yMin]
-        lappend edges_x [$box xMax]
+        lappend lefts [$box xMin]
+        lappend edges_x [$box xMin] [$box xMax]
         lappend edges_y [$box yMin] [$box yMax]
     }
-    set rows [llength [lsort -unique -integer $lows]]
-    if {$rows == 0 || $row >= $rows} {
-        error "spares: no block row $row"
+    set rows    [llength [lsort -unique -integer $lows]]
+    set columns [llength [lsort -unique -integer $lefts]]
+    set count [expr {$side eq "south" ? $columns : $rows}]
+    if {$count == 0 || $index >= $count} {
+        error "spares: no block row or column $index for band $side"
     }
     set core [$block getCoreArea]
+    set core_x0 [expr {[$core xMin] / double($dbu)}]
+    set core_y0 [expr {[$core yMin] / double($dbu)}]
+    set core_x1 [expr {[$core xMax] / double($dbu)}]
+    set core_y1 [expr {[$core yMax] / double($dbu)}]
+    set grid_x0 [expr {[tcl::mathfunc::min {*}$edges_x] / double($dbu)}]
     set grid_x1 [expr {[tcl::mathfunc::max {*}$edges_x] / double($dbu)}]
     set grid_y0 [expr {[tcl::mathfunc::min {*}$edges_y] / double($dbu)}]
     set grid_y1 [expr {[tcl::mathfunc::max {*}$edges_y] / double($dbu)}]
+
+    if {$side eq "south"} {
+        set pitch [expr {($grid_x1 - $grid_x0) / $columns}]
+        set x0 [expr {$index == 0 ? $core_x0 : $grid_x0 + $index * $pitch}]
+        set x1 [expr {$grid_x0 + ($index + 1) * $pitch}]
+        return [list $x0 $core_y0 $x1 $grid_y0]
+    }
     set pitch [expr {($grid_y1 - $grid_y0) / $rows}]
-    set y1 [expr {$row == 0 ? [$core yMax] / double($dbu) : $grid_y1 - $row * $pitch}]
-    set y0 [expr {$row == $rows - 1 ? [$core yMin] / double($dbu) : $grid_y1 - ($row + 1) * $pitch}]
-    return [list $grid_x1 $y0 [expr {[$core xMax] / double($dbu)}] $y1]
+    set y1 [expr {$index == 0 ? $core_y1 : $grid_y1 - $index * $pitch}]
+    set y0 [expr {$index == $rows - 1 ? $core_y0 : $grid_y1 - ($index + 1) * $pitch}]
+    if {$side eq "east"} {
+        return [list $grid_x1 $y0 $core_x1 $y1]
+    }
+    return [list $core_x0 $y0 $grid_x0 $y1]
+}
+
+# Whether a point in um lies on a block with its halo or in a keep-out box
+proc spare_point_taken {x y halo_um keep_out} {
+    set block [ord::get_db_block]
+    set dbu   [$block getDefUnits]
+    set boxes $keep_out
+    foreach inst [$block getInsts] {
+        if {[$inst isBlock]} {
+            set box [$inst getBBox]
+            lappend boxes [list [expr {[$box xMin] / double($dbu) - $halo_um}] [expr {[$box yMin] / double($dbu) - $halo_um}] \
+                                [expr {[$box xMax] / double($dbu) + $halo_um}] [expr {[$box yMax] / double($dbu) + $halo_um}]]
+        }
+    }
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x < $x1 && $y >= $y0 && $y < $y1} {
+            return 1
+        }
+    }
+    return 0
 }
 
 # Spans taken in each row, keyed by the row's lower edge in database units:
@@ -242,7 +284,32 @@ proc insert_spares {cells clusters keep_out halo_um report_file} {
     set area  0.0
 
     foreach {cluster patterns band} $clusters {
-        lassign [spare_centroid $patterns [spare_band_box $band]] centre_x centre_y served
+        if {[lindex $band 0] eq "keep_out"} {
+            lassign [spare_centroid $patterns [lindex $keep_out 0]] centre_x centre_y served
+            lassign [lindex $keep_out 0] x0 y0 x1 y1
+            switch [lindex $band 1] {
+                north   { set centre_y [expr {$y1 + 0.5}] }
+                south   { set centre_y [expr {$y0 - 0.5}] }
+                east    { set centre_x [expr {$x1 + 0.5}] }
+                west    { set centre_x [expr {$x0 - 0.5}] }
+                default { error "spares: no side [lindex $band 1] of the keep-out box" }
+            }
+        } else {
+            lassign [spare_centroid $patterns [spare_band_box $band]] centre_x centre_y served
+        }
+
+        # A centre on a block, its halo or a keep-out box moves to the
+        # nearest free site of the widest cell, so that the cluster stays
+        # around its centre
+        if {[spare_point_taken $centre_x $centre_y $halo_um $keep_out]} {
+            lassign [lindex $entries 0] label master tie width
+            lassign [spare_site $centre_x $centre_y $width $rows $spans] x row
+            set box [$row getBBox]
+            puts [format "spares: %-20s centre %.2f %.2f lies on a block or keep-out box, moved to a free site" \
+                      $cluster $centre_x $centre_y]
+            set centre_x [expr {($x + $width / 2.0) / $dbu}]
+            set centre_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+        }
 
         # A tie net is named apart from its tie cell, since Verilog readers
         # refuse a net and a cell of one name
