@@ -153,7 +153,7 @@ $(HANDOFF)/$(1)/MANIFEST.txt: $(call handoff_files,$(1)) $(handoff_spares_used_$
 			"handoff, flow/checks/handoff_sdc.tcl and scripts/handoff_sdc.py, constraints/$(1).$(mode).sdc timed from the clock ports, with the final layout's reference register arrivals and clock reconvergence credits at $(corner) folded into the port delays")) \
 		--file $(1).scan.json "handoff, scripts/describe_scan.py" \
 		--file $(1).scan.txt "handoff, scripts/describe_scan.py" \
-		--file $(1).spares.txt "handoff, scripts/check_spares.py list, the final layout's spare cells against the plan report of flow/lib/spares.tcl"
+		--file $(1).spares.txt "handoff, scripts/check_spares.py list, the final layout's spare cells against the plan report of flow/lib/spares.tcl, and at the top each unit's own clusters and the spares near it"
 endef
 $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,$(level))))
 

@@ -5,7 +5,7 @@
 OWN_BUILD := $(BUILD)/checks
 
 .PHONY: own-checks check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift \
-	check-router-calls check-own-fail-once check-flat-fail-once check-spares-fail-once
+	check-router-calls check-own-fail-once check-flat-fail-once check-spares-fail-once check-spare-units-fail-once
 
 own-checks: check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift \
 	check-router-calls
@@ -213,7 +213,7 @@ own_expect_fail = { $(2) > $(OWN_FAIL_ONCE)/$(1).out 2>&1; status=$$?; } ; \
 	fi
 
 check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-once check-handoff-sdc-fail-once \
-		check-flat-fail-once check-spares-fail-once
+		check-flat-fail-once check-spares-fail-once check-spare-units-fail-once
 	rm -rf $(OWN_FAIL_ONCE)
 	@mkdir -p $(OWN_FAIL_ONCE)
 	@$(call own_expect_fail,slvt,python3 scripts/check_slvt_share.py --partition dpa_tile case $(OWN_CASES)/slvt_over.v)
@@ -360,6 +360,26 @@ check-spares-fail-once: $(abspath $(TILE_BUILD)/final/dpa_tile.def $(TILE_BUILD)
 		echo "FAIL scan coverage gave exit $$result on a used spare flop off the chains"; status=1; \
 	fi; \
 	exit $$status
+
+# A hand-made top whose plan lacks the register file's three clusters, while
+# east_row_3 lies within 20 um of its registers. The spare check must fail
+# on the register file alone, with none of its own clusters counted.
+OWN_SPARE_UNITS_CASE := $(OWN_CASES)/spares_units
+OWN_SPARE_UNITS_FAIL := $(OWN_BUILD)/spare_units_fail_once
+
+check-spare-units-fail-once: $(OWN_SPARE_UNITS_CASE)/plan.txt $(OWN_SPARE_UNITS_CASE)/isobar_dpa.def scripts/check_spares.py
+	@mkdir -p $(OWN_SPARE_UNITS_FAIL)
+	@{ python3 scripts/check_spares.py check --plan $(OWN_SPARE_UNITS_CASE)/plan.txt --design isobar_dpa \
+		--def $(OWN_SPARE_UNITS_CASE)/isobar_dpa.def > $(OWN_SPARE_UNITS_FAIL)/units.out 2>&1; status=$$?; } ; \
+	failed=$$(grep -c '^FAIL' $(OWN_SPARE_UNITS_FAIL)/units.out); \
+	if [ $$status -eq 1 ] && [ "$$(tail -1 $(OWN_SPARE_UNITS_FAIL)/units.out)" = "CHECK FAIL" ] && \
+		[ $$failed -eq $$(grep -c '^FAIL isobar_dpa isobar_dpa unit register file ' $(OWN_SPARE_UNITS_FAIL)/units.out) ] && \
+		grep -q '^FAIL .* unit register file .*: 0 of 3 own clusters within 20 um; other clusters within 20 um: east_row_3;' \
+			$(OWN_SPARE_UNITS_FAIL)/units.out; then \
+		echo "PASS spares fail on a plan without the register file's clusters: $$(grep -m1 '0 of 3' $(OWN_SPARE_UNITS_FAIL)/units.out)"; \
+	else \
+		echo "FAIL spares gave exit $$status on a plan without the register file's clusters"; exit 1; \
+	fi
 
 # ----------------------------------------------------------------------------
 # Reset values and counter carry, in CI

@@ -14,12 +14,33 @@ from netlist import read_netlists
 from used_spares import read_used
 
 DISTANCE_UM = 5.0
+REACH_UM = 20.0
 STATEMENT = re.compile(r"-\s+(\S+)(.*?);", re.S)
 CONNECTION = re.compile(r"\(\s*(\S+)\s+(\S+)\s*\)")
 PLACEMENT = re.compile(r"^\s*(\S+)\s+\+\s+(PLACED|FIXED|COVER)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)")
 
 # The plan gives the database's names of the orientations, DEF its own
 DEF_ORIENT = {"R0": "N", "R90": "W", "R180": "S", "R270": "E", "MY": "FN", "MYR90": "FE", "MX": "FS", "MXR90": "FW"}
+
+FLOP = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_\w+$")
+SPARE = re.compile(r"^\\?spare_\w+$")
+
+# Units of the top that a metal-only fix patches: name, registers, reading
+# and own clusters. The register file is reached from its nearest register,
+# since its registers lie in the crowded corner and along the east margin,
+# and every other unit from the centroid of its registers.
+TOP_UNITS = (
+    ("register file", r"u_axi_regs\.", "nearest", ("register_file", "register_file_west", "register_file_north")),
+    ("drain", r"u_drain\.", "centroid", ("drain",)),
+    ("sequencer", r"u_sequencer\.", "centroid", ("sequencer",)),
+    ("counters", r"u_run_control\.(busy_cycles|stall_cycles|done_count)(?!\w)", "centroid", ("counters",)),
+    ("run control", r"u_run_control\.(start_seen|busy)(?!\w)", "centroid", ("run_control",)),
+    *((f"FIFO {side}{index}", rf"u_fifo_{side}{index}\.", "centroid", (f"fifo_{side}{index}",))
+      for side in "ab" for index in range(4)),
+    ("A FIFO group", r"u_fifo_a\d\.", "centroid", ("fifo_a",)),
+    ("B FIFO group", r"u_fifo_b\d\.", "centroid", ("fifo_b",)),
+)
+UNITS = {"isobar_dpa": TOP_UNITS}
 
 
 # ----------------------------------------------------------------------------
@@ -111,6 +132,26 @@ def read_layout(path, names):
 # Check
 # ----------------------------------------------------------------------------
 
+def read_registers(path, units):
+    """Lower-left corners in um of the placed registers of each unit."""
+    scale, components, _ = sections(path)
+    patterns = [(name, re.compile(pattern)) for name, pattern, _, _ in units]
+    registers = {name: [] for name, _, _, _ in units}
+    for line in components.splitlines():
+        fields = line.strip()[2:].split() if line.strip().startswith("- ") else []
+        if len(fields) < 2 or not FLOP.match(fields[1]) or SPARE.match(fields[0]):
+            continue
+        placed = PLACEMENT.match(" ".join(fields[1:]))
+        if not placed:
+            continue
+        name = plain(fields[0])
+        for unit, pattern in patterns:
+            if pattern.match(name):
+                registers[unit].append((int(placed.group(3)) / scale, int(placed.group(4)) / scale))
+    return registers
+
+
+
 def check_used(name, cell, placed, entry):
     """Faults of a spare that the ECO's list names, and the count of its
     listed pins on their nets."""
@@ -191,7 +232,88 @@ def check_stage(report, design, def_path, clusters, cells, distance, used=None):
                 text += (f"; {len(used_here)} used ({', '.join(used_here)}), turned as planned, "
                          f"{listed} pins on their listed nets")
             report.item(True, text)
-    return layout
+    units = UNITS.get(design)
+    if not units:
+        return layout, []
+    return layout, check_units(report, design, stage, units, read_registers(def_path, units), clusters, cells,
+                               layout, used)
+
+
+def unit_reach(units, registers, clusters, cells, layout, used):
+    """For each unit: its registers, the reach of every cluster (the largest
+    distance of its cells from the unit), the registers within REACH_UM of
+    all of a cluster's cells, and the unused spares within REACH_UM by cell."""
+    results = []
+    for name, _, reading, own in units:
+        points = registers[name]
+        if not points:
+            results.append({"unit": name, "registers": 0, "reading": reading, "own": own})
+            continue
+        centre = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
+
+        def distance(x, y):
+            if reading == "centroid":
+                return math.hypot(x - centre[0], y - centre[1])
+            return min(math.hypot(x - px, y - py) for px, py in points)
+
+        reach, reached, by_cell = {}, {}, {}
+        for cluster, plan in clusters.items():
+            placed = [layout[cell] for cell in plan["cells"] if layout.get(cell, {}).get("x") is not None]
+            if len(placed) != len(plan["cells"]):
+                continue
+            reach[cluster] = max(distance(cell["x"], cell["y"]) for cell in placed)
+            reached[cluster] = sum(1 for px, py in points
+                                   if all(math.hypot(cell["x"] - px, cell["y"] - py) <= REACH_UM for cell in placed))
+        for cell, plan in cells.items():
+            placed = layout.get(cell, {})
+            if cell in used or placed.get("x") is None:
+                continue
+            if distance(placed["x"], placed["y"]) <= REACH_UM:
+                by_cell[plan["master"]] = by_cell.get(plan["master"], 0) + 1
+        results.append({"unit": name, "registers": len(points), "reading": reading, "own": own, "centre": centre,
+                        "reach": reach, "reached": reached, "by_cell": by_cell})
+    return results
+
+
+def short(master):
+    return master.removesuffix("_ASAP7_75t_L")
+
+
+def check_units(report, design, stage, units, registers, clusters, cells, layout, used):
+    """Each unit's own clusters within REACH_UM of it, and the spares near it."""
+    results = unit_reach(units, registers, clusters, cells, layout, used)
+    for result in results:
+        text = f"{design} {stage} unit {result['unit']}"
+        if not result["registers"]:
+            report.item(False, f"{text}: no placed register of the unit")
+            continue
+        if result["reading"] == "centroid":
+            text += f" ({result['registers']} registers, centroid {result['centre'][0]:.2f} {result['centre'][1]:.2f})"
+        else:
+            text += f" ({result['registers']} registers, from the nearest)"
+        faults, own = [], []
+        for cluster in result["own"]:
+            if cluster not in clusters:
+                faults.append(f"own cluster {cluster} is not planned")
+            elif cluster not in result["reach"]:
+                faults.append(f"own cluster {cluster} is not wholly placed")
+            elif result["reach"][cluster] > REACH_UM:
+                faults.append(f"own cluster {cluster} reaches {result['reach'][cluster]:.2f} um, over {REACH_UM:g}")
+            else:
+                own.append(f"{cluster} {result['reach'][cluster]:.2f} um")
+                if result["reading"] == "nearest":
+                    own[-1] += f" ({result['reached'][cluster]} registers within {REACH_UM:g} um)"
+        others = [cluster for cluster, reach in result["reach"].items()
+                  if reach <= REACH_UM and cluster not in result["own"]]
+        spares = ", ".join(f"{count} {short(master)}" for master, count in sorted(result["by_cell"].items()))
+        summary = (f"{len(own)} of {len(result['own'])} own clusters within {REACH_UM:g} um"
+                   f"{': ' + '; '.join(own) if own else ''}; other clusters within {REACH_UM:g} um: "
+                   f"{', '.join(others) or 'none'}; unused spares within {REACH_UM:g} um: "
+                   f"{sum(result['by_cell'].values())} ({spares or 'none'})")
+        for fault in faults:
+            report.item(False, f"{text}: {fault}")
+        report.item(not faults, f"{text}: {summary}")
+    return results
 
 
 def read_use(report, arguments, cells):
@@ -213,6 +335,10 @@ def check(report, arguments):
     report.note(f"{arguments.design}: {len(cells)} spare cells in {len(clusters)} clusters planned in "
                 f"{arguments.plan}; each must stand FIXED at its planned site, its origin within {arguments.distance} um "
                 f"of its cluster's centre")
+    if arguments.design in UNITS:
+        report.note(f"{arguments.design}: every unit's own clusters must lie within {REACH_UM:g} um of it, each "
+                    f"cell within {REACH_UM:g} um of the unit's register centroid, or of its nearest register for "
+                    f"the register file; cells and registers are placed by their lower-left corners")
     used = read_use(report, arguments, cells)
     for def_path in arguments.def_files:
         check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance, used)
@@ -226,7 +352,7 @@ def write_list(report, arguments):
     clusters, cells = read_plan(arguments.plan)
     def_path = arguments.def_files[-1]
     used = read_use(report, arguments, cells)
-    layout = check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance, used)
+    layout, units = check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance, used)
     if not all(report.items):
         return
     lines = [
@@ -265,7 +391,26 @@ def write_list(report, arguments):
     ]
     for cluster, plan in clusters.items():
         lines.append(f"{cluster:<20s} {plan['centre'][0]:9.3f} {plan['centre'][1]:9.3f}  {len(plan['cells']):5d}")
-    lines += ["", f"{'Instance':<36s} {'Cell':<22s} {'Cluster':<14s} {'x':>9s} {'y':>9s}  Tied inputs"]
+    if units:
+        lines += [
+            "",
+            "# Units: each unit's own clusters and their reach, the largest distance of",
+            "# a cell from the unit's register centroid, or from its nearest register",
+            f"# for the register file, and the unused spares within {REACH_UM:g} um of the unit.",
+            "",
+            f"{'Unit':<14s} {'Registers':>9s}  {'Measured from':<18s} {'Spares':>6s}  Own clusters and reach in um",
+        ]
+        for unit in units:
+            origin = ("nearest register" if unit["reading"] == "nearest"
+                      else f"{unit['centre'][0]:.2f} {unit['centre'][1]:.2f}")
+            own = ", ".join(f"{cluster} {unit['reach'][cluster]:.2f}" for cluster in unit["own"])
+            lines.append(f"{unit['unit']:<14s} {unit['registers']:9d}  {origin:<18s} "
+                         f"{sum(unit['by_cell'].values()):6d}  {own}")
+        masters = sorted({master for unit in units for master in unit["by_cell"]})
+        lines += ["", f"{'Unit':<14s} " + " ".join(f"{short(master):>8s}" for master in masters)]
+        for unit in units:
+            lines.append(f"{unit['unit']:<14s} " + " ".join(f"{unit['by_cell'].get(master, 0):8d}" for master in masters))
+    lines += ["", f"{'Instance':<44s} {'Cell':<22s} {'Cluster':<20s} {'x':>9s} {'y':>9s}  Tied inputs"]
     for cluster, plan in clusters.items():
         for name in plan["cells"]:
             cell = cells[name]
@@ -280,7 +425,7 @@ def write_list(report, arguments):
                 kept = [f"{pin}={net}" for pin, net in cell["tied"].items() if pin not in entry["pins"]]
                 if kept:
                     tied += "; tied " + " ".join(kept)
-            lines.append(f"{name:<36s} {placed['master']:<22s} {cluster:<14s} {placed['x']:9.3f} "
+            lines.append(f"{name:<44s} {placed['master']:<22s} {cluster:<20s} {placed['x']:9.3f} "
                          f"{placed['y']:9.3f}  {tied}")
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines) + "\n")
@@ -291,10 +436,6 @@ def write_list(report, arguments):
 # ----------------------------------------------------------------------------
 # Spare flops of the netlists, for the reset checks
 # ----------------------------------------------------------------------------
-
-FLOP = re.compile(r"^(SDF|DFF)\w*_ASAP7_75t_\w+$")
-SPARE = re.compile(r"^\\?spare_\w+$")
-
 
 def used_flop_faults(name, pins, entry, drivers, loads):
     """A used spare flop's listed pins on their listed nets, its other inputs
