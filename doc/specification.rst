@@ -755,10 +755,11 @@ The flops are of the type that the scan swap uses at both levels. Each flop
 has its clock, data, scan input and scan enable tied low, and each gate's
 output is open. The clusters of each level and the logic that each serves are
 given in the following table. Synthesis keeps the module names of registers
-only, so the registers of the modules named stand for their logic. An east
-margin cluster serves the registers of the drain, the register file and the
-cycle counters that lie in the margin beside one tile row, and the south row's
-band reaches down to the core's edge.
+and clock gates only, so the registers of the modules named stand for their
+logic. A band cluster serves the registers of its modules that lie beside
+one tile row (east and west margins, row 0 north) or below one tile column
+(south strip, column 0 west). The north and south rows of the margins reach
+the core's edges, and the first column reaches the core's west edge.
 
 =====  ============================  ================================================================
 Level  Clusters                      Serves
@@ -768,26 +769,49 @@ Tile   control                       the control pipeline (token, first, last, e
 \      accumulate                    the accumulators and their adder
 \      final_sum                     the final sum, its selection and the result register
 \      scale_adder                   the block scale adder and the block exponent base
-Top    east_row_0 to east_row_3      the drain, register file and cycle counters beside tile row 0
+Top    east_row_0 to east_row_3      the drain, register file and run control beside tile rows 0
                                      to 3, in the east margin
-\      counters                      the cycle counters
-\      sequencer                     the sequencer's block and result counts
+\      west_row_0 to west_row_3      the A FIFOs beside tile rows 0 to 3, in the west margin
+\      south_column_0 to             the B FIFOs, the sequencer and the run control below tile
+       south_column_3                columns 0 to 3, in the south strip
+\      register_file                 the register file, at the centroid of its registers
+\      register_file_west            the register file's registers in the crowded corner, west of it
+\      register_file_north           the register file's registers in the crowded corner, north of it
+\      drain                         the drain
+\      counters                      the cycle counters and the DONE count (busy_cycles,
+                                     stall_cycles, done_count)
+\      run_control                   the run control (start_seen, busy)
+\      sequencer                     the whole sequencer
+\      sequencer_counts              the sequencer's block and result counts
 \      shadow                        the shadow pipeline
-\      fifo_b0 to fifo_b3            the B FIFOs
-\      fifo_a0 to fifo_a3            the A FIFOs
 \      broadcast                     stall_q and the ctl issue register
+\      fifo_a0 to fifo_a3            each A FIFO with its issue register
+\      fifo_b0 to fifo_b3            each B FIFO with its issue register
+\      fifo_a, fifo_b                the A and the B FIFO group, four FIFOs each
 =====  ============================  ================================================================
 
+The cluster sequencer_counts was named sequencer in releases 1.2 and 1.3,
+whose change used it (section 13.2). The counters and the run control are
+registers of one module, ``dpa_run_control``, and are served apart. The high words that a counter
+read latches (busy_high, stall_high) belong to the register file, as in the
+reset table of section 7.6.
+
 The clusters are placed by the layout flow after global placement, once
-legalization has settled the rows and before the clock tree. A cluster's centre is the centroid of the registers that it serves, and
-each spare, the widest first, takes the free sites nearest to that centre, in
-a row of the core outside the tiles and their 1.08 um halo, outside hard
-blockages and outside the crowded south-east corner of the east margin
-(section 9.1). The spares take only free sites, so that no placed cell moves
-for them. In a first build (run R34a), spares placed right after global
-placement, ahead of legalization, moved 302 tile cells, which gave the tile
-another clock tree (171 buffers for 111) and a setup miss of 9.7 ps at a root
-gate's enable.
+legalization has settled the rows and before the clock tree. A cluster's
+centre is the centroid of the cells that it serves, and each spare, the
+widest first, takes the free sites nearest to that centre, in a row of the
+core outside the tiles and their 1.08 um halo, outside hard blockages and
+outside the crowded south-east corner of the east margin (section 9.1). A
+centre that falls on a tile, its halo or the corner is moved to the nearest
+free site of a flop, so that the cluster stays around its centre. The
+sequencer's centroid lies over tile (3, 2), and its cluster stands in the
+south strip below it. register_file_west and register_file_north take the
+centroid of the register file's registers inside the corner and stand
+0.5 um beyond its west and north edges. The spares take only free sites, so
+that no placed cell moves for them. In a first build (run R34a), spares
+placed right after global placement, ahead of legalization, moved 302 tile
+cells, which gave the tile another clock tree (171 buffers for 111) and a
+setup miss of 9.7 ps at a root gate's enable.
 
 Every spare is placed FIXED. The gates, the tie cells and the tie nets are
 dont_touch, so that repair neither sizes nor removes them. The tree builder
@@ -795,15 +819,17 @@ also repairs the fanout of tie cells, and without dont_touch it added 88
 buffers behind the tile's tie cells in a trial on R34a's placement. The flops are not dont_touch,
 since a dont_touch flop stops the tree builder. Their tied clock keeps them
 out of every clock tree, and nothing drives or loads them, so repair does
-not size them. The spares of each level in release 1.2 are given in the
-following table (final layouts of run R35; the shares are of the level's
-cells without taps).
+not size them. The spares of each level are given in the following table.
+The tile's figures are those of the final layout of run R35, and the top's
+those of its fast hold round (6_1_hold) in the build of wt-spares23 ef25883,
+whose slow check stopped the flow (see below). The shares are of the
+level's cells without taps.
 
 =====  ========  =====  ========  =====================  ======================
 Level  Clusters  Cells  Area um2  Share of cells         Spares in blocks
 =====  ========  =====  ========  =====================  ======================
 Tile   4         48     6.47      0.31% (0.30% of area)  none
-Top    16        192    25.89     0.60% (0.54% of area)  768 cells, 103.6 um2
+Top    32        384    51.79     1.23% (1.05% of area)  768 cells, 103.6 um2
 =====  ========  =====  ========  =====================  ======================
 
 The spares are on no scan chain. The flow stitches the chains before it
@@ -814,13 +840,109 @@ clock and inputs tied, since no reset reaches them. A spare stays off the
 chains until a fix uses it, and a fix that uses a spare flop links it into a
 chain itself.
 
+9.6.1 Spares near each unit
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A metal-only fix connects spares to the logic between the registers that
+it changes, so a spare serves a unit when its cell lies within 20 um of that
+unit. Every unit of the top has its own clusters, each of whose cells must
+lie within 20 um of the unit. For the register file the distance is taken
+to its nearest register. Its registers stand in the crowded corner, where
+no spare may go, and along 160 um of the east margin (KBLOCKS and RESULTS),
+so their centroid lies in the margin 10 um north of the corner, with 34 of
+the 142 registers within 20 um of it. For every other unit the distance is
+taken to the centroid of its registers. Distances are taken between the
+lower-left corners of the cells. The units, their registers and their own
+clusters are given in the following table.
+
+==============  ==========================================  ==================  ====================================
+Unit            Registers                                   Measured from       Own clusters
+==============  ==========================================  ==================  ====================================
+Register file   u_axi_regs                                  nearest register    register_file, register_file_west,
+                                                                                register_file_north
+Drain           u_drain                                     centroid            drain
+Sequencer       u_sequencer                                 centroid            sequencer
+Counters        u_run_control busy_cycles, stall_cycles,    centroid            counters
+                done_count
+Run control     u_run_control start_seen, busy              centroid            run_control
+FIFO a0 to b3   u_fifo_a0 to u_fifo_b3, one FIFO each       centroid            fifo_a0 to fifo_b3
+FIFO groups     u_fifo_a0 to u_fifo_a3, u_fifo_b0 to        centroid            fifo_a, fifo_b
+                u_fifo_b3
+==============  ==========================================  ==================  ====================================
+
+The reach of each unit's own clusters and the unused spares within 20 um of
+each unit, from every cluster, are given in the following table (6_1_hold
+of the build of wt-spares23 ef25883). For the register file each own cluster
+also gives the number of its registers that lie within 20 um of all the
+cluster's cells.
+
+==============  =========  ==================================================  ==============
+Unit            Registers  Own clusters, largest distance                      Spares within
+                                                                               20 um
+==============  =========  ==================================================  ==============
+Register file   142        register_file 10.73 um (34 registers),              72
+                           register_file_west 8.43 um (113),
+                           register_file_north 2.82 um (93)
+Drain           517        drain 1.08 um                                       24
+Sequencer       88         sequencer 8.35 um                                   24
+Counters        160        counters 1.73 um                                    60
+Run control     2          run_control 1.57 um                                 48
+FIFO a0 to a3   688 each   1.69 to 2.11 um                                     24 each
+FIFO b0 to b3   688 each   1.28 to 1.58 um                                     24 to 36
+A FIFO group    2,752      fifo_a 1.29 um                                      12
+B FIFO group    2,752      fifo_b 1.38 um                                      24
+==============  =========  ==================================================  ==============
+
+Every spare within 20 um of a unit is counted, whichever cluster holds it.
+The register file's 72 spares are its own 36 and those of east_row_1 to
+east_row_3, which lie within 20 um of KBLOCKS and RESULTS registers in the
+margin. The sequencer's registers spread from the shadow pipeline at x 87 um
+to the block counts at x 254 um and up to stall_q at the centre of the tile
+grid, so none of them lies within 20 um of its centroid, and its own cluster
+serves the centroid alone. The block counts, the shadow pipeline and the
+broadcast registers have clusters of their own. In the plan of release 1.3,
+measured the same way on that commit's build (build of main 99b6446,
+6_1_hold), the counters and each FIFO had a cluster within 20 um, the run
+control and the register file were reached only by other clusters, with 24
+and 36 spares, and the sequencer and both FIFO groups had no spare within
+20 um.
+
+9.6.2 Checks and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
 After placement and after every later stage of both levels, the flow checks
 each stage's DEF against the plan that placement wrote: every spare of each
 cluster is present, of its planned cell, FIXED at its planned site within
 5 um of the cluster's centre, with each input on its cluster's tie net and
-every output open. A stage that fails the check is removed. The hand-off of
-each level lists its spares with their cell, cluster, location, tied inputs
-and tie nets.
+every output open. At the top the check also measures every unit of
+section 9.6.1: it fails where an own cluster is missing from the plan or has
+a cell more than 20 um from its unit, and it reports the unit's registers,
+the reach of its own clusters, the other clusters within 20 um and the
+unused spares within 20 um by cell. A stage that fails the check is removed.
+The hand-off of each level lists its spares with their cell, cluster,
+location, tied inputs and tie nets, and at the top the same unit figures,
+by unit and by cell.
+
+Sign-off's structure, equivalence, RTL, crossing and placement checks pass
+on both levels of R34a and of release 1.2 (R35) with no entry for the spares:
+the sign-off configuration is that of release 1.1. Their notes do not name
+the spares. The equivalence check proves 2,232 registers in the tile and
+6,411 in the top against the synthesized netlists, the functional flops
+alone, so
+the spare flops, whose clock and inputs are constant and whose outputs are
+open, take no part in the proofs, and no spare is reported as an unread
+input, constant output or undriven net. Sign-off traces no scan chain: its
+equivalence and RTL checks compare with scan_en at 0 and leave the scan_out
+ports out, as their notes say. That the spares stay off the chains while
+every functional flop is on one is therefore checked by the project's scan
+shift check alone (make check-scan-shift), which counts the spare flops
+apart: 8 in the tile and 32 in the top's own cells in R35.
+
+A fix disconnects a spare's inputs from the tie nets, connects them and its
+output to the nets that it mends, and routes those nets again.
+
+9.6.3 Cost of the spares
+~~~~~~~~~~~~~~~~~~~~~~~~
 
 The spares' effect, measured in the development build R34a on the flow of
 release 1.1 with the spares added and nothing else changed, is given in the
@@ -845,23 +967,35 @@ Tile sign-off power                3.4458 mW             3.4398 mW
 Top sign-off setup, hold           +40.6 ps, +11.6 ps    +66.4 ps, +11.6 ps
 =================================  ====================  ====================
 
-Sign-off's structure, equivalence, RTL, crossing and placement checks pass
-on both levels of R34a and of release 1.2 (R35) with no entry for the spares:
-the sign-off configuration is that of release 1.1. Their notes do not name
-the spares. The equivalence check proves 2,232 registers in the tile and
-6,411 in the top against the synthesized netlists, the functional flops
-alone, so
-the spare flops, whose clock and inputs are constant and whose outputs are
-open, take no part in the proofs, and no spare is reported as an unread
-input, constant output or undriven net. Sign-off traces no scan chain: its
-equivalence and RTL checks compare with scan_en at 0 and leave the scan_out
-ports out, as their notes say. That the spares stay off the chains while
-every functional flop is on one is therefore checked by the project's scan
-shift check alone (make check-scan-shift), which counts the spare flops
-apart: 8 in the tile and 32 in the top's own cells in R35.
+The plan of 32 clusters was built on the flow and RTL of commit 99b6446 with
+nothing else changed, and compared with that commit's own build. Both top
+builds start from the same synthesized netlist, floorplan and tile views, and
+both stop at the slow check, whose setup floor of 31 ps (section 11.4)
+neither meets, so no final layout, sign-off or hand-off exists for either.
+The figures are given in the following table (6_1_hold and the slow check).
 
-A fix disconnects a spare's inputs from the tie nets, connects them and its
-output to the nets that it mends, and routes those nets again.
+==============================  ==========================  ==========================
+Figure                          Release 1.3 plan, build of  32 clusters, build of
+                                main 99b6446                wt-spares23 ef25883
+==============================  ==========================  ==========================
+Top spares                      16 clusters, 192 cells,     32 clusters, 384 cells,
+                                25.89 um2                   51.79 um2
+Top cells without taps          32,100, 4,783.8 um2         31,206, 4,909.1 um2
+Hold cells (hold*)              9,693, 734.0 um2            8,530, 645.0 um2
+Repair buffers                  5,317, 515.1 um2            5,399, 701.1 um2
+Top setup (placement)           -30.1 ps                    -30.1 ps
+Top setup (slow check)          -1.5 ps                     -7.1 ps
+Top hold (fast hold round)      +12.6 ps                    +12.4 ps
+==============================  ==========================  ==========================
+
+The repair buffers are those of rebuffering, slew and length repair and the
+input and output port buffers. The placement before the spares is the same in both builds.
+The spares take 25.9 um2 more. The repair after them adds 186.0 um2 of
+repair buffers and leaves 89.0 um2 fewer hold cells. The worst
+slow-check path moves from a_valid[2] into u_fifo_a2.count (-1.5 ps) to the
+chain output scan_out[15] from u_axi_regs.busy_high[2], through nine hold
+cells in the crowded corner and a 14 um wire to the pin (-7.1 ps). Both
+builds exceed the top's cell area goal of release 1.4 (4,650 um2).
 
 10 Sizes
 ========
