@@ -231,4 +231,131 @@ if {$mode eq "func"} {
     }
     close $handle
 }
+
+# ----------------------------------------------------------------------------
+# FIFO clock skew
+# ----------------------------------------------------------------------------
+
+# Clock pins of the registers behind a clock gate's output, through the
+# buffers and inverters of its subtree
+proc gated_clock_pins {driver} {
+    set pins {}
+    foreach load [get_pins -quiet -of_objects [get_nets -quiet -of_objects $driver] -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        if {[regexp {^(BUF|INV|HB)} [get_property $cell ref_name]]} {
+            lappend pins {*}[gated_clock_pins [get_pins -of_objects $cell -filter "direction == output"]]
+        } elseif {[get_property $cell is_sequential] && ![get_property $cell is_clock_gate]} {
+            lappend pins $load
+        }
+    }
+    return $pins
+}
+
+proc plain_name {object} {
+    return [string map {\\ {}} [get_full_name $object]]
+}
+
+# Each operand FIFO's issue register, entries and read pointer, with the
+# early arrival of the section above (derates off). A group that is not
+# found is written with no registers, so that the check fails on it.
+if {$mode eq "func"} {
+    set sources {}
+    set members {}
+    foreach gate [get_cells -quiet -filter "is_clock_gate == 1" u_fifo_*] {
+        set name [plain_name $gate]
+        if {[regexp {^(u_fifo_[a-z0-9]+)\.u_issue_gate\.u_icg$} $name -> fifo]} {
+            set group issue
+        } elseif {[regexp {^(u_fifo_[a-z0-9]+)\.g_entry\[(\d+)\]\.u_entry_gate\.u_icg$} $name -> fifo entry]} {
+            set group entry_$entry
+        } else {
+            continue
+        }
+        dict set sources $fifo,$group $name
+        set output [get_pins -of_objects $gate -filter "direction == output"]
+        dict set members $fifo,$group [gated_clock_pins $output]
+    }
+    foreach flop [get_cells -quiet -filter "is_sequential == 1" u_fifo_*] {
+        if {[regexp {^(u_fifo_[a-z0-9]+)\.read_pointer\[} [plain_name $flop] -> fifo]} {
+            dict set sources $fifo,read_pointer clk
+            dict lappend members $fifo,read_pointer [get_pins -of_objects $flop -filter "lib_pin_name == CLK"]
+        }
+    }
+
+    set lines [list "mode $mode corner $corner" \
+        [format "# %-10s %-13s %-40s %9s %9s %9s %9s %9s %9s" fifo group source registers unclocked mean min max skew]]
+    set pairs {}
+    set fifos [lsort -unique [lmap key [dict keys $sources] { lindex [split $key ,] 0 }]]
+    foreach fifo $fifos {
+        set entries [lsort -dictionary [lmap key [dict keys $sources $fifo,entry_*] { lindex [split $key ,] 1 }]]
+        set groups [list issue {*}$entries read_pointer]
+
+        set issue_mean {}
+        set issue_first {}
+        set issue_last {}
+        set worst {}
+        foreach group $groups {
+            set source missing
+            set pins {}
+            if {[dict exists $sources $fifo,$group]} {
+                set source [dict get $sources $fifo,$group]
+                set pins [dict get $members $fifo,$group]
+            }
+            set arrivals {}
+            set unclocked 0
+            foreach pin $pins {
+                set arrival [get_property $pin arrival_min_rise]
+                if {![string is double -strict $arrival] || abs($arrival) > 1e29} {
+                    incr unclocked
+                } else {
+                    lappend arrivals [list $arrival [plain_name $pin]]
+                }
+            }
+            if {[llength $arrivals] == 0} {
+                lappend lines [format "  %-10s %-13s %-40s %9d %9d %9s %9s %9s %9s" \
+                                   $fifo $group $source 0 $unclocked none none none none]
+                continue
+            }
+            set arrivals [lsort -real -index 0 $arrivals]
+            set total 0.0
+            foreach entry $arrivals {
+                set total [expr {$total + [lindex $entry 0]}]
+            }
+            set mean  [expr {$total / [llength $arrivals]}]
+            set first [lindex $arrivals 0]
+            set last  [lindex $arrivals end]
+            if {$group eq "issue"} {
+                lassign [list $mean $first $last] issue_mean issue_first issue_last
+            }
+            set skew none
+            if {$issue_mean ne ""} {
+                set skew [format %.2f [expr {$mean - $issue_mean}]]
+            }
+            lappend lines [format "  %-10s %-13s %-40s %9d %9d %9.2f %9.2f %9.2f %9s" $fifo $group $source \
+                               [llength $arrivals] $unclocked $mean [lindex $first 0] [lindex $last 0] $skew]
+
+            # Worst single pair against the issue register group: each
+            # group's earliest and latest register against the issue
+            # group's latest and earliest
+            if {$group eq "issue" || $issue_mean eq ""} {
+                continue
+            }
+            foreach {register issue} [list $first $issue_last $last $issue_first] {
+                set difference [expr {[lindex $register 0] - [lindex $issue 0]}]
+                if {$worst eq "" || abs($difference) > abs([lindex $worst 0])} {
+                    set worst [list $difference $register $issue]
+                }
+            }
+        }
+        if {$worst ne ""} {
+            lassign $worst difference register issue
+            lappend pairs [format "  %-10s pair %s %.2f %s %.2f %.2f" $fifo [lindex $register 1] [lindex $register 0] \
+                               [lindex $issue 1] [lindex $issue 0] $difference]
+        }
+    }
+    lappend lines "# fifo       pair register arrival issue_register arrival skew" {*}$pairs
+
+    set handle [open $report_dir/fifo_skew_$corner.txt w]
+    puts $handle [join $lines \n]
+    close $handle
+}
 puts "flat: $mode mode at $corner written to $report_dir"
