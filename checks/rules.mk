@@ -5,10 +5,11 @@
 OWN_BUILD := $(BUILD)/checks
 
 .PHONY: own-checks check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift \
-	check-router-calls check-own-fail-once check-flat-fail-once check-spares-fail-once check-spare-units-fail-once
+	check-router-calls check-fifo-skew check-own-fail-once check-flat-fail-once check-spares-fail-once \
+	check-spare-units-fail-once check-fifo-skew-fail-once
 
 own-checks: check-slvt check-utilization check-clock-tree check-flat-timing check-power check-scan-shift \
-	check-router-calls
+	check-router-calls check-fifo-skew
 
 # ----------------------------------------------------------------------------
 # Router calls: every detailed route of both levels closes at its first call
@@ -131,6 +132,18 @@ check-clock-tree: $(OWN_FLAT)/func/slack.txt
 		--data $(OWN_TILE_DATA) --data $(OWN_TOP_DATA) --pending $(OWN_PENDING)/clock_tree.rows
 
 # ----------------------------------------------------------------------------
+# FIFO entry to issue register skew
+# ----------------------------------------------------------------------------
+
+# Largest skew of a FIFO's entry or read pointer group against its issue
+# register group at FF, ps (specification, section 9.4)
+OWN_FIFO_SKEW_LIMIT := 8.0
+
+check-fifo-skew: $(OWN_FLAT)/func/slack.txt
+	python3 scripts/check_fifo_skew.py --report $(OWN_FLAT)/func/fifo_skew_FF.txt --limit $(OWN_FIFO_SKEW_LIMIT) \
+		--data $(OWN_TILE_DATA) --data $(OWN_TOP_DATA) --pending $(OWN_PENDING)/fifo_skew.rows
+
+# ----------------------------------------------------------------------------
 # Scan shift
 # ----------------------------------------------------------------------------
 
@@ -213,7 +226,7 @@ own_expect_fail = { $(2) > $(OWN_FAIL_ONCE)/$(1).out 2>&1; status=$$?; } ; \
 	fi
 
 check-own-fail-once: $(OWN_CELL_MODELS) check-models-fail-once check-lef-fail-once check-handoff-sdc-fail-once \
-		check-flat-fail-once check-spares-fail-once check-spare-units-fail-once
+		check-flat-fail-once check-spares-fail-once check-spare-units-fail-once check-fifo-skew-fail-once
 	rm -rf $(OWN_FAIL_ONCE)
 	@mkdir -p $(OWN_FAIL_ONCE)
 	@$(call own_expect_fail,slvt,python3 scripts/check_slvt_share.py --partition dpa_tile case $(OWN_CASES)/slvt_over.v)
@@ -270,6 +283,46 @@ check-flat-fail-once: $(OWN_FLAT)/func/slack.txt $(OWN_FLAT)/shift/slack.txt $(O
 	else \
 		echo "FAIL flat_used_spares gave exit $$status on a used spare flop without a clock arrival"; exit 1; \
 	fi
+
+# The FIFO skew check on hand-made reports. One has u_fifo_b2's entry_2
+# group 9.3 ps before its issue registers and every other FIFO within the
+# limit, and must fail on that FIFO alone; with that group moved to -7.9 ps
+# it must pass. One report ends inside a line, one lacks u_fifo_a3, one has
+# u_fifo_b0's read pointer group empty, and one is missing: the check can't
+# run on any of them and must fail with exit 2.
+OWN_FIFO_FAIL := $(OWN_BUILD)/fifo_skew_fail_once
+OWN_FIFO_OVER := $(OWN_CASES)/fifo_skew_over.txt
+
+# $(call own_fifo_case,NAME,REPORT,EXIT,VERDICT,TEXT): the check on REPORT
+# must give EXIT and CHECK VERDICT, with a line that holds TEXT
+own_fifo_case = python3 scripts/check_fifo_skew.py --report $(2) --limit $(OWN_FIFO_SKEW_LIMIT) \
+		> $(OWN_FIFO_FAIL)/$(1).out 2>&1; result=$$?; \
+	if [ $$result -eq $(3) ] && [ "$$(tail -1 $(OWN_FIFO_FAIL)/$(1).out)" = "CHECK $(4)" ] && \
+		grep -qF -- '$(5)' $(OWN_FIFO_FAIL)/$(1).out; then \
+		echo "PASS fifo_skew gives exit $(3) on the $(1) report: $$(grep -m1 -F -- '$(5)' $(OWN_FIFO_FAIL)/$(1).out)"; \
+	else \
+		echo "FAIL fifo_skew gave exit $$result on the $(1) report"; status=1; \
+	fi
+
+check-fifo-skew-fail-once: scripts/check_fifo_skew.py $(OWN_FIFO_OVER) $(OWN_CASES)/fifo_skew_malformed.txt
+	rm -rf $(OWN_FIFO_FAIL)
+	@mkdir -p $(OWN_FIFO_FAIL)
+	awk '$$1 == "u_fifo_b2" && $$2 == "entry_2" { $$6 = "238.90"; $$7 = "237.82"; $$8 = "240.22"; $$9 = "-7.90" } { print }' $(OWN_FIFO_OVER) \
+		> $(OWN_FIFO_FAIL)/within.txt
+	grep -v '^ *u_fifo_a3 ' $(OWN_FIFO_OVER) > $(OWN_FIFO_FAIL)/lacking.txt
+	awk '$$1 == "u_fifo_b0" && $$2 == "read_pointer" { $$4 = 0; $$6 = $$7 = $$8 = $$9 = "none" } { print }' $(OWN_FIFO_OVER) \
+		> $(OWN_FIFO_FAIL)/empty.txt
+	@status=0; \
+	$(call own_fifo_case,over,$(OWN_FIFO_OVER),1,FAIL,FAIL u_fifo_b2     246.8); \
+	if [ "$$(grep -c '^FAIL' $(OWN_FIFO_FAIL)/over.out)" != 1 ]; then \
+		echo "FAIL fifo_skew fails on more than u_fifo_b2 in the over report"; status=1; \
+	fi; \
+	$(call own_fifo_case,within,$(OWN_FIFO_FAIL)/within.txt,0,PASS,PASS u_fifo_b2); \
+	$(call own_fifo_case,malformed,$(OWN_CASES)/fifo_skew_malformed.txt,2,FAIL,line 37 reads); \
+	$(call own_fifo_case,lacking,$(OWN_FIFO_FAIL)/lacking.txt,2,FAIL,lacks u_fifo_a3); \
+	$(call own_fifo_case,empty,$(OWN_FIFO_FAIL)/empty.txt,2,FAIL,the read_pointer group of u_fifo_b0 is empty); \
+	$(call own_fifo_case,missing,$(OWN_FIFO_FAIL)/missing.txt,2,FAIL,No such file); \
+	exit $$status
 
 # The tile's final DEF four times, each with one spare damaged: its NAND2
 # resized, removed, with an input on a signal net or with its output
