@@ -677,6 +677,20 @@ the tree, a gate that comes out more than 15 ps before the mean after the last
 round gets BUFx4_ASAP7_75t_L delay buffers ahead of its clock pin, one for
 each 30 ps of its lead.
 
+Each operand FIFO's entries and read pointer launch into its issue register,
+so a clock that reaches them early costs hold delay ahead of the issue
+register. The registers of a FIFO fall into six groups by their clock: the
+issue register behind its gate, each of the four entries behind its own gate,
+and the read pointer on the ungated clock. The skew of a group is its mean
+clock arrival less that of the issue register group, taken at FF on the
+routed layout with propagated clocks, the rising clk edge and the early
+arrival, and without the on-chip variation derates. The figure of a FIFO is
+the largest magnitude of the skew over its entry groups and its read pointer
+group, and it must not exceed 8 ps in any of the eight FIFOs. The flat check
+writes every group's mean, earliest and latest arrival and the FIFO's worst
+single pair of registers, which is reported for information and is not
+judged.
+
 The A and B operands and the results run on planned repeater chains, which
 the flow builds after the clock trees and keeps from repair. Each bit of an
 A row leaves its issue register in the west margin and meets a repeater
