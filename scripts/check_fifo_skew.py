@@ -107,11 +107,11 @@ def check(report, arguments):
         unclocked = sum(groups[fifo, group]["unclocked"] for group in GROUPS)
         passed = figure <= arguments.limit and unclocked == 0
         report.item(passed, f"{fifo:<10} {issue['mean']:>8.1f} " + " ".join(f"{skews[group]:>12.1f}" for group in columns)
-                            + f" {figure:>8.1f}  {worst}"
+                            + f" {figure:>8.2f}  {worst}"
                             + (f", {unclocked} registers without a clock arrival" if unclocked else ""))
         if not passed:
             report.miss(f"own_fifo_skew_{fifo}",
-                        f"{fifo} {worst} {skews[worst]:+.1f} ps against its issue register group at {CORNER}, "
+                        f"{fifo} {worst} {skews[worst]:+.2f} ps against its issue register group at {CORNER}, "
                         f"limit {arguments.limit:.1f} ps" + (f", {unclocked} registers unclocked" if unclocked else ""))
 
     for fifo in FIFOS:
