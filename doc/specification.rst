@@ -685,8 +685,10 @@ and the read pointer on the ungated clock. The skew of a group is its mean
 clock arrival less that of the issue register group, taken at FF on the
 routed layout with propagated clocks, the rising clk edge and the early
 arrival, and without the on-chip variation derates. The figure of a FIFO is
-the largest magnitude of the skew over its entry groups and its read pointer
-group, and it must not exceed 8 ps in any of the eight FIFOs. The flat check
+the largest magnitude of the skew over its entry groups, or the lead of its
+read pointer group on the issue register group where that is larger, since a
+read pointer clocked after the issue register costs no hold delay. It must
+not exceed 8 ps in any of the eight FIFOs. The flat check
 writes every group's mean, earliest and latest arrival and the FIFO's worst
 single pair of registers, which is reported for information and is not
 judged.

@@ -71,8 +71,9 @@ def check(report, arguments):
         report.note(f"data: {open(path).read().strip()}")
     report.note(f"early arrival of the rising clk edge at each register's clock pin at {CORNER}, propagated clocks, "
                 "on-chip variation derates taken off")
-    report.note("figure: largest |mean arrival of an entry group or the read pointer group - mean arrival of the "
-                f"issue register group| of each FIFO, limit {arguments.limit:.1f} ps")
+    report.note("figure: largest |mean arrival of an entry group - mean arrival of the issue register group| of "
+                "each FIFO, and the read pointer group's lead on the issue register group, limit "
+                f"{arguments.limit:.1f} ps")
     groups, pairs = read_report(arguments.report)
 
     missing = [fifo for fifo in FIFOS if not any(key[0] == fifo for key in groups)]
@@ -102,8 +103,11 @@ def check(report, arguments):
             skews[group] = entry["mean"] - issue["mean"]
             if abs(skews[group] - entry["skew"]) > ROUNDING_PS:
                 raise Unreadable(f"{fifo} {group}: skew {entry['skew']:.2f} ps written, means give {skews[group]:.2f} ps")
-        worst = max(columns, key=lambda group: abs(skews[group]))
-        figure = abs(skews[worst])
+        # A read pointer clocked after the issue register costs no hold
+        # delay, so only its lead counts
+        judged = {group: -skew if group == "read_pointer" else abs(skew) for group, skew in skews.items()}
+        worst = max(columns, key=lambda group: judged[group])
+        figure = max(judged[worst], 0.0)
         unclocked = sum(groups[fifo, group]["unclocked"] for group in GROUPS)
         passed = figure <= arguments.limit and unclocked == 0
         report.item(passed, f"{fifo:<10} {issue['mean']:>8.1f} " + " ".join(f"{skews[group]:>12.1f}" for group in columns)
