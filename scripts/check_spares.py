@@ -32,8 +32,8 @@ SPARE = re.compile(r"^\\?spare_\w+$")
 TOP_UNITS = (
     ("register file", r"u_axi_regs\.", "nearest", ("register_file", "register_file_west", "register_file_north")),
     ("drain", r"u_drain\.", "centroid", ("drain",)),
-    ("sequencer", r"u_sequencer\.", "centroid", ("sequencer",)),
-    ("counters", r"u_run_control\.(busy_cycles|stall_cycles|done_count)(?!\w)", "centroid", ("counters",)),
+    ("sequencer", r"u_sequencer\.", "centroid", ("sequencer_centre",)),
+    ("counters", r"u_run_control\.(busy_cycles|stall_cycles|done_count)(?!\w)", "centroid", ("cycle_counters",)),
     ("run control", r"u_run_control\.(start_seen|busy)(?!\w)", "centroid", ("run_control",)),
     *((f"FIFO {side}{index}", rf"u_fifo_{side}{index}\.", "centroid", (f"fifo_{side}{index}",))
       for side in "ab" for index in range(4)),
@@ -172,7 +172,7 @@ def check_used(name, cell, placed, entry):
     return faults, listed
 
 
-def check_stage(report, design, def_path, clusters, cells, distance, used=None):
+def check_stage(report, design, def_path, clusters, cells, distance, used=None, units_judged=True):
     stage = os.path.basename(def_path)[:-len(".def")]
     if os.path.basename(os.path.dirname(os.path.abspath(def_path))) == "final":
         stage = "final"
@@ -233,7 +233,7 @@ def check_stage(report, design, def_path, clusters, cells, distance, used=None):
                          f"{listed} pins on their listed nets")
             report.item(True, text)
     units = UNITS.get(design)
-    if not units:
+    if not units or not units_judged:
         return layout, []
     return layout, check_units(report, design, stage, units, read_registers(def_path, units), clusters, cells,
                                layout, used)
@@ -335,13 +335,17 @@ def check(report, arguments):
     report.note(f"{arguments.design}: {len(cells)} spare cells in {len(clusters)} clusters planned in "
                 f"{arguments.plan}; each must stand FIXED at its planned site, its origin within {arguments.distance} um "
                 f"of its cluster's centre")
-    if arguments.design in UNITS:
+    if arguments.design in UNITS and arguments.placement_only:
+        report.note(f"{arguments.design}: the units are not judged, since this plan holds only the clusters "
+                    f"placed before the clock tree")
+    elif arguments.design in UNITS:
         report.note(f"{arguments.design}: every unit's own clusters must lie within {REACH_UM:g} um of it, each "
                     f"cell within {REACH_UM:g} um of the unit's register centroid, or of its nearest register for "
                     f"the register file; cells and registers are placed by their lower-left corners")
     used = read_use(report, arguments, cells)
     for def_path in arguments.def_files:
-        check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance, used)
+        check_stage(report, arguments.design, def_path, clusters, cells, arguments.distance, used,
+                    not arguments.placement_only)
 
 
 # ----------------------------------------------------------------------------
@@ -605,6 +609,9 @@ def main():
         sub.add_argument("--used", help=used_help)
         if command == "list":
             sub.add_argument("--output", required=True)
+        else:
+            sub.add_argument("--placement-only", action="store_true",
+                             help="the plan holds only the clusters placed before the clock tree: units not judged")
     flops = commands.add_parser("flops", help="spare flops of netlists, for the reset checks")
     flops.add_argument("--netlist", action="append", required=True)
     flops.add_argument("--used", help=used_help)

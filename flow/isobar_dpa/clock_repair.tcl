@@ -84,6 +84,18 @@ repair_hold_with $hold_cells $hold_margin -max_buffer_percent $hold_buffer_share
 # ----------------------------------------------------------------------------
 
 detailed_placement
+
+# The later spare clusters on the sites left free, and the plan of all of them
+insert_spares $spare_cells $spare_clusters_isobar_dpa_late [list $crowded_corner] $tile_halo \
+    $build_dir/reports/spares.late.plan.txt
+set handle [open $build_dir/reports/spares.plan.txt w]
+foreach part {place late} {
+    set source [open $build_dir/reports/spares.$part.plan.txt]
+    puts -nonewline $handle [read $source]
+    close $source
+}
+close $handle
+
 check_placement -verbose
 global_connect
 

@@ -158,7 +158,8 @@ detailed_placement
 
 # Spare cells on free sites, beside the logic that they serve, none inside
 # the crowded south-east corner
-insert_spares $spare_cells $spare_clusters_isobar_dpa [list $crowded_corner] $tile_halo $build_dir/reports/spares.plan.txt
+insert_spares $spare_cells $spare_clusters_isobar_dpa [list $crowded_corner] $tile_halo \
+    $build_dir/reports/spares.place.plan.txt
 check_placement -verbose
 
 # Supply pins of the buffers, resized cells and lockup latches

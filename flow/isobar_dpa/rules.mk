@@ -89,15 +89,20 @@ TOP_SCRIPTS := $(TOP_FLOW)/setup.tcl $(wildcard flow/lib/*.tcl)
 .PHONY: top-synth top-floorplan top-pdn top-place top-clock top-route top-eco top-final top-gds top-views top-early \
 	top-spares
 
-# Spare cells of each stage from placement on against the plan that
-# placement wrote: a stage that moved, resized, removed or connected a spare
-# fails, and its database or DEF is removed
-TOP_SPARE_PLAN := $(TOP_BUILD)/reports/spares.plan.txt
-TOP_SPARE_DEFS  = $(foreach stage,3_place 4_1_tree 4_cts 5_1_groute 5_route 6_eco 6_1_hold,$(TOP_BUILD)/$(stage).def) \
+# Spare cells of each stage from placement on against the plans that
+# placement and the clock tree's repair wrote: a stage that moved, resized,
+# removed or connected a spare fails, and its database or DEF is removed. The
+# stages before the later clusters are checked against placement's plan, and
+# the units of the top only from the tree's repair on.
+TOP_SPARE_PLAN       := $(TOP_BUILD)/reports/spares.plan.txt
+TOP_SPARE_PLACE_PLAN := $(TOP_BUILD)/reports/spares.place.plan.txt
+TOP_SPARE_EARLY_DEFS  = $(foreach stage,3_place 4_1_tree,$(TOP_BUILD)/$(stage).def)
+TOP_SPARE_DEFS        = $(foreach stage,4_cts 5_1_groute 5_route 6_eco 6_1_hold,$(TOP_BUILD)/$(stage).def) \
 	$(TOP_BUILD)/final/isobar_dpa.def
 
-# $(call top_spares,TARGET,STAGES)
-top_spares = python3 scripts/check_spares.py check --plan $(TOP_SPARE_PLAN) --design isobar_dpa \
+# $(call top_spares,TARGET,STAGES[,early])
+top_spares = python3 scripts/check_spares.py check \
+		$(if $(3),--plan $(TOP_SPARE_PLACE_PLAN) --placement-only,--plan $(TOP_SPARE_PLAN)) --design isobar_dpa \
 		$(foreach stage,$(2),--def $(TOP_BUILD)/$(stage).def) > $(TOP_BUILD)/reports/$(notdir $(lastword $(2))).spares.rpt || \
 	{ grep -v '^PASS' $(TOP_BUILD)/reports/$(notdir $(lastword $(2))).spares.rpt; rm -f $(1); exit 1; }
 
@@ -133,7 +138,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_pdn.odb $(TOP_FLOW)/place.tcl $(TOP_FLOW)/scan.tcl $(TOP_SCRIPTS) $(TOP_TILE_LIB)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/place.tcl,$(TOP_BUILD)/place.log)
-	$(call top_spares,$@,3_place)
+	$(call top_spares,$@,3_place,early)
 
 # ----------------------------------------------------------------------------
 # Clock trees
@@ -143,7 +148,7 @@ top-clock: $(TOP_BUILD)/4_cts.odb
 
 $(TOP_BUILD)/4_1_tree.odb: $(TOP_BUILD)/3_place.odb $(TOP_FLOW)/clock.tcl $(TOP_SCRIPTS) $(TOP_SLOW_LIBERTY)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/clock.tcl,$(TOP_BUILD)/clock.log)
-	$(call top_spares,$@,4_1_tree)
+	$(call top_spares,$@,4_1_tree,early)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/4_1_tree.odb $(TOP_FLOW)/clock_repair.tcl $(TOP_SCRIPTS) $(TOP_CORNER_LIBERTY)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/clock_repair.tcl,$(TOP_BUILD)/clock_repair.log)
@@ -231,6 +236,8 @@ $(TOP_VIEWS)/isobar_dpa_%.lib: $(TOP_FINAL)/isobar_dpa.def $(TOP_FLOW)/views.tcl
 
 # Every stage's spares again, without running a stage
 top-spares:
+	python3 scripts/check_spares.py check --plan $(TOP_SPARE_PLACE_PLAN) --placement-only --design isobar_dpa \
+		$(TOP_SPARE_EARLY_DEFS:%=--def %)
 	python3 scripts/check_spares.py check --plan $(TOP_SPARE_PLAN) --design isobar_dpa $(TOP_SPARE_DEFS:%=--def %)
 
 top-early: $(TOP_BUILD)/3_place.odb

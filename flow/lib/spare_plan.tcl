@@ -43,44 +43,46 @@ set spare_clusters_dpa_tile {
 # Top clusters
 # ----------------------------------------------------------------------------
 
-# Each cluster names the instances that it serves and a band. A band
-# {east ROW}, {west ROW} or {south COLUMN} keeps the served cells beside one
-# tile row or column (spares.tcl, spare_band_box). A band {keep_out SIDE}
-# keeps those inside the crowded corner and puts the cluster just beyond the
-# corner's SIDE edge, since no spare may stand in it.
+# A band {east ROW} keeps the east margin's cells beside tile row ROW,
+# row 0 to the north; the south row's band reaches down to the core's edge.
 set spare_clusters_isobar_dpa {
-    east_row_0          {u_drain* u_axi_regs* u_run_control*}                         {east 0}
-    east_row_1          {u_drain* u_axi_regs* u_run_control*}                         {east 1}
-    east_row_2          {u_drain* u_axi_regs* u_run_control*}                         {east 2}
-    east_row_3          {u_drain* u_axi_regs* u_run_control*}                         {east 3}
-    west_row_0          {u_fifo_a*}                                                   {west 0}
-    west_row_1          {u_fifo_a*}                                                   {west 1}
-    west_row_2          {u_fifo_a*}                                                   {west 2}
-    west_row_3          {u_fifo_a*}                                                   {west 3}
-    south_column_0      {u_fifo_b* u_sequencer* u_run_control*}                       {south 0}
-    south_column_1      {u_fifo_b* u_sequencer* u_run_control*}                       {south 1}
-    south_column_2      {u_fifo_b* u_sequencer* u_run_control*}                       {south 2}
-    south_column_3      {u_fifo_b* u_sequencer* u_run_control*}                       {south 3}
+    east_row_0  {u_drain* u_axi_regs* u_run_control*}                                   {east 0}
+    east_row_1  {u_drain* u_axi_regs* u_run_control*}                                   {east 1}
+    east_row_2  {u_drain* u_axi_regs* u_run_control*}                                   {east 2}
+    east_row_3  {u_drain* u_axi_regs* u_run_control*}                                   {east 3}
+    counters    {u_run_control*}                                                        {}
+    sequencer   {u_sequencer.blocks_left* u_sequencer.results_left* u_sequencer.run_kblocks*
+                 u_sequencer.result_pending* u_sequencer.first_block* u_sequencer.run_active*} {}
+    shadow      {u_sequencer.shadow_* u_sequencer.run_format* u_sequencer.second_due*}  {}
+    fifo_b0     {u_fifo_b0.*}                                                           {}
+    fifo_b1     {u_fifo_b1.*}                                                           {}
+    fifo_b2     {u_fifo_b2.*}                                                           {}
+    fifo_b3     {u_fifo_b3.*}                                                           {}
+    fifo_a0     {u_fifo_a0.*}                                                           {}
+    fifo_a1     {u_fifo_a1.*}                                                           {}
+    fifo_a2     {u_fifo_a2.*}                                                           {}
+    fifo_a3     {u_fifo_a3.*}                                                           {}
+    broadcast   {u_sequencer.stall_q* u_sequencer.ctl_issue*}                           {}
+}
+
+# Clusters placed after the clock tree and its repair, on the sites that are
+# still free, so that placement and the tree stay those of the clusters above.
+# A band {west ROW} keeps the west margin's cells beside tile row ROW. A band
+# {keep_out SIDE} keeps the cells inside the crowded corner and puts the
+# cluster just beyond the corner's SIDE edge, since no spare may stand in it.
+set spare_clusters_isobar_dpa_late {
     register_file       {u_axi_regs*}                                                 {}
     register_file_west  {u_axi_regs*}                                                 {keep_out west}
     register_file_north {u_axi_regs*}                                                 {keep_out north}
     drain               {u_drain*}                                                    {}
-    counters            {u_run_control.busy_cycles* u_run_control.stall_cycles*
+    cycle_counters      {u_run_control.busy_cycles* u_run_control.stall_cycles*
                          u_run_control.done_count*}                                   {}
     run_control         {u_run_control.start_seen* u_run_control.busy$*}             {}
-    sequencer           {u_sequencer*}                                                {}
-    sequencer_counts    {u_sequencer.blocks_left* u_sequencer.results_left* u_sequencer.run_kblocks*
-                         u_sequencer.result_pending* u_sequencer.first_block* u_sequencer.run_active*} {}
-    shadow              {u_sequencer.shadow_* u_sequencer.run_format* u_sequencer.second_due*} {}
-    broadcast           {u_sequencer.stall_q* u_sequencer.ctl_issue*}                 {}
-    fifo_b0             {u_fifo_b0.*}                                                 {}
-    fifo_b1             {u_fifo_b1.*}                                                 {}
-    fifo_b2             {u_fifo_b2.*}                                                 {}
-    fifo_b3             {u_fifo_b3.*}                                                 {}
-    fifo_b              {u_fifo_b*}                                                   {}
-    fifo_a0             {u_fifo_a0.*}                                                 {}
-    fifo_a1             {u_fifo_a1.*}                                                 {}
-    fifo_a2             {u_fifo_a2.*}                                                 {}
-    fifo_a3             {u_fifo_a3.*}                                                 {}
+    sequencer_centre    {u_sequencer*}                                                {}
     fifo_a              {u_fifo_a*}                                                   {}
+    fifo_b              {u_fifo_b*}                                                   {}
+    west_row_0          {u_fifo_a*}                                                   {west 0}
+    west_row_1          {u_fifo_a*}                                                   {west 1}
+    west_row_2          {u_fifo_a*}                                                   {west 2}
+    west_row_3          {u_fifo_a*}                                                   {west 3}
 }

@@ -36,9 +36,9 @@ COMPONENTS 41 ;
     - u_fifo_b3.g_entry\[0\].data\[0\]$_DFF_P_ SDFHx1_ASAP7_75t_L + PLACED ( 224000 8100 ) N ;
     - spare_east_row_3_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 286308 21060 ) N ;
     - spare_drain_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 287010 104220 ) N ;
-    - spare_counters_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 260496 6210 ) N ;
+    - spare_cycle_counters_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 260496 6210 ) N ;
     - spare_run_control_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 252018 13500 ) N ;
-    - spare_sequencer_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 172044 8100 ) N ;
+    - spare_sequencer_centre_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 172044 8100 ) N ;
     - spare_fifo_b0_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 44010 3240 ) N ;
     - spare_fifo_b1_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 108000 3240 ) N ;
     - spare_fifo_b2_inverter_0 INVx1_ASAP7_75t_L + FIXED ( 170046 3240 ) N ;
@@ -54,9 +54,9 @@ END COMPONENTS
 NETS 15 ;
     - spare_east_row_3_low ( spare_east_row_3_inverter_0 A ) + USE SIGNAL ;
     - spare_drain_low ( spare_drain_inverter_0 A ) + USE SIGNAL ;
-    - spare_counters_low ( spare_counters_inverter_0 A ) + USE SIGNAL ;
+    - spare_cycle_counters_low ( spare_cycle_counters_inverter_0 A ) + USE SIGNAL ;
     - spare_run_control_low ( spare_run_control_inverter_0 A ) + USE SIGNAL ;
-    - spare_sequencer_low ( spare_sequencer_inverter_0 A ) + USE SIGNAL ;
+    - spare_sequencer_centre_low ( spare_sequencer_centre_inverter_0 A ) + USE SIGNAL ;
     - spare_fifo_b0_low ( spare_fifo_b0_inverter_0 A ) + USE SIGNAL ;
     - spare_fifo_b1_low ( spare_fifo_b1_inverter_0 A ) + USE SIGNAL ;
     - spare_fifo_b2_low ( spare_fifo_b2_inverter_0 A ) + USE SIGNAL ;
