@@ -77,7 +77,13 @@ repair_design
 repair_timing -setup -setup_margin $setup_margin
 delay_input_ports [get_ports {a_data[*] b_data[*]}] $hold_cells $port_hold_loaded_delays $port_hold_light_delays \
     $port_hold_target fast $build_dir/reports/4_cts.port_hold.rpt
-repair_hold_with $hold_cells $hold_margin -max_buffer_percent $hold_buffer_share
+delay_tile_pins $pin_hold_cells $pin_hold_loaded_delays $pin_hold_light_delays $pin_hold_target $pin_hold_window \
+    fast $build_dir/reports/4_cts.pin_hold.rpt
+# Hold rounds with both corners loaded keep setup at SS above the slow
+# check's floor: without it, hold cells behind a_valid left the enables of
+# the A FIFOs' entry gates 20 ps under the floor (R48b)
+repair_hold_beside_pins $hold_cells $hold_margin -max_buffer_percent $hold_buffer_share \
+    -setup_margin $slow_setup_floor
 
 # ----------------------------------------------------------------------------
 # Legalization

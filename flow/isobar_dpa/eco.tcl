@@ -23,14 +23,15 @@ report_stage $build_dir 6_eco_start
 with_output_to_variable limit_misses {
     report_check_types -max_slew -max_capacitance -max_fanout -violators
 }
-set misses [expr {[worst_slack -max] < 0 || [worst_slack -min] < 0 || [string trim $limit_misses] ne ""}]
+set misses [expr {[worst_slack -max] < 0 || [worst_hold_beside_pins] < 0 || [string trim $limit_misses] ne ""}]
 puts "eco: [expr {$misses ? {repair round on the routed database} : {nothing to repair}}]"
 
 if {$misses} {
     global_route -start_incremental
     repair_design
     repair_timing -setup -setup_margin $eco_setup_margin
-    repair_hold_with $hold_cells $eco_hold_margin -max_buffer_percent $hold_buffer_share
+    repair_hold_beside_pins $hold_cells $eco_hold_margin -max_buffer_percent $hold_buffer_share \
+        -setup_margin $slow_setup_floor
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

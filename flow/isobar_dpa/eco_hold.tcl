@@ -24,7 +24,9 @@ puts "eco_hold: [expr {$hold_misses ? {hold round at the fast corner} : {nothing
 
 if {$hold_misses} {
     global_route -start_incremental
-    repair_hold_with $fast_hold_cells $fast_hold_margin -max_buffer_percent $hold_buffer_share
+    mend_tile_pins $pin_hold_cells $pin_hold_loaded_delays $pin_hold_floor $pin_hold_target fast \
+        $build_dir/reports/6_1_hold.pin_hold.rpt
+    repair_hold_beside_pins $fast_hold_cells $fast_hold_margin -max_buffer_percent $hold_buffer_share
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -32,7 +32,8 @@ report_stage $build_dir 5_1_groute_start
 # faults and buffered half the die
 global_route -start_incremental
 repair_timing -setup -setup_margin $route_setup_margin
-repair_hold_with $hold_cells $route_hold_margin -max_buffer_percent $hold_buffer_share
+repair_hold_beside_pins $hold_cells $route_hold_margin -max_buffer_percent $hold_buffer_share \
+    -setup_margin $slow_setup_floor
 detailed_placement
 check_placement -verbose
 global_route -end_incremental

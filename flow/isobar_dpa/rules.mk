@@ -84,7 +84,7 @@ TOP_LAYOUT_ENV = TOP_BUILD=$(TOP_BUILD) TOP_NETLIST=$(TOP_NETLIST) \
 	TOP_SLOW_LIBERTY='$(TOP_SLOW_LIBERTY)' TOP_FAST_LIBERTY='$(TOP_FAST_LIBERTY)' \
 	TOP_TYPICAL_LIBERTY='$(TOP_TYPICAL_LIBERTY)' TOP_TILE_SCAN=$(TOP_TILE_SCAN)
 
-TOP_SCRIPTS := $(TOP_FLOW)/setup.tcl $(wildcard flow/lib/*.tcl)
+TOP_SCRIPTS := $(TOP_FLOW)/setup.tcl $(TOP_FLOW)/pin_hold.tcl $(wildcard flow/lib/*.tcl)
 
 .PHONY: top-synth top-floorplan top-pdn top-place top-clock top-route top-eco top-final top-gds top-views top-early \
 	top-spares

@@ -10,6 +10,7 @@ set build_dir $::env(TOP_BUILD)
 foreach library [glob $root_dir/flow/lib/*.tcl] {
     source $library
 }
+source $flow_dir/pin_hold.tcl
 
 # ----------------------------------------------------------------------------
 # Kit, tile views and libraries
@@ -303,6 +304,40 @@ set port_hold_light_delays {
     HB1xp67_ASAP7_75t_L 12
     HB2xp67_ASAP7_75t_L 17
     HB3xp67_ASAP7_75t_L 23
+    HB4xp67_ASAP7_75t_L 30
+}
+
+# Hold delay ahead of the first stage of each operand chain, for the least
+# tile pin behind it (specification, section 11.2). Sign-off must see these
+# pins between +6 and +15 ps at FF, and it read them 4 to 7 ps below the
+# flow's fast round (R47c), so the flow aims at 14 to 17 ps and later rounds
+# leave the pins alone. A chain that routing takes below 12 ps gets one more
+# cell.
+set pin_hold_cells {
+    BUFx2_ASAP7_75t_L
+    HB1xp67_ASAP7_75t_L
+    HB2xp67_ASAP7_75t_L
+    HB3xp67_ASAP7_75t_L
+    HB4xp67_ASAP7_75t_L
+}
+set pin_hold_target 14
+set pin_hold_window 3
+set pin_hold_floor  12
+
+# Delay of each cell at FF with the early derate (ps): driving the first
+# stage, and driving another cell (R41, R47c)
+set pin_hold_loaded_delays {
+    BUFx2_ASAP7_75t_L    4.5
+    HB1xp67_ASAP7_75t_L  9.5
+    HB2xp67_ASAP7_75t_L 16
+    HB3xp67_ASAP7_75t_L 23
+    HB4xp67_ASAP7_75t_L 31
+}
+set pin_hold_light_delays {
+    BUFx2_ASAP7_75t_L    9
+    HB1xp67_ASAP7_75t_L  9.5
+    HB2xp67_ASAP7_75t_L 15.5
+    HB3xp67_ASAP7_75t_L 22.5
     HB4xp67_ASAP7_75t_L 30
 }
 
