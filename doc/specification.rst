@@ -693,6 +693,29 @@ writes every group's mean, earliest and latest arrival and the FIFO's worst
 single pair of registers, which is reported for information and is not
 judged.
 
+The tree of R50 does not meet the bound in two FIFOs. Its figures at FF are
+given in the following table (``make check-fifo-skew``).
+
+==========  =========  ==================================================
+FIFO        Figure ps  Worst group
+==========  =========  ==================================================
+u_fifo_a0   4.01       entry_2
+u_fifo_a1   2.04       entry_2 (read pointer 6.2 ps after the issue register)
+u_fifo_a2   2.27       entry_1 (read pointer 9.6 ps after)
+u_fifo_a3   6.75       entry_1 (read pointer 14.0 ps after)
+u_fifo_b0   0.77       entry_3 (read pointer 9.7 ps after)
+u_fifo_b1   31.04      entry_2, every entry about 31 ps after the issue
+                       register, whose gate the tree hoisted
+u_fifo_b2   7.70       entry_0
+u_fifo_b3   25.48      read pointer, 25.5 ps before the issue register
+==========  =========  ==================================================
+
+Delay cells ahead of each FIFO's group clock pins, counted from the groups'
+arrivals at SS, brought every FIFO within the tolerance at the tree stage,
+but the valid inputs then needed more hold delay into the later groups, and
+the flow stopped at its slow check (R48b, R49, R49d). The step is not in the
+flow.
+
 The A and B operands and the results run on planned repeater chains, which
 the flow builds after the clock trees and keeps from repair. Each bit of an
 A row leaves its issue register in the west margin and meets a repeater
@@ -773,79 +796,81 @@ output is open. The clusters of each level and the logic that each serves are
 given in the following table. Synthesis keeps the module names of registers
 and clock gates only, so the registers of the modules named stand for their
 logic. A band cluster serves the registers of its modules that lie beside
-one tile row (east and west margins, row 0 north) or below one tile column
-(south strip, column 0 west). The north and south rows of the margins reach
-the core's edges, and the first column reaches the core's west edge.
+one tile row (east and west margins, row 0 north). The north and south rows
+of the margins reach the core's edges.
 
-=====  ============================  ================================================================
-Level  Clusters                      Serves
-=====  ============================  ================================================================
-Tile   control                       the control pipeline (token, first, last, end, NaN, infinity and
-                                     special flags, tile reset)
-\      accumulate                    the accumulators and their adder
-\      final_sum                     the final sum, its selection and the result register
-\      scale_adder                   the block scale adder and the block exponent base
-Top    east_row_0 to east_row_3      the drain, register file and run control beside tile rows 0
-                                     to 3, in the east margin
-\      west_row_0 to west_row_3      the A FIFOs beside tile rows 0 to 3, in the west margin
-\      south_column_0 to             the B FIFOs, the sequencer and the run control below tile
-       south_column_3                columns 0 to 3, in the south strip
-\      register_file                 the register file, at the centroid of its registers
-\      register_file_west            the register file's registers in the crowded corner, west of it
-\      register_file_north           the register file's registers in the crowded corner, north of it
-\      drain                         the drain
-\      counters                      the cycle counters and the DONE count (busy_cycles,
-                                     stall_cycles, done_count)
-\      run_control                   the run control (start_seen, busy)
-\      sequencer                     the whole sequencer
-\      sequencer_counts              the sequencer's block and result counts
-\      shadow                        the shadow pipeline
-\      broadcast                     stall_q and the ctl issue register
-\      fifo_a0 to fifo_a3            each A FIFO with its issue register
-\      fifo_b0 to fifo_b3            each B FIFO with its issue register
-\      fifo_a, fifo_b                the A and the B FIFO group, four FIFOs each
-=====  ============================  ================================================================
+=====  ============================  ==========  ================================================================
+Level  Clusters                      Placed      Serves
+=====  ============================  ==========  ================================================================
+Tile   control                       placement   the control pipeline (token, first, last, end, NaN, infinity and
+                                                 special flags, tile reset)
+\      accumulate                    placement   the accumulators and their adder
+\      final_sum                     placement   the final sum, its selection and the result register
+\      scale_adder                   placement   the block scale adder and the block exponent base
+Top    east_row_0 to east_row_3      placement   the drain, register file and run control beside tile rows 0
+                                                 to 3, in the east margin
+\      counters                      placement   the run control and its cycle counters
+\      sequencer                     placement   the sequencer's block and result counts
+\      shadow                        placement   the shadow pipeline
+\      broadcast                     placement   stall_q and the ctl issue register
+\      fifo_a0 to fifo_a3            placement   each A FIFO with its issue register
+\      fifo_b0 to fifo_b3            placement   each B FIFO with its issue register
+\      register_file                 after tree  the register file, at the centroid of its registers
+\      register_file_west            after tree  the register file's registers in the crowded corner, west of it
+\      register_file_north           after tree  the register file's registers in the crowded corner, north of it
+\      drain                         after tree  the drain
+\      cycle_counters                after tree  the cycle counters and the DONE count (busy_cycles,
+                                                 stall_cycles, done_count)
+\      run_control                   after tree  the run control (start_seen, busy)
+\      sequencer_centre              after tree  the whole sequencer
+\      fifo_a, fifo_b                after tree  the A and the B FIFO group, four FIFOs each
+\      west_row_0 to west_row_3      after tree  the A FIFOs beside tile rows 0 to 3, in the west margin
+=====  ============================  ==========  ================================================================
 
-The cluster sequencer_counts was named sequencer in releases 1.2 and 1.3,
-whose change used it (section 13.2). The counters and the run control are
-registers of one module, ``dpa_run_control``, and are served apart. The high words that a counter
-read latches (busy_high, stall_high) belong to the register file, as in the
-reset table of section 7.6.
+The top's clusters placed with the tile's are those of releases 1.2 and 1.3, whose
+change used counters, sequencer and east_row_3 (section 13.2). The counters
+and the run control are registers of one module, ``dpa_run_control``, and
+the later clusters serve them apart. The high words that a counter read
+latches (busy_high, stall_high) belong to the register file, as in the reset
+table of section 7.6.
 
-The clusters are placed by the layout flow after global placement, once
-legalization has settled the rows and before the clock tree. A cluster's
-centre is the centroid of the cells that it serves, and each spare, the
-widest first, takes the free sites nearest to that centre, in a row of the
-core outside the tiles and their 1.08 um halo, outside hard blockages and
-outside the crowded south-east corner of the east margin (section 9.1). A
-centre that falls on a tile, its halo or the corner is moved to the nearest
-free site of a flop, so that the cluster stays around its centre. The
-sequencer's centroid lies over tile (3, 2), and its cluster stands in the
-south strip below it. register_file_west and register_file_north take the
-centroid of the register file's registers inside the corner and stand
-0.5 um beyond its west and north edges. The spares take only free sites, so
-that no placed cell moves for them. In a first build (run R34a), spares
-placed right after global placement, ahead of legalization, moved 302 tile
-cells, which gave the tile another clock tree (171 buffers for 111) and a
-setup miss of 9.7 ps at a root gate's enable.
+The tile's clusters are placed by the layout
+flow after global placement, once legalization has settled the rows and
+before the clock tree, and so are the top's first 16. The top's other 13 is placed after the clock tree
+and its repair, on the sites that are still free, before routing. A
+cluster's centre is the centroid of the cells that it serves, and each
+spare, the widest first, takes the free sites nearest to that centre, in a
+row of the core outside the tiles and their 1.08 um halo, outside hard
+blockages and outside the crowded south-east corner of the east margin
+(section 9.1). A centre that falls on a tile, its halo or the corner is
+moved to the nearest free site of a flop, so that the cluster stays around
+its centre. register_file_west and register_file_north take the centroid of
+the register file's registers inside the corner and stand 0.5 um beyond its
+west and north edges. The spares take only free sites, so that no placed
+cell moves for them. In a first build (run R34a), spares placed right after
+global placement, ahead of legalization, moved 302 tile cells, which gave
+the tile another clock tree (171 buffers for 111) and a setup miss of 9.7 ps
+at a root gate's enable. Placed with the first group, the later clusters
+changed the top's clock tree: the B FIFOs' branch came 70 ps after the mean
+arrival at SS (R43), and the drain's last-row gate, hoisted twice, met
+res_ready 80 ps late, so the flow stopped at its slow check (R44, R47b).
+After the tree they change neither placement nor the tree.
 
 Every spare is placed FIXED. The gates, the tie cells and the tie nets are
 dont_touch, so that repair neither sizes nor removes them. The tree builder
 also repairs the fanout of tie cells, and without dont_touch it added 88
-buffers behind the tile's tie cells in a trial on R34a's placement. The flops are not dont_touch,
-since a dont_touch flop stops the tree builder. Their tied clock keeps them
-out of every clock tree, and nothing drives or loads them, so repair does
-not size them. The spares of each level are given in the following table.
-The tile's figures are those of the final layout of run R35, and the top's
-those of its fast hold round (6_1_hold) in the build of wt-spares23 ef25883,
-whose slow check stopped the flow (see below). The shares are of the
-level's cells without taps.
+buffers behind the tile's tie cells in a trial on R34a's placement. The
+flops are not dont_touch, since a dont_touch flop stops the tree builder.
+Their tied clock keeps them out of every clock tree, and nothing drives or
+loads them, so repair does not size them. The spares of each level are
+given in the following table (final layouts of R35 for the tile and R50 for
+the top; the shares are of the level's cells without taps).
 
 =====  ========  =====  ========  =====================  ======================
 Level  Clusters  Cells  Area um2  Share of cells         Spares in blocks
 =====  ========  =====  ========  =====================  ======================
 Tile   4         48     6.47      0.31% (0.30% of area)  none
-Top    32        384    51.79     1.23% (1.05% of area)  768 cells, 103.6 um2
+Top    29        348    46.93     1.15% (0.99% of area)  768 cells, 103.6 um2
 =====  ========  =====  ========  =====================  ======================
 
 The spares are on no scan chain. The flow stitches the chains before it
@@ -877,8 +902,8 @@ Unit            Registers                                   Measured from       
 Register file   u_axi_regs                                  nearest register    register_file, register_file_west,
                                                                                 register_file_north
 Drain           u_drain                                     centroid            drain
-Sequencer       u_sequencer                                 centroid            sequencer
-Counters        u_run_control busy_cycles, stall_cycles,    centroid            counters
+Sequencer       u_sequencer                                 centroid            sequencer_centre
+Counters        u_run_control busy_cycles, stall_cycles,    centroid            cycle_counters
                 done_count
 Run control     u_run_control start_seen, busy              centroid            run_control
 FIFO a0 to b3   u_fifo_a0 to u_fifo_b3, one FIFO each       centroid            fifo_a0 to fifo_b3
@@ -887,26 +912,25 @@ FIFO groups     u_fifo_a0 to u_fifo_a3, u_fifo_b0 to        centroid            
 ==============  ==========================================  ==================  ====================================
 
 The reach of each unit's own clusters and the unused spares within 20 um of
-each unit, from every cluster, are given in the following table (6_1_hold
-of the build of wt-spares23 ef25883). For the register file each own cluster
-also gives the number of its registers that lie within 20 um of all the
-cluster's cells.
+each unit, from every cluster, are given in the following table (final
+layout of R50). For the register file each own cluster also gives the number
+of its registers that lie within 20 um of all the cluster's cells.
 
 ==============  =========  ==================================================  ==============
 Unit            Registers  Own clusters, largest distance                      Spares within
                                                                                20 um
 ==============  =========  ==================================================  ==============
-Register file   142        register_file 10.73 um (34 registers),              72
-                           register_file_west 8.43 um (113),
-                           register_file_north 2.82 um (93)
-Drain           517        drain 1.08 um                                       24
-Sequencer       88         sequencer 8.35 um                                   24
-Counters        160        counters 1.73 um                                    60
-Run control     2          run_control 1.57 um                                 48
-FIFO a0 to a3   688 each   1.69 to 2.11 um                                     24 each
-FIFO b0 to b3   688 each   1.28 to 1.58 um                                     24 to 36
-A FIFO group    2,752      fifo_a 1.29 um                                      12
-B FIFO group    2,752      fifo_b 1.38 um                                      24
+Register file   142        register_file 10.71 um (34 registers),              72
+                           register_file_west 8.39 um (113),
+                           register_file_north 2.60 um (99)
+Drain           517        drain 1.12 um                                       24
+Sequencer       88         sequencer_centre 8.30 um                            12
+Counters        160        cycle_counters 2.12 um                              60
+Run control     2          run_control 1.41 um                                 48
+FIFO a0 to a3   688 each   1.50 to 1.89 um                                     24 each
+FIFO b0 to b3   688 each   1.28 to 1.58 um                                     12 to 24
+A FIFO group    2,752      fifo_a 1.19 um                                      12
+B FIFO group    2,752      fifo_b 1.54 um                                      12
 ==============  =========  ==================================================  ==============
 
 Every spare within 20 um of a unit is counted, whichever cluster holds it.
@@ -917,21 +941,20 @@ to the block counts at x 254 um and up to stall_q at the centre of the tile
 grid, so none of them lies within 20 um of its centroid, and its own cluster
 serves the centroid alone. The block counts, the shadow pipeline and the
 broadcast registers have clusters of their own. In the plan of release 1.3,
-measured the same way on that commit's build (build of main 99b6446,
-6_1_hold), the counters and each FIFO had a cluster within 20 um, the run
-control and the register file were reached only by other clusters, with 24
-and 36 spares, and the sequencer and both FIFO groups had no spare within
-20 um.
+measured the same way (build of commit 99b6446, fast hold round), the
+counters and each FIFO had a cluster within 20 um, the run control and the
+register file were reached only by other clusters, with 24 and 36 spares,
+and the sequencer and both FIFO groups had no spare within 20 um.
 
 9.6.2 Checks and hand-off
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 After placement and after every later stage of both levels, the flow checks
-each stage's DEF against the plan that placement wrote: every spare of each
+each stage's DEF against the plan of the clusters placed so far: every spare of each
 cluster is present, of its planned cell, FIXED at its planned site within
 5 um of the cluster's centre, with each input on its cluster's tie net and
-every output open. At the top the check also measures every unit of
-section 9.6.1: it fails where an own cluster is missing from the plan or has
+every output open. From the clock tree's repair on, the top's check also
+measures every unit of section 9.6.1, once the later clusters stand: it fails where an own cluster is missing from the plan or has
 a cell more than 20 um from its unit, and it reports the unit's registers,
 the reach of its own clusters, the other clusters within 20 um and the
 unused spares within 20 um by cell. A stage that fails the check is removed.
@@ -983,35 +1006,9 @@ Tile sign-off power                3.4458 mW             3.4398 mW
 Top sign-off setup, hold           +40.6 ps, +11.6 ps    +66.4 ps, +11.6 ps
 =================================  ====================  ====================
 
-The plan of 32 clusters was built on the flow and RTL of commit 99b6446 with
-nothing else changed, and compared with that commit's own build. Both top
-builds start from the same synthesized netlist, floorplan and tile views, and
-both stop at the slow check, whose setup floor of 31 ps (section 11.4)
-neither meets, so no final layout, sign-off or hand-off exists for either.
-The figures are given in the following table (6_1_hold and the slow check).
-
-==============================  ==========================  ==========================
-Figure                          Release 1.3 plan, build of  32 clusters, build of
-                                main 99b6446                wt-spares23 ef25883
-==============================  ==========================  ==========================
-Top spares                      16 clusters, 192 cells,     32 clusters, 384 cells,
-                                25.89 um2                   51.79 um2
-Top cells without taps          32,100, 4,783.8 um2         31,206, 4,909.1 um2
-Hold cells (hold*)              9,693, 734.0 um2            8,530, 645.0 um2
-Repair buffers                  5,317, 515.1 um2            5,399, 701.1 um2
-Top setup (placement)           -30.1 ps                    -30.1 ps
-Top setup (slow check)          -1.5 ps                     -7.1 ps
-Top hold (fast hold round)      +12.6 ps                    +12.4 ps
-==============================  ==========================  ==========================
-
-The repair buffers are those of rebuffering, slew and length repair and the
-input and output port buffers. The placement before the spares is the same in both builds.
-The spares take 25.9 um2 more. The repair after them adds 186.0 um2 of
-repair buffers and leaves 89.0 um2 fewer hold cells. The worst
-slow-check path moves from a_valid[2] into u_fifo_a2.count (-1.5 ps) to the
-chain output scan_out[15] from u_axi_regs.busy_high[2], through nine hold
-cells in the crowded corner and a 14 um wire to the pin (-7.1 ps). Both
-builds exceed the top's cell area goal of release 1.4 (4,650 um2).
+The 13 later clusters take 21.0 um2. With the tile pins' step of section
+11.2 and the hold rounds of section 11.4 unchanged, the top without them
+(R47c) and with them (R49c) reached the slow check at +56.4 and +34.5 ps.
 
 10 Sizes
 ========
@@ -1372,6 +1369,44 @@ tile's a_data or b_data pin. The layout of release 1.1 had 1,628 there
 (99.8 um2), on 899 chains, and that of release 1.2 (R35) has 3,782 hold
 cells into tile pins (272.1 um2, section 10.1).
 
+Sign-off times a tile pin from the late clock at the pin, so its hold slack
+is the flat figure less about 57 to 63 ps, and the top's hold bound of
++5.2 ps at FF binds at these pins. Repair chose its cells for the least pin
+of each chain with its general margin and left them about 47 ps above the
+budget in release 1.2. From build R47a on, the pins get their hold delay
+from a step of their own after timing repair behind the tree. For each of
+the 1,088 operand chains it reads the hold slack at FF through stage 0, the
+least of the chain's four tile pins, and puts one to three cells ahead of
+stage 0, the last of them beside it. The cells are chosen from BUFx2 and
+HB1xp67 to HB4xp67 by their delay at FF, given in the following table, so
+that the estimate lands 14 to 17 ps above the pin's requirement, with the
+least area. After one legalization the step reads the chains again, adds a
+cell where one fell short and takes the last cell a size down where one
+overshot. The cells and the nets between them are then kept from repair,
+and every later hold round leaves the tile pins out of its endpoints. The
+fast hold round after routing adds one cell ahead of stage 0 where routing
+left a chain below 12 ps. The aim follows from R47c, whose sign-off read
+the pins 4 to 7 ps below the flow's fast round.
+
+=============  ============================  ===========================
+Cell           Driving stage 0 (ps, FF)      Driving another cell (ps)
+=============  ============================  ===========================
+BUFx2          4.5                           9
+HB1xp67        9.5                           9.5
+HB2xp67        16                            15.5
+HB3xp67        23                            22.5
+HB4xp67        31                            30
+=============  ============================  ===========================
+
+In R50 the step put 1,828 cells on the chains, and the fast round mended
+338 chains. Sign-off read the least tile pin at +5.7 ps at FF
+(u_tile_r3_c3/b_data[70]), in func and in shift, 0.3 ps under the +6 ps
+that the plan asked, and the flat check 68.9 ps on a_data and 68.8 ps on
+b_data at FF. The pins after the first tile of a chain stand one or more
+stages later, so their figures are higher by the stages' delay, and the
+step cannot bring them down. The hold cells into tile pins fell from 3,782
+(272.1 um2, R35) to 2,856 (215.1 um2, R50).
+
 Sign-off reads the same copies, so the tile pins are hold endpoints of the
 top's slack check in both modes and at every corner. In R34b the worst of
 them at FF was +18.7 ps on b_data, +22.0 ps on a_data and +58.8 ps on ctl,
@@ -1703,6 +1738,24 @@ and moves undone where they did not help. The flow therefore builds the top
 against the tile's own views, as release 1.0 did, and gives a gate that the
 last round leaves early delay buffers (section 9.4).
 
+The hold rounds with both corners loaded, behind the tree, after global
+routing and in the ECO round, keep setup at SS above the slow check's floor
+of 31 ps wherever they add a cell. Without it, cells behind a_valid left the
+enables of the A FIFOs' entry gates 20 ps under the floor (R48b). The ECO
+round runs only for a setup, hold or limit miss beside the tile pins, whose
+own cells mend them in the fast round.
+
+The port budgets count from the register nearest the mean clock arrival,
+and that register is picked when the constraints are read. The flow reads
+them before the session's parasitics, and sign-off after its SPEF. On R47a's
+clock tree stage the flow's pick gave the operand ports about 26 ps less hold
+slack at FF than a pick after the parasitics, so the ports carry about one
+HB4xp67 a bit more than sign-off asks. Reading the constraints after the
+parasitics was tried (R43, R44, R48): the port hold then fell, but the B
+FIFOs' write pointers, which the tree clocks up to 140 ps after the mean at
+FF, took hold chains of up to four HB4xp67 behind b_valid, and setup at SS
+failed at routing. The flow keeps release 1.2's order.
+
 11.5 Hold cells
 ---------------
 
@@ -1842,17 +1895,17 @@ margin's other clusters lie 75 to 220 um north of every tapped net and of the
 free-running clock leaf, so these three are used. The cells used are given
 in the following table.
 
-=========================  ======  ======================  ====================================
-Cluster                    Used    Cells                   Function
-=========================  ======  ======================  ====================================
-counters (261.7, 6.4)      6 of 10 AOI22, NOR2, NAND2,     write address decode, read ID select,
-                                   OAI22, 2 INV            result event, held_clear next value
-sequencer (250.5, 10.9)    8 of 10 2 SDFH, AOI22, NAND2,   held_clear_seen, result_held, the
-                                   NOR2, OAI22, 2 INV      clear, result_held's next value,
-                                                           read bit 3
-east_row_3 (287.6, 19.8)   6 of 10 SDFH, AOI22, NAND2,     held_clear, write data and status
-                                   NOR2, OAI22, INV        decode, read bits 16 and 17
-=========================  ======  ======================  ====================================
+=========================  =======  ======================  ====================================
+Cluster                    Used     Cells                   Function
+=========================  =======  ======================  ====================================
+counters (261.7, 6.4)      6 of 10  AOI22, NOR2, NAND2,     write address decode, read ID select,
+                                    OAI22, 2 INV            result event, held_clear next value
+sequencer (250.5, 10.9)    8 of 10  2 SDFH, AOI22, NAND2,   held_clear_seen, result_held, the
+                                    NOR2, OAI22, 2 INV      clear, result_held's next value,
+                                                            read bit 3
+east_row_3 (287.6, 19.8)   6 of 10  SDFH, AOI22, NAND2,     held_clear, write data and status
+                                    NOR2, OAI22, INV        decode, read bits 16 and 17
+=========================  =======  ======================  ====================================
 
 The ECO writes the used spares with their roles and nets to
 ``reports/spares.used.txt``, which the spare, reset, scan, floorplan, flat
