@@ -51,6 +51,10 @@ R37    both        correlation     +10.4/+26.6  0       +11.5   0         0    n
 R38    both        release 1.2     +10.4/+26.6  0       +11.5   0         0    4,776   release_1_2.rst
 R39    isobar_dpa  ECO, sign-off   +26.4        0       +11.2   n/a       0    4,776   release_1_3.rst
 R40    both        release 1.3     +10.4/+26.4  0       +11.2   0         0    4,776   release_1_3.rst
+R41    isobar_dpa  slow check      -1.5         n/a     +12.6   0         0    n/a     release_1_4.rst
+R42    isobar_dpa  builds to R49d  see record   n/a     n/a     n/a       n/a  n/a     release_1_4.rst
+R50    both        sign-off        +10.4/+11.4  0       +5.7    0         0    4,726   release_1_4.rst
+R51    isobar_dpa  builds R51-R52  see record   n/a     n/a     n/a       n/a  n/a     release_1_4.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the
@@ -72,4 +76,5 @@ them asked for an RTL change. Release 1.3's change (R39, R40) was a patch
 applied to copies of ``rtl/``. Release 1.4 rebuilds the top's base layers,
 and a base-layer revision carries every metal change before it, so that
 patch is part of ``rtl/`` and ``tb/`` from R41 on, with the tile's files
-unchanged.
+unchanged. The revision is built and signed off in whole as R50 but not
+released (run record of release 1.4).

@@ -1,0 +1,162 @@
+=====================================
+Release 1.4 runs (R41 to R52)
+=====================================
+
+Release 1.4 was planned as a base-layer revision of the top: release 1.3's
+change carried into the RTL, the hold cells that release 1.2 added at the
+FIFOs and the tile pins taken back at their cause, and spares placed where a
+metal change needs them. The tile is not touched and rebuilds byte for byte
+(its final DEF and netlist equal R35's). The revision is built on main (R50)
+and signed off in whole, but it is not released: sign-off fails the top's
+cell area goal, its port-register skew of clk, one slew and the record, and
+the project's FIFO skew check fails in two FIFOs. The builds and their
+figures follow.
+
+R41: the folded RTL
+===================
+
+Release 1.3's RTL patch went into ``rtl/`` as it stood, and the locked bench
+into ``tb/``. The tile's files, ``dpa_pkg.sv`` among them, are byte-equal to
+release 1.2's. Sign-off's lock, design, bench (16 of 16), coverage and
+mutants checks passed on the folded RTL at the top, and the tile's whole
+run passed (R50). The ECO stage left ``make signoff``, ``make release`` and
+CI; its scripts and fail-once cases stay, with the patch folder and the
+start layout as make variables.
+
+R41 to R50: the base layers built again
+=======================================
+
+Each build ran ``make top-final`` on the folded RTL, with the tile of release
+1.2 rebuilt byte for byte. The builds and their results are given in the
+following table, failed attempts included. The flow's setup at SS alone after
+the fast hold round must reach the 31 ps floor of section 11.4 of the
+specification, or the flow stops.
+
+======  ==================================================  ===============================================================
+Build   Change against release 1.2's flow                   Result
+======  ==================================================  ===============================================================
+R41     none (the folded RTL alone)                         stopped at the slow check, -1.5 ps: a_valid[2] into
+                                                            u_fifo_a2.count[2] through HB1, HB3 and HB2 hold cells that
+                                                            left the entry gates' enables 32 ps above their need at FF
+R42     FIFO clock balance to each FIFO's latest group,     the balance chased its own overshoot (one BUFx2 gave 23 to 30
+        tile pin step (target 9 ps), valid ports in the     ps at SS) and moved four FIFOs 25 to 30 ps late; the port
+        port hold step                                      budgets' reference register came out 62 ps after the mean,
+                                                            setup at 4_cts -37.4 ps, and the ECO round's repair on the
+                                                            routed database left 6,877 router violations
+R43     R42 with the balance to the issue register, the     the tree builder hung the B FIFOs' branch on a leaf buffer in
+        constraints read after the session's parasitics     the south-east corner, and with the new clusters at placement
+        (as sign-off reads them after its SPEF), and 32     FIFO b2 came 70 ps after the mean at SS; the fast round
+        spare clusters at placement                         stopped on an insertion before a kept net (fixed since)
+R44     R43 with 28 clusters (no south strip clusters)      stopped at the slow check, -23.0 ps: the ECO round, which a
+                                                            tile pin below 0 ps had started, buffered the c_data wires to
+                                                            the drain with BUFx2 on long wires
+R45     R44 with the tree builder's late buffers moved      stopped: gates were hoisted onto the moved branches, and the
+        up a level like late gates                          B FIFOs' gates came out 100 ps late
+R46     R44 with buffers that the tree hung on a far leaf   stopped: 13 buffers moved, the mean arrival fell, and the
+        buffer taken from the leaf's own driver             hoisting then left the A FIFO gates up to 166 ps late
+R47a    release 1.2's clock flow, 16 clusters, tile pin     passed the slow check at +31.9 ps; top cells 4,678.0 um2,
+        step (target 9 ps), ECO round not started by the    hold cells 599.4 um2
+        tile pins
+R47b    R47a with 28 clusters at placement and hold         stopped at the slow check, -25.7 ps in the ECO round: the
+        rounds that keep setup at SS above the floor        drain's last-row gate, hoisted twice, meets res_ready 80 ps
+                                                            late at 4_cts
+R47c    R47a with hold rounds that keep setup above the     passed at +56.4 ps; top cells 4,738.6 um2, hold cells 659.4
+        floor                                               um2; sign-off hold at FF +0.9 ps at a tile pin (see below)
+R48     R47a with the constraints read after the            stopped: b_valid into u_fifo_b2.write_pointer[0] took four
+        parasitics, the FIFO balance, port hold cell        HB4 at routing, setup -14.6 ps, and the ECO round's route
+        delays 3.5 ps longer, 13 clusters after the tree    left 7,431 violations
+R48b    R48 without reading the constraints later           stopped at the slow check, -20.2 ps: a_valid[0] into the
+                                                            enable of u_fifo_a0's entry gate 2 through a port buffer
+                                                            that hold repair had sized to HB1xp67
+R49     R48b with the hold rounds of R47c                   stopped at the slow check, -13.8 ps on the same path
+R49b    R49 without the FIFO balance                        stopped at the slow check, +30.7 ps (floor 31)
+R49c    R47c with the 13 clusters after the tree, release   passed at +34.5 ps
+        1.2's port hold cell delays
+R49d    R49c with the FIFO balance                          stopped at the slow check, +6.6 ps
+R50     R49c with the tile pins aimed at 14 to 17 ps        passed at +42.6 ps; signed off below
+R51     R50 with late flops moved up a tree level and       stopped: 254 flops moved, gated ones among them, and the
+        a slew margin of 5% in repair                       ECO round's route left 7,411 violations
+R52     R51 with ungated flops only, once                   11 flops moved; stopped at the slow check, +19.2 ps: the
+                                                            output budgets' reference register changed
+======  ==================================================  ===============================================================
+
+Three causes recur in the table. The tree builder hangs the B FIFOs' branch
+on a leaf buffer in the south-east corner, so a set of registers there,
+among them the B FIFOs' write pointers, comes up to 140 ps after the mean at
+FF, where the long wires do not shrink with the cells. Every input path into
+such a register takes a long hold chain, and any change that moves those
+registers, the FIFO clocks or the port budgets' reference register shifts
+the failing path between the valid inputs, the drain's gates and the output
+budget. The ECO round on the routed database, once started by a setup miss,
+buffers long wires and leaves the route open. The flow of R50 keeps release
+1.2's tree and hoisting, and changes only what comes after the tree.
+
+R50: the revision signed off
+============================
+
+R50 is ``make top-final`` on main's flow (commit ``2a69f0b``), rebuilt with
+the same DEF at 8, 10 and 12 threads. ``signoff run`` passed the tile in
+whole (28 checks, setup +10.4 ps at SS, hold +11.5 ps at FF). On the top it
+passed 26 checks and failed four:
+
+.. code-block:: text
+
+   FAIL  clocks       port_skew/func/SS/clk 0.075516 ns (at most 0.0476),
+                      u_axi_regs.result_held$_SDFF_PP0_/CLK at 0.4242, mean 0.3487;
+                      5 of 4542 port registers over (TT 64.5 ps, FF 58.7 ps)
+   FAIL  electrical   slew/func/SS and slew/shift/SS: clockgate$_11/SE 0.3204 ns (at most 0.32)
+   FAIL  goals        cell_area_um2 4725.8 (at most 4650)
+   FAIL  record       wire_length_um 5.6494e+05, recorded as 5.4689e+05
+
+The record row was then written with ``--record`` (``runs/signoff.csv``).
+The goal is listed in ``signoff/pending`` after three builds (R47a, R47c,
+R50). The own checks passed but ``make check-fifo-skew``. The figures against
+release 1.2 (R35) and release 1.3's changed top (R39) are given in the
+following table (sign-off unless marked).
+
+==========================================  ====================  ====================  ====================
+Figure                                      R35 (release 1.2)     R39 (release 1.3)     R50
+==========================================  ====================  ====================  ====================
+Top cells without taps                      32,230, 4,775.8 um2   32,230, 4,775.8 um2   30,319, 4,725.8 um2
+Hold cells of the top (class table)         9,986, 725.9 um2      9,986, 725.9 um2      7,753, 611.8 um2
+\  behind input ports                       2,762, 243.7 um2      same                  3,363, 300.7 um2
+\  into tile pins                           3,782, 272.1 um2      same                  2,856, 215.1 um2
+\  between registers                        2,920, 178.9 um2      same                  1,205, 76.8 um2
+\  on chain links                           522, 31.1 um2         same                  329, 19.4 um2
+Other repair cells                          2,654, 261.3 um2      same                  2,585, 267.8 um2
+Spare cells of the top                      192, 25.9 um2         192, 20 used          348, 46.9 um2
+Setup at SS, top / tile                     +26.6 / +10.4 ps      +26.4 / +10.4 ps      +11.4 / +10.4 ps
+Hold at FF, top / tile                      +13.0 / +11.5 ps      +11.2 / +11.5 ps      +5.7 / +11.5 ps
+Flat setup SS, hold FF (own check)          +24.7, +11.4 ps       +24.8, +11.4 ps       +1.7, +9.1 ps
+Least tile pin, sign-off hold FF            not reported          not reported          +5.7 ps
+Least tile pin, flat FF a_data / b_data     87.2 / 87.1 ps        87.1 ps               68.9 / 68.8 ps
+Insertion SS / FF (own check)               400.9 / 249.8 ps      400.9 / 249.8 ps      431.6 / 271.7 ps
+Skew across the hierarchy SS / FF           83.0 / 49.4 ps        83.0 / 49.4 ps        118.5 / 87.1 ps
+Port-register skew, clk at SS               40.8 ps               40.8 ps               75.5 ps
+Chain links over 10 ps of skew at FF        63 tile, 193 top      unchanged             63 tile, 76 top
+Power at TT, top with tiles                 63.42 mW              63.43 mW              63.64 mW
+Idle to load (own check)                    3.2%                  3.2%                  3.4%
+IR drop, top                                1.73%                 1.73%                 1.73%
+==========================================  ====================  ====================  ====================
+
+The FIFOs' entry to issue register skew at FF of R50 is 4.01, 2.04, 2.27
+and 6.75 ps in u_fifo_a0 to a3, 0.77 ps in u_fifo_b0, 31.04 ps in u_fifo_b1
+(its entries after the issue register, whose gate the tree hoisted), 7.70 ps
+in u_fifo_b2 and 25.48 ps in u_fifo_b3 (its read pointer before the issue
+register). Release 1.2 had seven FIFOs 13 to 28 ps apart.
+
+Each unit of the top has its own clusters within 20 um in R50: the register
+file three, at 10.71, 8.39 and 2.60 um from its nearest register, with 72
+unused spares within 20 um, and the drain, the sequencer, the counters, the
+run control, each FIFO and each FIFO group one, at 1.1 to 8.3 um from their
+register centroids (specification, section 9.6.1).
+
+Sign-off's DRC drew 162 of the top's 810 windows on R50 with no judged
+marker. No further draws were made, since R50 is not a release layout.
+
+Release 1.3's hold drop
+=======================
+
+The drop of the top's hold at FF from +13.0 to +11.2 ps in release 1.3 was
+not traced to its endpoint: the reports of R39 and R40 were not at hand on
+this machine, and release 1.3's layout was not rebuilt.

@@ -9,14 +9,21 @@ the K-loop sequencer with the global stall, the drain to the 128-bit result
 port and the AXI4-Lite register file. The formats are those of OCP MX v1.0
 (E4M3, E5M2, E2M3, E3M2, E2M1) with 32-element blocks and E8M0 scales.
 
-**Release 1.3 is commit `4773b9c`, and the tile and the changed top are signed off.** It changes the top in the metal
-layers alone, on release 1.2's spare cells: ID reads version 2
-(0x0002_4410) and STATUS gains bit 3, result held, which is set at every clk
-edge at which res_valid is 1 and res_ready is 0 and cleared by writing 1
-(`doc/interface.rst`, sections 5.4 and 5.5). Its function is the frozen RTL
-with the patch in `eco/result_held`, which make applies to copies in the build
-folder; `rtl/` and `tb/` are unchanged. `make eco` rebuilds release 1.2's
-top from the committed files and runs the change on it: 17 gates and 3 flops
+**Release 1.3 is commit `4773b9c`, and the tile and the changed top are
+signed off. Main holds the base-layer revision of the top for release 1.4,
+built (R50) but not signed off**: its cell area is 4,725.8 um2 against the
+goal of 4,650 um2, two FIFOs miss the 8 ps clock skew bound, and sign-off
+fails its port-register skew and one slew (see below and
+`runs/release_1_4.rst`).
+
+Release 1.3 changes the top in the metal layers alone, on release 1.2's
+spare cells: ID reads version 2 (0x0002_4410) and STATUS gains bit 3, result
+held, which is set at every clk edge at which res_valid is 1 and res_ready
+is 0 and cleared by writing 1 (`doc/interface.rst`, sections 5.4 and 5.5).
+In that commit its function is the frozen RTL with the patch in
+`eco/result_held`, which make applies to copies in the build folder, and
+`make eco` rebuilds release 1.2's top from the committed files and runs the
+change on it: 17 gates and 3 flops
 of three spare clusters, 52 nets, new wire on M1 to M4 only, with no cell
 added, removed, moved or resized and M5 to M9 unchanged (specification,
 section 13). The release run (R40), `make release THREADS=8` on a fresh clone
@@ -98,7 +105,7 @@ The south-east of the changed top, 56 x 100 um (run R39): the used spares
 in their own colour inside their clusters' rings, and the new wire of the
 change in black, with the wdata[3] connection up the east margin.
 
-Placed cells of the top's final layout with its 16 tiles in grey (run R35).
+Placed cells of the top's final layout on main with its 16 tiles in grey (run R50).
 Registers are blue, logic from synthesis grey, hold buffers orange, the
 planned operand and result chains green, other repeaters purple, broadcast
 trees magenta, the clock tree and gates red, port buffers cyan, scan-only
@@ -156,6 +163,36 @@ the project's checks (`make own-checks` and the targets beside it), and
 | Bench coverage | 90% of lines and branches | 100% at both levels (sign-off) | R35 |
 | Mutants caught | 26 of 30, 14 of 20 | tile 29 of 30 and 18 of 20 (R35), changed top 30 of 30 and 18 of 20 (sign-off) | R39 |
 
+### The base-layer revision on main (R50)
+
+Main folds release 1.3's change into `rtl/` and `tb/` and builds the top's
+base layers again with three changes: the tile pins get their hold delay
+from a step of their own, 16 further spare clusters stand beside the units
+that a metal change patches, 13 of them placed after the clock tree, and the
+hold rounds keep setup at SS above the slow check's floor (specification,
+sections 9.6, 11.2 and 11.4). The tile is untouched and rebuilds byte for
+byte. Its figures against release 1.2's (R35) and the plan's bounds are given
+in the following table (sign-off of R50, `runs/excerpts/signoff_isobar_dpa_1_4.txt`,
+and own checks of R50).
+
+| Figure | Release 1.2 (R35) | R50 | Plan |
+|---|---|---|---|
+| Top cells without taps | 32,230, 4,775.8 um2 | 30,319, 4,725.8 um2 | goal 4,650 um2, missed |
+| Hold cells of the top | 9,986, 725.9 um2 | 7,753, 611.8 um2 | at most 560 um2, missed |
+| into tile pins / behind ports / between registers | 272.1 / 243.7 / 178.9 um2 | 215.1 / 300.7 / 76.8 um2 | |
+| Least tile pin, sign-off hold at FF | above +13.0 ps, the top's least | +5.7 ps, func and shift | +6 to +15 ps, 0.3 ps short |
+| Least tile pin, flat check at FF | 87.1 ps | 68.8 ps | 65 to 75 ps, at least 40 |
+| Setup at SS, top (sign-off) | +26.6 ps | +11.4 ps | at least +10 |
+| Hold at FF, top (sign-off) | +13.0 ps | +5.7 ps | at least +5.2 |
+| Flat setup at SS / hold at FF | +24.7 / +11.4 ps | +1.7 / +9.1 ps | positive / at least +6.9 |
+| FIFO entry to issue skew at FF | 13 to 28 ps in seven FIFOs | within 8 ps in six; 31.0 ps in u_fifo_b1, 25.5 ps in u_fifo_b3 | at most 8 ps, missed |
+| Clock skew across the hierarchy | 83.0 ps SS | 118.5 ps SS, 87.1 ps FF | at most 75 ps, missed (limit 120) |
+| Port-register skew, clk | 40.8 ps | 75.5 ps at SS (u_axi_regs.result_held) | 47.6 ps, sign-off fails |
+| Chain links over 10 ps of skew at FF | 193 | 76 | at most 80 |
+| Power at TT, top with tiles | 63.42 mW | 63.64 mW | at most 63.43 mW, missed; goal 67.0 met |
+| Spare clusters at the top | 16 | 29, every unit's own within 20 um | at least 28 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: cell area goal, port-register skew, slew of clockgate$_11/SE (320.4 against 320 ps), and the record before its row was written again | PASS --release |
+
 ## RTL freeze
 
 The RTL was frozen at commit `3cadd41` for releases 1.0 to 1.3, whose closure
@@ -168,8 +205,36 @@ built and signed off again.
 
 ## Open items and known weaknesses
 
-The pending list, `signoff/pending`, is an empty file: no sign-off item is
-open. The following stay open or listed.
+The pending list, `signoff/pending`, holds the top's cell area goal, missed
+by three builds (R47a, R47c, R50). The following stay open or listed.
+
+- The base-layer revision of the top is not signed off (R50). Sign-off fails
+  the port-register skew of clk (75.5 ps at SS against 47.6 ps): the folded
+  register file's flops, the run control and the B FIFOs' write pointers hang
+  on a leaf of the south-east branch of the tree, up to 75 ps after the mean.
+  Moving them one level up broke the slow check (R51, R52). It also fails one
+  slew (clockgate$_11/SE, 320.4 against 320 ps at SS), which a slew margin in
+  repair was tried for only together with R51's change. Its record check
+  failed on release 1.2's row, and the row was then written again with
+  `--record` from R50.
+- The top's cell area (4,725.8 um2, goal 4,650) and hold cells (611.8 um2,
+  bound 560) are over: the hold delay that left the FIFOs' entries moved to
+  the operand ports (300.7 against 243.7 um2). Reading the port budgets'
+  reference register after the parasitics, as sign-off does, would give the
+  ports about 26 ps at FF back, but broke routing through the B FIFOs' late
+  write pointers (R43, R44, R48).
+- u_fifo_b1 (31.0 ps) and u_fifo_b3 (25.5 ps) miss the FIFO skew bound of
+  8 ps (`make check-fifo-skew`, in the own checks, so `make signoff` and
+  `make release` stop there). Delay cells per FIFO broke the slow check three
+  times (R48b, R49, R49d).
+- The least tile pin reads +5.7 ps at sign-off, 0.3 ps under the plan's +6
+  ps; the skew across the hierarchy is 118.5 ps at SS against the plan's 75,
+  and the top's power 63.64 against 63.43 mW.
+- The top's DRC was drawn once on R50 (sign-off's own draw), with no judged
+  marker; the plan's draws on a release layout were not made.
+- The drop of release 1.3's top hold from +13.0 to +11.2 ps was not traced:
+  the reports of R39 and R40 were not at hand, and release 1.3's top was not
+  rebuilt.
 
 - Release 1.3's new wire lies in 21 of the top's 810 DRC windows. Eight
   draws on the changed layout (R39's own, which the release run's repeats,
@@ -267,42 +332,36 @@ The test command is
 It covers the following steps:
 
 - the locked limits and the reference model's tests;
-- bench, coverage and mutants at both levels and on the changed top, beside
-  the flows;
+- bench, coverage and mutants at both levels, beside the flows;
 - the tile through synthesis, placement, clock tree, routing, views and GDS,
   with its floorplan check, its equivalence proofs of the synthesized and the
   layout netlist, early sign-off, and routing and slack;
 - the top on that tile, through detailed routing and GDS, with its floorplan
   check, equivalence proofs of the synthesized and the layout netlist, early
   sign-off on the placed DEF, and routing and slack on the final layout;
-- release 1.3's change on that top through its route and GDS, its
-  equivalence proof against the patched RTL, and sign-off's routing, slack
-  and frozen checks on it;
 - the project's checks of flat timing, the clock tree, scan shift, router
   calls and reset with four-state values, and each of the project's checks
-  on a bad input, the hand-off, spare and router call checks included.
+  on a bad input, the hand-off, spare, spare unit, FIFO skew and router call
+  checks included.
 
 The checks of the reset state of every control register and of the
 counters' carry run in `make signoff` and `make release`, not in CI.
 
-It took 21 minutes 42 seconds from a clean clone here, with `.ci/run` and an
-empty HOME, on commit `4773b9c`, release 1.3 (R40). A run on the commit
-before, `9e97505`, failed at 20 minutes, where the changed top's routed check
-also asked for its goals, which need a whole run's figures; `4773b9c` changes
-only that and a comment. Later commits changed only documents, run records,
-excerpts and the README.
+It took 13 minutes 11 seconds from a clean clone here, with `.ci/run` and an
+empty HOME, on commit `f367ee8` (R50), with 5.8 GiB in its largest process
+(`runs/excerpts/ci_1_4.txt`); its top equals R50's byte for byte. Later
+commits change only documents, run records, excerpts and the README.
 
 Other make targets:
 
 | Target | What it does |
 |---|---|
-| `make signoff` | every level from the committed files to GDS and views, release 1.3's change, the own checks of both tops, then the whole sign-off of the tile, of release 1.2's top and of the changed top |
-| `make release` | the same with the hand-off views and `signoff run --release` at the tile and the changed top |
-| `make eco` | release 1.3's change on release 1.2's rebuilt top: patched sources, synthesis for equivalence, mapping, edit, route, splice, final layout, GDS, views, the paths of the change and the used-spare list under `build/isobar_dpa_eco/` |
-| `make eco-own-checks` | the project's own checks on the changed top, with results in `build/checks_eco/` |
-| `make eco-layout-equiv` | the changed netlist proved equal to the patched RTL |
-| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, one SDC for each mode and corner, the scan chain description and the spare cell list of the tile and the changed top under `build/handoff/`, with a manifest, and the model, LEF and hand-off SDC checks |
-| `make tile-spares top-spares` | the spare cells of every stage's DEF against the placement's plan |
+| `make signoff` | every level from the committed files to GDS and views, the own checks, then the whole sign-off of the tile and of the top |
+| `make release` | the same with the hand-off views and `signoff run --release` at both levels |
+| `make eco ECO_PATCHES=FOLDER` | a metal-only change on the top's final layout, or on the layout that ECO_BASE_FINAL names: patched sources, synthesis for equivalence, mapping onto spares, edit, route, splice, final layout, GDS, views and the used-spare list under `build/isobar_dpa_eco/`; release 1.3's patch folder stands in that release's commit |
+| `make handoff` | GDS, LEF, Liberty (SS, TT, FF), netlist, SPEF, one SDC for each mode and corner, the scan chain description and the spare cell list with each unit's spares of the tile and the top under `build/handoff/`, with a manifest, and the model, LEF and hand-off SDC checks |
+| `make tile-spares top-spares` | the spare cells of every stage's DEF against the plans of placement and of the tree's repair, and at the top each unit's spares |
+| `make check-fifo-skew` | each operand FIFO's entry and read pointer clock arrival against its issue register at FF |
 | `make check-router-calls` | every detailed route of both levels closed at its first call |
 | `make chain-links` | the scan chain links of both final layouts by clock skew at FF, with the hold cells on them |
 | `make correlate` | the flow's endpoint slacks against sign-off's on the final layouts |
@@ -312,8 +371,7 @@ Other make targets:
 The project needs the following:
 
 - the machine's `signoff` command, which is its sign-off (`signoff run
-  signoff/dpa_tile.toml`, then `signoff run signoff/isobar_dpa.toml` and
-  `signoff run signoff/isobar_dpa_eco.toml`);
+  signoff/dpa_tile.toml`, then `signoff run signoff/isobar_dpa.toml`);
 - the OpenROAD flow's ASAP7 platform in `$FLOW_HOME`;
 - Python 3 with pytest, and `$PYTHON_EXE` with the klayout module;
 - the synthesis, layout, simulation and equivalence tools that
@@ -328,7 +386,6 @@ only the stages whose inputs changed.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `eco/` | release 1.3's RTL and testbench patches, patch netlist and patched design description |
 | `tb/` | the self-checking top-level testbench and its vector files |
 | `model/` | the bit-exact Python reference model |
 | `tests/` | the model's tests, hand-worked cases, the reset check |
