@@ -834,10 +834,10 @@ the later clusters serve them apart. The high words that a counter read
 latches (busy_high, stall_high) belong to the register file, as in the reset
 table of section 7.6.
 
-The tile's clusters are placed by the layout
-flow after global placement, once legalization has settled the rows and
-before the clock tree, and so are the top's first 16. The top's other 13 is placed after the clock tree
-and its repair, on the sites that are still free, before routing. A
+The tile's clusters and the top's first 16 are placed by the layout flow
+after global placement, once legalization has settled the rows, and before
+the clock tree. The top's other 13 are placed after the clock tree and its
+repair, on the sites that are still free, before routing. A
 cluster's centre is the centroid of the cells that it serves, and each
 spare, the widest first, takes the free sites nearest to that centre, in a
 row of the core outside the tiles and their 1.08 um halo, outside hard
