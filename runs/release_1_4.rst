@@ -151,8 +151,9 @@ unused spares within 20 um, and the drain, the sequencer, the counters, the
 run control, each FIFO and each FIFO group one, at 1.1 to 8.3 um from their
 register centroids (specification, section 9.6.1).
 
-Sign-off's DRC drew 162 of the top's 810 windows on R50 with no judged
-marker. No further draws were made, since R50 is not a release layout.
+``make handoff`` on R50 gave both levels' views with the spare list and its
+unit tables, and its model, LEF and hand-off SDC checks passed. Sign-off's
+DRC drew 162 of the top's 810 windows on R50 with no judged marker. No further draws were made, since R50 is not a release layout.
 
 Release 1.3's hold drop
 =======================
