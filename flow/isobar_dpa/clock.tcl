@@ -270,6 +270,98 @@ proc hoist_late_gates {clock limit rounds} {
 }
 hoist_late_gates clk $gate_late_limit $gate_hoist_rounds
 
+# A flop on the ungated tree that comes later than the mean by more than its
+# own limit takes its clock from one level higher in the same way, up to
+# twice. The tree builder hangs the south strip's branch on a leaf buffer in
+# the south-east corner; once the gates there are hoisted, it clocks only 11
+# flops (the register file's result_held and held_clear_seen, the run
+# control, the sequencer and the B FIFOs' write pointers), 45 to 75 ps after
+# the mean at SS (R50), and sign-off holds the port registers within 47.6 ps.
+proc behind_clock_gate {buffer} {
+    set net [[$buffer findITerm A] getNet]
+    while {$net ne "NULL"} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
+        }
+        set inst [$driver getInst]
+        if {[string match ICG* [[$inst getMaster] getName]]} {
+            return 1
+        }
+        set input [$inst findITerm A]
+        if {$input eq "NULL"} {
+            return 0
+        }
+        set net [$input getNet]
+    }
+    return 0
+}
+
+proc hoist_late_registers {clock limit rounds reach} {
+    for {set round 0} {$round < $rounds} {incr round} {
+        set mean  [mean_clock_arrival $clock]
+        set moved 0
+        foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
+            set late [expr {[mean_pin_arrival [list [get_full_name $pin]]] - $mean}]
+            if {$late <= $limit} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL" || [[$iterm getInst] isBlock]} {
+                continue
+            }
+            set above [[$iterm getNet] getFirstOutput]
+            if {$above eq "NULL"} {
+                continue
+            }
+            set buffer [$above getInst]
+            if {![string match clkbuf_* [$buffer getName]] || ![string match BUF* [[$buffer getMaster] getName]] ||
+                [behind_clock_gate $buffer]} {
+                continue
+            }
+            set higher [[$buffer findITerm A] getNet]
+            set lower  [$iterm getNet]
+            # A flop that would lie farther than the reach from its new
+            # driver, and is its buffer's only load, keeps the buffer, which
+            # takes its input one level higher instead: moved up itself,
+            # result_held took a shared BUFx8's net 111 um off and read
+            # 74.8 ps of clock slew at TT against 60 (R55)
+            set above_buffer [$higher getFirstOutput]
+            lassign [pin_centre $iterm] x y
+            set distance 0.0
+            if {$above_buffer ne "NULL"} {
+                lassign [pin_centre $above_buffer] driver_x driver_y
+                set distance [expr {abs($x - $driver_x) + abs($y - $driver_y)}]
+            }
+            if {$distance > $reach && [llength [$lower getITerms]] == 2 &&
+                [string match clkbuf_* [[$above_buffer getInst] getName]] &&
+                [string match BUF* [[[$above_buffer getInst] getMaster] getName]]} {
+                set input  [$buffer findITerm A]
+                set higher [[[$above_buffer getInst] findITerm A] getNet]
+                set lower  [$input getNet]
+                $input disconnect
+                $input connect $higher
+                set removed [remove_dangling_drivers $lower]
+                puts [format "clock: %s %.1f ps late and %.1f um from the next driver up, its buffer %s now from %s (%d buffers left without loads removed)" \
+                          [get_full_name $pin] $late $distance [$buffer getName] [$higher getName] $removed]
+                incr moved
+                continue
+            }
+            $iterm disconnect
+            $iterm connect $higher
+            set removed [remove_dangling_drivers $lower]
+            puts [format "clock: %s %.1f ps late, now clocked from %s (%d buffers left without loads removed)" \
+                      [get_full_name $pin] $late [$higher getName] $removed]
+            incr moved
+        }
+        if {$moved == 0} {
+            break
+        }
+        routed_arrivals
+    }
+}
+hoist_late_registers clk $register_late_limit $register_hoist_rounds $register_reach
+
 # A move takes a whole buffer of the tree, and a gate moved in the last
 # round can come out far early. Such a gate gets delay buffers ahead of its
 # clock pin, as many as its lead takes.

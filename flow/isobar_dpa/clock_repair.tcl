@@ -73,7 +73,16 @@ report_stage $build_dir 4_1_tree_unbuffered
 # Repair
 # ----------------------------------------------------------------------------
 
+# The scan enable is held by case analysis, and the wires of a net held
+# constant get no estimate, so repair saw its nets unloaded. Sign-off checks
+# their slew with the enable free: one net of it, from a BUFx2 to three
+# clock gates' enables 130 um apart, read 616 ps here on estimated wires
+# and 320.4 ps against 320 at SS after routing (R50). The enable is freed
+# and the wires estimated again for the repair of limits.
+unset_case_analysis [get_ports scan_en]
+estimate_parasitics -placement
 repair_design
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin
 delay_input_ports [get_ports {a_data[*] b_data[*]}] $hold_cells $port_hold_loaded_delays $port_hold_light_delays \
     $port_hold_target fast $build_dir/reports/4_cts.port_hold.rpt

@@ -28,7 +28,13 @@ puts "eco: [expr {$misses ? {repair round on the routed database} : {nothing to 
 
 if {$misses} {
     global_route -start_incremental
-    repair_design
+    # Limits only where they are missed: on routed lengths repair_design
+    # takes long nets for faults, and a round that a setup miss of 0.1 ps
+    # had started put 927 buffers on them and cost the drain's result paths
+    # 220 ps (R53)
+    if {[string trim $limit_misses] ne ""} {
+        repair_design
+    }
     repair_timing -setup -setup_margin $eco_setup_margin
     repair_hold_beside_pins $hold_cells $eco_hold_margin -max_buffer_percent $hold_buffer_share \
         -setup_margin $slow_setup_floor

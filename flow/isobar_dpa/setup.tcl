@@ -243,6 +243,17 @@ set chain_end_buffer    BUFx12f_ASAP7_75t_L
 set gate_late_limit   15
 set gate_hoist_rounds 3
 
+# A flop on the ungated tree later than the mean by more than this (ps) is
+# moved up a level too, in at most so many rounds: sign-off holds the port
+# registers within 47.6 ps of the mean, and read them 3 ps later than the
+# flow (R50)
+set register_late_limit  30
+set register_hoist_rounds 2
+
+# A flop that would lie farther than this (um) from its new driver, alone
+# on its buffer, moves up with the buffer
+set register_reach 60
+
 # A gate whose registers come earlier than the mean by more than the limit
 # after the last round gets delay buffers, each worth about this much (ps)
 set gate_delay_per_buffer 30
