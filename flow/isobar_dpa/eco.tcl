@@ -29,9 +29,10 @@ puts "eco: [expr {$misses ? {repair round on the routed database} : {nothing to 
 if {$misses} {
     global_route -start_incremental
     # Limits only where they are missed: on routed lengths repair_design
-    # takes long nets for faults, and a round that a setup miss of 0.1 ps
-    # had started put 927 buffers on them and cost the drain's result paths
-    # 220 ps (R53)
+    # takes long nets for faults. It buffered the c_data wires to the drain
+    # in a round that a tile pin had started (R44), and put 927 buffers on
+    # long nets, 220 ps more on the drain's result paths, in a round that
+    # limit misses on the scan enable's nets had started (R53)
     if {[string trim $limit_misses] ne ""} {
         repair_design
     }
