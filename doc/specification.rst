@@ -545,8 +545,13 @@ registers, the drain rows, s_axi_rdata and every datapath flop of the tile.
 The design has full scan with synchronous reset and clock gating throughout.
 Scan flops are SDFHx1_ASAP7_75t_L and its larger sizes. In the shift mode
 scan_en is 1 and reaches every scan multiplexer and the test enable of every
-clock gate through a buffer tree, so every flop shifts. The chains are given
-in the following table.
+clock gate through a buffer tree, so every flop shifts. The functional
+constraints hold scan_en at 0, and the wires of a net held constant get no
+estimate, so the top's repair behind the clock tree frees scan_en and
+estimates the wires again before it repairs slew and load. Without it a
+BUFx2 drove three clock gates' enables 130 um apart, which read 616 ps on
+estimated wires and 320.4 ps against the 320 ps limit at sign-off (R50).
+The chains are given in the following table.
 
 =====  ======  ========================================================================
 Level  Chains  Path
@@ -677,6 +682,22 @@ the tree, a gate that comes out more than 15 ps before the mean after the last
 round gets BUFx4_ASAP7_75t_L delay buffers ahead of its clock pin, one for
 each 30 ps of its lead.
 
+The tree builder hangs the south strip's branch on a leaf buffer in the
+south-east corner. Once the gates there are hoisted, that branch clocks only
+11 flops of the ungated tree: the register file's result_held and
+held_clear_seen, the run control's busy and start_seen, the sequencer's
+result_pending, run_active and second_due, and the write pointers of
+u_fifo_b2 and u_fifo_b3. In R50 they came 45 to 75 ps after the mean at SS,
+and five of them are port registers, which sign-off holds within 5% of the
+period (47.6 ps) of the mean. A flop of the ungated tree more than 30 ps
+after the mean therefore takes its clock from the next buffer up, in at most
+two rounds. A flop that would then lie more than 60 um from its new driver
+and is its buffer's only load keeps the buffer, which takes its input one
+level higher instead: moved itself, result_held took a shared BUFx8's net
+111 um long and read 74.8 ps of clock slew at TT against 60 (R55). In R62
+the 11 flops come 5 ps before to 14 ps after the mean at SS, and sign-off's
+port-register skew of clk is within its limit at every corner.
+
 Each operand FIFO's entries and read pointer launch into its issue register,
 so a clock that reaches them early costs hold delay ahead of the issue
 register. The registers of a FIFO fall into six groups by their clock: the
@@ -693,22 +714,27 @@ writes every group's mean, earliest and latest arrival and the FIFO's worst
 single pair of registers, which is reported for information and is not
 judged.
 
-The tree of R50 does not meet the bound in two FIFOs. Its figures at FF are
-given in the following table (``make check-fifo-skew``).
+The tree of R62 does not meet the bound in three FIFOs (R50: two). Its
+figures at FF are given in the following table (``make check-fifo-skew``),
+with R50's beside them.
 
-==========  =========  ==================================================
-FIFO        Figure ps  Worst group
-==========  =========  ==================================================
-u_fifo_a0   4.01       entry_2
-u_fifo_a1   2.04       entry_2 (read pointer 6.2 ps after the issue register)
-u_fifo_a2   2.27       entry_1 (read pointer 9.6 ps after)
-u_fifo_a3   6.75       entry_1 (read pointer 14.0 ps after)
-u_fifo_b0   0.77       entry_3 (read pointer 9.7 ps after)
-u_fifo_b1   31.04      entry_2, every entry about 31 ps after the issue
-                       register, whose gate the tree hoisted
-u_fifo_b2   7.70       entry_0
-u_fifo_b3   25.48      read pointer, 25.5 ps before the issue register
-==========  =========  ==================================================
+==========  =========  =========  ==================================================
+FIFO        R62 ps     R50 ps     Worst group in R62
+==========  =========  =========  ==================================================
+u_fifo_a0   2.73       4.01       entry_2
+u_fifo_a1   2.54       2.04       entry_2 (read pointer 5.3 ps after the issue register)
+u_fifo_a2   2.31       2.27       entry_1 (read pointer 9.6 ps after)
+u_fifo_a3   6.78       6.75       entry_1 (read pointer 14.2 ps after)
+u_fifo_b0   0.71       0.77       entry_3 (read pointer 9.3 ps after)
+u_fifo_b1   29.80      31.04      entry_1, every entry about 29 ps after the issue
+                                  register, whose gate the tree hoisted
+u_fifo_b2   8.87       7.70       entry_3
+u_fifo_b3   21.05      25.48      read pointer, 21.0 ps before the issue register
+==========  =========  =========  ==================================================
+
+The port budgets' reference register in the flow's sessions is one of
+u_fifo_b1's issue registers (section 11.4), so a change of that FIFO's
+clocks moves every port budget as well.
 
 Delay cells ahead of each FIFO's group clock pins, counted from the groups'
 arrivals at SS, brought every FIFO within the tolerance at the tree stage,
@@ -863,14 +889,14 @@ buffers behind the tile's tie cells in a trial on R34a's placement. The
 flops are not dont_touch, since a dont_touch flop stops the tree builder.
 Their tied clock keeps them out of every clock tree, and nothing drives or
 loads them, so repair does not size them. The spares of each level are
-given in the following table (final layouts of R35 for the tile and R50 for
+given in the following table (final layouts of R35 for the tile and R62 for
 the top; the shares are of the level's cells without taps).
 
 =====  ========  =====  ========  =====================  ======================
 Level  Clusters  Cells  Area um2  Share of cells         Spares in blocks
 =====  ========  =====  ========  =====================  ======================
 Tile   4         48     6.47      0.31% (0.30% of area)  none
-Top    29        348    46.93     1.15% (0.99% of area)  768 cells, 103.6 um2
+Top    29        348    46.93     1.14% (0.99% of area)  768 cells, 103.6 um2
 =====  ========  =====  ========  =====================  ======================
 
 The spares are on no scan chain. The flow stitches the chains before it
@@ -913,24 +939,24 @@ FIFO groups     u_fifo_a0 to u_fifo_a3, u_fifo_b0 to        centroid            
 
 The reach of each unit's own clusters and the unused spares within 20 um of
 each unit, from every cluster, are given in the following table (final
-layout of R50). For the register file each own cluster also gives the number
+layout of R62). For the register file each own cluster also gives the number
 of its registers that lie within 20 um of all the cluster's cells.
 
 ==============  =========  ==================================================  ==============
 Unit            Registers  Own clusters, largest distance                      Spares within
                                                                                20 um
 ==============  =========  ==================================================  ==============
-Register file   142        register_file 10.71 um (34 registers),              72
+Register file   142        register_file 10.74 um (34 registers),              72
                            register_file_west 8.39 um (113),
-                           register_file_north 2.60 um (99)
+                           register_file_north 2.60 um (97)
 Drain           517        drain 1.12 um                                       24
-Sequencer       88         sequencer_centre 8.30 um                            12
-Counters        160        cycle_counters 2.12 um                              60
-Run control     2          run_control 1.41 um                                 48
+Sequencer       88         sequencer_centre 8.62 um                            12
+Counters        160        cycle_counters 2.43 um                              60
+Run control     2          run_control 1.44 um                                 48
 FIFO a0 to a3   688 each   1.50 to 1.89 um                                     24 each
 FIFO b0 to b3   688 each   1.28 to 1.58 um                                     12 to 24
 A FIFO group    2,752      fifo_a 1.19 um                                      12
-B FIFO group    2,752      fifo_b 1.54 um                                      12
+B FIFO group    2,752      fifo_b 1.70 um                                      12
 ==============  =========  ==================================================  ==============
 
 Every spare within 20 um of a unit is counted, whichever cluster holds it.
@@ -1040,8 +1066,8 @@ tile and 192 in the top) and the hold delay that keeps the tiles' input
 budget (section 11.2): the tile came out at 15,477 cells, and the top, about
 13,100 cells at synthesis, grew to 32,230 with its scan, clock trees, port
 buffers, planned operand and result chains and hold delay. The base-layer
-revision of the top built on main (R50) holds 30,319 cells, with 29 spare
-clusters and less hold delay, so the block holds 277,951 cells. The planned
+revision of the top built on main (R62) holds 30,659 cells, with 29 spare
+clusters and less hold delay, so the block holds 278,291 cells. The planned
 size of the block is therefore about 280,000 cells.
 
 In the first estimate the tile's shape followed from the die: with the first
@@ -1064,7 +1090,7 @@ the counters take about 600 um2 of the east margin, which also receives the
 
 The placed cells of the final layouts are given by class in the following
 table (the tile of run R35, which the build on main reproduces byte for byte,
-and the top of R50). The table is generated by ``scripts/cell_classes.py`` from
+and the top of R62). The table is generated by ``scripts/cell_classes.py`` from
 each level's final DEF (``make doc-cells``). Registers are the scan flops,
 whose scan multiplexer is inside the cell. Scan-only cells are the lockup
 latch, the scan_en port buffer with its buffer tree, and buffers that repair
@@ -1086,36 +1112,36 @@ the counts.
 ==============================================  ================  ==============  ==============  ============
 Class                                           isobar_dpa cells  isobar_dpa um2  dpa_tile cells  dpa_tile um2
 ==============================================  ================  ==============  ==============  ============
-Registers (scan flops)                          6,414             2,364.4         2,232           813.8
-Logic from synthesis                            5,430             551.2           11,877          1,253.1
-Clock tree buffers and inverters                368               81.0            111             29.3
+Registers (scan flops)                          6,414             2,361.5         2,232           813.8
+Logic from synthesis                            5,415             552.0           11,877          1,253.1
+Clock tree buffers and inverters                356               79.8            111             29.3
 Clock gates                                     68                40.5            28              7.3
 \  of which gates                               68                40.5            26              7.2
 \  of which root gate enable cells              0                 0.0             2               0.1
-Scan-only cells                                 725               78.6            73              7.9
-\  of which scan_en port buffer and tree        475               53.1            73              7.9
+Scan-only cells                                 555               56.6            73              7.9
+\  of which scan_en port buffer and tree        310               32.8            73              7.9
 \  of which lockup latches                      1                 0.2             0               0.0
-\  of which buffers on chain links              249               25.2            0               0.0
-Port buffers                                    1,338             101.2           321             22.0
+\  of which buffers on chain links              244               23.6            0               0.0
+Port buffers                                    1,320             102.0           321             22.0
 Broadcast trees (stall, rst, ctl)               144               36.7            0               0.0
 Operand and result chains (planned)             4,032             395.6           0               0.0
 \  of which to the tiles' a_data and b_data     3,264             317.3           0               0.0
 \  of which from the tiles' c_data              768               78.4            0               0.0
-Operand and result repeaters                    1,114             150.0           0               0.0
-\  of which to the tiles' a_data and b_data     1                 0.1             0               0.0
-\  of which from the tiles' c_data              1,113             149.8           0               0.0
-Hold buffers                                    7,753             611.8           530             31.0
-\  of which behind input ports                  3,363             300.7           72              4.3
-\  of which on chain links                      329               19.4            48              2.8
-\  of which into tile pins                      2,856             215.1           0               0.0
-\  of which between registers                   1,205             76.8            410             23.9
-Other repair cells                              2,585             267.8           257             20.3
-\  of which slew, load and wire length          1,135             121.7           0               0.0
-\  of which setup: rebuffered and restructured  1,450             146.0           257             20.3
+Operand and result repeaters                    1,123             148.9           0               0.0
+\  of which to the tiles' a_data and b_data     6                 0.7             0               0.0
+\  of which from the tiles' c_data              1,117             148.2           0               0.0
+Hold buffers                                    8,156             626.8           530             31.0
+\  of which behind input ports                  3,825             323.2           72              4.3
+\  of which on chain links                      332               19.5            48              2.8
+\  of which into tile pins                      2,866             215.7           0               0.0
+\  of which between registers                   1,133             68.4            410             23.9
+Other repair cells                              2,728             281.2           257             20.3
+\  of which slew, load and wire length          1,152             124.1           0               0.0
+\  of which setup: rebuffered and restructured  1,576             157.0           257             20.3
 Spare cells for metal-only ECOs                 348               46.9            48              6.5
 Tap cells                                       9,574             279.2           590             17.2
-Standard cells without taps                     30,319            4,725.8         15,477          2,191.3
-Fill and decap, left out                        76,406            16,307.6        12,161          857.8
+Standard cells without taps                     30,659            4,728.7         15,477          2,191.3
+Fill and decap, left out                        77,863            16,304.7        12,161          857.8
 ==============================================  ================  ==============  ==============  ============
 
 The tile's final layout is shown in the following figure.
@@ -1134,8 +1160,8 @@ The tile's final layout is shown in the following figure.
 
 The cells of release 1.1 (runs R27 and R29) and of release 1.2 are set side
 by side in the run record of release 1.2, those of release 1.0 in the run
-record of release 1.1, and those of release 1.2 and the top of R50 in the
-run record of release 1.4. The tile's cells without taps grew from 2,186.9
+record of release 1.1, and those of release 1.2 and the tops of R50 and R62
+in the run record of release 1.4. The tile's cells without taps grew from 2,186.9
 to 2,191.3 um2, by its 48 spare cells (6.5 um2), with 22 hold buffers fewer.
 The top's cells without taps grew from 4,538.7 to 4,775.8 um2. Its hold
 buffers rose from 7,385 (494.8 um2) to 9,986 (725.9 um2):
@@ -1167,13 +1193,21 @@ from the ports (section 11.2.1), and those on chain links fell to 329 (19.4
 um2). The top's 29 spare clusters take 46.9 um2, and its cells without taps
 4,725.8 um2, over the goal of 4,650 um2.
 
+The top of R62, whose tree takes its late flops up a level (section 9.4)
+and whose scan enable is repaired on estimated wires (section 8), holds
+8,156 hold buffers (626.8 um2): 3,825 behind the operand input ports (323.2
+um2), 2,866 into tile pins (215.7 um2), 1,133 between registers (68.4 um2)
+and 332 on chain links (19.5 um2). Its scan_en tree fell from 475 cells
+(53.1 um2) to 310 (32.8 um2), and its cells without taps come to 4,728.7
+um2, over the goal.
+
 10.2 Power
 ----------
 
 The block's standard-cell power at TT is split in the following table between
 the tiles and the top, and in each level between the clock tree with its
 gates, the registers, and the combinational cells with the nets that they
-drive (the tile of R35 and the top of R50). The activity is that of the
+drive (the tile of R35 and the top of R62). The activity is that of the
 idle-to-load check: the workload test (seed 1) on both levels' final netlists with extracted
 parasitics, in its full-load FP8 window and its idle window. Each cell's
 power is taken in a timing session of its own window
@@ -1187,23 +1221,23 @@ combinational row by class.
 =========================================  =========  ======  =========  ======
 Part                                       load (mW)  share   idle (mW)  share
 =========================================  =========  ======  =========  ======
-Block                                      189.57     100.0%  6.45       100.0%
-16 tiles                                   170.39     89.9%   2.21       34.3%
-Tiles' clock tree and clock gates          26.79      14.1%   1.77       27.5%
+Block                                      189.63     100.0%  6.51       100.0%
+16 tiles                                   170.39     89.9%   2.21       34.0%
+Tiles' clock tree and clock gates          26.79      14.1%   1.77       27.2%
 Tiles' registers                           78.04      41.2%   0.13       2.0%
-Tiles' combinational cells and their nets  65.56      34.6%   0.31       4.8%
-Top's own cells                            19.17      10.1%   4.24       65.7%
-Top's clock tree and clock gates           2.74       1.4%    1.12       17.4%
-Top's registers                            6.33       3.3%    1.38       21.4%
-Top's combinational cells and their nets   10.10      5.3%    1.73       26.9%
-Top's hold buffers                         2.37       1.3%    1.30       20.1%
-Top's operand and result chains            4.99       2.6%    0.01       0.1%
+Tiles' combinational cells and their nets  65.56      34.6%   0.31       4.7%
+Top's own cells                            19.24      10.1%   4.30       66.0%
+Top's clock tree and clock gates           2.71       1.4%    1.09       16.8%
+Top's registers                            6.34       3.3%    1.38       21.2%
+Top's combinational cells and their nets   10.20      5.4%    1.83       28.0%
+Top's hold buffers                         2.42       1.3%    1.38       21.2%
+Top's operand and result chains            5.00       2.6%    0.01       0.1%
 Top's operand and result repeaters         0.07       0.0%    0.00       0.1%
-Top's port buffers                         0.41       0.2%    0.40       6.3%
+Top's port buffers                         0.43       0.2%    0.41       6.4%
 Top's broadcast trees                      0.13       0.1%    0.00       0.0%
-Top's scan-only cells                      0.17       0.1%    0.00       0.0%
+Top's scan-only cells                      0.15       0.1%    0.00       0.0%
 Top's other repair cells                   0.89       0.5%    0.01       0.1%
-Top's logic from synthesis                 1.06       0.6%    0.01       0.1%
+Top's logic from synthesis                 1.10       0.6%    0.01       0.1%
 Top's spare cells                          0.00       0.0%    0.00       0.0%
 =========================================  =========  ======  =========  ======
 
@@ -1212,7 +1246,7 @@ their registers, 65.6 mW in their logic and 26.8 mW in their clock trees. The
 top's own cells draw 19.2 mW at full load, of which 6.3 mW go to the
 registers, 5.0 mW to the operand and result chains and 2.4 mW to hold
 buffers. When idle the tiles are stopped at their root gates, and the top
-draws 4.2 of the 6.5 mW. Of these, hold buffers take 1.3 mW and port buffers
+draws 4.3 of the 6.5 mW. Of these, hold buffers take 1.4 mW and port buffers
 0.4 mW, because the testbench drives new data on the pins of the idle
 streams every cycle and the hold delay behind them toggles up to the FIFO
 registers. In release 1.1 the port buffers took 0.9 mW idle, when most of
@@ -1224,7 +1258,8 @@ counts each tile with the 3.440 mW of the tile's own run, 55.04 mW for the
 16 tiles, so the top's own cells make up 8.39 mW of it, between their idle
 and full-load figures above. The top of R50 reads 63.64 mW, 8.60 mW in its
 own cells, more than release 1.3's 63.43 mW: its hold buffers behind the
-ports toggle with the idle streams' data. Release 1.1 reported 63.58 mW, with 3.446 mW a
+ports toggle with the idle streams' data. The top of R62 reads 63.70 mW,
+8.66 mW in its own cells. Release 1.1 reported 63.58 mW, with 3.446 mW a
 tile and 8.44 mW in the top's own cells, and release 1.0 69.95 mW.
 
 The four ways of recovering area and power that release 1.0 listed were all
@@ -1422,6 +1457,12 @@ b_data at FF. The pins after the first tile of a chain stand one or more
 stages later, so their figures are higher by the stages' delay, and the
 step cannot bring them down. The hold cells into tile pins fell from 3,782
 (272.1 um2, R35) to 2,856 (215.1 um2, R50).
+
+In R62 the step put 1,863 cells on the chains, and the fast round mended 483
+chains. Sign-off read the least tile pin at +5.75 ps at FF
+(u_tile_r3_c3/b_data[108]), in func and in shift, again 0.25 ps under the
++6 ps of the plan, and the flat check 68.7 ps on a_data and 68.9 ps on
+b_data at FF, with 2,866 hold cells into tile pins (215.7 um2).
 
 Sign-off reads the same copies, so the tile pins are hold endpoints of the
 top's slack check in both modes and at every corner. In R34b the worst of
@@ -1759,7 +1800,12 @@ routing and in the ECO round, keep setup at SS above the slow check's floor
 of 31 ps wherever they add a cell. Without it, cells behind a_valid left the
 enables of the A FIFOs' entry gates 20 ps under the floor (R48b). The ECO
 round runs only for a setup, hold or limit miss beside the tile pins, whose
-own cells mend them in the fast round.
+own cells mend them in the fast round, and it runs repair_design only where
+a limit is missed: on routed lengths repair_design takes long nets for
+faults. It buffered the c_data wires to the drain in a round that a tile
+pin had started (R44), and put 927 buffers on long nets, 220 ps more on the
+drain's result paths, in a round that limit misses on the scan enable's
+nets had started (R53). R62's layout needed no ECO round.
 
 The port budgets count from the register nearest the mean clock arrival,
 and that register is picked when the constraints are read. The flow reads
@@ -1771,6 +1817,24 @@ parasitics was tried (R43, R44, R48): the port hold then fell, but the B
 FIFOs' write pointers, which the tree clocks up to 140 ps after the mean at
 FF, took hold chains of up to four HB4xp67 behind b_valid, and setup at SS
 failed at routing. The flow keeps release 1.2's order.
+
+The register picked on wires without parasitics is one of those nearest the
+mean in each session, and its arrival on extracted wires can lie tens of ps
+from the mean. In R55 and R62 the sessions at SS alone pick
+``u_fifo_b1.issue_data[0]``, whose group the tree clocks early, and the
+input ports' launch then counts from 345 ps at SS, where sign-off, which
+picks ``u_drain.last_row[19]`` in R62, counts from about 372 ps. The inputs'
+setup thus reads about 27 ps better in the flow than at sign-off, and their
+hold at FF worse. In R57 the pick moved to one of u_fifo_b1's entry
+registers (410.7 ps), and the slow check failed at +22.8 ps on
+rst_n into ``clockgate$_10``. With the late flops taken up a level (section
+9.4), reading the constraints after the wires was tried again (R54, R59):
+the flow then read the inputs as sign-off does, the slow check's floor of
+31 ps was missed by the same path at +15.4 ps, and an ECO round started by
+a setup miss left 2,631 violations in its route (R59, with the floor set to
+0 as a probe). The flow keeps release 1.2's order, and sign-off's setup at
+SS of the top is +32.1 ps in R62 and was +11.4 ps in R50, both on paths from
+input ports.
 
 11.5 Hold cells
 ---------------

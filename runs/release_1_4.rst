@@ -1,16 +1,20 @@
 =====================================
-Release 1.4 runs (R41 to R52)
+Release 1.4 runs (R41 to R62)
 =====================================
 
 Release 1.4 was planned as a base-layer revision of the top: release 1.3's
 change carried into the RTL, the hold cells that release 1.2 added at the
 FIFOs and the tile pins taken back at their cause, and spares placed where a
 metal change needs them. The tile is not touched and rebuilds byte for byte
-(its final DEF and netlist equal R35's). The revision is built on main (R50)
-and signed off in whole, but it is not released: sign-off fails the top's
-cell area goal, its port-register skew of clk, one slew and the record, and
-the project's FIFO skew check fails in two FIFOs. The builds and their
-figures follow.
+(its final DEF and netlist equal R35's). The revision was first built on
+main as R50 and signed off in whole: sign-off failed the top's cell area
+goal, its port-register skew of clk, one slew and the record, and the
+project's FIFO skew check failed in two FIFOs. The clock fixes of R53 to
+R62 brought the port-register skew, the slew and the skew across the
+hierarchy within their limits. On R62 the whole sign-off of the top leaves
+only the cell area goal open, which ``signoff/pending`` lists, and the FIFO
+skew check fails in three FIFOs, so the revision is not released. The
+builds and their figures follow.
 
 R41: the folded RTL
 ===================
@@ -154,6 +158,120 @@ register centroids (specification, section 9.6.1).
 ``make handoff`` on R50 gave both levels' views with the spare list and its
 unit tables, and its model, LEF and hand-off SDC checks passed. Sign-off's
 DRC drew 162 of the top's 810 windows on R50 with no judged marker. No further draws were made, since R50 is not a release layout.
+
+R53 to R62: port registers, the scan enable and the clock slew
+===============================================================
+
+R50's four sign-off failures had three causes. The tree builder hangs the
+south strip's branch on a leaf buffer in the south-east corner, and once the
+gates there are hoisted that branch clocks only 11 flops of the ungated
+tree, 45 to 75 ps after the mean at SS; five of them are port registers.
+The scan enable is held at 0 by case analysis, and the wires of a net held
+constant get no estimate, so repair behind the tree never saw the long net
+from a BUFx2 to three clock gates' enables (616 ps on estimated wires at
+4_cts). The record row was R35's. Each build below ran ``make top-final``
+in a build folder of its own, at 6 to 8
+threads; ``signoff run --only`` on the timing, clock, electrical, size,
+placement, routing and power groups checked the layouts that reached the
+end.
+
+======  ==================================================  ===============================================================
+Build   Change against R50's flow                           Result
+======  ==================================================  ===============================================================
+R53     late flops of the ungated tree taken up to two      the ECO round's limit check, with the enable free, found misses,
+        levels higher; the enable freed for repair behind   and its repair_design put 927 buffers on 658 long nets; the
+        the tree and in the ECO round's limit check         drain's result paths took 220 ps more, slow check -15.2 ps
+R53b    R53 with R50's ECO round, which runs repair_design  passed at +39.1 ps; sign-off: port-register skew within its
+        only for a missed limit                             limit, the enable's net 347.8 ps (no estimate on it), clock
+                                                            slew 75.5 ps at TT at result_held (111 um from its new
+                                                            driver), setup +7.9 ps, cell area 4,750.2 um2
+R54     R53 with the constraints read after each            slow check -0.1 ps after the same ECO round; R54b with R53b's
+        session's wires                                     ECO round: +15.4 ps on rst_n into ``clockgate$_10``, the
+                                                            inputs counted from 372 ps as at sign-off; cell area 4,842.5
+                                                            um2
+R55     R53b with the enable's wires estimated before its   passed at +39.5 ps; sign-off: electrical, port-register skew
+        repair                                              and slack pass, clock slew 74.8 ps at TT at result_held,
+                                                            setup +10.4 ps, hold +5.5 ps, cell area 4,715.6 um2
+R56     R55 with each FIFO's gates hoisted as one, and      slow check -127.0 ps: the tree changed, u_axi_regs.busy_high
+        their delay cells counted against the issue gate    came 70 ps late at SS, and the output budgets with it
+R57     R55 with a buffer beside a moved flop more than     slow check +22.8 ps: the port budgets' reference register moved
+        40 um from its new driver                           from u_fifo_b1's issue registers to one of its entries (410.7
+                                                            against 345.5 ps at SS)
+R58     R55 with such a flop moved to the nearest net of    slow check +0.7 ps on a_valid[0] into an entry gate of
+        the tree within 40 um                               u_fifo_a0; held_clear_seen went onto a net that the clock
+                                                            stage read 10 ps early and R55's routed layout 64 ps early
+R59     R57 with the constraints read after the wires, the  the ECO round started on a setup miss and left 2,631
+        slow check's floor set to 0 as a probe              violations in its route
+R60     R57 with a FIFO's issue gate moved only with one    slow check -25.5 ps on b_data into u_fifo_b2's entries: the
+        of its entry gates                                  hoisting of the other gates changed
+R61     R55 with a flop that is its buffer's only load      slow check +29.0 ps on b_valid[2] into an entry gate of
+        moving up with the buffer, always                   u_fifo_b2
+R62     R55 with that only where the flop would lie more    passed at +60.8 ps; whole sign-off below
+        than 60 um from its new driver (result_held)
+======  ==================================================  ===============================================================
+
+The flow of R62 is main's (commit ``1932583``). The slow check is the flow's
+own setup at SS after the fast hold round, with the constraints read before
+the session's parasitics, so the port budgets count from a register picked
+on wires without parasitics (specification, section 11.4). That pick moved
+in R57 and R60 with changes far from the ports, and the failing path moved
+among the same few input paths: a_valid and b_valid into the FIFOs' entry
+gates, rst_n into ``clockgate$_10`` and res_ready into the drain's gates.
+Reading the constraints after the wires (R54, R59), as sign-off does, made
+the flow read those paths as sign-off does, and their +15.4 ps then missed
+the floor of 31 ps, whose 19.4 ps of extraction offset came from the long
+result wires into the drain.
+
+R62: the revision on main
+=========================
+
+R62 is ``make top-final`` on main (commit ``1932583``); its final DEF is
+byte-equal to that of the build made beside it at the same thread count.
+``signoff run`` on the top gave SIGNOFF FAIL with 28 checks passed, the cell
+area goal open (4,728.7 um2 against 4,650, listed in ``signoff/pending``)
+and the record failed on setup and wire length, since the row was R50's.
+The row was written again with ``--record``, and a second whole run gave
+the verdict in ``runs/excerpts/signoff_isobar_dpa_1_4.txt``. The tile is
+R35's, byte for byte, and its whole run of R50 stands. The own checks all
+passed but ``make check-fifo-skew`` (``runs/excerpts/own_checks_1_4.txt``).
+The figures against R50 are given in the following table (sign-off unless
+marked).
+
+==========================================  ====================  ====================
+Figure                                      R50                   R62
+==========================================  ====================  ====================
+Top cells without taps                      30,319, 4,725.8 um2   30,659, 4,728.7 um2
+Hold cells of the top (class table)         7,753, 611.8 um2      8,156, 626.8 um2
+\  behind input ports                       3,363, 300.7 um2      3,825, 323.2 um2
+\  into tile pins                           2,856, 215.1 um2      2,866, 215.7 um2
+\  between registers                        1,205, 76.8 um2       1,133, 68.4 um2
+\  on chain links                           329, 19.4 um2         332, 19.5 um2
+scan_en port buffer and tree                475, 53.1 um2         310, 32.8 um2
+Other repair cells                          2,585, 267.8 um2      2,728, 281.2 um2
+Setup at SS, top                            +11.4 ps              +32.1 ps
+Hold at FF, top (least tile pin)            +5.7 ps               +5.75 ps
+Port-register skew of clk at SS             75.5 ps (limit 47.6)  39.0 ps
+Port-register skew of axi_clk at SS         58.0 ps (limit 95.2)  76.2 ps
+Worst slew at SS (limit 320 ps)             320.4 ps              258.8 ps
+Worst clock pin slew at TT (limit 60 ps)    43.0 ps               44.8 ps
+Flat setup SS, hold FF (own check)          +1.7, +9.1 ps         +22.7, +10.6 ps
+Least tile pin, flat FF a_data / b_data     68.9 / 68.8 ps        68.7 / 68.9 ps
+Insertion SS / FF (own check)               431.6 / 271.7 ps      381.4 / 233.7 ps
+Skew across the hierarchy SS / FF           118.5 / 87.1 ps       68.3 / 49.3 ps
+Chain links over 10 ps of skew at FF, top   76                    82
+Power at TT, top with tiles                 63.64 mW              63.70 mW
+Idle to load (own check)                    3.4%                  3.4%
+IR drop, top (VSS)                          1.73%                 1.73%
+FIFO skew over 8 ps at FF (own check)       b1 31.0, b3 25.5 ps   b1 29.8, b2 8.9, b3 21.1 ps
+==========================================  ====================  ====================
+
+Against the bounds of the plan, R62 meets the skew across the hierarchy (at
+most 75 ps at SS) and the top's hold bound of +5.2 ps, and misses the cell
+area (4,650 um2), the hold cells (560 um2), the power (63.43 mW), the chain
+links over 10 ps (at most 80), the tile pins' window (+6 ps, by 0.25 ps) and
+the FIFO skew (8 ps). Every unit's own spare clusters lie within 20 um
+(specification, section 9.6.1). The chain links were counted by ``make
+chain-links-top`` on R62.
 
 Release 1.3's hold drop
 =======================
