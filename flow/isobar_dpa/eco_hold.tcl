@@ -27,6 +27,13 @@ if {$hold_misses} {
     mend_tile_pins $pin_hold_cells $pin_hold_loaded_delays $pin_hold_floor $pin_hold_target fast \
         $build_dir/reports/6_1_hold.pin_hold.rpt
     repair_hold_beside_pins $fast_hold_cells $fast_hold_margin -max_buffer_percent $hold_buffer_share
+    # The operand ports' hold cells were counted from the register that the
+    # constraints picked before the wires, which the tree clocks early, and
+    # sign-off counts from the one nearest the mean: the cells that the
+    # difference leaves over the port step's own target go. On R62 the
+    # ports read 56 to 62 ps so counted, 19 ps more than in the session.
+    trim_port_hold [get_ports {a_data[*] b_data[*]}] clk [lindex $::clk_outside end] $port_hold_target fast \
+        $build_dir/reports/6_1_hold.port_trim.rpt
     detailed_placement
     check_placement -verbose
     global_route -end_incremental

@@ -1,5 +1,6 @@
 # ============================================================================
-# pin_hold.tcl : hold delay ahead of the operand chains' first stage
+# pin_hold.tcl : hold delay ahead of the operand chains' first stage, and the
+#                trim of the operand ports' hold cells on the routed top
 # ============================================================================
 
 # First stages of the operand chains, named PREFIX_0 by the clock stage
@@ -254,4 +255,96 @@ proc worst_hold_beside_pins {} {
     set slack [worst_slack -min]
     unset_path_exceptions -hold -to $pins
     return $slack
+}
+
+# ----------------------------------------------------------------------------
+# Trim of the ports' hold cells on the routed top
+# ----------------------------------------------------------------------------
+
+# The hold cells behind a port, from the port on, while each net has one load
+proc port_hold_chain {port_name} {
+    set net [[[ord::get_db_block] findBTerm $port_name] getNet]
+    set chain {}
+    while {1} {
+        set loads {}
+        foreach iterm [$net getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads $iterm
+            }
+        }
+        if {[llength $loads] != 1} {
+            return $chain
+        }
+        set inst [[lindex $loads 0] getInst]
+        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+            return $chain
+        }
+        if {[string match hold* [$inst getName]]} {
+            lappend chain $inst
+        }
+        set net [[$inst findITerm Y] getNet]
+        if {$net eq "NULL"} {
+            return $chain
+        }
+    }
+}
+
+# How much later the register nearest the mean clock arrival on the
+# session's wires is clocked, early, than the register that the constraints
+# picked when they were read, before the wires (specification, section 11.4)
+proc port_budget_offset {clock picked_pin} {
+    set nearest [lindex [at_mean_arrival $clock] end]
+    set offset [expr {[get_property $nearest arrival_min_rise] - [get_property $picked_pin arrival_min_rise]}]
+    return [list $offset [get_full_name $nearest] [get_full_name $picked_pin]]
+}
+
+# The largest of a cell's rise and fall delays, A to Y
+proc hold_cell_delay {inst} {
+    set input  [get_pins [$inst getName]/A]
+    set output [get_pins [$inst getName]/Y]
+    return [expr {max([get_property $output arrival_min_rise] - [get_property $input arrival_min_rise],
+                      [get_property $output arrival_min_fall] - [get_property $input arrival_min_fall])}]
+}
+
+# Each port's hold slack counted from the register nearest the mean, as
+# sign-off counts it; while a port's cells hold more than the target, the
+# largest cell that the surplus covers goes
+proc trim_port_hold {ports clock picked_pin target scene report} {
+    lassign [port_budget_offset $clock $picked_pin] offset nearest picked
+    set handle [open $report w]
+    puts $handle [format "budgets counted from %s, %.1f ps after the constraints' pick %s at %s" $nearest $offset $picked $scene]
+    puts $handle [format "%-20s %9s %9s  %s" port slack after removed]
+    set trims {}
+    foreach port $ports {
+        set name  [get_full_name $port]
+        set slack [expr {[port_hold_slack $port $scene] + $offset}]
+        set cells {}
+        foreach inst [port_hold_chain $name] {
+            lappend cells [list $inst [hold_cell_delay $inst]]
+        }
+        set left    $slack
+        set removed {}
+        foreach entry [lsort -real -decreasing -index 1 $cells] {
+            lassign $entry inst delay
+            if {$left - $delay >= $target} {
+                lappend removed [$inst getName]
+                set left [expr {$left - $delay}]
+            }
+        }
+        if {[llength $removed] > 0} {
+            dict set trims $name $removed
+        }
+        puts $handle [format "%-20s %9.1f %9.1f  %s" $name $slack $left $removed]
+    }
+    set names {}
+    dict for {name removed} $trims {
+        lappend names {*}$removed
+    }
+    if {[llength $names] > 0} {
+        remove_buffers {*}$names
+    }
+    puts $handle "[llength $names] hold cells removed behind [dict size $trims] ports"
+    close $handle
+    puts "port_hold: [llength $names] hold cells removed behind [dict size $trims] ports, budgets $offset ps later"
+    return [llength $names]
 }
