@@ -57,6 +57,7 @@ R50    both        sign-off        +10.4/+11.4  0       +5.7    0         0    4
 R51    isobar_dpa  builds R51-R52  see record   n/a     n/a     n/a       n/a  n/a     release_1_4.rst
 R53    isobar_dpa  builds to R61   see record   n/a     n/a     n/a       n/a  n/a     release_1_4.rst
 R62    isobar_dpa  sign-off        +32.1        0       +5.75   0         0    4,729   release_1_4.rst
+R63    isobar_dpa  sign-off        +32.0        0       +5.7    0         0    4,599   release_1_4.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the

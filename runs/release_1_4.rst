@@ -1,5 +1,5 @@
 =====================================
-Release 1.4 runs (R41 to R62)
+Release 1.4 runs (R41 to R63)
 =====================================
 
 Release 1.4 was planned as a base-layer revision of the top: release 1.3's
@@ -11,10 +11,11 @@ main as R50 and signed off in whole: sign-off failed the top's cell area
 goal, its port-register skew of clk, one slew and the record, and the
 project's FIFO skew check failed in two FIFOs. The clock fixes of R53 to
 R62 brought the port-register skew, the slew and the skew across the
-hierarchy within their limits. On R62 the whole sign-off of the top leaves
-only the cell area goal open, which ``signoff/pending`` lists, and the FIFO
-skew check fails in three FIFOs, so the revision is not released. The
-builds and their figures follow.
+hierarchy within their limits, and R63's trim of the operand ports' hold
+cells brought the cell area under its goal: the whole sign-off of the top
+gives SIGNOFF PASS on R63. The project's FIFO skew check still fails in
+three FIFOs, so ``make release`` stops at the own checks and the revision
+is not released. The builds and their figures follow.
 
 R41: the folded RTL
 ===================
@@ -208,6 +209,9 @@ R61     R55 with a flop that is its buffer's only load      slow check +29.0 ps 
         moving up with the buffer, always                   u_fifo_b2
 R62     R55 with that only where the flop would lie more    passed at +60.8 ps; whole sign-off below
         than 60 um from its new driver (result_held)
+R63     R62 with the operand ports' hold cells trimmed in   passed at +60.8 ps; 1,413 cells removed behind 1,088 ports;
+        the fast hold round, counted from the register      whole sign-off below
+        nearest the mean
 ======  ==================================================  ===============================================================
 
 The flow of R62 is main's (commit ``1932583``). The slow check is the flow's
@@ -222,56 +226,70 @@ the flow read those paths as sign-off does, and their +15.4 ps then missed
 the floor of 31 ps, whose 19.4 ps of extraction offset came from the long
 result wires into the drain.
 
-R62: the revision on main
-=========================
+R62 and R63: the revision on main
+=================================
 
 R62 is ``make top-final`` on main (commit ``1932583``); its final DEF is
 byte-equal to that of the build made beside it at the same thread count.
 ``signoff run`` on the top gave SIGNOFF FAIL with 28 checks passed, the cell
-area goal open (4,728.7 um2 against 4,650, listed in ``signoff/pending``)
-and the record failed on setup and wire length, since the row was R50's.
-The row was written again with ``--record``, and a second whole run gave
-the verdict in ``runs/excerpts/signoff_isobar_dpa_1_4.txt``. The tile is
-R35's, byte for byte, and its whole run of R50 stands. The own checks all
-passed but ``make check-fifo-skew`` (``runs/excerpts/own_checks_1_4.txt``).
-The figures against R50 are given in the following table (sign-off unless
+area goal open (4,728.7 um2 against 4,650, then listed in
+``signoff/pending``) and the record failed on setup and wire length, since
+the row was R50's. With the row written again with ``--record``, a second
+whole run gave SIGNOFF OPEN, the area goal alone open.
+
+The ports' hold cells of R62 read 46.9 to 78.3 ps at FF counted from the
+register nearest the mean, 19.1 ps later than the flow sessions' pick
+(specification, section 11.2.1). R63 (commit ``9419a5b``) trims them in the
+fast hold round to the port step's target of 16 ps; a trial at the round's
+margin of 12 ps on R62's layout left the least port at 9.7 ps at FF. R63's
+final DEF equals that of the build made beside it. Its record row was
+written with ``--record``, the area goal left ``signoff/pending``, and the
+whole run of the top gave SIGNOFF PASS with 30 checks
+(``runs/excerpts/signoff_isobar_dpa_1_4.txt``). The tile is R35's, byte for
+byte, and its whole run of R50 stands. The own checks of R62 and R63 all
+passed but ``make check-fifo-skew`` (``runs/excerpts/own_checks_1_4.txt``,
+R63). The figures are given in the following table (sign-off unless
 marked).
 
-==========================================  ====================  ====================
-Figure                                      R50                   R62
-==========================================  ====================  ====================
-Top cells without taps                      30,319, 4,725.8 um2   30,659, 4,728.7 um2
-Hold cells of the top (class table)         7,753, 611.8 um2      8,156, 626.8 um2
-\  behind input ports                       3,363, 300.7 um2      3,825, 323.2 um2
-\  into tile pins                           2,856, 215.1 um2      2,866, 215.7 um2
-\  between registers                        1,205, 76.8 um2       1,133, 68.4 um2
-\  on chain links                           329, 19.4 um2         332, 19.5 um2
-scan_en port buffer and tree                475, 53.1 um2         310, 32.8 um2
-Other repair cells                          2,585, 267.8 um2      2,728, 281.2 um2
-Setup at SS, top                            +11.4 ps              +32.1 ps
-Hold at FF, top (least tile pin)            +5.7 ps               +5.75 ps
-Port-register skew of clk at SS             75.5 ps (limit 47.6)  39.0 ps
-Port-register skew of axi_clk at SS         58.0 ps (limit 95.2)  76.2 ps
-Worst slew at SS (limit 320 ps)             320.4 ps              258.8 ps
-Worst clock pin slew at TT (limit 60 ps)    43.0 ps               44.8 ps
-Flat setup SS, hold FF (own check)          +1.7, +9.1 ps         +22.7, +10.6 ps
-Least tile pin, flat FF a_data / b_data     68.9 / 68.8 ps        68.7 / 68.9 ps
-Insertion SS / FF (own check)               431.6 / 271.7 ps      381.4 / 233.7 ps
-Skew across the hierarchy SS / FF           118.5 / 87.1 ps       68.3 / 49.3 ps
-Chain links over 10 ps of skew at FF, top   76                    82
-Power at TT, top with tiles                 63.64 mW              63.70 mW
-Idle to load (own check)                    3.4%                  3.4%
-IR drop, top (VSS)                          1.73%                 1.73%
-FIFO skew over 8 ps at FF (own check)       b1 31.0, b3 25.5 ps   b1 29.8, b2 8.9, b3 21.1 ps
-==========================================  ====================  ====================
+==========================================  ====================  ====================  ====================
+Figure                                      R50                   R62                   R63
+==========================================  ====================  ====================  ====================
+Top cells without taps                      30,319, 4,725.8 um2   30,659, 4,728.7 um2   29,246, 4,599.2 um2
+Hold cells of the top (class table)         7,753, 611.8 um2      8,156, 626.8 um2      6,743, 497.3 um2
+\  behind input ports                       3,363, 300.7 um2      3,825, 323.2 um2      2,412, 193.7 um2
+\  into tile pins                           2,856, 215.1 um2      2,866, 215.7 um2      2,866, 215.7 um2
+\  between registers                        1,205, 76.8 um2       1,133, 68.4 um2       1,133, 68.4 um2
+\  on chain links                           329, 19.4 um2         332, 19.5 um2         332, 19.5 um2
+scan_en port buffer and tree                475, 53.1 um2         310, 32.8 um2         310, 32.8 um2
+Other repair cells                          2,585, 267.8 um2      2,728, 281.2 um2      2,728, 281.2 um2
+Setup at SS, top                            +11.4 ps              +32.1 ps              +32.0 ps
+Hold at FF, top (least tile pin)            +5.7 ps               +5.75 ps              +5.7 ps
+Hold at SS / TT, top (operand ports)        not recorded          not recorded          +27.0 / +19.7 ps
+Port-register skew of clk at SS             75.5 ps (limit 47.6)  39.0 ps               39.0 ps
+Port-register skew of axi_clk at SS         58.0 ps (limit 95.2)  76.2 ps               76.2 ps
+Worst slew at SS (limit 320 ps)             320.4 ps              258.8 ps              258.8 ps
+Worst clock pin slew at TT (limit 60 ps)    43.0 ps               44.8 ps               44.8 ps
+Flat setup SS, hold FF (own check)          +1.7, +9.1 ps         +22.7, +10.6 ps       +22.7, +10.8 ps
+Least tile pin, flat FF a_data / b_data     68.9 / 68.8 ps        68.7 / 68.9 ps        68.7 / 68.9 ps
+Insertion SS / FF (own check)               431.6 / 271.7 ps      381.4 / 233.7 ps      381.2 / 233.7 ps
+Skew across the hierarchy SS / FF           118.5 / 87.1 ps       68.3 / 49.3 ps        68.2 / 49.3 ps
+Chain links over 10 ps of skew at FF, top   76                    82                    82
+Power at TT, top with tiles                 63.64 mW              63.70 mW              63.35 mW
+Idle to load (own check)                    3.4%                  3.4%                  3.2%
+IR drop, top (VSS)                          1.73%                 1.73%                 1.73%
+FIFO skew over 8 ps at FF (own check)       b1 31.0, b3 25.5 ps   b1 29.8, b2 8.9,      b1 29.8, b2 8.9,
+                                                                  b3 21.1 ps            b3 21.1 ps
+Sign-off of the top, whole run              FAIL                  OPEN (area goal)      PASS
+==========================================  ====================  ====================  ====================
 
-Against the bounds of the plan, R62 meets the skew across the hierarchy (at
-most 75 ps at SS) and the top's hold bound of +5.2 ps, and misses the cell
-area (4,650 um2), the hold cells (560 um2), the power (63.43 mW), the chain
-links over 10 ps (at most 80), the tile pins' window (+6 ps, by 0.25 ps) and
-the FIFO skew (8 ps). Every unit's own spare clusters lie within 20 um
-(specification, section 9.6.1). The chain links were counted by ``make
-chain-links-top`` on R62.
+Against the bounds of the plan, R63 meets the cell area goal (4,650 um2),
+the hold cells (at most 560 um2), the power (at most 63.43 mW), the skew
+across the hierarchy (at most 75 ps at SS) and the top's hold bound of
++5.2 ps, and misses the chain links over 10 ps (82 against at most 80), the
+tile pins' window (+6 ps, by 0.3 ps) and the FIFO skew (8 ps). Every unit's
+own spare clusters lie within 20 um (specification, section 9.6.1). The
+chain links were counted by ``make chain-links-top`` on R62 and R63.
+``make handoff`` passed on R62 and on R63.
 
 Release 1.3's hold drop
 =======================

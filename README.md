@@ -11,10 +11,10 @@ port and the AXI4-Lite register file. The formats are those of OCP MX v1.0
 
 **Release 1.3 is commit `4773b9c`, and the tile and the changed top are
 signed off. Main holds the base-layer revision of the top for release 1.4,
-built (R62) but not released**: sign-off gives SIGNOFF OPEN, every check
-passing but the top's cell area goal (4,728.7 um2 against 4,650 um2), which
-`signoff/pending` lists, and three FIFOs miss the project's 8 ps clock skew
-bound (see below and `runs/release_1_4.rst`).
+built (R63) and signed off at the top (SIGNOFF PASS, 30 checks, cell area
+4,599.2 um2 against the goal of 4,650 um2), but not released**: three FIFOs
+miss the project's own 8 ps clock skew bound, so `make release` stops at the
+own checks (see below and `runs/release_1_4.rst`).
 
 Release 1.3 changes the top in the metal layers alone, on release 1.2's
 spare cells: ID reads version 2 (0x0002_4410) and STATUS gains bit 3, result
@@ -105,7 +105,7 @@ The south-east of the changed top, 56 x 100 um (run R39): the used spares
 in their own colour inside their clusters' rings, and the new wire of the
 change in black, with the wdata[3] connection up the east margin.
 
-Placed cells of the top's final layout on main with its 16 tiles in grey (run R62).
+Placed cells of the top's final layout on main with its 16 tiles in grey (run R63).
 Registers are blue, logic from synthesis grey, hold buffers orange, the
 planned operand and result chains green, other repeaters purple, broadcast
 trees magenta, the clock tree and gates red, port buffers cyan, scan-only
@@ -163,38 +163,40 @@ the project's checks (`make own-checks` and the targets beside it), and
 | Bench coverage | 90% of lines and branches | 100% at both levels (sign-off) | R35 |
 | Mutants caught | 26 of 30, 14 of 20 | tile 29 of 30 and 18 of 20 (R35), changed top 30 of 30 and 18 of 20 (sign-off) | R39 |
 
-### The base-layer revision on main (R62)
+### The base-layer revision on main (R63)
 
 Main folds release 1.3's change into `rtl/` and `tb/` and builds the top's
 base layers again: the tile pins get their hold delay from a step of their
 own, 16 further spare clusters stand beside the units that a metal change
 patches, 13 of them placed after the clock tree, the hold rounds keep setup
 at SS above the slow check's floor, late flops of the ungated clock tree
-take their clock one or two levels higher, and the scan enable's nets are
-repaired with the enable free (specification, sections 8, 9.4, 9.6, 11.2 and
-11.4). The tile is untouched and rebuilds byte for byte. The figures against
-release 1.2's (R35), the first build of the revision (R50) and the plan's
-bounds are given in the following table (whole sign-off of R62,
-`runs/excerpts/signoff_isobar_dpa_1_4.txt`, and own checks of R62,
+take their clock one or two levels higher, the scan enable's nets are
+repaired with the enable free, and the fast hold round trims the operand
+ports' hold cells against the register nearest the mean clock arrival
+(specification, sections 8, 9.4, 9.6, 11.2, 11.2.1 and 11.4). The tile is
+untouched and rebuilds byte for byte. The figures against release 1.2's
+(R35), the first build of the revision (R50), R62 and the plan's bounds are
+given in the following table (whole sign-off of R63,
+`runs/excerpts/signoff_isobar_dpa_1_4.txt`, and own checks of R63,
 `runs/excerpts/own_checks_1_4.txt`).
 
-| Figure | Release 1.2 (R35) | R50 | R62 | Plan |
-|---|---|---|---|---|
-| Top cells without taps | 32,230, 4,775.8 um2 | 30,319, 4,725.8 um2 | 30,659, 4,728.7 um2 | goal 4,650 um2, missed (pending) |
-| Hold cells of the top | 9,986, 725.9 um2 | 7,753, 611.8 um2 | 8,156, 626.8 um2 | at most 560 um2, missed |
-| into tile pins / behind ports / between registers | 272.1 / 243.7 / 178.9 um2 | 215.1 / 300.7 / 76.8 um2 | 215.7 / 323.2 / 68.4 um2 | |
-| Least tile pin, sign-off hold at FF | above +13.0 ps, the top's least | +5.7 ps | +5.75 ps, func and shift | +6 to +15 ps, 0.25 ps short |
-| Least tile pin, flat check at FF | 87.1 ps | 68.8 ps | 68.7 ps | 65 to 75 ps, at least 40 |
-| Setup at SS, top (sign-off) | +26.6 ps | +11.4 ps | +32.1 ps | at least +10 |
-| Hold at FF, top (sign-off) | +13.0 ps | +5.7 ps | +5.75 ps | at least +5.2 |
-| Flat setup at SS / hold at FF | +24.7 / +11.4 ps | +1.7 / +9.1 ps | +22.7 / +10.6 ps | positive / at least +6.9 |
-| FIFO entry to issue skew at FF | 13 to 28 ps in seven FIFOs | over 8 ps in u_fifo_b1 (31.0) and u_fifo_b3 (25.5) | over 8 ps in u_fifo_b1 (29.8), u_fifo_b2 (8.9) and u_fifo_b3 (21.1) | at most 8 ps, missed |
-| Clock skew across the hierarchy | 83.0 ps SS | 118.5 ps SS | 68.3 ps SS, 49.3 ps FF | at most 75 ps |
-| Port-register skew, clk / axi_clk at SS | 40.8 ps | 75.5 / 58.0 ps | 39.0 / 76.2 ps | 47.6 / 95.2 ps |
-| Chain links over 10 ps of skew at FF | 193 | 76 | 82 | at most 80, missed |
-| Power at TT, top with tiles | 63.42 mW | 63.64 mW | 63.70 mW | at most 63.43 mW, missed; goal 67.0 met |
-| Spare clusters at the top | 16 | 29 | 29, every unit's own within 20 um | at least 28 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL: cell area, port-register skew, one slew, record | SIGNOFF OPEN: the cell area goal | PASS --release |
+| Figure | Release 1.2 (R35) | R50 | R62 | R63 | Plan |
+|---|---|---|---|---|---|
+| Top cells without taps | 32,230, 4,775.8 um2 | 30,319, 4,725.8 um2 | 30,659, 4,728.7 um2 | 29,246, 4,599.2 um2 | goal 4,650 um2 |
+| Hold cells of the top | 9,986, 725.9 um2 | 7,753, 611.8 um2 | 8,156, 626.8 um2 | 6,743, 497.3 um2 | at most 560 um2 |
+| into tile pins / behind ports / between registers | 272.1 / 243.7 / 178.9 um2 | 215.1 / 300.7 / 76.8 um2 | 215.7 / 323.2 / 68.4 um2 | 215.7 / 193.7 / 68.4 um2 | |
+| Least tile pin, sign-off hold at FF | above +13.0 ps, the top's least | +5.7 ps | +5.75 ps | +5.7 ps, func and shift | +6 to +15 ps, 0.3 ps short |
+| Least tile pin, flat check at FF | 87.1 ps | 68.8 ps | 68.7 ps | 68.7 ps | 65 to 75 ps, at least 40 |
+| Setup at SS, top (sign-off) | +26.6 ps | +11.4 ps | +32.1 ps | +32.0 ps | at least +10 |
+| Hold at FF, top (sign-off) | +13.0 ps | +5.7 ps | +5.75 ps | +5.7 ps | at least +5.2 |
+| Flat setup at SS / hold at FF | +24.7 / +11.4 ps | +1.7 / +9.1 ps | +22.7 / +10.6 ps | +22.7 / +10.8 ps | positive / at least +6.9 |
+| FIFO entry to issue skew at FF | 13 to 28 ps in seven FIFOs | over 8 ps in u_fifo_b1 (31.0) and u_fifo_b3 (25.5) | over 8 ps in u_fifo_b1 (29.8), u_fifo_b2 (8.9) and u_fifo_b3 (21.1) | as R62 | at most 8 ps, missed |
+| Clock skew across the hierarchy | 83.0 ps SS | 118.5 ps SS | 68.3 ps SS | 68.2 ps SS, 49.3 ps FF | at most 75 ps |
+| Port-register skew, clk / axi_clk at SS | 40.8 ps | 75.5 / 58.0 ps | 39.0 / 76.2 ps | 39.0 / 76.2 ps | 47.6 / 95.2 ps |
+| Chain links over 10 ps of skew at FF | 193 | 76 | 82 | 82 | at most 80, missed |
+| Power at TT, top with tiles | 63.42 mW | 63.64 mW | 63.70 mW | 63.35 mW | at most 63.43 mW; goal 67.0 |
+| Spare clusters at the top | 16 | 29 | 29 | 29, every unit's own within 20 um | at least 28 |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: cell area, port-register skew, one slew, record | SIGNOFF OPEN: the cell area goal | SIGNOFF PASS, 30 checks | PASS --release |
 
 ## RTL freeze
 
@@ -208,15 +210,14 @@ built and signed off again.
 
 ## Open items and known weaknesses
 
-The pending list, `signoff/pending`, holds the top's cell area goal, missed
-by three builds (R47a, R47c, R50) and again by R62. The following stay open
-or listed.
+The pending list, `signoff/pending`, is empty: R63 meets the top's cell area
+goal, which three builds (R47a, R47c, R50) and R62 had missed. The following
+stay open or listed.
 
-- The base-layer revision of the top is not released. Its whole sign-off on
-  R62 gives SIGNOFF OPEN: every check passes but the cell area goal (4,728.7
-  um2 against 4,650), and the hold cells (626.8 um2, bound 560) are over.
-  The hold delay that left the FIFOs' entries moved to the operand ports
-  (323.2 against 243.7 um2).
+- The base-layer revision of the top is signed off at the top (R63, SIGNOFF
+  PASS) but not released: the release run was not made, since `make
+  release` stops at the own FIFO skew check below. The tile's whole run of
+  R50 stands for its byte-identical layout.
 - u_fifo_b1 (29.8 ps), u_fifo_b2 (8.9 ps) and u_fifo_b3 (21.1 ps) miss the
   FIFO skew bound of 8 ps (`make check-fifo-skew`, in the own checks, so
   `make signoff` and `make release` stop there). Delay cells per FIFO broke
@@ -230,13 +231,15 @@ or listed.
   ps at sign-off. The pick moved between builds with changes far from the
   ports (R57, R60), and reading the constraints after the wires, as
   sign-off does, missed the slow check's floor on input paths and broke an
-  ECO route (R54, R59). Specification, section 11.4.
-- The least tile pin reads +5.75 ps at sign-off, 0.25 ps under the plan's
-  +6 ps; the top's chain links over 10 ps of skew at FF are 82 (bound 80),
-  and the top's power 63.70 against 63.43 mW.
-- The top's DRC was drawn on R50 and R62 by sign-off's own draw (162 of 810
-  windows each), with no judged marker; the plan's draws on a release layout
-  were not made.
+  ECO route (R54, R59). The operand ports' hold cells are trimmed against the
+  register nearest the mean from R63 on; the other hold rounds still count
+  from the sessions' picks. Specification, sections 11.2.1 and 11.4.
+- The least tile pin reads +5.7 ps at sign-off (R63), 0.3 ps under the
+  plan's +6 ps, and the top's chain links over 10 ps of skew at FF are 82
+  (bound 80).
+- The top's DRC was drawn on R50, R62 and R63 by sign-off's own draw (162 of
+  810 windows each), with no judged marker; the plan's draws on a release
+  layout were not made.
 - The drop of release 1.3's top hold from +13.0 to +11.2 ps was not traced:
   the reports of R39 and R40 were not at hand, and release 1.3's top was not
   rebuilt.
