@@ -355,10 +355,10 @@ It covers the following steps:
 The checks of the reset state of every control register and of the
 counters' carry run in `make signoff` and `make release`, not in CI.
 
-It took 11 minutes 20 seconds from a clean clone here, with `.ci/run` and an
-empty HOME, on commit `c04f000` (R62), with 5.8 GiB in its largest process
-(`runs/excerpts/ci_1_4.txt`); its top equals R62's byte for byte. Later
-commits change only documents, run records, excerpts and the README.
+It took 11 minutes 39 seconds from a clean clone here, with `.ci/run` and an
+empty HOME, on commit `746bfac` (R63), with 5.8 GiB in its largest process
+(`runs/excerpts/ci_1_4.txt`); its top and tile equal R63's byte for byte.
+Later commits change only the README and that excerpt.
 
 Other make targets:
 
