@@ -360,8 +360,8 @@ set extraction_rules   $platform_dir/rcx_patterns.rules
 set route_setup_margin 5
 set route_hold_margin  2
 
-# ECO round on extracted wires
-set eco_setup_margin 2
+# ECO round on extracted wires: hold margin (its setup aim follows the slow
+# check below)
 set eco_hold_margin  2
 
 # Hold round at the fast corner alone, as sign-off times it: the sign-off
@@ -374,6 +374,12 @@ set fast_hold_margin 12
 # 10 ps, the largest optimistic setup offset over all endpoints of 19.4 ps,
 # which long wires bring to any path, and a guard of 1.6 ps
 set slow_setup_floor 31
+
+# The ECO round, whose constraints are read after its wires as sign-off
+# reads them, brings setup at SS to the floor and a guard: the FIFO clocks'
+# alignment in the hold round after it takes the mean clock arrival, and
+# with it the port budgets, 4.5 ps later at SS (R64)
+set eco_setup_floor [expr {$slow_setup_floor + 8}]
 
 # ----------------------------------------------------------------------------
 # Final
