@@ -3,6 +3,7 @@
 # ============================================================================
 
 source [file join [file dirname [info script]] setup.tcl]
+source [file join [file dirname [info script]] fifo_clocks.tcl]
 
 # The fast corner alone, as sign-off times it: with the slow corner loaded
 # too, the routed top read 8.1 ps of hold slack where sign-off read -4.2 ps
@@ -20,10 +21,19 @@ extract_parasitics -for_timing -ext_model_file $extraction_rules
 report_stage $build_dir 6_1_hold_start
 
 set hold_misses [expr {[worst_slack -min] < $fast_hold_margin}]
-puts "eco_hold: [expr {$hold_misses ? {hold round at the fast corner} : {nothing to repair}}]"
+set fifo_misses [fifo_clock_misses $fifo_clock_tolerance]
+puts "eco_hold: [expr {$hold_misses || $fifo_misses ? {hold round at the fast corner} : {nothing to repair}}], $fifo_misses FIFO register groups early"
 
-if {$hold_misses} {
+if {$hold_misses || $fifo_misses} {
     global_route -start_incremental
+    # Each FIFO's entries, read pointer and issue register meet its latest
+    # group at this corner on the routed wires, where the tree's own
+    # estimates missed by up to 50 ps (specification, section 9.4); the
+    # chains behind an issue register that came later keep only the hold
+    # cells that they still need
+    align_fifo_clocks $fifo_clock_cells $fifo_clock_tolerance $fifo_clock_most \
+        $build_dir/reports/6_1_hold.fifo_clocks.rpt
+    trim_tile_pins $pin_hold_target $pin_hold_window fast $build_dir/reports/6_1_hold.pin_trim.rpt
     mend_tile_pins $pin_hold_cells $pin_hold_loaded_delays $pin_hold_floor $pin_hold_target fast \
         $build_dir/reports/6_1_hold.pin_hold.rpt
     repair_hold_beside_pins $fast_hold_cells $fast_hold_margin -max_buffer_percent $hold_buffer_share

@@ -175,7 +175,7 @@ $(TOP_BUILD)/6_eco.odb: $(TOP_BUILD)/5_route.odb $(TOP_FLOW)/eco.tcl $(TOP_SCRIP
 	$(call top_spares,$@,6_eco)
 
 # Hold at the fast corner alone, in a session of its own
-$(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_SCRIPTS) $(TOP_FAST_LIBERTY)
+$(TOP_BUILD)/6_1_hold.odb: $(TOP_BUILD)/6_eco.odb $(TOP_FLOW)/eco_hold.tcl $(TOP_FLOW)/fifo_clocks.tcl $(TOP_SCRIPTS) $(TOP_FAST_LIBERTY)
 	$(TOP_LAYOUT_ENV) $(call layout,$(TOP_FLOW)/eco_hold.tcl,$(TOP_BUILD)/eco_hold.log)
 	$(call top_spares,$@,6_1_hold)
 

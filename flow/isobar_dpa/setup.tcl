@@ -322,8 +322,10 @@ set port_hold_light_delays {
 # tile pin behind it (specification, section 11.2). Sign-off must see these
 # pins between +6 and +15 ps at FF, and it read them 4 to 7 ps below the
 # flow's fast round (R47c), so the flow aims at 14 to 17 ps and later rounds
-# leave the pins alone. A chain that routing takes below 12 ps gets one more
-# cell.
+# leave the pins alone. A chain that routing takes below 13 ps gets one more
+# cell: sign-off read the least pin 6.3 ps below the flow's 11.9 ps when the
+# floor was 12 (R64), and a chain above the window with cells to spare loses
+# some (the FIFO clocks' alignment makes issue registers later).
 set pin_hold_cells {
     BUFx2_ASAP7_75t_L
     HB1xp67_ASAP7_75t_L
@@ -333,7 +335,7 @@ set pin_hold_cells {
 }
 set pin_hold_target 14
 set pin_hold_window 3
-set pin_hold_floor  12
+set pin_hold_floor  13
 
 # Delay of each cell at FF with the early derate (ps): driving the first
 # stage, and driving another cell (R41, R47c)
@@ -369,6 +371,19 @@ set eco_hold_margin  2
 # the operand inputs better than sign-off (specification, section 11.4),
 # and a guard of 3.2 ps
 set fast_hold_margin 12
+
+# FIFO clocks on the routed top at the fast corner: a group of a FIFO's
+# registers (issue register, each entry, read pointer) that comes more than
+# the tolerance (ps) before the FIFO's latest group gets up to so many delay
+# cells, each of the size that lands nearest (the own FIFO skew check
+# allows 8 ps)
+set fifo_clock_cells {
+    BUFx2_ASAP7_75t_L
+    BUFx3_ASAP7_75t_L
+    BUFx4_ASAP7_75t_L
+}
+set fifo_clock_tolerance 3
+set fifo_clock_most      6
 
 # Least setup slack at SS alone after the round: the sign-off bound of
 # 10 ps, the largest optimistic setup offset over all endpoints of 19.4 ps,
