@@ -21,18 +21,18 @@ isobar_dpa,bench_idle_end_ns,979.132
 isobar_dpa,bench_idle_start_ns,407.932
 isobar_dpa,bench_load_end_ns,339.388
 isobar_dpa,bench_load_start_ns,96.628
-isobar_dpa,cell_area_um2,4599.23
+isobar_dpa,cell_area_um2,4605.33
 isobar_dpa,core_area_um2,78334.6
 isobar_dpa,die_area_um2,79549.8
 isobar_dpa,excepted_endpoints,0
 isobar_dpa,exceptions,2
-isobar_dpa,hold_slack_ns,0.005745
+isobar_dpa,hold_slack_ns,0.006022
 isobar_dpa,period_ns,0.952
-isobar_dpa,power_mw,63.3466
-isobar_dpa,setup_slack_ns,0.031997
+isobar_dpa,power_mw,63.339
+isobar_dpa,setup_slack_ns,0.031713
 isobar_dpa,synth_cells,13096
 isobar_dpa,timed_endpoints,35298
-isobar_dpa,wire_length_um,595518
+isobar_dpa,wire_length_um,595593
 isobar_dpa_eco,bench_fp8_macs_per_cycle,256
 isobar_dpa_eco,bench_idle_end_ns,979.132
 isobar_dpa_eco,bench_idle_start_ns,407.932
