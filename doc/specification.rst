@@ -714,33 +714,54 @@ writes every group's mean, earliest and latest arrival and the FIFO's worst
 single pair of registers, which is reported for information and is not
 judged.
 
-The tree of R62 does not meet the bound in three FIFOs (R50: two). Its
-figures at FF are given in the following table (``make check-fifo-skew``),
-with R50's beside them.
+The tree alone does not meet the bound: in R63 three FIFOs missed it. The
+fast hold round on the routed top therefore aligns each FIFO's clocks before
+it repairs hold. It reads every group's mean early arrival at FF on the
+extracted wires, with the session's derates, and takes the latest of the
+issue register and entry groups as the FIFO's target, since a delay can
+only be added. A group that comes more than 3 ps before the target gets
+delay cells ahead of its clock points, one at a time, to at most six: the
+gate's clock pin for the issue register and the entries, the read pointer
+flops' own clock pins for the read pointer. Each cell takes the size of
+BUFx2_ASAP7_75t_L, BUFx3_ASAP7_75t_L or BUFx4_ASAP7_75t_L whose arrival lands
+nearest the target, and none is added where the group already lies nearer
+without it. A cell stands beside its loads, and its new nets have no wires
+in the session, so each group counts from its clock point's arrival before
+the first cell, in case the edit took the extracted wire of the net that
+now drives the cell. One such cell adds 12 to 16 ps at FF. An issue
+register that the tree clocks at leaf time stays there, and one whose gate
+the tree hoisted early is brought back to its entries.
+The round then trims the hold cells ahead of the tile pins that the later
+issue registers leave over (section 11.2), repairs hold and routes once.
+
+In R66 the round puts 12 cells on nine groups of u_fifo_b1, u_fifo_b2 and
+u_fifo_b3, and every FIFO meets the bound. The figures at FF are given in
+the following table (``make check-fifo-skew``), with R63's beside them.
 
 ==========  =========  =========  ==================================================
-FIFO        R62 ps     R50 ps     Worst group in R62
+FIFO        R66 ps     R63 ps     Worst group in R66, and the cells added
 ==========  =========  =========  ==================================================
-u_fifo_a0   2.73       4.01       entry_2
-u_fifo_a1   2.54       2.04       entry_2 (read pointer 5.3 ps after the issue register)
-u_fifo_a2   2.31       2.27       entry_1 (read pointer 9.6 ps after)
-u_fifo_a3   6.78       6.75       entry_1 (read pointer 14.2 ps after)
-u_fifo_b0   0.71       0.77       entry_3 (read pointer 9.3 ps after)
-u_fifo_b1   29.80      31.04      entry_1, every entry about 29 ps after the issue
-                                  register, whose gate the tree hoisted
-u_fifo_b2   8.87       7.70       entry_3
-u_fifo_b3   21.05      25.48      read pointer, 21.0 ps before the issue register
+u_fifo_a0   2.66       2.66       entry_2
+u_fifo_a1   2.56       2.56       entry_2 (read pointer 5.3 ps after the issue register)
+u_fifo_a2   2.31       2.31       entry_1 (read pointer 9.6 ps after)
+u_fifo_a3   6.80       6.79       entry_1; a cell would have put the other groups
+                                  further from it than they are
+u_fifo_b0   0.71       0.71       entry_3 (read pointer 9.2 ps after)
+u_fifo_b1   3.05       29.80      entry_1; two cells ahead of the issue gate, which
+                                  the tree hoisted, and two ahead of the read pointer
+u_fifo_b2   5.35       8.87       entry_0; one cell each ahead of the issue gate,
+                                  entries 0 and 1 and the read pointer
+u_fifo_b3   3.41       21.05      entry_0; one cell each ahead of entries 0 and 1,
+                                  two ahead of the read pointer
 ==========  =========  =========  ==================================================
 
-The port budgets' reference register in the flow's sessions is one of
-u_fifo_b1's issue registers (section 11.4), so a change of that FIFO's
-clocks moves every port budget as well.
-
-Delay cells ahead of each FIFO's group clock pins, counted from the groups'
-arrivals at SS, brought every FIFO within the tolerance at the tree stage,
-but the valid inputs then needed more hold delay into the later groups, and
-the flow stopped at its slow check (R48b, R49, R49d). The step is not in the
-flow.
+Delay cells counted from the groups' arrivals at SS at the tree stage
+(R48b, R49, R49d, R56) and a FIFO's issue gate moved only with its entries
+(R60) had broken the flow's slow check before: the port budgets counted
+from a register picked on wires without parasitics, one of u_fifo_b1's issue
+registers, so that any change of that FIFO's clocks moved every port budget
+(section 11.4). The slow check and the ECO round now read the constraints
+after their wires.
 
 The A and B operands and the results run on planned repeater chains, which
 the flow builds after the clock trees and keeps from repair. Each bit of an
@@ -890,7 +911,7 @@ flops are not dont_touch, since a dont_touch flop stops the tree builder.
 Their tied clock keeps them out of every clock tree, and nothing drives or
 loads them, so repair does not size them. The spares of each level are
 given in the following table (final layouts of R35 for the tile and R63 for
-the top; the shares are of the level's cells without taps).
+the top, whose spares R66 keeps where they were; the shares are of the level's cells without taps).
 
 =====  ========  =====  ========  =====================  ======================
 Level  Clusters  Cells  Area um2  Share of cells         Spares in blocks
@@ -1066,8 +1087,8 @@ tile and 192 in the top) and the hold delay that keeps the tiles' input
 budget (section 11.2): the tile came out at 15,477 cells, and the top, about
 13,100 cells at synthesis, grew to 32,230 with its scan, clock trees, port
 buffers, planned operand and result chains and hold delay. The base-layer
-revision of the top built on main (R63) holds 29,246 cells, with 29 spare
-clusters and less hold delay, so the block holds 276,878 cells. The planned
+revision of the top built on main (R66) holds 29,282 cells, with 29 spare
+clusters and less hold delay, so the block holds 276,914 cells. The planned
 size of the block is therefore about 280,000 cells.
 
 In the first estimate the tile's shape followed from the die: with the first
@@ -1090,7 +1111,7 @@ the counters take about 600 um2 of the east margin, which also receives the
 
 The placed cells of the final layouts are given by class in the following
 table (the tile of run R35, which the build on main reproduces byte for byte,
-and the top of R63). The table is generated by ``scripts/cell_classes.py`` from
+and the top of R66). The table is generated by ``scripts/cell_classes.py`` from
 each level's final DEF (``make doc-cells``). Registers are the scan flops,
 whose scan multiplexer is inside the cell. Scan-only cells are the lockup
 latch, the scan_en port buffer with its buffer tree, and buffers that repair
@@ -1114,7 +1135,7 @@ Class                                           isobar_dpa cells  isobar_dpa um2
 ==============================================  ================  ==============  ==============  ============
 Registers (scan flops)                          6,414             2,361.5         2,232           813.8
 Logic from synthesis                            5,415             552.0           11,877          1,253.1
-Clock tree buffers and inverters                356               79.8            111             29.3
+Clock tree buffers and inverters                368               80.9            111             29.3
 Clock gates                                     68                40.5            28              7.3
 \  of which gates                               68                40.5            26              7.2
 \  of which root gate enable cells              0                 0.0             2               0.1
@@ -1122,7 +1143,7 @@ Scan-only cells                                 555               56.6          
 \  of which scan_en port buffer and tree        310               32.8            73              7.9
 \  of which lockup latches                      1                 0.2             0               0.0
 \  of which buffers on chain links              244               23.6            0               0.0
-Port buffers                                    1,320             102.0           321             22.0
+Port buffers                                    1,320             103.2           321             22.0
 Broadcast trees (stall, rst, ctl)               144               36.7            0               0.0
 Operand and result chains (planned)             4,032             395.6           0               0.0
 \  of which to the tiles' a_data and b_data     3,264             317.3           0               0.0
@@ -1130,18 +1151,18 @@ Operand and result chains (planned)             4,032             395.6         
 Operand and result repeaters                    1,123             148.9           0               0.0
 \  of which to the tiles' a_data and b_data     6                 0.7             0               0.0
 \  of which from the tiles' c_data              1,117             148.2           0               0.0
-Hold buffers                                    6,743             497.3           530             31.0
-\  of which behind input ports                  2,412             193.7           72              4.3
-\  of which on chain links                      332               19.5            48              2.8
-\  of which into tile pins                      2,866             215.7           0               0.0
-\  of which between registers                   1,133             68.4            410             23.9
-Other repair cells                              2,728             281.2           257             20.3
-\  of which slew, load and wire length          1,152             124.1           0               0.0
+Hold buffers                                    6,767             501.3           530             31.0
+\  of which behind input ports                  2,092             179.2           72              4.3
+\  of which on chain links                      358               21.0            48              2.8
+\  of which into tile pins                      2,766             208.1           0               0.0
+\  of which between registers                   1,551             92.9            410             23.9
+Other repair cells                              2,728             281.0           257             20.3
+\  of which slew, load and wire length          1,152             124.0           0               0.0
 \  of which setup: rebuffered and restructured  1,576             157.0           257             20.3
 Spare cells for metal-only ECOs                 348               46.9            48              6.5
 Tap cells                                       9,574             279.2           590             17.2
-Standard cells without taps                     29,246            4,599.2         15,477          2,191.3
-Fill and decap, left out                        79,087            16,434.2        12,161          857.8
+Standard cells without taps                     29,282            4,605.3         15,477          2,191.3
+Fill and decap, left out                        79,113            16,428.1        12,161          857.8
 ==============================================  ================  ==============  ==============  ============
 
 The tile's final layout is shown in the following figure.
@@ -1202,7 +1223,14 @@ and 332 on chain links (19.5 um2). Its scan_en tree fell from 475 cells
 um2, over the goal. The top of R63 trims the operand ports' hold cells on
 the routed layout (section 11.2.1): 6,743 hold buffers (497.3 um2) remain,
 2,412 of them behind the input ports (193.7 um2), and its cells without taps
-come to 4,599.2 um2, under the goal of 4,650 um2.
+come to 4,599.2 um2, under the goal of 4,650 um2. The top of R66 aligns the
+FIFOs' clocks in the fast hold round (section 9.4), which puts 12 clock
+delay cells ahead of the FIFOs' gates and read pointers and makes the
+issue registers of three B FIFOs later: the hold cells between registers
+rise to 1,551 (92.9 um2), since the entries no longer launch well after
+their issue register captures, the cells into tile pins fall to 2,766
+(208.1 um2) and those behind the input ports to 2,092 (179.2 um2). Its 6,767
+hold buffers take 501.3 um2, and its cells without taps 4,605.3 um2.
 
 10.2 Power
 ----------
@@ -1210,7 +1238,7 @@ come to 4,599.2 um2, under the goal of 4,650 um2.
 The block's standard-cell power at TT is split in the following table between
 the tiles and the top, and in each level between the clock tree with its
 gates, the registers, and the combinational cells with the nets that they
-drive (the tile of R35 and the top of R63). The activity is that of the
+drive (the tile of R35 and the top of R66). The activity is that of the
 idle-to-load check: the workload test (seed 1) on both levels' final netlists with extracted
 parasitics, in its full-load FP8 window and its idle window. Each cell's
 power is taken in a timing session of its own window
@@ -1224,23 +1252,23 @@ combinational row by class.
 =========================================  =========  ======  =========  ======
 Part                                       load (mW)  share   idle (mW)  share
 =========================================  =========  ======  =========  ======
-Block                                      189.28     100.0%  6.15       100.0%
-16 tiles                                   170.39     90.0%   2.21       36.0%
-Tiles' clock tree and clock gates          26.79      14.2%   1.77       28.8%
-Tiles' registers                           78.04      41.2%   0.13       2.1%
+Block                                      189.30     100.0%  6.13       100.0%
+16 tiles                                   170.39     90.0%   2.21       36.1%
+Tiles' clock tree and clock gates          26.79      14.2%   1.77       28.9%
+Tiles' registers                           78.04      41.2%   0.13       2.2%
 Tiles' combinational cells and their nets  65.56      34.6%   0.31       5.0%
-Top's own cells                            18.89      10.0%   3.93       64.0%
-Top's clock tree and clock gates           2.70       1.4%    1.09       17.8%
-Top's registers                            6.34       3.3%    1.38       22.5%
-Top's combinational cells and their nets   9.85       5.2%    1.46       23.8%
-Top's hold buffers                         2.08       1.1%    1.03       16.7%
+Top's own cells                            18.91      10.0%   3.91       63.9%
+Top's clock tree and clock gates           2.73       1.4%    1.11       18.1%
+Top's registers                            6.34       3.3%    1.38       22.6%
+Top's combinational cells and their nets   9.84       5.2%    1.42       23.2%
+Top's hold buffers                         2.06       1.1%    0.97       15.9%
 Top's operand and result chains            5.00       2.6%    0.01       0.1%
 Top's operand and result repeaters         0.07       0.0%    0.00       0.1%
-Top's port buffers                         0.42       0.2%    0.40       6.6%
+Top's port buffers                         0.44       0.2%    0.42       6.9%
 Top's broadcast trees                      0.13       0.1%    0.00       0.0%
 Top's scan-only cells                      0.15       0.1%    0.00       0.0%
 Top's other repair cells                   0.89       0.5%    0.01       0.1%
-Top's logic from synthesis                 1.10       0.6%    0.01       0.1%
+Top's logic from synthesis                 1.09       0.6%    0.01       0.1%
 Top's spare cells                          0.00       0.0%    0.00       0.0%
 =========================================  =========  ======  =========  ======
 
@@ -1263,7 +1291,8 @@ and full-load figures above. The top of R50 reads 63.64 mW, 8.60 mW in its
 own cells, more than release 1.3's 63.43 mW: its hold buffers behind the
 ports toggle with the idle streams' data. The top of R62 reads 63.70 mW,
 8.66 mW in its own cells, and that of R63, with fewer hold cells behind the
-ports, 63.35 mW, 8.31 mW in its own cells, within release 1.3's figure. Release 1.1 reported 63.58 mW, with 3.446 mW a
+ports, 63.35 mW, 8.31 mW in its own cells, within release 1.3's figure, and
+that of R66 63.34 mW, 8.30 mW in its own cells. Release 1.1 reported 63.58 mW, with 3.446 mW a
 tile and 8.44 mW in the top's own cells, and release 1.0 69.95 mW.
 
 The four ways of recovering area and power that release 1.0 listed were all
@@ -1468,6 +1497,19 @@ chains. Sign-off read the least tile pin at +5.75 ps at FF
 +6 ps of the plan, and the flat check 68.7 ps on a_data and 68.9 ps on
 b_data at FF, with 2,866 hold cells into tile pins (215.7 um2).
 
+From R66 on, the fast round first trims the chains whose least pin lies
+above the window once the FIFOs' clocks are aligned (section 9.4): a chain
+above 17 ps loses the largest of its cells ahead of stage 0 that its
+surplus over 14 ps covers, while one does, and the cells left stay kept
+from repair. It then mends a chain below 13 ps, where R63 and earlier
+builds mended below 12 ps: with the floor of 12 ps, sign-off read the least
+pin, u_tile_r3_c3/b_data[108], 6.3 ps below the flow's 11.9 ps at the end of
+the round (R64). In R66 the round removed 235 cells ahead of 157 chains and
+mended 549 chains, and sign-off read the least tile pin at +6.0 ps at FF
+(u_tile_r3_c3/b_data[55]), in func and in shift, within the plan's +6 to
++15 ps; the flat check read 69.6 ps on a_data and 69.8 ps on b_data at FF,
+with 2,766 hold cells into tile pins (208.1 um2).
+
 Sign-off reads the same copies, so the tile pins are hold endpoints of the
 top's slack check in both modes and at every corner. In R34b the worst of
 them at FF was +18.7 ps on b_data, +22.0 ps on a_data and +58.8 ps on ctl,
@@ -1651,7 +1693,11 @@ from 4,728.7 to 4,599.2 um2, under the goal of 4,650 um2. The least
 operand port read 9.7 ps of hold at FF and 14.8 ps at SS in a trial of the
 step at the margin of 12 ps on R62's layout, so the step keeps the port
 target of 16 ps. Sign-off's hold at FF stays at the least tile pin (+5.7
-ps), and its setup at SS is +32.0 ps.
+ps), and its setup at SS is +32.0 ps. In R66 the round first aligns the
+FIFOs' clocks (section 9.4), which delays the session's pick with its issue
+register group, so that the register nearest the mean lies 11.1 ps after it
+(19.1 ps in R63); the step removed 1,303 cells behind 1,053 bits, and 2,092
+hold cells (179.2 um2) stand behind the input ports.
 
 11.3 Arithmetic stages
 ----------------------
@@ -1789,7 +1835,8 @@ Tile ECO round, setup               12 ps     10 + 0.4 (R16, via resistances) + 
 Tile ECO round, hold                11 ps     7.3 + 2.7 (R16, via resistances) + 1.0
 Top hold round, FF alone            12 ps     5.2 + 3.6 (R16, mean arrival) + 3.2
 Top setup at SS alone after it      31 ps     10 + 19.4 (R32, all endpoints) + 1.6; a layout below it stops the flow
-Top ECO rounds, both corners        2 ps      run only on a miss; the two rows above bind
+Top ECO round, setup (from R64)     39 ps     31 + 8 for the FIFO clocks' alignment after the round (R64); runs only below it
+Top ECO round, hold                 2 ps      run only on a miss; the hold round at FF binds
 ==================================  ========  =====================================================
 
 The tile's ECO round runs with both corners loaded, so that the hold cells it
@@ -1825,13 +1872,15 @@ The hold rounds with both corners loaded, behind the tree, after global
 routing and in the ECO round, keep setup at SS above the slow check's floor
 of 31 ps wherever they add a cell. Without it, cells behind a_valid left the
 enables of the A FIFOs' entry gates 20 ps under the floor (R48b). The ECO
-round runs only for a setup, hold or limit miss beside the tile pins, whose
-own cells mend them in the fast round, and it runs repair_design only where
+round runs only for setup below its aim, a hold miss beside the tile pins,
+whose own cells mend them in the fast round, or a limit miss, and it runs
+repair_design only where
 a limit is missed: on routed lengths repair_design takes long nets for
 faults. It buffered the c_data wires to the drain in a round that a tile
 pin had started (R44), and put 927 buffers on long nets, 220 ps more on the
 drain's result paths, in a round that limit misses on the scan enable's
-nets had started (R53). R62's layout needed no ECO round.
+nets had started (R53). R62's and R63's layouts needed no ECO round; R66's
+ran one for setup (below).
 
 The port budgets count from the register nearest the mean clock arrival,
 and that register is picked when the constraints are read. The flow reads
@@ -1864,6 +1913,25 @@ input ports. The hold delay that the early pick gave the operand ports is
 taken back in the fast hold round from R63 on, where each port's slack is
 counted from the register nearest the mean on the session's wires (section
 11.2.1).
+
+From R64 on, the ECO round and the slow check read the constraints after
+their wires, as sign-off does; the sessions before them keep release 1.2's
+order. On R63's routed layout the slow check so read gave +34.6 ps at SS,
+on a_valid[0] into an entry gate of u_fifo_a0, where the pick before the
+wires gave +60.8 ps and sign-off +32.0 ps. Over the 600 worst endpoints of
+both clocks the flow so read lies at most 6.7 ps above sign-off (the
+drain's result paths) and 4.5 ps on that input path. The FIFO clocks'
+alignment in the fast hold round (section 9.4) makes about 820 registers
+12 to 29 ps later at FF, which takes the mean clock arrival, and with it
+the port budgets, 4.5 ps later at SS: built on R63's ECO layout, the slow
+check read +29.3 ps on the same path (R64). The ECO round therefore runs
+where setup at SS lies below the floor and an 8 ps guard, 39 ps, and its
+setup repair aims there; with both corners loaded it read +29.5 ps in R66,
+resized three cells to +34.6 ps, where repair stopped, since further steps
+cost more area than they gained, and took 16 hold cells. The slow check of
+R66 then read +33.9 ps, and sign-off +31.7 ps on the same kind of path. A
+change of the FIFOs' clocks now moves the port budgets only by the mean's
+own shift, which the guard covers.
 
 11.5 Hold cells
 ---------------

@@ -1,5 +1,5 @@
 =====================================
-Release 1.4 runs (R41 to R63)
+Release 1.4 runs (R41 to R66)
 =====================================
 
 Release 1.4 was planned as a base-layer revision of the top: release 1.3's
@@ -13,9 +13,12 @@ project's FIFO skew check failed in two FIFOs. The clock fixes of R53 to
 R62 brought the port-register skew, the slew and the skew across the
 hierarchy within their limits, and R63's trim of the operand ports' hold
 cells brought the cell area under its goal: the whole sign-off of the top
-gives SIGNOFF PASS on R63. The project's FIFO skew check still fails in
-three FIFOs, so ``make release`` stops at the own checks and the revision
-is not released. The builds and their figures follow.
+gives SIGNOFF PASS on R63. The project's FIFO skew check still failed in
+three FIFOs there, so ``make release`` stopped at the own checks. R64 to R66
+align each FIFO's clocks in the fast hold round on the routed top and read
+the constraints after the wires in the ECO round and the slow check: every
+FIFO meets the bound, and the whole sign-off of the top passes on R66. The
+builds and their figures follow.
 
 R41: the folded RTL
 ===================
@@ -290,6 +293,79 @@ tile pins' window (+6 ps, by 0.3 ps) and the FIFO skew (8 ps). Every unit's
 own spare clusters lie within 20 um (specification, section 9.6.1). The
 chain links were counted by ``make chain-links-top`` on R62 and R63.
 ``make handoff`` passed on R62 and on R63.
+
+R64 to R66: the FIFO clocks on the routed top
+==============================================
+
+The tree stage cannot align the FIFOs' clocks: its estimates of the south
+strip's branches missed by up to 50 ps, and any change of u_fifo_b1's clocks
+moved the register from which the flow's sessions counted the port budgets
+(R48b to R60). R64 and R65 were built from R63's routed layout by ``make
+top-final`` with the ECO round and everything after it run again (make's
+``-o`` on the stage before), in build folders of their own at 8 threads; R66
+is ``make top-final top-gds top-views THREADS=8`` on main (commit
+``7a24556``), from the floorplan on, with R63's tile.
+
+======  ==================================================  ===============================================================
+Build   Change against R63's flow                           Result
+======  ==================================================  ===============================================================
+R64     the fast hold round aligns each FIFO's groups at    the first trials stopped on the script (a numbered cell name;
+        FF on the extracted wires (section 9.4 of the       then each gate's group was read at the gate's clock pin, so
+        specification) and trims the tile pins' cells       only the read pointers took cells); then 12 cells on nine
+        over the window; the slow check reads the           groups, and the slow check, reading the inputs from the
+        constraints after its wires                         register nearest the mean, stopped at +29.3 ps on a_valid[0]
+                                                            into an entry gate of u_fifo_a0 (+34.6 ps on R63's layout so
+                                                            read: the alignment takes the mean 4.5 ps later)
+R64b    R64 with the ECO round reading the constraints      the ECO round ran for setup (+29.5 ps with both corners),
+        after its wires and repairing setup to the floor    resized three cells to +34.6 ps and took 16 hold cells; slow
+        and an 8 ps guard (39 ps)                           check +33.9 ps; FIFO skew within 6.8 ps at FF (flat check);
+                                                            ``signoff run --only`` on the timing, clock, electrical,
+                                                            size, placement, routing and power groups passed, and goals
+                                                            failed for want of the bench's figure, which ``--only`` left
+                                                            out; least tile pin at sign-off +5.6 ps, 6.3 ps below the
+                                                            flow's 11.9 ps
+R65     R64b with the fast round mending tile pins below    549 chains mended (451 below 12 ps in R64b), least tile pin
+        13 ps (was 12)                                      at sign-off +6.0 ps; the same groups passed, goals again
+                                                            unjudged; FIFO skew within 6.8 ps at FF
+R66     R65's flow on main, from the floorplan              final DEF byte-equal to R65's; 5_route equal to R63's
+======  ==================================================  ===============================================================
+
+The figures of R66 against R63 are given in the following table (sign-off
+unless marked).
+
+==========================================  ====================  ====================
+Figure                                      R63                   R66
+==========================================  ====================  ====================
+Top cells without taps                      29,246, 4,599.2 um2   29,282, 4,605.3 um2
+Hold cells of the top (class table)         6,743, 497.3 um2      6,767, 501.3 um2
+\  behind input ports                       2,412, 193.7 um2      2,092, 179.2 um2
+\  into tile pins                           2,866, 215.7 um2      2,766, 208.1 um2
+\  between registers                        1,133, 68.4 um2       1,551, 92.9 um2
+\  on chain links                           332, 19.5 um2         358, 21.0 um2
+Clock tree buffers and inverters            356, 79.8 um2         368, 80.9 um2
+Setup at SS, top                            +32.0 ps              +31.7 ps
+Hold at FF, top (least tile pin)            +5.7 ps               +6.0 ps
+Hold at SS / TT, top                        +27.0 / +19.7 ps      +22.8 / +16.8 ps
+Flat setup SS, hold FF (own check)          +22.7, +10.8 ps       +25.5, +11.4 ps
+Least tile pin, flat FF a_data / b_data     68.7 / 68.9 ps        69.6 / 69.8 ps
+Insertion SS / FF (own check)               381.2 / 233.7 ps      381.3 / 233.7 ps
+Skew across the hierarchy SS / FF           68.2 / 49.3 ps        68.2 / 40.2 ps
+Chain links over 10 ps of skew at FF, top   82                    88
+Power at TT, top with tiles                 63.35 mW              63.34 mW
+Idle to load (own check)                    3.2%                  3.2%
+FIFO skew at FF, largest (own check)        29.8 ps (b1), three   6.8 ps (a3), none over
+                                            over 8 ps
+==========================================  ====================  ====================
+
+Against the bounds of the plan, R66 meets the cell area goal, the hold
+cells (at most 560 um2), the power (at most 63.43 mW), the skew across the
+hierarchy (at most 75 ps at SS), the top's hold bound of +5.2 ps, the tile
+pins' window (+6 to +15 ps at the least pin) and the FIFO skew (8 ps), and
+misses the chain links over 10 ps at FF: 88 against at most 80 (82 in R63).
+The scan chains are ordered by clock branch at the tree stage, before the
+fast round delays nine FIFO groups by 12 to 29 ps, so links between a
+delayed group and its neighbours on the chain now read 20 to 30 ps (11
+links, 5 in R63). ``make chain-links-top`` counted them on R66.
 
 Release 1.3's hold drop
 =======================
