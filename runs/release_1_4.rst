@@ -346,6 +346,7 @@ Clock tree buffers and inverters            356, 79.8 um2         368, 80.9 um2
 Setup at SS, top                            +32.0 ps              +31.7 ps
 Hold at FF, top (least tile pin)            +5.7 ps               +6.0 ps
 Hold at SS / TT, top                        +27.0 / +19.7 ps      +22.8 / +16.8 ps
+Port-register skew of clk / axi_clk at SS   39.0 / 76.2 ps        42.2 / 76.2 ps
 Flat setup SS, hold FF (own check)          +22.7, +10.8 ps       +25.5, +11.4 ps
 Least tile pin, flat FF a_data / b_data     68.7 / 68.9 ps        69.6 / 69.8 ps
 Insertion SS / FF (own check)               381.2 / 233.7 ps      381.3 / 233.7 ps
@@ -360,8 +361,10 @@ FIFO skew at FF, largest (own check)        29.8 ps (b1), three   6.8 ps (a3), n
 Against the bounds of the plan, R66 meets the cell area goal, the hold
 cells (at most 560 um2), the power (at most 63.43 mW), the skew across the
 hierarchy (at most 75 ps at SS), the top's hold bound of +5.2 ps, the tile
-pins' window (+6 to +15 ps at the least pin) and the FIFO skew (8 ps), and
-misses the chain links over 10 ps at FF: 88 against at most 80 (82 in R63).
+pins' window (+6 to +15 ps at the least pin), the FIFO skew (8 ps) and the
+port-register skew (42.2 ps of clk at SS against 47.6, at
+``u_drain.row_valid[3]``, which the mean's shift puts 3.2 ps further from
+it than in R63), and misses the chain links over 10 ps at FF: 88 against at most 80 (82 in R63).
 The scan chains are ordered by clock branch at the tree stage, before the
 fast round delays nine FIFO groups by 12 to 29 ps, so links between a
 delayed group and its neighbours on the chain now read 20 to 30 ps (11
