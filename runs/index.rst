@@ -58,6 +58,10 @@ R51    isobar_dpa  builds R51-R52  see record   n/a     n/a     n/a       n/a  n
 R53    isobar_dpa  builds to R61   see record   n/a     n/a     n/a       n/a  n/a     release_1_4.rst
 R62    isobar_dpa  sign-off        +32.1        0       +5.75   0         0    4,729   release_1_4.rst
 R63    isobar_dpa  sign-off        +32.0        0       +5.7    0         0    4,599   release_1_4.rst
+R64    isobar_dpa  builds R64-R64b see record   n/a     n/a     n/a       n/a  n/a     release_1_4.rst
+R65    isobar_dpa  sign-off groups +31.7        0       +6.0    0         0    4,605   release_1_4.rst
+R66    isobar_dpa  sign-off        +31.7        0       +6.0    0         0    4,605   release_1_4.rst
+R67    both        release 1.4     +10.4/+31.7  0       +6.0    0         0    4,605   release_1_4.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the
@@ -79,5 +83,5 @@ them asked for an RTL change. Release 1.3's change (R39, R40) was a patch
 applied to copies of ``rtl/``. Release 1.4 rebuilds the top's base layers,
 and a base-layer revision carries every metal change before it, so that
 patch is part of ``rtl/`` and ``tb/`` from R41 on, with the tile's files
-unchanged. The revision is built and signed off in whole as R50 but not
-released (run record of release 1.4).
+unchanged. The revision is built and signed off in whole as R50, R63 and
+R66, and released as R67 (run record of release 1.4).

@@ -1,5 +1,5 @@
 =====================================
-Release 1.4 runs (R41 to R66)
+Release 1.4 runs (R41 to R67)
 =====================================
 
 Release 1.4 was planned as a base-layer revision of the top: release 1.3's
@@ -18,7 +18,8 @@ three FIFOs there, so ``make release`` stopped at the own checks. R64 to R66
 align each FIFO's clocks in the fast hold round on the routed top and read
 the constraints after the wires in the ECO round and the slow check: every
 FIFO meets the bound, and the whole sign-off of the top passes on R66. The
-builds and their figures follow.
+release run R67 on commit ``c1e0830`` gave SIGNOFF PASS --release at both
+levels. The builds and their figures follow.
 
 R41: the folded RTL
 ===================
@@ -369,6 +370,31 @@ The scan chains are ordered by clock branch at the tree stage, before the
 fast round delays nine FIFO groups by 12 to 29 ps, so links between a
 delayed group and its neighbours on the chain now read 20 to 30 ps (11
 links, 5 in R63). ``make chain-links-top`` counted them on R66.
+
+R67: release 1.4
+================
+
+``make release THREADS=8`` ran on a fresh clone of commit ``c1e0830`` (the
+flow of ``7a24556`` and R66's record row) that stood beside the project's
+locked limits, as CI's checkout does, with an empty build folder and an
+empty HOME. It rebuilt both levels from synthesis to GDS and views, ran
+every own check and the hand-off with its model, LEF, SDC and spare checks,
+and then ``signoff run --release`` at the tile and at the top. It took 40
+minutes 31 seconds, beside a whole sign-off run and a DRC draw on R66's
+build, and its largest process peaked at 6,726,720 kB (6.4 GiB).
+
+- **SIGNOFF PASS dpa_tile**: 28 checks passed, the lock and the goals
+  included.
+- **SIGNOFF PASS isobar_dpa**: 30 checks passed, the lock, levels, the record
+  and the four goals included.
+
+Every route of both levels closed at its first call. The final DEF and GDS
+of the top equal R66's, and the tile's final DEF equals R35's, byte for
+byte (MD5), so the own checks of R66 (``runs/excerpts/own_checks_1_4.txt``)
+and its whole sign-off (``signoff_isobar_dpa_1_4.txt``) stand for the
+release's layouts; the release run's own checks all passed. The console
+output of its two sign-off runs is in ``runs/excerpts/release_dpa_tile_1_4.txt``
+and ``release_isobar_dpa_1_4.txt``. Release 1.4 is commit ``c1e0830``.
 
 Release 1.3's hold drop
 =======================

@@ -9,12 +9,22 @@ the K-loop sequencer with the global stall, the drain to the 128-bit result
 port and the AXI4-Lite register file. The formats are those of OCP MX v1.0
 (E4M3, E5M2, E2M3, E3M2, E2M1) with 32-element blocks and E8M0 scales.
 
-**Release 1.3 is commit `4773b9c`, and the tile and the changed top are
-signed off. Main holds the base-layer revision of the top for release 1.4,
-built (R63) and signed off at the top (SIGNOFF PASS, 30 checks, cell area
-4,599.2 um2 against the goal of 4,650 um2), but not released**: three FIFOs
-miss the project's own 8 ps clock skew bound, so `make release` stops at the
-own checks (see below and `runs/release_1_4.rst`).
+**Release 1.4 is commit `c1e0830`, and the tile and the top are signed
+off.** Release 1.4 is a base-layer revision of the top, with release 1.3's
+change carried into the RTL; the tile is release 1.2's, byte for byte. The
+release run (R67), `make release THREADS=8` on a fresh clone of that commit
+with an empty build folder and an empty HOME, beside the locked limits as
+CI's checkout stands, gave SIGNOFF PASS on the tile (`signoff run
+signoff/dpa_tile.toml --release`, 28 checks) and on the top (`signoff run
+signoff/isobar_dpa.toml --release`, 30 checks, the lock, levels, record and
+the four goals included), and every own check and hand-off check passed. It
+took 40 minutes 31 seconds, and its largest process peaked at 6.4 GiB. Its
+layouts equal those of R66 byte for byte. The top's cells take 4,605.3 um2
+against the goal of 4,650 um2, and every operand FIFO's clocks lie within
+the project's own 8 ps bound (see below and `runs/release_1_4.rst`).
+
+Release 1.3 is commit `4773b9c`, whose changed top is signed off with the
+tile.
 
 Release 1.3 changes the top in the metal layers alone, on release 1.2's
 spare cells: ID reads version 2 (0x0002_4410) and STATUS gains bit 3, result
@@ -105,7 +115,7 @@ The south-east of the changed top, 56 x 100 um (run R39): the used spares
 in their own colour inside their clusters' rings, and the new wire of the
 change in black, with the wdata[3] connection up the east margin.
 
-Placed cells of the top's final layout on main with its 16 tiles in grey (run R63).
+Placed cells of the top's final layout on main with its 16 tiles in grey (run R66).
 Registers are blue, logic from synthesis grey, hold buffers orange, the
 planned operand and result chains green, other repeaters purple, broadcast
 trees magenta, the clock tree and gates red, port buffers cyan, scan-only
@@ -117,53 +127,53 @@ straps, taps, fill and decap are left out.
 
 ## Targets and results
 
-Each figure names its run (see `runs/index.rst`). The tile and release 1.2's
-top are the layouts of R35, with the RTL frozen at `3cadd41`; the changed
-top of release 1.3 is R39's, with the patch of `eco/result_held`. Figures of
-the top are the changed top's where the row names R39.
+Each figure names its run (see `runs/index.rst`). The tile is the layout of
+R35, which every later build reproduces byte for byte; release 1.4's top is
+R66's, which the release run R67 reproduces byte for byte. Rows that name
+R39 give release 1.3's changed top, with the patch of `eco/result_held`.
 "Sign-off" figures come from the `signoff` command, "own check" figures from
 the project's checks (`make own-checks` and the targets beside it), and
 "bench" figures from the testbench runs inside sign-off.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS | 952 ps (1.05 GHz) | setup +10.4 ps tile (R35), +26.4 ps top (sign-off); flat +24.8 ps (own check) | R39 |
-| AXI4-Lite clock | 1904 ps, synchronous to clk | timed with clk in every path between them, met within the top's +26.4 ps (sign-off) | R39 |
+| Core clock at SS | 952 ps (1.05 GHz) | setup +10.4 ps tile (R35), +31.7 ps top (sign-off); flat +25.5 ps (own check) | R66 |
+| AXI4-Lite clock | 1904 ps, synchronous to clk | timed with clk in every path between them, met within the top's +31.7 ps (sign-off) | R66 |
 | Uncertainty | 30 ps setup, 8 ps hold | in both levels' SDC, held by sign-off's sdc check | R35 |
 | On-chip variation | 5%, at SS and FF | in both levels' SDC, held by sign-off's sdc check | R35 |
-| Hold at FF | >= 0; at least release 1.0's | +11.5 ps tile (1.0: +7.3, R35), +11.2 ps top (1.0: +5.2; 1.2: +13.0) (sign-off); flat +11.4 ps in func and shift (1.0: +6.9) (own check) | R39 |
-| Tile input budget at the top | a_data, b_data, ctl at least 40 ps past the tile's mean early clock arrival | at least 87.1 ps at FF, 146.4 ps at SS, in func and shift (own check, flat) | R39 |
-| A and B operand inputs | 430 ps input delay, minimum 0 ps | met (sign-off slack and port checks) | R35 |
-| a_ready, b_ready | 500 ps output delay | met | R35 |
-| Result port | 400 ps output delay, res_ready 400 ps input delay | met | R35 |
-| AXI4-Lite ports | 950 ps input and output delay | met | R35 |
-| Modes | func, and scan shift at 100 MHz | both timed at SS and FF; flat shift hold +11.4 ps FF (own check) | R35 |
-| Full scan | every functional flop on a chain, synchronous reset | 4 chains of 558 in the tile; 16 chains of 2,632 to 2,635, 42,126 scan flops in all, the 3 used spare flops among them; shift passes on every chain; the 8 spare flops of each tile and the 29 unused ones of the top are counted apart, off the chains (own check) | R39 |
+| Hold at FF | >= 0; at least release 1.0's | +11.5 ps tile (1.0: +7.3, R35), +6.0 ps top at the least tile pin (1.0: +5.2; 1.2: +13.0; 1.3: +11.2) (sign-off); flat +11.4 ps in func and shift (1.0: +6.9) (own check) | R66 |
+| Tile input budget at the top | a_data, b_data, ctl at least 40 ps past the tile's mean early clock arrival | at least 69.6 ps at FF, 143.3 ps at SS, in func and shift (own check, flat) | R66 |
+| A and B operand inputs | 430 ps input delay, minimum 0 ps | met (sign-off slack and port checks) | R66 |
+| a_ready, b_ready | 500 ps output delay | met | R66 |
+| Result port | 400 ps output delay, res_ready 400 ps input delay | met | R66 |
+| AXI4-Lite ports | 950 ps input and output delay | met | R66 |
+| Modes | func, and scan shift at 100 MHz | both timed at SS and FF; flat shift hold +11.4 ps FF (own check) | R66 |
+| Full scan | every functional flop on a chain, synchronous reset | 4 chains of 558 in the tile; 16 chains of 2,632 to 2,633, 42,126 scan flops in all; shift passes on every chain; the 8 spare flops of each tile and the 58 of the top are counted apart, off the chains (own check) | R66 |
 | Latency, operand port registers to accumulator | <= 14 cycles | 12 in FP4, 13 and 14 in FP8 and FP6, and res_valid checked exactly at the port in each of the five formats (bench, +test=control) | R35 |
-| SLVT share per partition | <= 28% | 2.6% tile, 0% top (own check) | R35 |
-| Clock insertion across the hierarchy | <= 650 ps | 400.9 ps SS, 249.8 ps FF (own check) | R39 |
-| Clock skew across the hierarchy | <= 120 ps | 83.0 ps SS, 49.4 ps FF (own check) | R39 |
-| Port-register skew | <= 5% of the period (47.6 ps) | 8.3 ps tile (R35), 40.8 ps top, at SS (sign-off) | R39 |
-| Clock slew at TT | <= 60 ps | tile 28.0 ps, top 36.6 ps (sign-off) | R35 |
-| Idle-to-load power | <= 15% | 3.2%: 6.14 mW idle against 189.57 mW full-load FP8, TT (own check) | R39 |
-| Static IR drop | 1.0% tile, 2.0% top, 3% summed | tile 0.61%, top 1.73%, worst rail of each; summed 2.34% (sign-off) | R35 |
+| SLVT share per partition | <= 28% | 2.6% tile, 0% top (own check) | R66 |
+| Clock insertion across the hierarchy | <= 650 ps | 381.3 ps SS, 233.7 ps FF (own check) | R66 |
+| Clock skew across the hierarchy | <= 120 ps | 68.2 ps SS, 40.2 ps FF (own check) | R66 |
+| Port-register skew | <= 5% of the period (47.6 ps) | 8.3 ps tile (R35), 42.2 ps top, at SS (sign-off) | R66 |
+| Clock slew at TT | <= 60 ps | tile 28.0 ps (R35), top 44.8 ps (sign-off) | R66 |
+| Idle-to-load power | <= 15% | 3.2%: 6.13 mW idle against 189.30 mW full-load FP8, TT (own check) | R66 |
+| Static IR drop | 1.0% tile, 2.0% top, 3% summed | tile 0.61% (R35), top 1.73%, worst rail of each; summed 2.34% (sign-off) | R66 |
 | Outline | 1.1:1; goals 3,311.0 and 79,550.0 um2 | tile 60.102 x 55.080 um, top 295.812 x 268.920 um (1.100:1), both goals met (sign-off) | R35 |
-| Cell area and power goals | goals of the table above | all four met (sign-off) | R35 |
-| Spare cells | planned clusters at both levels | tile 4 clusters, 48 cells, 6.5 um2; top 16 clusters, 192 cells, 25.9 um2, of which 20 used by release 1.3; every spare at its site, the unused ones tied and open, the used ones on their listed nets (own check) | R39 |
-| Router calls | every detailed route closes at its first call | one call each, both levels and the ECO's route (own check) | R39 |
+| Cell area and power goals | goals of the table above | all four met: top 4,605.3 um2 against 4,650, 63.34 mW against 67.0 (sign-off) | R67 |
+| Spare cells | planned clusters at both levels | tile 4 clusters, 48 cells, 6.5 um2; top 29 clusters, 348 cells, 46.9 um2, each unit's own within 20 um of it; every spare at its site, tied and open (own check) | R66 |
+| Router calls | every detailed route closes at its first call | one call each, both levels (own check) | R67 |
 | Metal-only change | no cell added, removed, moved or resized; M5 to M9 and V4 to V8 unchanged | 0 cells touched, 52 of 52 planned nets rerouted, base layers, placement, ports, pins, outline and held layers with 0 changes (sign-off frozen and goals); changed netlist equal to the patched RTL (sign-off and own proof) | R39 |
 | New paths of the change | release 1.2's bounds | least setup +186.8 ps at SS, least hold +13.7 ps at FF (own report, `make eco-paths`) | R39 |
 | Tile utilization | 68% at start | 70.3% placed, 72.0% final (own check) | R35 |
 | Channels between tiles | <= 10 um | 8.154 and 9.720 um | R5 |
 | Routing layers | tile M1 to M5, top M1 to M7, M8 and M9 for power | held by sign-off's routing check | R35 |
-| Cells | about 285,000 placed | 279,862: 16 x 15,477 in the tiles and 32,230 in the top | R35 |
-| Sustained FP8 throughput | >= 253 MACs a cycle | 256 (bench, workload run) | R35 |
-| Stall in every tile the next cycle | flat timing and bench | all 16 tiles' root gates met from stall_q: setup +405.6 ps SS, hold +180.4 ps FF (own check); +test=stall (bench) | R35 |
-| Power at TT, workload | reported | tile 3.440 mW (R35); top 63.43 mW with each tile at its own run's figure (sign-off) | R39 |
-| Bench coverage | 90% of lines and branches | 100% at both levels (sign-off) | R35 |
-| Mutants caught | 26 of 30, 14 of 20 | tile 29 of 30 and 18 of 20 (R35), changed top 30 of 30 and 18 of 20 (sign-off) | R39 |
+| Cells | about 285,000 placed | 276,914: 16 x 15,477 in the tiles and 29,282 in the top | R66 |
+| Sustained FP8 throughput | >= 253 MACs a cycle | 256 (bench, workload run) | R66 |
+| Stall in every tile the next cycle | flat timing and bench | all 16 tiles' root gates met from stall_q: setup +415.0 ps SS, hold +174.4 ps FF (own check); +test=stall (bench) | R66 |
+| Power at TT, workload | reported | tile 3.440 mW (R35); top 63.34 mW with each tile at its own run's figure (sign-off) | R66 |
+| Bench coverage | 90% of lines and branches | 100% at both levels (sign-off) | R66 |
+| Mutants caught | 26 of 30, 14 of 20 | tile 29 of 30 and 18 of 20 (R35), top 30 of 30 and 18 of 20 (sign-off) | R66 |
 
-### The base-layer revision on main (R63)
+### The base-layer revision of the top (R66)
 
 Main folds release 1.3's change into `rtl/` and `tb/` and builds the top's
 base layers again: the tile pins get their hold delay from a step of their
@@ -171,32 +181,34 @@ own, 16 further spare clusters stand beside the units that a metal change
 patches, 13 of them placed after the clock tree, the hold rounds keep setup
 at SS above the slow check's floor, late flops of the ungated clock tree
 take their clock one or two levels higher, the scan enable's nets are
-repaired with the enable free, and the fast hold round trims the operand
-ports' hold cells against the register nearest the mean clock arrival
-(specification, sections 8, 9.4, 9.6, 11.2, 11.2.1 and 11.4). The tile is
-untouched and rebuilds byte for byte. The figures against release 1.2's
-(R35), the first build of the revision (R50), R62 and the plan's bounds are
-given in the following table (whole sign-off of R63,
-`runs/excerpts/signoff_isobar_dpa_1_4.txt`, and own checks of R63,
+repaired with the enable free, the ECO round and the slow check read the
+constraints after their wires, and the fast hold round aligns each operand
+FIFO's clocks, trims the tile pins' and the operand ports' hold cells that
+are no longer needed and mends a tile pin below 13 ps (specification,
+sections 8, 9.4, 9.6, 11.2, 11.2.1 and 11.4). The tile is untouched and
+rebuilds byte for byte. The figures against release 1.2's (R35), the first
+build of the revision (R50), R63 and the plan's bounds are given in the
+following table (whole sign-off of R66,
+`runs/excerpts/signoff_isobar_dpa_1_4.txt`, and own checks of R66,
 `runs/excerpts/own_checks_1_4.txt`).
 
-| Figure | Release 1.2 (R35) | R50 | R62 | R63 | Plan |
+| Figure | Release 1.2 (R35) | R50 | R63 | R66 | Plan |
 |---|---|---|---|---|---|
-| Top cells without taps | 32,230, 4,775.8 um2 | 30,319, 4,725.8 um2 | 30,659, 4,728.7 um2 | 29,246, 4,599.2 um2 | goal 4,650 um2 |
-| Hold cells of the top | 9,986, 725.9 um2 | 7,753, 611.8 um2 | 8,156, 626.8 um2 | 6,743, 497.3 um2 | at most 560 um2 |
-| into tile pins / behind ports / between registers | 272.1 / 243.7 / 178.9 um2 | 215.1 / 300.7 / 76.8 um2 | 215.7 / 323.2 / 68.4 um2 | 215.7 / 193.7 / 68.4 um2 | |
-| Least tile pin, sign-off hold at FF | above +13.0 ps, the top's least | +5.7 ps | +5.75 ps | +5.7 ps, func and shift | +6 to +15 ps, 0.3 ps short |
-| Least tile pin, flat check at FF | 87.1 ps | 68.8 ps | 68.7 ps | 68.7 ps | 65 to 75 ps, at least 40 |
-| Setup at SS, top (sign-off) | +26.6 ps | +11.4 ps | +32.1 ps | +32.0 ps | at least +10 |
-| Hold at FF, top (sign-off) | +13.0 ps | +5.7 ps | +5.75 ps | +5.7 ps | at least +5.2 |
-| Flat setup at SS / hold at FF | +24.7 / +11.4 ps | +1.7 / +9.1 ps | +22.7 / +10.6 ps | +22.7 / +10.8 ps | positive / at least +6.9 |
-| FIFO entry to issue skew at FF | 13 to 28 ps in seven FIFOs | over 8 ps in u_fifo_b1 (31.0) and u_fifo_b3 (25.5) | over 8 ps in u_fifo_b1 (29.8), u_fifo_b2 (8.9) and u_fifo_b3 (21.1) | as R62 | at most 8 ps, missed |
-| Clock skew across the hierarchy | 83.0 ps SS | 118.5 ps SS | 68.3 ps SS | 68.2 ps SS, 49.3 ps FF | at most 75 ps |
-| Port-register skew, clk / axi_clk at SS | 40.8 ps | 75.5 / 58.0 ps | 39.0 / 76.2 ps | 39.0 / 76.2 ps | 47.6 / 95.2 ps |
-| Chain links over 10 ps of skew at FF | 193 | 76 | 82 | 82 | at most 80, missed |
-| Power at TT, top with tiles | 63.42 mW | 63.64 mW | 63.70 mW | 63.35 mW | at most 63.43 mW; goal 67.0 |
-| Spare clusters at the top | 16 | 29 | 29 | 29, every unit's own within 20 um | at least 28 |
-| Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: cell area, port-register skew, one slew, record | SIGNOFF OPEN: the cell area goal | SIGNOFF PASS, 30 checks | PASS --release |
+| Top cells without taps | 32,230, 4,775.8 um2 | 30,319, 4,725.8 um2 | 29,246, 4,599.2 um2 | 29,282, 4,605.3 um2 | goal 4,650 um2 |
+| Hold cells of the top | 9,986, 725.9 um2 | 7,753, 611.8 um2 | 6,743, 497.3 um2 | 6,767, 501.3 um2 | at most 560 um2 |
+| into tile pins / behind ports / between registers | 272.1 / 243.7 / 178.9 um2 | 215.1 / 300.7 / 76.8 um2 | 215.7 / 193.7 / 68.4 um2 | 208.1 / 179.2 / 92.9 um2 | |
+| Least tile pin, sign-off hold at FF | above +13.0 ps, the top's least | +5.7 ps | +5.7 ps | +6.0 ps, func and shift | +6 to +15 ps |
+| Least tile pin, flat check at FF | 87.1 ps | 68.8 ps | 68.7 ps | 69.6 ps | 65 to 75 ps, at least 40 |
+| Setup at SS, top (sign-off) | +26.6 ps | +11.4 ps | +32.0 ps | +31.7 ps | at least +10 |
+| Hold at FF, top (sign-off) | +13.0 ps | +5.7 ps | +5.7 ps | +6.0 ps | at least +5.2 |
+| Flat setup at SS / hold at FF | +24.7 / +11.4 ps | +1.7 / +9.1 ps | +22.7 / +10.8 ps | +25.5 / +11.4 ps | positive / at least +6.9 |
+| FIFO entry to issue skew at FF, largest | 13 to 28 ps in seven FIFOs | 31.0 ps (u_fifo_b1), two over | 29.8 ps (u_fifo_b1), three over | 6.8 ps (u_fifo_a3), none over | at most 8 ps |
+| Clock skew across the hierarchy | 83.0 ps SS | 118.5 ps SS | 68.2 ps SS, 49.3 ps FF | 68.2 ps SS, 40.2 ps FF | at most 75 ps |
+| Port-register skew, clk / axi_clk at SS | 40.8 ps | 75.5 / 58.0 ps | 39.0 / 76.2 ps | 42.2 / 76.2 ps | 47.6 / 95.2 ps |
+| Chain links over 10 ps of skew at FF | 193 | 76 | 82 | 88 | at most 80, missed |
+| Power at TT, top with tiles | 63.42 mW | 63.64 mW | 63.35 mW | 63.34 mW | at most 63.43 mW; goal 67.0 |
+| Spare clusters at the top | 16 | 29 | 29, every unit's own within 20 um | 29, as R63 | at least 28 |
+| Sign-off of the top | SIGNOFF PASS | SIGNOFF FAIL: cell area, port-register skew, one slew, record | SIGNOFF PASS, 30 checks | SIGNOFF PASS, 30 checks; --release in R67 | PASS --release |
 
 ## RTL freeze
 
@@ -210,36 +222,38 @@ built and signed off again.
 
 ## Open items and known weaknesses
 
-The pending list, `signoff/pending`, is empty: R63 meets the top's cell area
-goal, which three builds (R47a, R47c, R50) and R62 had missed. The following
-stay open or listed.
+The pending list, `signoff/pending`, is empty: R63 and R66 meet the top's
+cell area goal, which three builds (R47a, R47c, R50) and R62 had missed. The
+following stay open or listed.
 
-- The base-layer revision of the top is signed off at the top (R63, SIGNOFF
-  PASS) but not released: the release run was not made, since `make
-  release` stops at the own FIFO skew check below. The tile's whole run of
-  R50 stands for its byte-identical layout.
-- u_fifo_b1 (29.8 ps), u_fifo_b2 (8.9 ps) and u_fifo_b3 (21.1 ps) miss the
-  FIFO skew bound of 8 ps (`make check-fifo-skew`, in the own checks, so
-  `make signoff` and `make release` stop there). Delay cells per FIFO broke
-  the slow check (R48b, R49, R49d, R56), and so did moving a FIFO's issue
-  gate only with its entries (R60). The flow's port budgets count from one
-  of u_fifo_b1's issue registers, so a change of that FIFO's clock moves
-  every port budget too.
-- The flow reads the constraints before each session's parasitics, so its
-  port budgets count from a register picked on wires without parasitics: in
-  R62 the inputs' launch counts from 345 ps at SS in the flow and from 372
-  ps at sign-off. The pick moved between builds with changes far from the
-  ports (R57, R60), and reading the constraints after the wires, as
-  sign-off does, missed the slow check's floor on input paths and broke an
-  ECO route (R54, R59). The operand ports' hold cells are trimmed against the
-  register nearest the mean from R63 on; the other hold rounds still count
-  from the sessions' picks. Specification, sections 11.2.1 and 11.4.
-- The least tile pin reads +5.7 ps at sign-off (R63), 0.3 ps under the
-  plan's +6 ps, and the top's chain links over 10 ps of skew at FF are 82
-  (bound 80).
-- The top's DRC was drawn on R50, R62 and R63 by sign-off's own draw (162 of
-  810 windows each), with no judged marker; the plan's draws on a release
-  layout were not made.
+- The top's scan chain links with more than 10 ps of clock skew at FF are
+  88 in R66 (82 in R63), against the plan's bound of 80. The chains are
+  ordered by clock branch at the tree stage, before the fast hold round
+  delays nine FIFO groups by 12 to 29 ps, and the links between a delayed
+  group and its neighbours on the chain now read 20 to 30 ps (11 links,
+  against 5 in R63). Ordering the chains again after that round, which
+  would reroute the chains, was not tried.
+- The flow's sessions before the ECO round still read the constraints
+  before their parasitics, so their port budgets count from a register
+  picked on wires without parasitics, which the tree clocks early: the
+  operand ports' hold cells are counted too long there and trimmed in the
+  fast hold round, whose session also reads the constraints before its
+  wires. The ECO round and the slow check read them after their wires, as
+  sign-off does, from R64 on. Reading them so in every session was tried
+  in R54 and R59 on other trees and failed the slow check and an ECO route
+  (specification, sections 11.2.1 and 11.4).
+- The ECO round aims setup at SS at 39 ps (the slow check's floor and 8 ps
+  for the mean's shift in the FIFO alignment); in R66 its repair stopped at
+  +34.6 ps, as further steps cost more area than they gained, and the slow
+  check read +33.9 ps, 2.9 ps above its floor. Sign-off read +31.7 ps.
+- The FIFO alignment reads the clocks in the fast hold round's own session
+  and lands within 3 to 5 ps of its target there; u_fifo_a3 keeps 6.8 ps
+  (bound 8), since one cell would have overshot further.
+- The top's DRC on the release layout was drawn by sign-off's own draw in
+  R66's whole run and in the release run R67 (162 of 810 windows each, the
+  same windows, since the layouts are equal), with no judged marker. The
+  plan's further draws are recorded in the run record of release 1.4 as
+  they finish; the windows that no draw covers are not checked.
 - The drop of release 1.3's top hold from +13.0 to +11.2 ps was not traced:
   the reports of R39 and R40 were not at hand, and release 1.3's top was not
   rebuilt.
