@@ -58,8 +58,8 @@ R51    isobar_dpa  builds R51-R52  see record   n/a     n/a     n/a       n/a  n
 R53    isobar_dpa  builds to R61   see record   n/a     n/a     n/a       n/a  n/a     release_1_4.rst
 R62    isobar_dpa  sign-off        +32.1        0       +5.75   0         0    4,729   release_1_4.rst
 R63    isobar_dpa  sign-off        +32.0        0       +5.7    0         0    4,599   release_1_4.rst
-R64    isobar_dpa  builds R64-R64b see record   n/a     n/a     n/a       n/a  n/a     release_1_4.rst
-R65    isobar_dpa  sign-off groups +31.7        0       +6.0    0         0    4,605   release_1_4.rst
+R64    isobar_dpa  builds to R64b  see record   n/a     n/a     n/a       n/a  n/a     release_1_4.rst
+R65    isobar_dpa  sign-off part   +31.7        0       +6.0    0         0    4,605   release_1_4.rst
 R66    isobar_dpa  sign-off        +31.7        0       +6.0    0         0    4,605   release_1_4.rst
 R67    both        release 1.4     +10.4/+31.7  0       +6.0    0         0    4,605   release_1_4.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
