@@ -369,10 +369,12 @@ It covers the following steps:
 The checks of the reset state of every control register and of the
 counters' carry run in `make signoff` and `make release`, not in CI.
 
-It took 11 minutes 39 seconds from a clean clone here, with `.ci/run` and an
-empty HOME, on commit `746bfac` (R63), with 5.8 GiB in its largest process
-(`runs/excerpts/ci_1_4.txt`); its top and tile equal R63's byte for byte.
-Later commits change only the README and that excerpt.
+It took 16 minutes 31 seconds from a clean clone here, with `.ci/run` and an
+empty HOME, on commit `774890d` (after release 1.4, with its flow), beside
+three DRC draws, with 5.8 GiB in its largest process
+(`runs/excerpts/ci_1_4.txt`); its top and tile equal R66's byte for byte. On
+R63's commit `746bfac`, alone on the machine, it took 11 minutes 39 seconds.
+Later commits change only documents and excerpts.
 
 Other make targets:
 
