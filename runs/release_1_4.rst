@@ -399,6 +399,19 @@ and ``release_isobar_dpa_1_4.txt``. Release 1.4 is commit ``c1e0830``.
 Release 1.3's hold drop
 =======================
 
-The drop of the top's hold at FF from +13.0 to +11.2 ps in release 1.3 was
-not traced to its endpoint: the reports of R39 and R40 were not at hand on
-this machine, and release 1.3's layout was not rebuilt.
+Release 1.3's layouts were rebuilt from its commit ``4773b9c`` (``make eco
+THREADS=6`` in a worktree of that commit, with the tile of R35), and
+``signoff run --only slack`` timed release 1.2's top and the changed top
+(R68). They read +26.6 and +13.0 ps on release 1.2's top and +11.2 ps of
+hold at FF on the changed one, R35's and R39's figures, in func and shift
+alike. Release 1.2's least hold endpoint, the scan input of
+``u_drain.row_valid[2]`` at +13.0 ps, stays at +13.0 ps in the changed top.
+The new least endpoint is the scan input of
+``u_sequencer.run_kblocks[7]``, at +11.2 ps: the change put the used spare
+flop ``spare_sequencer_flop_0`` on the chain ahead of it, and its QN drives
+that input directly, with 0.2 ps of wire and no hold cell, since a metal
+change adds none. The spare flop hangs on ``clkbuf_leaf_38_clk`` at 194.3 ps
+and the register behind the sequencer's command gate at 212.0 ps at FF, so
+the capture comes 17.7 ps after the launch, and the flop's own 30.4 ps of
+clock to output leaves +11.2 ps after the 8 ps of uncertainty and the hold
+time. The drop is that link's; release 1.2's least endpoints keep their figures.

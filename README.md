@@ -254,9 +254,6 @@ following stay open or listed.
   same windows, since the layouts are equal), with no judged marker. The
   plan's further draws are recorded in the run record of release 1.4 as
   they finish; the windows that no draw covers are not checked.
-- The drop of release 1.3's top hold from +13.0 to +11.2 ps was not traced:
-  the reports of R39 and R40 were not at hand, and release 1.3's top was not
-  rebuilt.
 
 - Release 1.3's new wire lies in 21 of the top's 810 DRC windows. Eight
   draws on the changed layout (R39's own, which the release run's repeats,
@@ -280,8 +277,10 @@ following stay open or listed.
   blockages and taps, so the route is judged by the router's check of the
   spliced layout (0 violations, R39) and by sign-off.
 - The top's hold at FF is +11.2 ps on the changed top, against +13.0 ps on
-  release 1.2's, above the bound of +5.2 ps; sign-off's worst endpoint was
-  not traced. The new paths hold with at least +13.7 ps at FF.
+  release 1.2's, above the bound of +5.2 ps. Release 1.3 rebuilt from its
+  commit (R68) traces it to the scan link from the used spare flop
+  spare_sequencer_flop_0 into u_sequencer.run_kblocks[7], which has no hold
+  cell (run record of release 1.4). The new paths hold with at least +13.7 ps at FF.
 - Trimming the wire of a changed net that loses a pin and has wire above M4
   is written but was not needed: every net that lost a pin had no wire above
   M4 and was routed anew on M1 to M4.
