@@ -567,7 +567,12 @@ each chain segment are ordered again one clock net at a time, from the net
 with the latest mean clock arrival to the earliest, and within a net from
 the flop nearest to where the last one left off. A link then launches no
 earlier than it captures, except where one clock branch ends and the next
-begins, and these links need little hold delay. The segments are a tile's
+begins, and these links need little hold delay. The fast hold round on the
+routed top delays nine FIFO register groups by 12 to 29 ps after this order
+is fixed (section 9.4), so their links to neighbours on another clock net
+read up to 30 ps at FF: in R66, 88 links of the top have more than 10 ps of
+skew at FF (82 in R63), against the plan's 80; ordering the chains again
+after that round gave 91 (R69). The segments are a tile's
 chains, and at the top the run of top flops behind each chain's last tile
 and behind its lockup latch. In the tile RTL scan_in is unused and scan_out is tied low
 until the chains are stitched. A chain that changes clock gets a lockup latch

@@ -371,6 +371,16 @@ fast round delays nine FIFO groups by 12 to 29 ps, so links between a
 delayed group and its neighbours on the chain now read 20 to 30 ps (11
 links, 5 in R63). ``make chain-links-top`` counted them on R66.
 
+R69 ordered the chains again by clock branch in the fast hold round, after
+the alignment, on R66's ECO layout (``order_segments_by_branch`` on the same
+segment heads as the tree stage, 6,414 flops of 17 segments). It did not
+help: the chain links over 10 ps at FF came to 91 on its hold round's
+layout, since the order rests on each clock net's mean and the links
+between nets keep their skew, and the new last flops of four segments drove
+the scan_out ports over long wires, so that the slow check stopped at
+-5.4 ps on u_fifo_a3.write_pointer[0] into scan_out[6], with 394 ps of slew
+on that net. The step is not in the flow.
+
 R67: release 1.4
 ================
 

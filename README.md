@@ -231,8 +231,9 @@ following stay open or listed.
   ordered by clock branch at the tree stage, before the fast hold round
   delays nine FIFO groups by 12 to 29 ps, and the links between a delayed
   group and its neighbours on the chain now read 20 to 30 ps (11 links,
-  against 5 in R63). Ordering the chains again after that round, which
-  would reroute the chains, was not tried.
+  against 5 in R63). Ordering the chains again by clock branch after that
+  round (R69) gave 91 such links and long scan_out wires that failed the
+  slow check, and is not in the flow.
 - The flow's sessions before the ECO round still read the constraints
   before their parasitics, so their port budgets count from a register
   picked on wires without parasitics, which the tree clocks early: the
