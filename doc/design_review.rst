@@ -144,9 +144,10 @@ release 1.3's change in its RTL, takes back hold cells and clock skew at
 their cause and places spares near the logic, was reviewed before the work
 in the same way. BR-1 to BR-5 are its cases. The cases are given in the
 following table, with the run or check that covers each. The revision is
-built (R50, R62 with the clock fixes, and R63 with the ports' hold cells
-trimmed) and its top passes sign-off (R63), but it is not released: the
-FIFO skew bound is missed, as the cover column says.
+built (R50, R62 with the clock fixes, R63 with the ports' hold cells
+trimmed and R66 with the FIFOs' clocks aligned), its top passes sign-off
+(R63, R66), and it is released as release 1.4 (R67), with every case met as
+the cover column says.
 
 .. csv-table::
    :header-rows: 1
@@ -157,7 +158,7 @@ FIFO skew bound is missed, as the cover column says.
    BR-1 | Sign-off times a tile pin from the late clock at the pin, so its hold slack is the flat figure less about 57 to 63 ps: a flat 40 ps reads about -20 ps and 60 ps about 0 ps, below the top's +5.2 ps bound, while the flat check passes. | Serious | The tile pins get their hold delay from a step of their own ahead of stage 0 of each operand chain, aimed by the flow's estimate at 14 to 17 ps at FF, since sign-off read the pins 4 to 7 ps below the flow (R47c); the hold rounds leave the pins out, and the fast round mends a pin that routing leaves below 13 ps (12 ps up to R63), and trims the cells of a chain that lies above the window once the FIFOs' clocks are aligned (specification, section 11.2). The flat check keeps the 40 ps. | Sign-off hold at FF +6.0 ps over all endpoints in func and shift, at u_tile_r3_c3/b_data[55], within the window's +6 ps (R66; R63 and R50 +5.7 ps, 0.3 ps under it); flat check at least 69.6 ps at FF in func and shift (R66); hold cells into tile pins 208.1 um2 (R66) against 215.7 um2 (R63) and 272.1 um2 (R35)
    BR-2 | The hold and area targets rested on that window: at 3.4 um2 a ps of pin figure and about 140 um2 at the FIFOs, the top's cells land at about 4,620 to 4,650 um2. | Serious | Top cell area goal 4,650 um2, hold cells at most 560 um2, power at most 63.43 mW, skew across the hierarchy at most 75 ps at SS. | Met in R63: top cells 4,599.2 um2 and hold cells 497.3 um2, once the fast hold round trims the operand ports' hold cells counted from the register nearest the mean (193.7 against 323.2 um2 in R62); power 63.35 mW (sign-off); skew across the hierarchy 68.2 ps at SS (own check; R50 118.5 ps). Met in R66, with the FIFOs' clocks aligned: top cells 4,605.3 um2, hold cells 501.3 um2, power 63.34 mW, skew across the hierarchy 68.2 ps. R50 and R62 had missed area (4,725.8 and 4,728.7 um2), hold cells and power. Three builds are recorded in the run record of release 1.4
    BR-3 | Clocking an issue register behind the same gate level makes it earlier, and every tile pin behind it needs more delay, while the entries stay early in the hierarchy's skew. | Serious | The issue registers stay at leaf time. The entries' branches were to be brought to the issue register by delay cells per FIFO; the ports' hold is derived again by the port step with the new arrivals. | Entry to issue skew at FF (make check-fifo-skew): all eight FIFOs within 8 ps, at most 6.8 ps (u_fifo_a3), once the fast hold round aligns each FIFO's groups on the routed wires with 12 delay cells and the ECO round and the slow check read the constraints after their wires (R66; R63: u_fifo_b1 29.8 ps, u_fifo_b2 8.9 ps, u_fifo_b3 21.1 ps); delay cells per FIFO at the tree stage broke the slow check in R48b, R49, R49d and R56, and moving a FIFO's issue gate only with its entries in R60; hold cells between registers 92.9 um2 (R66) against 68.4 um2 (R63) and 178.9 um2 (R35)
-   BR-4 | With the patched bench locked, main fails the lock check until tb/ is folded, release 1.3's patch no longer applies to rtl/, and its start layout can no longer be built from main. | Serious | tb/ and rtl/ are folded from the locked bench and release 1.3's RTL patch; the ECO stage leaves make signoff, make release and CI and keeps its patch folder and start layout as make variables; release 1.3 stays buildable from its commit. | Sign-off's lock check and the bench, coverage and mutants on the folded RTL (R50, R62, R63); CI on the commit that lands
+   BR-4 | With the patched bench locked, main fails the lock check until tb/ is folded, release 1.3's patch no longer applies to rtl/, and its start layout can no longer be built from main. | Serious | tb/ and rtl/ are folded from the locked bench and release 1.3's RTL patch; the ECO stage leaves make signoff, make release and CI and keeps its patch folder and start layout as make variables; release 1.3 stays buildable from its commit. | Sign-off's lock check and the bench, coverage and mutants on the folded RTL (R50, R62, R63, R66, and the release run R67); CI on 774890d, after release 1.4
    BR-5 | One cluster near the register file cannot carry a change like release 1.3's, which needed three, and the register file sits in the crowded corner. | Serious | 29 clusters: release 1.2's 16 at placement and 13 after the clock tree, three of them within 20 um of the register file's registers outside the corner; the spare check reports the spares by type within 20 um of each unit and fails a plan that lacks the register file's three (specification, section 9.6). | The spare check on every stage and the final layouts of R50, R62, R63 and R66 (every unit's own clusters within 20 um); make check-spare-units-fail-once
 
 8 Not reviewed
