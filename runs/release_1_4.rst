@@ -406,6 +406,27 @@ release's layouts; the release run's own checks all passed. The console
 output of its two sign-off runs is in ``runs/excerpts/release_dpa_tile_1_4.txt``
 and ``release_isobar_dpa_1_4.txt``. Release 1.4 is commit ``c1e0830``.
 
+R70: DRC draws on the release layout
+====================================
+
+``signoff run signoff/isobar_dpa.toml --only drc --seed N`` ran with seeds 61
+to 74 on R66's build, whose final DEF and GDS equal the release run's, three
+to six side by side at 3 to 6 threads, each in 23 to 33 minutes. With the
+draws of R66's whole run and of the release run R67, which took the same
+windows, sixteen draws ran the deck on 627 distinct windows of the die's 810,
+with no judged marker; the new windows per draw fell from 85 to 13.
+``runs/excerpts/drc_draws_isobar_dpa_1_4.txt`` (``scripts/drc_windows.py``,
+with the final DEF and the tile's LEF) lists each draw's windows and each of
+the 183 windows that no draw covered, with its top-level nets, their wire
+length and the share of it that tiles cover. 170 of them lie at least half
+over a tile, whose inside the tile's own draws check, though not with the
+top's wires above it. The other 13 lie in the channels and margins: the
+south-west corner [0,0] (2 nets), the channel row 20 ([2,20], [9,20],
+[13,20], [16,20], [17,20], [19,20] and [21,20], 28 to 58 nets each), [8,2],
+[14,7] and [15,14] (44 to 56 nets), and the east margin's [29,6] (106 nets)
+and [29,16] (20 nets). These 13 windows were not checked by the kit's deck;
+the router's check of the filled final layout found no violation anywhere.
+
 Release 1.3's hold drop
 =======================
 

@@ -250,11 +250,13 @@ following stay open or listed.
 - The FIFO alignment reads the clocks in the fast hold round's own session
   and lands within 3 to 5 ps of its target there; u_fifo_a3 keeps 6.8 ps
   (bound 8), since one cell would have overshot further.
-- The top's DRC on the release layout was drawn by sign-off's own draw in
-  R66's whole run and in the release run R67 (162 of 810 windows each, the
-  same windows, since the layouts are equal), with no judged marker. The
-  plan's further draws are recorded in the run record of release 1.4 as
-  they finish; the windows that no draw covers are not checked.
+- The top's DRC on the release layout: sixteen draws (R66's whole run, the
+  release run R67 and seeds 61 to 74, R70) ran the deck on 627 of the 810
+  windows, with no judged marker. Of the 183 never drawn, 170 lie at least
+  half over a tile; 13 lie in the channels and margins, with 2 to 106
+  top-level nets each, and are not checked by the kit's deck
+  (`runs/excerpts/drc_draws_isobar_dpa_1_4.txt` lists every window with its
+  nets, wire length and tile cover).
 
 - Release 1.3's new wire lies in 21 of the top's 810 DRC windows. Eight
   draws on the changed layout (R39's own, which the release run's repeats,
