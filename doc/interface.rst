@@ -243,8 +243,8 @@ Bits     Value  Field
 [31:16]  2      version
 =======  =====  ====================
 
-Release 1.3 is a metal revision of release 1.2 and reads version 2. Release
-1.2 reads version 1 (0x0001_4410).
+Releases 1.3 and 1.4 read version 2. Release 1.2 reads version 1
+(0x0001_4410).
 
 The fields of STATUS are given in the following table.
 
@@ -299,11 +299,11 @@ judged from the values before the edge that takes it:
 - FORMAT is above 4.
 
 A refused START sets the refused bit and changes nothing else. An accepted
-START is answered with OKAY. At the edge that takes it the AXI side copies
-FORMAT, KBLOCKS and RESULTS into its command registers, raises the START pulse
-for one axi_clk cycle and sets its pending flag. The core takes the run at the
-clk edge one cycle later and latches the command registers there, so later
-writes to FORMAT, KBLOCKS or RESULTS affect only the next run.
+START is answered with OKAY. At the edge that takes it the AXI side raises
+the START pulse for one axi_clk cycle and sets its pending flag. The core
+takes the run at the clk edge one cycle later and latches FORMAT, KBLOCKS and
+RESULTS there, before any later write can change them, so later writes affect
+only the next run.
 
 6.2 Busy
 --------
@@ -318,7 +318,8 @@ Edge               Event
 =================  ===========================================================
 a                  START taken, pending set, START pulse high
 a + 1 (clk only)   core takes the run, core busy high after this edge
-a + 2              START pulse low, pending cleared because core busy is seen
+a + 2              START pulse low, pending cleared because core busy is
+                   seen, and the earliest edge that issues the run's first beat
 end of the run     core busy falls at the clk edge that accepts the last
                    result's row 3, and DONE counts that result at the same edge
 =================  ===========================================================

@@ -312,7 +312,8 @@ will advance at the next edge, popping one entry of all eight FIFOs. It is
 loaded with a bubble (ctl valid low) when there is no beat to issue and
 whenever the array will not advance, and no FIFO pops then. A high stall_q
 therefore always comes with a bubble in the issue register. The tiles load S1
-from it at the next edge when stall_q is low.
+from it at the next edge when stall_q is low. The interface specification,
+section 6.2, gives the earliest edge that issues a run's first beat.
 
 The first beat of a block is issued only when each of the eight FIFOs holds
 all beats of the block, two in FP8 and FP6 and one in FP4, judged from the
@@ -438,9 +439,9 @@ partial block after a reset. The result receiver shares rst_n as well.
 -------------------
 
 An AXI reset clears FORMAT, KBLOCKS, RESULTS, the refused bit, the pending
-flag, the START pulse, the command registers and the latched high words of the
-counters. A run in progress finishes, because the clk side holds its own copy
-of the command. DONE and the counters are not touched.
+flag, the START pulse and the latched high words of the counters. A run in
+progress finishes, because the clk side holds its own copy of the command.
+DONE and the counters are not touched.
 
 7.4 Both resets
 ---------------
@@ -2017,11 +2018,13 @@ ratio.
 
 Release 1.3 changes the top in metal only, on the spare cells of release 1.2
 (section 9.6). ID reads version 2 and STATUS gains bit 3, result held, as the
-interface specification gives in its sections 5.4, 5.5, 8 and 9. The RTL and
-scripts of release 1.2 stay as they are, so that make rebuilds its layout,
-and the change is a script on that layout. The RTL and testbench changes are
-patches in ``eco/result_held``, which ``make eco-sources`` applies to copies of
-``rtl/`` and ``tb/`` in the build folder, where the tile's files stay equal to
+interface specification gives in its sections 5.4, 5.5, 8 and 9. From release
+1.4 on this logic is part of ``rtl/`` and ``tb/``, and release 1.3's patch
+stands in that release's commit, ``4773b9c``. In that commit the RTL and
+scripts of release 1.2 stay as they are, so that make rebuilds its layout, and
+the change is a script on that layout. The RTL and testbench changes are patches in
+``eco/result_held``, which ``make eco-sources`` applies to copies of ``rtl/``
+and ``tb/`` in the build folder, where the tile's files stay equal to
 ``rtl/``. The release 1.2 layout reads version 1 (0x0001_4410) and bit 3 as 0.
 
 13.1 Logic
