@@ -17,15 +17,18 @@ The block routes signals on M1 to M7 and its supply grid on M8 and M9. Its
 abstract blocks M1 to M9 over the whole outline, apart from the pins and the
 M9 straps, so the chip routes no signal over the block.
 
-The block is delivered as release 1.3, a change of release 1.2's top in the
-metal layers alone: ID reads version 2 and STATUS gains bit 3, result held
-(interface specification, sections 5.4 and 5.5). The tiles, the outline, the
-pins, the placement and the base layers are those of release 1.2, and so are
-M5 to M9. The change uses 20 of the top's spare cells (specification,
-section 13).
+The block is delivered as release 1.4, a base-layer revision of the top:
+ID reads version 2 and STATUS has bit 3, result held (interface
+specification, sections 5.4 and 5.5). The tiles are release 1.2's, and so
+are the outline and the pins. The top's placement, clock tree and wires are
+its own, with 29 spare clusters of 348 cells, none of them used
+(specification, section 9.6).
 
 Every figure below names the run that made it, as listed in the run table of
 the runs record. Figures from the project's own checks are marked "own check".
+The tile's figures come from R35 and the top's from R66, whose layouts the
+release run R67 reproduces byte for byte, and so does R71, which read the
+figures that R66's records lack.
 
 2 Views
 =======
@@ -33,9 +36,7 @@ the runs record. Figures from the project's own checks are marked "own check".
 The views delivered for each level are given in the following table.
 ``make handoff`` gathers the views of both levels from their final layouts
 into ``build/handoff/isobar_dpa/`` and ``build/handoff/dpa_tile/``, with a
-manifest that lists each file. The top's views are those of the changed top
-of release 1.3. Its LEF abstract is release 1.2's, since the change keeps the
-pins, the outline and every blocked layer.
+manifest that lists each file.
 
 ================================  ==========================  ==========================
 View                              isobar_dpa                  dpa_tile
@@ -48,18 +49,16 @@ SPEF                              yes                         yes
 SDC                               func and shift, each at     func and shift, each at
                                   SS, TT and FF               SS, TT and FF
 Scan chain description            16 chains                   4 chains
-Spare cell list                   16 clusters, 192 cells,     4 clusters, 48 cells
-                                  20 used by release 1.3
+Spare cell list                   29 clusters, 348 cells      4 clusters, 48 cells
 ================================  ==========================  ==========================
 
 The spare cell list of each level (``NAME.spares.txt``) gives every spare
 cell with its cell, cluster, location and orientation, its tied inputs and
 the tie net of each, for a fix in the metal layers alone. The top's list
-names its own spares and marks the 20 that release 1.3 uses, each with its
-role and nets; each tile holds its four clusters, which the tile's list gives
-in the tile's coordinates. The spares are on no scan chain,
-their flops have their clock, data, scan input and scan enable tied low,
-and no spare drives a net (specification, section 9.6). A fix that uses a
+names its own spares, none of them used; each tile holds its four clusters,
+which the tile's list gives in the tile's coordinates. The spares are on no
+scan chain, their flops have their clock, data, scan input and scan enable
+tied low, and no spare drives a net (specification, section 9.6). A fix that uses a
 spare flop links it into a chain itself, and the chain description of the
 hand-off then changes with it.
 
@@ -75,16 +74,16 @@ as sign-off times it: the reference's late arrival into input maximum and
 output minimum delays, its early arrival into input minimum and output
 maximum delays, and each output's clock reconvergence credit into its own
 delay. An SDC is therefore right at its own corner only: one resolved at SS
-asks about 145 ps of needless hold delay at FF, and one resolved at FF takes
-about 145 ps from the operand budget at SS. ``make handoff`` loads each SDC
-with the level's LEF and that corner's Liberty model and compares each port's
-setup and hold slack with the layout's under the project's constraints
-within 1 ps.
+asks about 129 ps of needless hold delay at FF, and one resolved at FF takes
+about 150 ps from the operand budget at SS (hand-off of R71). ``make
+handoff`` loads each SDC with the level's LEF and that corner's Liberty model
+and compares each port's setup and hold slack with the layout's under the
+project's constraints within 1 ps.
 
 3 Pins
 ======
 
-The pin groups of the block are given in the following table (run R35),
+The pin groups of the block are given in the following table (run R66),
 which ``scripts/lef_pins.py`` generates from the block's LEF
 (``make doc-pins``).
 Positions are the pin centres along their edge, y on the west and east edges
@@ -133,8 +132,9 @@ scan_out[4r + s] stand beside tile row r. The operand sources belong next to
 their pin groups, because the operand inputs have the tightest input budget
 of the block (section 5).
 
-The tile's pins are given in the following table for reference (run R35). The tile is
-placed only inside the block, and the block's own wires reach every tile pin.
+The tile's pins are given in the following table for reference (run R35).
+The tile is placed only inside the block, and the block's own wires reach
+every tile pin.
 
 .. Generated by scripts/lef_pins.py from build/dpa_tile/views/dpa_tile.lef: outline 60.102 x 55.080 um
 
@@ -166,16 +166,15 @@ mode both run at 10 ns in phase.
 
 The clock insertion delay across the hierarchy, from the clk pin to the clock
 pins of every flop in the top and in the 16 tiles, is given in the following
-table (own check, R35, on the layouts of release 1.2, extracted with the
-kit's via resistances).
+table (own check, R66, extracted with the kit's via resistances).
 The arrivals are late arrivals with propagated clocks and extracted
 parasitics, and the derates are taken off.
 
 =======  =================  ===================  ==========  ======
 Corner   Top's flops (ps)   Tiles' flops (ps)    Insertion   Skew
 =======  =================  ===================  ==========  ======
-SS       317.9 to 400.9     359.9 to 374.2       400.9 ps    83.0 ps
-FF       200.4 to 249.8     223.4 to 233.0       249.8 ps    49.4 ps
+SS       313.1 to 381.3     359.9 to 374.9       381.3 ps    68.2 ps
+FF       193.5 to 230.2     223.7 to 233.7       233.7 ps    40.2 ps
 =======  =================  ===================  ==========  ======
 
 The limits are 650 ps of insertion and 120 ps of skew. The operand buffers
@@ -184,8 +183,8 @@ balanced to this insertion delay, so their clock reaches them at about the
 mean arrival of clk at the block's registers. The port budgets of section 5
 count from that mean arrival. A source that is clocked earlier than the mean
 gains setup margin on the operand inputs and loses the same amount of hold
-margin, of which the block keeps little at FF (+13.0 ps of hold slack at
-sign-off, R35).
+margin, of which the block keeps little at FF (+10.8 ps of hold slack at
+the operand inputs, timed without the driving cell, own check, R71).
 
 5 Port budgets
 ==============
@@ -238,16 +237,16 @@ on the east edge. Chain 4r + s passes chain s of the four tiles of row r, then
 a share of the top's own flops. In the shift mode scan_en is 1 and every clock
 gate is open, and in the func mode scan_en is held at 0. The chain lengths are
 given in the following table (chain descriptions of the final layouts, R35
-and R39, whose lengths the scan shift simulation confirmed on every chain).
-Release 1.3 adds its three flops to chains 13 and 15. The 8 spare flops of
-each tile and the 29 unused ones of the top are on no chain.
+and R66, whose lengths the scan shift simulation confirmed on every chain).
+The 8 spare flops of each tile and the 58 spare flops of the top are on no
+chain.
 
 ==========  ======  =====================================  ====================
 Level       Chains  Scan cells a chain                     Shift at 100 MHz
 ==========  ======  =====================================  ====================
 dpa_tile    4       558                                    5.6 us
-isobar_dpa  16      2,632 to 2,635, of which 2,232 in the  26.4 us
-                    tiles and 400 to 403 in the top
+isobar_dpa  16      2,632 to 2,633, of which 2,232 in the  26.3 us
+                    tiles and 400 to 401 in the top
 ==========  ======  =====================================  ====================
 
 Chain 15 passes from the clk flops to the axi_clk flops through one lockup
@@ -276,31 +275,31 @@ VSS    25      50.78, 98.78, 152.78, 200.78, 248.78            50, 100, 150, 200
 
 The measured static drops are given in the following table. The drops of the
 two levels add, so the block's drop from the M9 straps to the tiles' cells is
-at most 2.34% (14.7 mV at 0.63 V), within the 3% of the specification. The
-chip's own drop to the M9 straps comes on top of it.
+at most 2.34% (VSS, 16.4 mV of the 0.7 V that the analysis applies), within
+the 3% of the specification. The chip's own drop to the M9 straps comes on
+top of it.
 
 ===================================  =====  =====  =====  =========
 Level                                VDD    VSS    Limit  Run
 ===================================  =====  =====  =====  =========
-isobar_dpa, M9 sources to tile M5    1.71%  1.73%  2.0%   R35
+isobar_dpa, M9 sources to tile M5    1.70%  1.73%  2.0%   R71
 dpa_tile, M5 straps to its cells     0.60%  0.61%  1.0%   R35
 ===================================  =====  =====  =====  =========
 
 8.2 Power
 ---------
 
-The block's standard-cell power at TT (0.7 V, 25 C) is 189.57 mW at full load
-in FP8 and 6.13 mW with every stream idle, a ratio of 3.2% (own check, R35). The activity comes from
-the workload run of the testbench on both levels' final netlists, without
-cell delays, so glitch power is left out. The full-load window covers the
+The block's standard-cell power at TT (0.7 V, 25 C) is 189.30 mW at full
+load in FP8 and 6.13 mW with every stream idle, a ratio of 3.2% (own check,
+R66). The activity comes from the workload run of the testbench on both
+levels' final netlists, without cell delays, so glitch power is left out. The full-load window covers the
 steady FP8 results, and the idle window 600 cycles with every stream idle and
 no register access.
 
 In the idle window the testbench changes the data pins of the idle streams
-every cycle. About a quarter of the idle power, 1.5 of 6.1 mW, is spent in
-the port buffers (0.4 mW) and the top's hold buffers (1.1 mW), of which
-2,762 stand behind these inputs, up to the FIFO registers, whose clock is
-gated (run R35). A source that holds its data while
-valid is low draws less.
+every cycle. Of the idle power, 1.4 of 6.1 mW is spent in the port buffers
+(0.4 mW) and the top's hold buffers (1.0 mW), of which 2,092 stand behind
+these inputs, up to the FIFO registers, whose clock is gated (run R66). A
+source that holds its data while valid is low draws less.
 The split of the power between the tiles and the top is given in the
 specification, section 10.2.

@@ -65,6 +65,7 @@ R67    both        release 1.4     +10.4/+31.7  0       +6.0    0         0    4
 R68    isobar_dpa  1.3 rebuilt     +26.4        0       +11.2   n/a       n/a  n/a     release_1_4.rst
 R69    isobar_dpa  slow check      -5.4         -5.4    n/a     0         0    n/a     release_1_4.rst
 R70    isobar_dpa  DRC draws       n/a          n/a     n/a     n/a       0    n/a     release_1_4.rst
+R71    both        rebuilt, part   +10.4/+31.7  0       +6.0    n/a       n/a  n/a     release_1_4.rst
 =====  ==========  ==============  ===========  ======  ======  ========  ===  ======  ========================
 
 R4 and R5 differ only in where the broadcast registers stand. R1 is the

@@ -1,5 +1,5 @@
 =====================================
-Release 1.4 runs (R41 to R67)
+Release 1.4 runs (R41 to R71)
 =====================================
 
 Release 1.4 was planned as a base-layer revision of the top: release 1.3's
@@ -426,6 +426,41 @@ south-west corner [0,0] (2 nets), the channel row 20 ([2,20], [9,20],
 [14,7] and [15,14] (44 to 56 nets), and the east margin's [29,6] (106 nets)
 and [29,16] (20 nets). These 13 windows were not checked by the kit's deck;
 the router's check of the filled final layout found no violation anywhere.
+
+R71: figures for the integration notes
+======================================
+
+Main (commit ``84950dc``, release 1.4's flow) was built on a new machine
+from an empty build folder with ``make tile-final tile-views tile-gds``,
+``make top-tile-views`` and ``make top-final top-gds top-views`` at
+``THREADS=8``, and then ``make handoff THREADS=4``. The final DEFs of the
+top and the tile equal R66's and R35's byte for byte (MD5), and the pin
+tables that ``make doc-pins`` writes from the LEFs equal those of the
+integration notes. The run read the figures that R66's records lack:
+
+- ``signoff run signoff/dpa_tile.toml`` in whole: SIGNOFF PASS, 28 checks,
+  the tile's figures of R35 (setup +10.4 ps, hold +11.5 ps, 3.440 mW); the
+  tile's static drop 0.60% on VDD and 0.61% on VSS.
+- ``signoff run signoff/isobar_dpa.toml --only levels,bench,power,ir``, after
+  the tile's whole run: power 63.339 mW, each tile at its run's 3.44 mW, and
+  static drop 1.70% on VDD (11.9 mV, over u_tile_r3_c0) and 1.73% on VSS
+  (12.1 mV, over u_tile_r1_c0), against a supply of 0.7 V.
+- ``--only slack,ir``: setup +31.7 ps at SS and hold +6.0 ps at FF, R66's.
+  This run and ``--only bench,power,ir``, without the levels check, count
+  no power in the tiles (8.30 mW, the top's own cells) and read 1.38% on
+  VDD and 0.77% on VSS; these figures describe the top's own cells alone
+  and are not the block's.
+- The hand-off's SDC check (own check): the least hold slack at FF on the
+  operand inputs under the committed constraints, timed with the driving
+  cell on the clock ports alone, is +10.8 ps (b_data[390]). The reference
+  arrivals folded into the hand-off SDC are 322.9 ps early and 376.5 ps
+  late at SS, 194.1 and 226.3 ps at FF, so an SDC resolved at SS asks 128.8
+  ps of hold delay too many at FF, and one resolved at FF takes 150.1 ps of
+  the operand budget at SS.
+
+The scan chain description gives 2,632 cells on chains 0 and 8 and 2,633 on
+the others, with one lockup latch, on chain 15. The console output of the
+sign-off runs is in ``runs/excerpts/figures_1_4_r71.txt``.
 
 Release 1.3's hold drop
 =======================
