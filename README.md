@@ -376,7 +376,10 @@ empty HOME, on commit `774890d` (after release 1.4, with its flow), beside
 three DRC draws, with 5.8 GiB in its largest process
 (`runs/excerpts/ci_1_4.txt`); its top and tile equal R66's byte for byte. On
 R63's commit `746bfac`, alone on the machine, it took 11 minutes 39 seconds.
-Later commits change only documents and excerpts.
+Later commits change only documents and excerpts. On commit `1ae1c09`, with
+those documents, alone on a new machine, it took 11 minutes 14 seconds with
+5.8 GiB (`runs/excerpts/ci_1_4_docs.txt`), its top and tile again equal to
+R66's.
 
 Other make targets:
 
